@@ -1,0 +1,402 @@
+Interface
+=========
+
+hibbing-amo executes atomic read-modify-write operations for one HBM3E
+stack. Two fabric ports deliver atomics, the hub sends each to one of eight
+slices by address interleave, and the slice reads the target sector from the
+memory controller, applies every atomic queued on that sector in arrival
+order, writes the sector back once under a byte mask and returns the old value
+on the fabric port that sent the atomic. This page gives everything that can
+be seen at the ports and registers of the top (hibbing_amo) and of one slice
+(amo_slice), which is hardened and verified on its own.
+
+All times are in cycles of core_clk unless a port belongs to reg_clk. A
+transfer on a valid/ready pair takes place in a cycle in which both are
+sampled high at the rising edge. A valid, once asserted, stays asserted with
+its payload unchanged until the transfer. No ready depends combinationally on
+the valid that it answers.
+
+Operations
+----------
+
+A request names an operation, a size and an element width, a byte address
+and a 256-bit data word. The address selects a 32-byte sector (req_addr[35:5],
+the 31-bit sector address) and an offset inside it (req_addr[4:0]). The
+addressed bytes are the ``size`` bytes starting at the offset.
+
+.. table:: Operation codes (req_op)
+
+   ===== ======= ===========================================================
+   code  name    new value of each element
+   ===== ======= ===========================================================
+   0     ADD     old + operand, modulo 2 to the element width
+   1     AND     old AND operand
+   2     OR      old OR operand
+   3     XOR     old XOR operand
+   4     SMIN    the smaller, as two's-complement numbers
+   5     SMAX    the larger, as two's-complement numbers
+   6     UMIN    the smaller, as unsigned numbers
+   7     UMAX    the larger, as unsigned numbers
+   8     SWAP    operand
+   9     CAS     see below
+   10-15 illegal
+   ===== ======= ===========================================================
+
+.. table:: Sizes and element widths
+
+   ============ ======== ===================================
+   field        value    meaning
+   ============ ======== ===================================
+   req_size     0        4 bytes
+   req_size     1        8 bytes
+   req_size     2        16 bytes
+   req_size     3        32 bytes
+   req_wide     0        32-bit elements
+   req_wide     1        64-bit elements
+   ============ ======== ===================================
+
+Elements are little-endian. A 32-bit element occupies bytes 4i to 4i+3 of
+the sector and a 64-bit element bytes 8i to 8i+7. Data is carried at its
+sector position: byte j of req_data (bits 8j+7 to 8j) is the operand byte
+for sector byte j, and bytes outside the addressed bytes are ignored.
+
+Compare-and-swap (CAS) works on 4, 8 or 16 bytes as one value. The compare
+value is carried at the addressed bytes' position, and the swap value at the
+same position in the other half of the sector (byte j of the swap value is
+req_data byte j XOR 16). If every addressed byte of the sector equals the
+compare value, the addressed bytes take the swap value. Otherwise the sector
+is unchanged.
+
+A request is illegal when any of these holds: req_op is 10 or more; req_size
+is 0 and req_wide is 1; req_op is CAS and req_size is 3 or req_wide is 1; the
+offset is not a multiple of the size. An illegal request gets a response with
+status ILLEGAL and touches no memory and no table entry.
+
+.. table:: Response status (rsp_status)
+
+   ===== ========= ==========================================================
+   code  name      meaning
+   ===== ========= ==========================================================
+   0     OKAY      executed; rsp_data holds the old value
+   1     ILLEGAL   not executed, see the rules above; rsp_data is zero
+   2     DISABLED  not executed, the slice that owns the sector is disabled;
+                   rsp_data is zero
+   3     (unused)  never returned
+   ===== ========= ==========================================================
+
+For OKAY, rsp_data holds the old value of the addressed bytes at their sector
+position and zero in every other byte. The old value is the sector's content
+immediately before this atomic was applied, so it includes every earlier
+atomic on the sector. For CAS the old value is returned whether or not the
+swap took place. The response carries the request's tag unchanged.
+
+Address map
+-----------
+
+The interleave setting (register INTERLEAVE, field SHIFT, 0 to 15) mirrors
+the memory controller's address map. The 5-bit pseudo-channel of a sector is
+``sector[SHIFT+4:SHIFT]``. Its upper three bits select the slice (slice k
+serves pseudo-channels 4k to 4k+3 and owns memory port memk_), and its lower
+two bits, the local pseudo-channel, select one of the slice's four credit
+pools. The hub passes the local pseudo-channel to the slice with the request
+(req_pchan), so the slice never decodes the address map itself. All requests
+to one sector therefore go to one slice and one pseudo-channel queue for as
+long as the setting holds.
+
+Top level ports
+---------------
+
+Every port belongs to core_clk unless the table says otherwise.
+
+.. table:: Fabric ports (fab0\_ and fab1\_, west edge)
+
+   ============== ===== ===== ===========================================
+   signal         dir   bits  function
+   ============== ===== ===== ===========================================
+   req_valid      in    1     request valid
+   req_ready      out   1     request accepted when high with req_valid
+   req_op         in    4     operation
+   req_size       in    2     size
+   req_wide       in    1     element width
+   req_addr       in    36    byte address
+   req_tag        in    10    returned with the response
+   req_data       in    256   operand, compare and swap values
+   rsp_valid      out   1     response valid
+   rsp_ready      in    1     response taken when high with rsp_valid
+   rsp_tag        out   10    tag of the request
+   rsp_status     out   2     status
+   rsp_data       out   256   old value
+   ============== ===== ===== ===========================================
+
+A response always leaves on the fabric port that accepted its request. The
+block places no rule on tag values. Each port accepts at most one request
+and returns at most one response per cycle.
+
+.. table:: Memory port of slice k (memk\_, south edge, mem0\_ at the west end)
+
+   ============== ===== ===== ===========================================
+   signal         dir   bits  function
+   ============== ===== ===== ===========================================
+   rd_valid       out   1     read request
+   rd_addr        out   31    sector address
+   rd_id          out   6     identifier, returned with the data
+   rd_credit      in    4     bit p returns one read credit of pool p
+   ret_valid      in    1     read data valid
+   ret_id         in    6     identifier of the read
+   ret_data       in    256   sector data
+   wr_valid       out   1     write request
+   wr_addr        out   31    sector address
+   wr_data        out   256   sector data
+   wr_mask        out   32    byte enables, bit j for byte j
+   wr_credit      in    4     bit p returns one write credit of pool p
+   ============== ===== ===== ===========================================
+
+The memory port has no ready signals. Each slice keeps, for each of its four
+local pseudo-channels, a pool of RD_CREDITS = 8 read credits and
+WR_CREDITS = 8 write credits, full at reset release. A read or write to a
+sector of local pseudo-channel p is sent only with a credit of pool p in hand
+and takes it. The controller returns a credit by a one-cycle pulse on bit p of
+rd_credit or wr_credit when the request leaves its queue. The controller
+returns exactly one ret_valid for each read, in any order, with the data that
+holds after every write sent earlier to the same pseudo-channel queue. A slice
+sends at most one read and one write per cycle. ret_id always names a read
+that is outstanding. rd_id values are chosen by the slice and are unique among
+its outstanding reads.
+
+.. table:: Register port (csr\_, north edge of the west leg, reg_clk)
+
+   ============== ===== ===== ===========================================
+   signal         dir   bits  function
+   ============== ===== ===== ===========================================
+   csr_req        in    1     access request, held until csr_ack
+   csr_write      in    1     1 for a write
+   csr_addr       in    8     byte address of a 32-bit register
+   csr_wdata      in    32    write data
+   csr_ack        out   1     one-cycle acknowledge
+   csr_rdata      out   32    read data, valid with csr_ack
+   csr_error      out   1     error, valid with csr_ack
+   ============== ===== ===== ===========================================
+
+The requester raises csr_req with csr_write, csr_addr and csr_wdata and holds
+them until csr_ack, which comes 1 to 4 reg_clk cycles later and lasts one
+cycle. csr_req must then be low for at least one cycle before the next
+request. An access to an address that is not in the map, or a write to a
+read-only register, is acknowledged with csr_error high and changes nothing.
+csr_rdata is zero for a write and with csr_error.
+
+.. table:: Clock, reset and test ports
+
+   ============== ===== ===== ===========================================
+   signal         dir   bits  function
+   ============== ===== ===== ===========================================
+   core_clk       in    1     850 MHz, west edge
+   core_rst_n     in    1     asynchronous active-low reset of core_clk
+   reg_clk        in    1     200 MHz, north edge
+   reg_rst_n      in    1     asynchronous active-low reset of reg_clk
+   scan_en        in    1     shift enable
+   test_mode      in    1     1 in every test mode
+   scan_in        in    9     one bit per chain
+   scan_out       out   9     one bit per chain
+   ============== ===== ===== ===========================================
+
+Chains 0 to 7 are clocked by core_clk and chain 8 by reg_clk. Chain k (k up
+to 7) runs through hub registers and then through the four chains of slice k.
+In functional operation scan_en and test_mode are held at 0.
+
+Registers
+---------
+
+.. table:: Register map (reg_clk)
+
+   ======= ============ ====== ============ ==================================
+   address name         access reset        fields
+   ======= ============ ====== ============ ==================================
+   0x00    ID           RO     0x414D4F01   identification
+   0x04    INTERLEAVE   RW     0x00000000   [3:0] SHIFT
+   0x08    SLICE_EN     RW     0x000000FF   [7:0] one enable per slice
+   0x0C    CONTROL      WO     (reads 0)    [0] DRAIN, write 1 to drain
+   0x10    STATUS       RO     see below    [0] BUSY, [1] READY
+   0x14    ERROR        RW1C   0x00000000   [7:0] ILLEGAL per slice,
+                                            [9:8] DISABLED per fabric port
+   ======= ============ ====== ============ ==================================
+
+Unused bits read 0 and ignore writes. CONTROL is write-only in the sense that
+it always reads 0. Writing 1 to a bit of ERROR clears it.
+
+A write to INTERLEAVE or SLICE_EN, or a write of 1 to CONTROL.DRAIN, starts an
+update. During an update the hub stops accepting fabric requests and waits
+until every earlier request has left its queues, every slice has reported
+slice_idle (every entry written back and every credit home) for longer than
+that signal's round trip, and only then applies the register values to the
+core side. STATUS.BUSY reads 1 from the acknowledge of the write until the
+update is applied, and fabric requests are accepted again in the cycle after.
+An update therefore also serves as a drain: when BUSY reads 0 again, every
+atomic accepted before the write has been executed, its response has been
+sent, and every sector that it changed has been written to memory and left
+the controller's queue. A write to INTERLEAVE, SLICE_EN or CONTROL while BUSY
+is 1 is acknowledged with csr_error and changes nothing.
+
+STATUS.READY is 1 once the core side holds the register values after a reset
+of either domain, and 0 while core_rst_n is asserted or an update after a
+reset is still to be applied.
+
+ERROR.ILLEGAL[k] is set when slice k answers a request with ILLEGAL, and
+ERROR.DISABLED[p] when the hub answers a request of fabric port p with
+DISABLED. A bit is set within 8 reg_clk cycles of the response. An event that
+occurs within 8 reg_clk cycles of a clear may be kept or lost.
+
+Ordering and collisions
+-----------------------
+
+The arrival order of the block is the order in which the fabric ports accept
+requests, with port 0 ahead of port 1 in the same cycle. Atomics on one sector
+execute in arrival order, and their responses on one fabric port leave in that
+order. Responses to atomics on different sectors, or to illegal and disabled
+requests, may leave in any order.
+
+.. table:: Outcomes where requests meet
+
+   ===================================== =====================================
+   case                                  outcome
+   ===================================== =====================================
+   two atomics on one sector, one port,  executed in arrival order; the second
+   any distance apart                    returns the value that the first
+                                         left
+   two atomics on one sector, both       port 0 executes first
+   ports, one cycle
+   port 0 holds a request for a stalled  a port-1 request for the same slice
+   slice                                 waits until the older port-0 request
+                                         has entered the slice's queue
+   atomic on a sector whose write-back   it stalls at the slice's input until
+   has started (entry WRITING)           the write has been sent, then the
+                                         sector is read again; the read
+                                         follows the write in the same
+                                         pseudo-channel queue, so it returns
+                                         the written data
+   atomic on a sector that is closed     it joins the same entry, and the
+   but not yet written (no credit)       sector is written once with both
+                                         changes
+   atomic on a sector whose entry has    as for WRITING: it waits for the
+   been open for OPEN_LIMIT cycles       write, then reads again
+   request to a disabled slice           DISABLED response from the hub,
+                                         memory untouched, order free
+   illegal request                       ILLEGAL response from the slice,
+                                         memory untouched, order free
+   change of INTERLEAVE or SLICE_EN      applied only after a full drain, so
+   in traffic                            no sector is ever served by two
+                                         slices or two pseudo-channel queues
+   ===================================== =====================================
+
+Every atomic's response may leave before its sector is written to memory.
+An ordinary access by a fabric master through the controller's own path is
+not ordered against atomics. A master that needs an atomic's result in memory
+writes CONTROL.DRAIN and waits until STATUS.BUSY reads 0. An entry that stays
+open because its sector is hit without pause is sealed after OPEN_LIMIT = 256
+to 384 cycles (see the table above), so every change reaches memory within a
+bounded time even without a drain.
+
+An entry whose byte mask is empty when it is written back (every operation
+on it was a CAS that failed) frees its entry without a write.
+
+Throughput and latency
+----------------------
+
+.. table:: Performance
+
+   ==================================== ===========================================
+   figure                               value
+   ==================================== ===========================================
+   fabric_atomics_per_cycle             2.0, both ports offering every cycle to
+                                        different slices, in a steady window
+   slice_accepts_per_cycle              1.0 for requests to staged or merging
+                                        sectors
+   staged_latency_cycles                7 or less for an atomic on a staged
+                                        sector with nothing ahead of it on that
+                                        sector (6 nominal)
+   ==================================== ===========================================
+
+Latency at the slice is counted from the cycle in which req_valid and
+req_ready are both high to the first cycle in which rsp_valid is high for
+that atomic, with rsp_ready held high. A sector is staged when its read data
+has returned, and merging while it holds a merge register. The 7-cycle bound
+holds when the spill register described in the specification's section on
+merge registers is free. An atomic behind its own sector's backlog waits one
+cycle for each operation ahead of it. An atomic on a sector that is not staged
+waits for the memory read.
+
+Slice ports
+-----------
+
+The slice's ports are those of the top's fabric and memory ports without the
+prefix, with these differences.
+
+.. table:: Slice-only ports
+
+   ============== ===== ===== ===========================================
+   signal         dir   bits  function
+   ============== ===== ===== ===========================================
+   core_clk       in    1     clock
+   rst_n          in    1     synchronous active-low reset
+   req_tag        in    11    fabric tag, bit 10 the fabric port
+   req_pchan      in    2     local pseudo-channel of the sector
+   rsp_tag        out   11    tag of the request
+   slice_idle     out   1     no entry, no operation, no response queued,
+                              every read and write credit home
+   err_event      out   1     one-cycle pulse for each ILLEGAL response
+                              that the slice queues
+   scan_en        in    1     shift enable
+   test_mode      in    1     test mode
+   scan_in        in    4     one bit per chain
+   scan_out       out   4     one bit per chain
+   ============== ===== ===== ===========================================
+
+The slice never returns DISABLED. It may hold req_ready low in any cycle
+(for a full operand queue or table, a stall on a WRITING or sealed entry, or a
+full response path), and it holds rsp_valid until rsp_ready. A slice accepts
+one request per cycle while its requests hit staged or merging sectors and
+free operand slots remain.
+
+Resets
+------
+
+Each clock domain has one asynchronous active-low reset input. Each raw reset
+passes a two-stage synchronizer, so both assertion and release take effect
+two cycles of its own clock after the input changes, and every register is
+reset synchronously. The core reset reaches the slices through two more
+pipeline stages. The controller's queues reset with core_rst_n.
+
+.. table:: Minimum reset lengths
+
+   ============ =============================================== ===========================
+   reset        minimum low time                                clocks that must run
+   ============ =============================================== ===========================
+   core_rst_n   16 core_clk cycles                              core_clk and reg_clk
+   reg_rst_n    8 reg_clk cycles                                reg_clk and core_clk
+   ============ =============================================== ===========================
+
+Both clocks must run for the whole minimum length, because each side of the
+register crossing must see the other's handshake signals settle.
+
+While core_rst_n is asserted, and for at least 4 cycles after it is released,
+fab*_req_ready and fab*_rsp_valid are low, memk_rd_valid and memk_wr_valid are
+low, and memk_ret_valid, memk_rd_credit and memk_wr_credit are ignored. Every
+atomic in flight is dropped without a response, and open entries are not
+written. The register block keeps its values. After release the core side
+takes the register values through an update (STATUS.READY rises) before the
+first fabric request is accepted, so a request offered in the first cycle after
+release is accepted once READY is 1. A core reset alone needs reg_clk running
+for that update.
+
+While reg_rst_n is asserted, csr_ack is low and the register block returns to
+its reset values. Traffic on the fabric and memory ports goes on. After release
+the reset values are applied to the core side by an update (with its drain), so
+the interleave returns to SHIFT 0 and every slice is enabled. A csr_req
+offered in the first reg_clk cycle after release is acknowledged normally.
+STATUS.BUSY reads 1 until that update is applied.
+
+With both resets asserted together the whole block starts anew.
+
+At the slice, rst_n does what core_rst_n does for that slice: req_ready and
+rsp_valid are low, rd_valid and wr_valid are low, and ret_valid and credit
+pulses are ignored while it is low. At release every pool is full, and req_ready may rise in the first cycle after
+release.
