@@ -1,0 +1,1 @@
+SIM_RUN = $(SIM_TOOL) sim --threads $(THREADS)

@@ -1,0 +1,3 @@
+# The top's cells take about a fifth of its free area, so setup repair after
+# placement may spend far more area per picosecond than the default allows.
+set_opt_config -area_per_period 20
