@@ -1,0 +1,1059 @@
+`timescale 1ns/1ps
+
+module amo_slice_tb;
+
+  import amo_ref_pkg::*;
+
+  typedef struct {
+    int           op;
+    int           size;
+    bit           wide;
+    logic [35:0]  addr;
+    logic [255:0] data;
+    int           port;
+    int           tag;
+    bit           cas_match;
+    bit           measure;
+    longint       not_before;
+  } request_t;
+
+  real    period_ns = 1.176;
+  string  test = "random";
+  int     seed = 1;
+  longint cycle = 0;
+  longint watchdog_cycles = 150000;
+
+  logic core_clk = 1'b0;
+  logic rst_n = 1'b0;
+
+  // slice ports
+  logic         req_valid = 1'b0;
+  logic         req_ready;
+  logic [3:0]   req_op = '0;
+  logic [1:0]   req_size = '0;
+  logic         req_wide = 1'b0;
+  logic [35:0]  req_addr = '0;
+  logic [10:0]  req_tag = '0;
+  logic [1:0]   req_pchan = '0;
+  logic [255:0] req_data = '0;
+  logic         rsp_valid;
+  logic         rsp_ready = 1'b1;
+  logic [10:0]  rsp_tag;
+  logic [1:0]   rsp_status;
+  logic [255:0] rsp_data;
+  logic         rd_valid;
+  logic [30:0]  rd_addr;
+  logic [5:0]   rd_id;
+  logic [3:0]   rd_credit;
+  logic         ret_valid;
+  logic [5:0]   ret_id;
+  logic [255:0] ret_data;
+  logic         wr_valid;
+  logic [30:0]  wr_addr;
+  logic [255:0] wr_data;
+  logic [31:0]  wr_mask;
+  logic [3:0]   wr_credit;
+  logic         slice_idle;
+  logic         err_event;
+  logic [3:0]   scan_out;
+
+  // memory controller settings
+  logic [3:0] hold_reads = '0;
+  logic [3:0] hold_writes = '0;
+  logic       hold_returns = 1'b0;
+  logic       noise_in_reset = 1'b0;
+  int         latency_min = 4;
+  int         latency_max = 24;
+  int         return_spread = 6;
+  logic       mem_quiet;
+
+  amo_slice dut (
+    .core_clk   (core_clk),
+    .rst_n      (rst_n),
+    .scan_en    (1'b0),
+    .test_mode  (1'b0),
+    .scan_in    (4'b0),
+    .scan_out   (scan_out),
+    .req_valid  (req_valid),
+    .req_ready  (req_ready),
+    .req_op     (req_op),
+    .req_size   (req_size),
+    .req_wide   (req_wide),
+    .req_addr   (req_addr),
+    .req_tag    (req_tag),
+    .req_pchan  (req_pchan),
+    .req_data   (req_data),
+    .rsp_valid  (rsp_valid),
+    .rsp_ready  (rsp_ready),
+    .rsp_tag    (rsp_tag),
+    .rsp_status (rsp_status),
+    .rsp_data   (rsp_data),
+    .rd_valid   (rd_valid),
+    .rd_addr    (rd_addr),
+    .rd_id      (rd_id),
+    .rd_credit  (rd_credit),
+    .ret_valid  (ret_valid),
+    .ret_id     (ret_id),
+    .ret_data   (ret_data),
+    .wr_valid   (wr_valid),
+    .wr_addr    (wr_addr),
+    .wr_data    (wr_data),
+    .wr_mask    (wr_mask),
+    .wr_credit  (wr_credit),
+    .slice_idle (slice_idle),
+    .err_event  (err_event)
+  );
+
+  amo_mem_model u_mem (
+    .core_clk       (core_clk),
+    .rst_n          (rst_n),
+    .shift          (4'd0),
+    .hold_reads     (hold_reads),
+    .hold_writes    (hold_writes),
+    .hold_returns   (hold_returns),
+    .noise_in_reset (noise_in_reset),
+    .latency_min    (latency_min),
+    .latency_max    (latency_max),
+    .return_spread  (return_spread),
+    .quiet          (mem_quiet),
+    .rd_valid       (rd_valid),
+    .rd_addr        (rd_addr),
+    .rd_id          (rd_id),
+    .rd_credit      (rd_credit),
+    .ret_valid      (ret_valid),
+    .ret_id         (ret_id),
+    .ret_data       (ret_data),
+    .wr_valid       (wr_valid),
+    .wr_addr        (wr_addr),
+    .wr_data        (wr_data),
+    .wr_mask        (wr_mask),
+    .wr_credit      (wr_credit)
+  );
+
+  // clock
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) core_clk = ~core_clk;
+  end
+
+  amo_ref_model model;
+
+  request_t drive_queue[$];
+  bit       head_on_port = 0;
+  request_t presented;
+  bit       tag_used[2][1024];
+  int       tag_cursor = 0;
+
+  // monitor state
+  bit       reset_acted = 0;
+  bit       rst_n_last = 0;
+  longint   last_accept = 0;
+  int       accepted_total = 0;
+  int       illegal_accepted = 0;
+  int       err_events = 0;
+  int       idle_run = 0;
+  bit       rsp_stalled = 0;
+  logic [10:0]  rsp_tag_last;
+  logic [1:0]   rsp_status_last;
+  logic [255:0] rsp_data_last;
+  longint   measure_start[int];
+  int       latency_max_seen = 0;
+  int       latency_samples = 0;
+  logic [30:0] id_sector[64];
+  bit       staged[logic [30:0]];
+  int       writes_of_sector[logic [30:0]];
+  int       answers_of_sector[logic [30:0]];
+  longint   first_write_of_sector[logic [30:0]];
+  longint   accept_window_first = -1;
+  longint   accept_window_last = -1;
+  int       accept_window_count = 0;
+  bit       accept_window_open = 0;
+
+  // sampling at the rising edge
+  always @(posedge core_clk) begin
+    longint started;
+    int port;
+    int status;
+    int latency;
+
+    cycle = cycle + 1;
+    now = cycle;
+
+    if (cycle > watchdog_cycles) begin
+      fail($sformatf("watchdog: run still going after %0d cycles", watchdog_cycles));
+      pass_or_fail("amo_slice_tb");
+      $finish;
+    end
+
+    if (!rst_n_last && reset_acted) begin
+      check_count++;
+      if (req_ready !== 1'b0 || rsp_valid !== 1'b0 || rd_valid !== 1'b0 || wr_valid !== 1'b0)
+        fail($sformatf("reset: req_ready %b rsp_valid %b rd_valid %b wr_valid %b, all must be low",
+                       req_ready, rsp_valid, rd_valid, wr_valid));
+    end
+
+    if (rst_n && rst_n_last && reset_acted) begin
+      if ($isunknown({req_ready, rsp_valid, rd_valid, wr_valid, slice_idle, err_event}))
+        fail("control output unknown after reset");
+
+      // request port
+      if (req_valid && req_ready) begin
+        port = int'(req_tag[10]);
+        status = model.accept(port, int'(req_tag[9:0]), int'(req_op), int'(req_size), req_wide,
+                              req_addr, req_data, 1'b0, cycle);
+        if (status == STATUS_ILLEGAL) illegal_accepted++;
+        if (drive_queue.size() > 0 && drive_queue[0].measure)
+          measure_start[amo_ref_pkg::tag_key(port, int'(req_tag[9:0]))] = cycle;
+        if (drive_queue.size() > 0) drive_queue.delete(0);
+        head_on_port = 0;
+        last_accept = cycle;
+        accepted_total++;
+        if (accept_window_open) begin
+          if (accept_window_first < 0) accept_window_first = cycle;
+          accept_window_last = cycle;
+          accept_window_count++;
+        end
+      end
+
+      // response port
+      if (rsp_stalled) begin
+        check_count++;
+        if (!rsp_valid || rsp_tag !== rsp_tag_last || rsp_status !== rsp_status_last || rsp_data !== rsp_data_last)
+          fail("rsp_valid dropped or its payload changed before rsp_ready");
+      end
+      rsp_stalled = rsp_valid && !rsp_ready;
+      rsp_tag_last = rsp_tag;
+      rsp_status_last = rsp_status;
+      rsp_data_last = rsp_data;
+      if (rsp_valid && rsp_ready) begin
+        port = int'(rsp_tag[10]);
+        started = model.respond(port, int'(rsp_tag[9:0]), int'(rsp_status), rsp_data, cycle);
+        tag_used[port][rsp_tag[9:0]] = 0;
+        if (!answers_of_sector.exists(model.last_sector)) answers_of_sector[model.last_sector] = 0;
+        answers_of_sector[model.last_sector] = answers_of_sector[model.last_sector] + 1;
+        if (measure_start.exists(amo_ref_pkg::tag_key(port, int'(rsp_tag[9:0])))) begin
+          latency = int'(cycle - measure_start[amo_ref_pkg::tag_key(port, int'(rsp_tag[9:0]))]);
+          measure_start.delete(amo_ref_pkg::tag_key(port, int'(rsp_tag[9:0])));
+          latency_samples++;
+          if (latency > latency_max_seen) latency_max_seen = latency;
+        end
+      end
+
+      if (err_event) err_events++;
+      if (err_events > illegal_accepted)
+        fail($sformatf("err_event pulse %0d with only %0d illegal requests accepted", err_events, illegal_accepted));
+
+      // memory port
+      if (rd_valid) begin
+        id_sector[rd_id] = rd_addr;
+        staged[rd_addr] = 0;
+      end
+      if (ret_valid) staged[id_sector[ret_id]] = 1;
+      if (wr_valid) begin
+        model.check_write(wr_addr, wr_mask);
+        staged[wr_addr] = 0;
+        if (!writes_of_sector.exists(wr_addr)) begin
+          writes_of_sector[wr_addr] = 0;
+          first_write_of_sector[wr_addr] = cycle;
+        end
+        writes_of_sector[wr_addr] = writes_of_sector[wr_addr] + 1;
+      end
+
+      // idle must mean nothing in flight
+      idle_run = slice_idle ? idle_run + 1 : 0;
+      if (idle_run >= 4 && cycle - last_accept > 16) begin
+        check_count++;
+        if (model.outstanding() != 0)
+          fail($sformatf("slice_idle high with %0d responses still due", model.outstanding()));
+        if (!mem_quiet)
+          fail("slice_idle high while the memory controller still holds requests or returns");
+      end
+    end
+
+    if (!rst_n) reset_acted = 1;
+    rst_n_last = rst_n;
+    drive();
+    req_valid <= head_on_port;
+    if (head_on_port) begin
+      req_op <= 4'(presented.op);
+      req_size <= 2'(presented.size);
+      req_wide <= presented.wide;
+      req_addr <= presented.addr;
+      req_tag <= {1'(presented.port), 10'(presented.tag)};
+      req_pchan <= presented.addr[6:5];
+      req_data <= presented.data;
+    end else begin
+      req_op <= 4'($urandom);
+      req_addr <= {$urandom, 4'($urandom)};
+      req_data <= {8{$urandom}};
+    end
+  end
+
+  // inputs change just after the edge that sampled them
+  task automatic drive();
+    request_t head;
+    sector_t current;
+    if (!rst_n) begin
+      head_on_port = 0;
+    end else if (!head_on_port && drive_queue.size() > 0 && cycle >= drive_queue[0].not_before) begin
+      head = drive_queue[0];
+      head.tag = new_tag(head.port);
+      if (head.op == OP_CAS && head.cas_match) begin
+        // compare with what the sector will hold when this request executes
+        current = model.golden.read(head.addr[35:5]);
+        for (int j = 0; j < 32; j++)
+          if (j >= int'(head.addr[4:0]) && j < int'(head.addr[4:0]) + size_bytes(head.size))
+            head.data[8*j +: 8] = current[8*j +: 8];
+      end
+      drive_queue[0] = head;
+      head_on_port = 1;
+    end
+    if (head_on_port) presented = drive_queue[0];
+  endtask
+
+  // request helpers
+
+  function automatic int new_tag(int port);
+    for (int i = 0; i < 1024; i++) begin
+      tag_cursor = (tag_cursor + 1) % 1024;
+      if (!tag_used[port][tag_cursor]) begin
+        tag_used[port][tag_cursor] = 1;
+        return tag_cursor;
+      end
+    end
+    fail("bench ran out of tags");
+    return 0;
+  endfunction
+
+  function automatic logic [255:0] random_data();
+    logic [255:0] value;
+    int pattern;
+    for (int i = 0; i < 8; i++) begin
+      pattern = $urandom % 8;
+      case (pattern)
+        0: value[32*i +: 32] = 32'h0;
+        1: value[32*i +: 32] = 32'hffffffff;
+        2: value[32*i +: 32] = 32'h80000000;
+        3: value[32*i +: 32] = 32'h7fffffff;
+        4: value[32*i +: 32] = 32'h1;
+        default: value[32*i +: 32] = $urandom;
+      endcase
+    end
+    return value;
+  endfunction
+
+  logic [30:0] region = '0;
+
+  function automatic logic [30:0] sector_of(int index, int pool);
+    return region + 31'(index << 2) + 31'(pool);
+  endfunction
+
+  function automatic request_t make(int op, int size, bit wide, logic [30:0] sector, int offset);
+    request_t r;
+    r.op = op;
+    r.size = size;
+    r.wide = wide;
+    r.addr = {sector, 5'(offset)};
+    r.data = random_data();
+    r.port = $urandom % 2;
+    r.tag = -1;
+    r.cas_match = 0;
+    r.measure = 0;
+    r.not_before = 0;
+    return r;
+  endfunction
+
+  function automatic request_t random_legal(logic [30:0] sector);
+    int op;
+    int size;
+    bit wide;
+    request_t r;
+    op = $urandom % 10;
+    if (op == OP_CAS) begin
+      size = $urandom % 3;
+      wide = 0;
+    end else begin
+      size = $urandom % 4;
+      wide = (size == 0) ? 0 : $urandom % 2;
+    end
+    r = make(op, size, wide, sector, ($urandom % (32 / size_bytes(size))) * size_bytes(size));
+    r.cas_match = ($urandom % 5) < 3;
+    return r;
+  endfunction
+
+  function automatic request_t random_illegal(logic [30:0] sector);
+    request_t r;
+    int kind;
+    kind = $urandom % 5;
+    case (kind)
+      0: r = make(10 + $urandom % 6, $urandom % 4, $urandom % 2, sector, 0);
+      1: r = make($urandom % 10, 0, 1, sector, 4 * ($urandom % 8));
+      2: r = make(OP_CAS, 3, $urandom % 2, sector, 0);
+      3: r = make(OP_CAS, 1 + $urandom % 2, 1, sector, 0);
+      default: r = make($urandom % 10, 1 + $urandom % 3, 0, sector, 4 + 8 * ($urandom % 3));
+    endcase
+    return r;
+  endfunction
+
+  task automatic push(request_t r);
+    drive_queue.push_back(r);
+  endtask
+
+  task automatic cycles(int count);
+    repeat (count) @(negedge core_clk);
+  endtask
+
+  task automatic wait_drained(int limit);
+    longint start;
+    start = cycle;
+    while (drive_queue.size() > 0 || model.outstanding() > 0) begin
+      if (cycle - start > limit) begin
+        fail($sformatf("%0d requests not sent and %0d responses missing after %0d cycles",
+                       drive_queue.size(), model.outstanding(), limit));
+        return;
+      end
+      @(negedge core_clk);
+    end
+  endtask
+
+  task automatic wait_idle(int limit);
+    longint start;
+    int steady;
+    start = cycle;
+    steady = 0;
+    while (steady < 8) begin
+      if (drive_queue.size() == 0 && model.outstanding() == 0 && mem_quiet && slice_idle === 1'b1)
+        steady++;
+      else
+        steady = 0;
+      if (cycle - start > limit) begin
+        fail($sformatf("slice not idle after %0d cycles: %0d queued, %0d responses due, memory quiet %b, slice_idle %b",
+                       limit, drive_queue.size(), model.outstanding(), mem_quiet, slice_idle));
+        return;
+      end
+      @(negedge core_clk);
+    end
+  endtask
+
+  task automatic apply_reset(int length);
+    rst_n = 1'b0;
+    drive_queue.delete();
+    head_on_port = 0;
+    cycles(length);
+    model.drop_all();
+    measure_start.delete();
+    for (int p = 0; p < 2; p++)
+      for (int t = 0; t < 1024; t++) tag_used[p][t] = 0;
+    illegal_accepted = 0;
+    err_events = 0;
+    rst_n = 1'b1;
+  endtask
+
+  task automatic final_check(string label);
+    hold_reads = '0;
+    hold_writes = '0;
+    hold_returns = 1'b0;
+    wait_idle(20000);
+    void'(model.compare_memory(label));
+    check_count++;
+    if (err_events != illegal_accepted)
+      fail($sformatf("%s: %0d err_event pulses for %0d illegal requests", label, err_events, illegal_accepted));
+  endtask
+
+  // the pool's write credits run out behind held writes
+  task automatic starve_write_credits(int pool, int first_index);
+    hold_writes[pool] = 1'b1;
+    for (int i = 0; i < WR_CREDITS; i++)
+      push(make(OP_ADD, 0, 0, sector_of(first_index + i, pool), 0));
+    wait_drained(4000);
+    cycles(40);
+  endtask
+
+  // tests
+
+  task automatic test_ops();
+    logic [30:0] sectors[12];
+    request_t r;
+    int bytes;
+    for (int i = 0; i < 12; i++) sectors[i] = sector_of(i, i % 4);
+    for (int op = 0; op < 9; op++)
+      for (int size = 0; size < 4; size++)
+        for (int wide = 0; wide < 2; wide++) begin
+          if (size == 0 && wide == 1) continue;
+          bytes = size_bytes(size);
+          for (int offset = 0; offset < 32; offset += bytes) begin
+            push(make(op, size, wide, sectors[$urandom % 12], offset));
+            if ($urandom % 4 == 0) cycles($urandom % 8);
+          end
+        end
+    wait_drained(10000);
+    for (int size = 0; size < 3; size++)
+      for (int offset = 0; offset < 32; offset += size_bytes(size))
+        for (int hit = 0; hit < 2; hit++) begin
+          r = make(OP_CAS, size, 0, sectors[$urandom % 12], offset);
+          r.cas_match = hit;
+          push(r);
+          if (hit == 0) begin
+            r = make(OP_CAS, size, 0, sectors[$urandom % 12], offset);
+            r.cas_match = 1;
+            r.data = ~r.data;
+            push(r);
+          end
+        end
+    wait_drained(10000);
+    for (int op = 10; op < 16; op++) push(make(op, $urandom % 4, $urandom % 2, sectors[$urandom % 12], 0));
+    for (int op = 0; op < 10; op++) push(make(op, 0, 1, sectors[$urandom % 12], 0));
+    push(make(OP_CAS, 3, 0, sectors[0], 0));
+    push(make(OP_CAS, 3, 1, sectors[1], 0));
+    push(make(OP_CAS, 1, 1, sectors[2], 8));
+    push(make(OP_CAS, 2, 1, sectors[3], 16));
+    for (int size = 1; size < 4; size++)
+      for (int offset = 4; offset < 32; offset += 4)
+        if (offset % size_bytes(size) != 0) push(make($urandom % 10, size, size > 0 ? $urandom % 2 : 0, sectors[$urandom % 12], offset));
+    for (int i = 0; i < 200; i++) begin
+      if ($urandom % 3 == 0) push(random_illegal(sectors[$urandom % 12]));
+      else push(random_legal(sectors[$urandom % 12]));
+    end
+    wait_drained(20000);
+  endtask
+
+  // same-sector requests d cycles apart, optionally under a stream of read returns
+  task automatic pair(int distance, int variant, bit with_returns, int index);
+    logic [30:0] sector;
+    request_t first;
+    request_t second;
+    longint start;
+    sector = sector_of(100 + index, index % 4);
+    if (variant == 1) begin
+      push(make(OP_ADD, 0, 0, sector, 0));
+      wait_drained(2000);
+    end
+    if (variant == 2) begin
+      starve_write_credits(index % 4, 200 + 10 * index);
+      push(make(OP_ADD, 0, 0, sector, 0));
+      wait_drained(2000);
+      cycles(10);
+    end
+    if (with_returns) begin
+      hold_returns = 1'b1;
+      for (int i = 0; i < 6; i++) push(make(OP_XOR, 1, 0, sector_of(400 + 8 * index + i, (index + 1 + i) % 4), 0));
+      while (drive_queue.size() > 0) cycles(1);
+      cycles(latency_max + 4);
+    end
+    start = cycle + 2;
+    first = random_legal(sector);
+    second = random_legal(sector);
+    first.not_before = start;
+    second.not_before = start + distance;
+    push(first);
+    push(second);
+    if (with_returns) begin
+      cycles(1 + index % 3);
+      hold_returns = 1'b0;
+    end
+    wait_drained(4000);
+    hold_writes = '0;
+    wait_idle(4000);
+  endtask
+
+  task automatic test_pairs();
+    int index;
+    latency_min = 2;
+    latency_max = 6;
+    return_spread = 0;
+    index = 0;
+    for (int variant = 0; variant < 3; variant++)
+      for (int with_returns = 0; with_returns < 2; with_returns++)
+        for (int distance = 1; distance <= 4; distance++) begin
+          pair(distance, variant, with_returns, index);
+          index++;
+        end
+
+    // bursts on one sector
+    for (int burst = 0; burst < 4; burst++) begin
+      for (int i = 0; i < 16; i++) push(random_legal(sector_of(600 + burst, burst)));
+      if (burst % 2 == 1) push(random_legal(sector_of(610 + burst, burst)));
+      wait_drained(4000);
+    end
+    for (int i = 0; i < 64; i++) push(random_legal(sector_of(620 + $urandom % 2, 1)));
+    wait_drained(4000);
+  endtask
+
+  // staged sectors kept open behind starved write credits of pool 1
+  task automatic round_robin(int count, int requests, output real rate);
+    logic [30:0] sectors[8];
+    starve_write_credits(1, 700 + 20 * count);
+    for (int i = 0; i < count; i++) begin
+      sectors[i] = sector_of(760 + 20 * count + i, 1);
+      push(make(OP_OR, 0, 0, sectors[i], 0));
+    end
+    wait_drained(4000);
+    hold_returns = 1'b1;
+    return_spread = 80;
+    for (int i = 0; i < 12; i++) push(make(OP_ADD, 1, 1, sector_of(800 + 20 * count + i, 2 + i % 2), 8));
+    while (drive_queue.size() > 0) cycles(1);
+    cycles(latency_max + 4);
+    hold_returns = 1'b0;
+    accept_window_first = -1;
+    accept_window_count = 0;
+    accept_window_open = 1;
+    for (int i = 0; i < requests; i++) push(random_legal(sectors[i % count]));
+    wait_drained(8000);
+    accept_window_open = 0;
+    rate = real'(accept_window_count) / real'(accept_window_last - accept_window_first + 1);
+    $display("round robin over %0d staged sectors: %0d requests in %0d cycles", count,
+             accept_window_count, accept_window_last - accept_window_first + 1);
+    return_spread = 6;
+    hold_writes = '0;
+    wait_idle(8000);
+  endtask
+
+  task automatic test_workload();
+    real rate4;
+    real rate8;
+    logic [30:0] hot[16];
+    for (int i = 0; i < 16; i++) hot[i] = sector_of(i, i % 4);
+    latency_min = 8;
+    latency_max = 40;
+    for (int i = 0; i < 3000; i++) begin
+      if ($urandom % 100 < 2) push(random_illegal(hot[$urandom % 16]));
+      else if ($urandom % 100 < 60) push(random_legal(hot[$urandom % 16]));
+      else push(random_legal(sector_of(1000 + $urandom % 4000, $urandom % 4)));
+      if ($urandom % 10 == 0) cycles(1);
+    end
+    wait_drained(20000);
+    latency_min = 4;
+    latency_max = 12;
+    round_robin(4, 180, rate4);
+    round_robin(8, 180, rate8);
+    $display("FIGURE slice_accepts_per_cycle %0.3f", rate4 < rate8 ? rate4 : rate8);
+  endtask
+
+  // backlog on one sector while single atomics run on other staged sectors
+  task automatic test_hotspot();
+    logic [30:0] hot;
+    logic [30:0] lone[4];
+    request_t r;
+    int sent;
+    latency_min = 4;
+    latency_max = 10;
+    return_spread = 0;
+    for (int round = 0; round < 4; round++) begin
+      starve_write_credits(1, 2000 + 40 * round);
+      for (int i = 0; i < 4; i++) begin
+        lone[i] = sector_of(2020 + 40 * round + i, 1);
+        push(make(OP_OR, 0, 0, lone[i], 0));
+      end
+      wait_drained(4000);
+      hot = sector_of(2030 + 40 * round, 0);
+      hold_reads[0] = 1'b1;
+      for (int i = 0; i < 24 + 4 * round; i++) push(random_legal(hot));
+      while (drive_queue.size() > 0) cycles(1);
+      cycles(4);
+      hold_reads[0] = 1'b0;
+      sent = 0;
+      // lone sectors stay below the seal age, because a sealed entry could not be written here
+      for (int step = 0; step < 24; step++) begin
+        // the hot sector keeps arriving while each lone sector has one atomic at a time
+        if (drive_queue.size() == 0) begin
+          if (step % 2 == 0) push(random_legal(hot));
+          for (int i = 0; i < 4; i++) begin
+            if (!staged.exists(lone[i]) || !staged[lone[i]]) fail($sformatf("lone sector 0x%0h is not staged", lone[i]));
+          end
+          r = random_legal(lone[step % 4]);
+          r.measure = 1;
+          push(r);
+          sent++;
+        end
+        cycles(3 + $urandom % 4);
+      end
+      wait_drained(4000);
+      hold_writes = '0;
+      wait_idle(4000);
+    end
+    // a backlog is still served while other staged sectors take the first choice every cycle
+    for (int round = 0; round < 2; round++) begin
+      logic [30:0] ring[6];
+      int served;
+      starve_write_credits(1, 2400 + 40 * round);
+      for (int i = 0; i < 6; i++) begin
+        ring[i] = sector_of(2420 + 40 * round + i, 1);
+        push(make(OP_OR, 0, 0, ring[i], 0));
+      end
+      wait_drained(4000);
+      hot = sector_of(2430 + 40 * round, 0);
+      hold_reads[0] = 1'b1;
+      for (int i = 0; i < 20; i++) push(random_legal(hot));
+      while (drive_queue.size() > 0) cycles(1);
+      cycles(4);
+      if (!answers_of_sector.exists(hot)) answers_of_sector[hot] = 0;
+      served = answers_of_sector[hot];
+      for (int i = 0; i < 180; i++) push(random_legal(ring[i % 6]));
+      cycles(2);
+      hold_reads[0] = 1'b0;
+      while (drive_queue.size() > 0) cycles(1);
+      $display("backlog of 20 answered %0d times during 180 first-choice atomics", answers_of_sector[hot] - served);
+      check_count++;
+      if (answers_of_sector[hot] - served < 2)
+        fail($sformatf("backlog answered %0d times in %0d cycles of first-choice traffic",
+                       answers_of_sector[hot] - served, 180));
+      wait_drained(4000);
+      hold_writes = '0;
+      wait_idle(4000);
+    end
+
+    $display("staged latency over %0d atomics", latency_samples);
+    if (latency_samples == 0) fail("no staged latency was measured");
+    $display("FIGURE staged_latency_cycles %0d", latency_max_seen);
+  endtask
+
+  // write credits starved around a closing entry, a request at each offset to the commit
+  task automatic test_credits();
+    logic [30:0] sector;
+    request_t r;
+    latency_min = 2;
+    latency_max = 4;
+    return_spread = 0;
+    for (int offset = -3; offset <= 8; offset++) begin
+      starve_write_credits(0, 3000 + 20 * (offset + 3));
+      sector = sector_of(3010 + 20 * (offset + 3), 0);
+      push(random_legal(sector));
+      wait_drained(2000);
+      cycles(12);
+      r = random_legal(sector);
+      r.not_before = cycle + 1 + (offset + 3);
+      push(r);
+      cycles(3);
+      hold_writes[0] = 1'b0;
+      cycles(1);
+      hold_writes[0] = 1'b1;
+      if ($urandom % 2) push(random_legal(sector));
+      cycles(20);
+      hold_writes = '0;
+      wait_drained(3000);
+      wait_idle(4000);
+    end
+
+    // read credits of one pool held at zero, the other pools go on
+    latency_min = 4;
+    latency_max = 20;
+    hold_reads[1] = 1'b1;
+    for (int i = 0; i < 14; i++) push(random_legal(sector_of(3400 + i, 1)));
+    for (int i = 0; i < 18; i++) push(random_legal(sector_of(3420 + i, (i % 3 == 0) ? 0 : (i % 3 == 1) ? 2 : 3)));
+    while (drive_queue.size() > 0) cycles(1);
+    cycles(250);
+    check_count++;
+    if (model.outstanding() != 14)
+      fail($sformatf("%0d atomics unanswered with only the 14 of pool 1 waiting for read credits", model.outstanding()));
+    for (int i = 0; i < 20; i++) push(random_legal(sector_of(3400 + $urandom % 40, $urandom % 4)));
+    cycles(100);
+    hold_reads[1] = 1'b0;
+    wait_drained(4000);
+    hold_reads = 4'hf;
+    for (int i = 0; i < 40; i++) push(random_legal(sector_of(3500 + $urandom % 48, $urandom % 4)));
+    cycles(300);
+    hold_reads = '0;
+    wait_drained(6000);
+  endtask
+
+  task automatic test_reset();
+    logic [30:0] sector;
+    noise_in_reset = 1'b1;
+    latency_min = 10;
+    latency_max = 40;
+    for (int round = 0; round < 5; round++) begin
+      for (int i = 0; i < 60 + 20 * round; i++) begin
+        if ($urandom % 20 == 0) push(random_illegal(sector_of($urandom % 16, $urandom % 4)));
+        else push(random_legal(sector_of($urandom % 40, $urandom % 4)));
+      end
+      if (round == 2) hold_writes = 4'hf;
+      if (round == 3) hold_returns = 1'b1;
+      cycles(40 + 17 * round);
+      apply_reset(16 + round);
+      hold_writes = '0;
+      hold_returns = 1'b0;
+      // an access in the first cycle after release
+      sector = sector_of($urandom % 40, $urandom % 4);
+      push(random_legal(sector));
+      push(random_legal(sector));
+      wait_idle(4000);
+      void'(model.compare_memory($sformatf("after reset %0d", round)));
+    end
+  endtask
+
+  task automatic test_backpressure();
+    latency_min = 4;
+    latency_max = 30;
+    for (int i = 0; i < 1500; i++) begin
+      if ($urandom % 50 == 0) push(random_illegal(sector_of($urandom % 16, $urandom % 4)));
+      else push(random_legal(sector_of($urandom % 24, $urandom % 4)));
+    end
+    fork
+      wait_drained(40000);
+      begin
+        while (drive_queue.size() > 0 || model.outstanding() > 0) begin
+          case ($urandom % 4)
+            0: rsp_ready = 1'b0;
+            1: rsp_ready = 1'b1;
+            default: rsp_ready = $urandom % 2;
+          endcase
+          if ($urandom % 200 == 0) begin
+            rsp_ready = 1'b0;
+            cycles(100);
+          end
+          cycles(1);
+        end
+        rsp_ready = 1'b1;
+      end
+    join
+    rsp_ready = 1'b1;
+
+    // responses waiting at the port keep slice_idle low
+    wait_idle(4000);
+    rsp_ready = 1'b0;
+    for (int i = 0; i < 6; i++) push(random_legal(sector_of(4000 + i, i % 4)));
+    cycles(300);
+    check_count++;
+    if (slice_idle !== 1'b0) fail("slice_idle high while responses wait for rsp_ready");
+    rsp_ready = 1'b1;
+    wait_drained(2000);
+  endtask
+
+  task automatic test_seal();
+    logic [30:0] sector;
+    longint start;
+    latency_min = 4;
+    latency_max = 12;
+    for (int round = 0; round < 2; round++) begin
+      sector = sector_of(5000 + round, round);
+      start = cycle;
+      for (int i = 0; i < 900; i++) begin
+        if (round == 0 || $urandom % 3 == 0) push(random_legal(sector));
+        else push(random_legal(sector_of(5100 + $urandom % 8, $urandom % 4)));
+      end
+      wait_drained(6000);
+      check_count++;
+      if (!writes_of_sector.exists(sector))
+        fail($sformatf("sector 0x%0h hit without pause was never written", sector));
+      else if (first_write_of_sector[sector] - start > OPEN_LIMIT_MAX + 100)
+        fail($sformatf("sector 0x%0h hit without pause was first written %0d cycles after its first atomic",
+                       sector, first_write_of_sector[sector] - start));
+      else
+        $display("open sector first written %0d cycles after its first atomic, %0d writes",
+                 first_write_of_sector[sector] - start, writes_of_sector[sector]);
+      wait_idle(4000);
+    end
+  endtask
+
+  task automatic test_random();
+    latency_min = 2 + $urandom % 8;
+    latency_max = latency_min + $urandom % 60;
+    return_spread = $urandom % 20;
+    for (int i = 0; i < 2500; i++) begin
+      if ($urandom % 30 == 0) push(random_illegal(sector_of($urandom % 64, $urandom % 4)));
+      else push(random_legal(sector_of($urandom % 64, $urandom % 4)));
+      if ($urandom % 200 == 0) hold_writes = 4'($urandom);
+      if ($urandom % 200 == 0) hold_writes = '0;
+      if ($urandom % 150 == 0) hold_returns = ~hold_returns;
+      if ($urandom % 150 == 0) hold_reads = ($urandom % 2) ? 4'($urandom) : 4'h0;
+      rsp_ready = ($urandom % 8) != 0;
+      if ($urandom % 4 == 0) cycles(1 + $urandom % 3);
+    end
+    hold_writes = '0;
+    hold_returns = 1'b0;
+    hold_reads = '0;
+    rsp_ready = 1'b1;
+    wait_drained(30000);
+  endtask
+
+  // replay of stimulus files: "<cycle> req <op> <size> <wide> <addr> <data>",
+  // "<cycle> hold_wr_credits <0|1>", "<cycle> hold_returns <0|1>"
+  function automatic string clean_line(string line, bit hex_fields);
+    string result;
+    int stop;
+    result = "";
+    stop = line.len();
+    for (int i = 0; i < line.len(); i++)
+      if (line.getc(i) == "#") begin
+        stop = i;
+        break;
+      end
+    for (int i = 0; i < stop; i++) begin
+      if (hex_fields && (line.getc(i) == "0") && (i + 1 < stop) && (line.getc(i + 1) == "x" || line.getc(i + 1) == "X")
+          && (i == 0 || line.getc(i - 1) == " " || line.getc(i - 1) == "\t")) begin
+        i++;
+        continue;
+      end
+      if (line.getc(i) == 8'd10 || line.getc(i) == 8'd13) continue;
+      result = {result, string'(line.getc(i))};
+    end
+    return result;
+  endfunction
+
+  function automatic bit blank(string line);
+    for (int i = 0; i < line.len(); i++)
+      if (line.getc(i) != " " && line.getc(i) != "\t") return 0;
+    return 1;
+  endfunction
+
+  task automatic replay(string path);
+    int file;
+    int fields;
+    int line_number;
+    string line;
+    string text;
+    string word;
+    int event_cycle;
+    int op;
+    int size;
+    int wide;
+    int value;
+    logic [35:0] addr;
+    logic [255:0] data;
+    int cycles_of[$];
+    string words[$];
+    int values[$];
+    request_t requests[$];
+    request_t r;
+    longint origin;
+    int next;
+
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      fail($sformatf("cannot open stimulus file %s", path));
+      return;
+    end
+    line_number = 0;
+    while ($fgets(line, file) > 0) begin
+      line_number++;
+      text = clean_line(line, 1);
+      if (blank(text)) continue;
+      fields = $sscanf(text, "%d %s", event_cycle, word);
+      if (fields != 2) begin
+        fail($sformatf("%s:%0d: cannot read '%s'", path, line_number, text));
+        continue;
+      end
+      if (word == "req") begin
+        fields = $sscanf(text, "%d %s %d %d %d %h %h", event_cycle, word, op, size, wide, addr, data);
+        if (fields != 7 || op < 0 || op > 15 || size < 0 || size > 3 || wide < 0 || wide > 1) begin
+          fail($sformatf("%s:%0d: cannot read request '%s'", path, line_number, text));
+          continue;
+        end
+        r = make(op, size, wide, addr[35:5], int'(addr[4:0]));
+        r.data = data;
+        requests.push_back(r);
+        value = 0;
+      end else if (word == "hold_wr_credits" || word == "hold_returns") begin
+        fields = $sscanf(text, "%d %s %d", event_cycle, word, value);
+        if (fields != 3 || value < 0 || value > 1) begin
+          fail($sformatf("%s:%0d: cannot read '%s'", path, line_number, text));
+          continue;
+        end
+      end else begin
+        fail($sformatf("%s:%0d: unknown event '%s'", path, line_number, word));
+        continue;
+      end
+      if (cycles_of.size() > 0 && event_cycle < cycles_of[cycles_of.size() - 1])
+        fail($sformatf("%s:%0d: cycle %0d goes back in time", path, line_number, event_cycle));
+      cycles_of.push_back(event_cycle);
+      words.push_back(word);
+      values.push_back(value);
+    end
+    $fclose(file);
+    if (cycles_of.size() == 0) begin
+      fail($sformatf("%s holds no events", path));
+      return;
+    end
+
+    apply_reset(16);
+    origin = cycle;
+    next = 0;
+    for (int i = 0; i < cycles_of.size(); i++) begin
+      while (cycle - origin < cycles_of[i]) cycles(1);
+      if (words[i] == "req") begin
+        r = requests[next];
+        next++;
+        push(r);
+      end else if (words[i] == "hold_wr_credits") begin
+        hold_writes = values[i] ? 4'hf : 4'h0;
+      end else begin
+        hold_returns = values[i];
+      end
+    end
+    cycles(100);
+    hold_writes = '0;
+    hold_returns = 1'b0;
+    wait_drained(20000);
+    wait_idle(20000);
+    void'(model.compare_memory(path));
+    $display("replayed %s: %0d events", path, cycles_of.size());
+  endtask
+
+  task automatic test_cases();
+    string list;
+    string line;
+    string name;
+    int file;
+    int count;
+    list = "tests/cases/slice_cases.list";
+    void'($value$plusargs("cases=%s", list));
+    file = $fopen(list, "r");
+    if (file == 0) begin
+      fail($sformatf("cannot open case list %s", list));
+      return;
+    end
+    count = 0;
+    while ($fgets(line, file) > 0) begin
+      name = clean_line(line, 0);
+      if (blank(name)) continue;
+      while (name.len() > 0 && (name.getc(name.len() - 1) == " " || name.getc(name.len() - 1) == "\t"))
+        name = name.substr(0, name.len() - 2);
+      while (name.len() > 0 && (name.getc(0) == " " || name.getc(0) == "\t"))
+        name = name.substr(1, name.len() - 1);
+      if (!(name.len() > 6 && name.substr(0, 5) == "tests/")) name = {"tests/cases/", name};
+      replay(name);
+      count++;
+    end
+    $fclose(file);
+    if (count == 0) fail($sformatf("case list %s names no file", list));
+  endtask
+
+  // sequence of a run
+  initial begin
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    model = new();
+    for (int p = 0; p < 2; p++)
+      for (int t = 0; t < 1024; t++) tag_used[p][t] = 0;
+    region = {$urandom, 2'b00};
+    region[30] = seed[0];
+    $display("amo_slice_tb test %s seed %0d period %0.3f ns", test, seed, period_ns);
+
+    rst_n = 1'b0;
+    cycles(16);
+    model.drop_all();
+    rst_n = 1'b1;
+    cycles(2);
+
+    case (test)
+      "ops":          test_ops();
+      "pairs":        test_pairs();
+      "workload":     test_workload();
+      "hotspot":      test_hotspot();
+      "credits":      test_credits();
+      "reset":        test_reset();
+      "backpressure": test_backpressure();
+      "seal":         test_seal();
+      "random":       test_random();
+      "cases":        test_cases();
+      default:        fail($sformatf("unknown test %s", test));
+    endcase
+
+    final_check(test);
+    $display("FIGURE cycles %0d", cycle);
+    pass_or_fail("amo_slice_tb");
+    $finish;
+  end
+
+endmodule

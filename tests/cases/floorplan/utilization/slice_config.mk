@@ -1,0 +1,2 @@
+export SLICE_UTILIZATION = 60
+export MAX_ROUTING_LAYER = M5
