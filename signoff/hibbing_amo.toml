@@ -1,0 +1,45 @@
+include = "signoff/hibbing_amo.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/hibbing_amo/results/asap7/hibbing_amo/base/1_synth.v"
+def = "build/hibbing_amo/results/asap7/hibbing_amo/base/6_final.def"
+gds = "build/hibbing_amo/results/asap7/hibbing_amo/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/hibbing_amo_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/hibbing_amo_shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/models/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "amo_slice"
+lef = "build/amo_slice/views/amo_slice.lef"
+gds = "build/amo_slice/results/asap7/amo_slice/base/6_final.gds"
+lib = { slow = "build/amo_slice/views/amo_slice_slow.lib", fast = "build/amo_slice/views/amo_slice_fast.lib", typical = "build/amo_slice/views/amo_slice_typical.lib" }
+report = "build/signoff/amo_slice/report.json"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in and the hub's chains stitched after placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "each raw reset enters only its two-stage synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "reg_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, and the tester holds both resets still while shifting"
