@@ -15,7 +15,8 @@ lappend libs $lib_dir/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
 lappend libs $lib_dir/fakeregfile_64x64.lib
 read_liberty $libs
 
-# cells left to layout or without a scan twin; the rvt library is read for the clock gates that the rtl names
+# cells left to layout or without a scan twin
+# The RVT library is read only for the clock-gate cell that the RTL instantiates.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* *_ASAP7_75t_R}
 set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L}
 
