@@ -42,7 +42,17 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=smoke"
+      "+test=ops +seed=1",
+      "+test=pairs +seed=1",
+      "+test=workload +seed=1",
+      "+test=hotspot +seed=1",
+      "+test=credits +seed=1",
+      "+test=reset +seed=1",
+      "+test=backpressure +seed=1",
+      "+test=seal +seed=1",
+      "+test=cases +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3"
     ]
   },
   "spec": "doc/plan.rst",

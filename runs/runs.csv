@@ -3,3 +3,12 @@ run,date,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,no
 101,2026-12-23,hibbing_amo,6b63023-dirty,place,-187.2,-3444.5,,,,,,scripted pins fixed; after setup repair; scan_out and mem0 outputs fail
 102,2026-12-23,hibbing_amo,6b63023-dirty,place,0.0,0.0,8.3,,,99761,12591.1,scan_out above its column and memory ports below their column; make place-top; placeholder slice view
 103,2026-12-23,hibbing_amo,6b63023-dirty,global route preview,,,,236496,,99761,12591.1,first global route of run 102 without clock tree; hub and south margin overflow
+104,2026-12-23,hibbing_amo,6b63023-dirty,place,-55.3,-3654.9,7.1,,,106045,12709.2,slice outline of its own placed layout (117.072 x 144.72); higher area price in setup repair; north row memory outputs fail
+001,2026-12-23,amo_slice,f514aa9-dirty,place,115.0,0.0,-11.9,,,28333,7295,stand-in netlist for the scripts; channel rows removed after DPL-0033; not the design
+002,2026-12-23,amo_slice,f514aa9-dirty,synth,-71,,,,,36014,7687.8,first RTL synthesis at TABLE_DEPTH 32; 39% over 26000 cells; depth 24 gives 31299
+003,2026-12-23,amo_slice,f514aa9-dirty,place,50.4,0.0,-9.9,8,,44226,9233,first RTL placement; hold at FF on macro inputs before the clock tree; overflow from a global route preview
+004,2026-12-23,amo_slice,f514aa9-dirty,early sign-off,,,,,,44226,9233,sdc failed for missing port entries and clock driver; passes with the port entries of the record
+105,2026-12-23,hibbing_amo,f514aa9-dirty,place,-131.4,-17359.8,8.8,258423,,115128,13888.9,5% router reserve on M6 and M7; core one row inside the die; newer RTL; north row memory outputs fail with ideal clocks
+005,2026-12-23,amo_slice,f514aa9-dirty,equivalence,,,,,,,,placed netlist proved equal to its RTL in 13 s; earlier failures compared a netlist of older RTL
+007,2026-12-23,amo_slice,f514aa9-dirty,place,48.0,0.0,-10.6,1,,45269,9473,clean rebuild; worst path operand-queue free-slot chain to macro waddr; equivalence exit 0; no inferred clock gates pay
+008,2026-12-23,amo_slice,f514aa9-dirty,place,53.8,0.0,-10.9,2,,45348,9477,flow constraints leave scan_en free and its SE paths lead; 71.1 ps with the func constraints; equivalence exit 0

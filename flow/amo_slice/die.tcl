@@ -2,28 +2,21 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
-# scan twin of each plain flop
-proc scan_master {master} {
-    if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [$master getName] -> drive vt]} { return "" }
-    return [[ord::get_db] findMaster SDFHx${drive}_ASAP7_75t_$vt]
-}
-
-# areas after the scan swap
+# areas after the scan swap, each plain flop counted as its scan twin
 set cell_area 0.0
 set macro_area 0.0
 set macro_width 0.0
-set macro_height 0.0
 set macro_count 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    set twin [scan_master $master]
-    if {$twin ne ""} { set master $twin }
+    if {[regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [$master getName] -> drive vt]} {
+        set master [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
+    }
     set width [expr {double([$master getWidth]) / $dbu}]
     set height [expr {double([$master getHeight]) / $dbu}]
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + $width * $height}]
         set macro_width [expr {$macro_width + $width}]
-        set macro_height [expr {max($macro_height, $height)}]
         incr macro_count
     } else {
         set cell_area [expr {$cell_area + $width * $height}]

@@ -24,7 +24,7 @@ if {[llength $operand_macros] != 4 || [llength $staging_macros] != 4} {
     utl::error FLW 921 "expected four operand-queue and four staging-buffer macros"
 }
 
-# one row under the north edge; every pin edge faces the middle of the slice
+# one row under the north edge, pin edges toward the middle
 set master [[$block findInst [lindex $operand_macros 0]] getMaster]
 set width [expr {double([$master getWidth]) / $dbu}]
 set height [expr {double([$master getHeight]) / $dbu}]

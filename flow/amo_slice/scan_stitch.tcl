@@ -2,16 +2,6 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set chain_count 4
 
-proc port_net {block name} {
-    set bterm [$block findBTerm $name]
-    set net [$bterm getNet]
-    if {$net eq "NULL"} {
-        set net [odb::dbNet_create $block $name]
-        $bterm connect $net
-    }
-    return $net
-}
-
 # scan flops by their place after the first global placement
 set flops {}
 foreach inst [$block getInsts] {
@@ -43,7 +33,12 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
     set ordered [lsort -integer -index 1 [lsort -integer -index 2 $keyed]]
 
-    set previous [port_net $block "scan_in\[$chain\]"]
+    set input [$block findBTerm "scan_in\[$chain\]"]
+    set previous [$input getNet]
+    if {$previous eq "NULL"} {
+        set previous [odb::dbNet_create $block "scan_in\[$chain\]"]
+        $input connect $previous
+    }
     foreach item $ordered {
         set inst [lindex $item 0]
         set scan_input [$inst findITerm SI]

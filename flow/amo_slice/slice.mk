@@ -4,7 +4,11 @@ SLICE_NETLIST := $(CURDIR)/$(SLICE_SYNTH)/amo_slice.v
 SLICE_RESULTS := $(CURDIR)/$(SLICE_BUILD)/results/asap7/amo_slice/base
 SLICE_REPORTS := $(CURDIR)/$(SLICE_BUILD)/reports/asap7/amo_slice/base
 SLICE_SOURCES ?= $(SLICE_SYNTH)/sources.f
+# DFFHQx4 has no scan twin. The list goes on the flow's command line because the platform overwrites the design's own.
 SLICE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+PICTURE_CMD = openroad -no_init -no_splash -exit
+SLICE_CELL_LEFS = $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+SLICE_HOLD_LIMIT = 4
 
 # the flow runs in a clean environment because other levels' settings are exported from the root Makefile
 SLICE_FLOW = env -i PATH="$(PATH)" HOME="$(HOME)" FLOW_HOME="$(FLOW_HOME)" PDK_ROOT="$(PDK_ROOT)" TMPDIR=/tmp \
@@ -37,7 +41,10 @@ $(SLICE_RESULTS)/1_2_yosys.v: $(SLICE_NETLIST) constraints/amo_slice_flow.sdc co
 	cp $(SLICE_NETLIST) $@
 	cp constraints/amo_slice_flow.sdc $(SLICE_RESULTS)/1_2_yosys.sdc
 
-$(SLICE_RESULTS)/2_floorplan.odb: $(SLICE_RESULTS)/1_2_yosys.v $(wildcard flow/amo_slice/*.tcl flow/amo_slice/config.mk)
+SLICE_FLOORPLAN_SCRIPTS := $(addprefix flow/amo_slice/,config.mk die.tcl scan_swap.tcl macros.tcl pdn.tcl)
+SLICE_PLACE_SCRIPTS := $(addprefix flow/amo_slice/,pins.tcl scan_stitch.tcl)
+
+$(SLICE_RESULTS)/2_floorplan.odb: $(SLICE_RESULTS)/1_2_yosys.v $(SLICE_FLOORPLAN_SCRIPTS)
 	$(SLICE_FLOW) clean_synth clean_floorplan
 	cp $(SLICE_NETLIST) $(SLICE_RESULTS)/1_2_yosys.v
 	cp constraints/amo_slice_flow.sdc $(SLICE_RESULTS)/1_2_yosys.sdc
@@ -48,10 +55,54 @@ $(SLICE_RESULTS)/2_floorplan.odb: $(SLICE_RESULTS)/1_2_yosys.v $(wildcard flow/a
 floorplan-slice: $(SLICE_RESULTS)/2_floorplan.odb
 
 # placement
-$(SLICE_RESULTS)/3_place.odb: $(SLICE_RESULTS)/2_floorplan.odb
+$(SLICE_RESULTS)/3_place.odb: $(SLICE_RESULTS)/2_floorplan.odb $(SLICE_PLACE_SCRIPTS)
 	$(SLICE_FLOW) clean_place
 	$(SLICE_FLOW) place
-	LAYOUT_DB=$(SLICE_RESULTS)/3_place.odb LAYOUT_DEF=$(SLICE_RESULTS)/3_place.def \
+	LAYOUT_DB=$@ LAYOUT_DEF=$(SLICE_RESULTS)/3_place.def LAYOUT_NETLIST=$(SLICE_RESULTS)/3_place.v \
 		$(LAYOUT_CMD) flow/amo_slice/write_def.tcl
+	LAYOUT_DB=$@ LAYOUT_SDC=$(SLICE_RESULTS)/3_place.sdc \
+		$(LAYOUT_CMD) flow/amo_slice/report_place.tcl > $(SLICE_REPORTS)/place_timing.rpt
+	grep -E '^corner|^Design area' $(SLICE_REPORTS)/place_timing.rpt
+	python3 scripts/vt_share.py $(SLICE_RESULTS)/3_place.def
+	python3 scripts/hold_share.py $(SLICE_RESULTS)/3_place.def $(SLICE_CELL_LEFS) --limit $(SLICE_HOLD_LIMIT)
 
 place-slice: $(SLICE_RESULTS)/3_place.odb
+
+# placement checks for ci
+.PHONY: check-slice equiv-slice early-slice picture-slice ci-slice congestion-slice
+check-slice: $(SLICE_RESULTS)/3_place.odb
+	LAYOUT_DB=$< LAYOUT_CONSTRAINTS=constraints/amo_slice_flow.sdc \
+		$(LAYOUT_CMD) flow/amo_slice/check_place.tcl > $(SLICE_REPORTS)/place_check.rpt 2>&1 \
+		|| (grep -E 'FAULT|Error' $(SLICE_REPORTS)/place_check.rpt; exit 1)
+	grep 'placement check' $(SLICE_REPORTS)/place_check.rpt
+
+equiv-slice: $(SLICE_RESULTS)/3_place.odb
+	$(EQUIV_CMD) amo_slice $(SLICE_SOURCES) $(SLICE_RESULTS)/3_place.v $(SLICE_BUILD)/equiv $(SLICE_SYNTH)/stages
+
+early-slice: $(SLICE_RESULTS)/3_place.odb
+	signoff run signoff/amo_slice.toml --early $(SLICE_RESULTS)/3_place.def --out $(BUILD)/signoff_early/amo_slice
+
+ci-slice: check-slice equiv-slice early-slice
+
+picture-slice: $(SLICE_RESULTS)/3_place.odb
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(SLICE_RESULTS)/3_place.def LAYOUT_IMAGE=doc/images/amo_slice_placed.png \
+		$(PICTURE_CMD) flow/amo_slice/picture.tcl > $(SLICE_BUILD)/picture.log 2>&1
+
+# views for the top, one corner a session, without the drivers that would count into every arc
+SLICE_VIEWS := $(SLICE_BUILD)/views
+views-slice: $(SLICE_RESULTS)/3_place.odb
+	mkdir -p $(SLICE_VIEWS)
+	grep -v set_driving_cell constraints/amo_slice_func.sdc > $(SLICE_VIEWS)/amo_slice_views.sdc
+	VIEW_CORNER=slow LAYOUT_DB=$< VIEW_SDC=$(SLICE_VIEWS)/amo_slice_views.sdc \
+		VIEW_LIB=$(SLICE_VIEWS)/amo_slice_ss.lib VIEW_LEF=$(SLICE_VIEWS)/amo_slice.lef \
+		$(LAYOUT_CMD) flow/amo_slice/views.tcl > $(SLICE_VIEWS)/slow.log 2>&1
+	VIEW_CORNER=fast LAYOUT_DB=$< VIEW_SDC=$(SLICE_VIEWS)/amo_slice_views.sdc \
+		VIEW_LIB=$(SLICE_VIEWS)/amo_slice_ff.lib \
+		$(LAYOUT_CMD) flow/amo_slice/views.tcl > $(SLICE_VIEWS)/fast.log 2>&1
+	ls $(SLICE_VIEWS)/amo_slice.lef $(SLICE_VIEWS)/amo_slice_ss.lib $(SLICE_VIEWS)/amo_slice_ff.lib
+
+# global route preview of the placed slice
+congestion-slice: $(SLICE_RESULTS)/3_place.odb
+	LAYOUT_DB=$< CONGESTION_REPORT=$(SLICE_REPORTS)/congestion.rpt \
+		$(LAYOUT_CMD) flow/amo_slice/congestion.tcl > $(SLICE_BUILD)/congestion.log 2>&1
+	grep -E 'GRT-9010|overflow' $(SLICE_BUILD)/congestion.log || true

@@ -1,0 +1,20 @@
+set platform $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform/lib/NLDM
+set corner $::env(VIEW_CORNER)
+set tag [dict get {slow SS fast FF} $corner]
+
+# one corner a session, so that each view keeps its own clock-to-output
+foreach vt {LVT RVT SLVT} {
+    foreach {group release} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
+        read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_$release.lib.gz
+    }
+    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+}
+read_liberty $lib_dir/fakeregfile_64x64.lib
+read_db $::env(LAYOUT_DB)
+read_sdc $::env(VIEW_SDC)
+source $platform/setRC.tcl
+estimate_parasitics -placement
+
+write_timing_model -library_name amo_slice_$corner -cell_name amo_slice $::env(VIEW_LIB)
+if {[info exists ::env(VIEW_LEF)]} { write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF) }
