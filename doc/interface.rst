@@ -320,7 +320,9 @@ req_ready are both high to the first cycle in which rsp_valid is high for
 that atomic, with rsp_ready held high. A sector is staged when its read data
 has returned, and merging while it holds a merge register. The 7-cycle bound
 holds when the spill register described in the specification's section on
-merge registers is free. An atomic behind its own sector's backlog waits one
+merge registers is free, and when the scheduler's bound on a waiting backlog
+has not just taken an issue cycle (see the specification's section on the
+scheduler). An atomic behind its own sector's backlog waits one
 cycle for each operation ahead of it. An atomic on a sector that is not staged
 waits for the memory read.
 

@@ -39,7 +39,10 @@ and 5 ps of hold uncertainty. Power and IR drop use TT.
 Slice
 -----
 
-The slice takes one request per cycle into its input register. The pipeline,
+The slice takes one request per cycle into its input register. req_ready is
+a register, backed by a one-entry skid buffer behind the input register,
+because the match cannot reach the port within its budget. A request accepted
+while the one ahead of it stalls in match carries that stall in its latency. The pipeline,
 counted from the cycle in which the request is accepted at the slice port,
 is shown below.
 
@@ -97,9 +100,9 @@ and goes straight to the response queue.
    ============ ======= =========================================================
    parameter    value   reason
    ============ ======= =========================================================
-   TABLE_DEPTH  32      one entry per sector in flight; equals the four pools'
-                        read credits, so a miss never waits for an entry while
-                        credits remain (24 to 48 accepted)
+   TABLE_DEPTH  24      one entry per sector in flight; the smallest accepted
+                        depth, chosen at the trial synthesis because it comes
+                        nearest the planned 26,000 cells (24 to 48 accepted)
    MERGE_SLOTS  8       more merging sectors than the ALU's pipeline depth can
                         serve in turn
    RD_CREDITS   8       per pool, the controller's read queue depth
@@ -145,15 +148,19 @@ even under a steady stream of hits.
 Operand queue and memory read
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The operand queue holds 64 operands, more than the table's 32 entries, so
+The operand queue holds 64 operands, more than the table's 24 entries, so
 that sectors with a backlog do not block others. Each operand's metadata and
 next pointer are in flip-flops, so list updates need no macro access. The
 ingress stalls when no operand slot is free.
 
-A read is sent for a new entry when a credit of its pool is in hand; reads
-waiting for a credit leave in allocation order per pool. rd_id names the
-staging slot, which is the table entry's index, so ret_id writes the data into
-its slot and marks the entry staged. A read return always takes the staging
+A read is sent for a new entry when a credit of its pool is in hand. Reads
+waiting for a credit leave in allocation order per pool, and the pools with a
+waiting read and a credit take turns. rd_id names the staging slot, which is
+the table entry's index, so ret_id writes the data into its slot and marks the
+entry staged. rd_id[5] is therefore always 0, and staging rows 24 to 63 are
+unused. The first operation of a newly staged entry takes the sector straight
+from the macro's read data, and the merge register is written only by the
+ALU. A read return always takes the staging
 write port, because the memory port has no backpressure.
 
 Scheduler
@@ -163,8 +170,19 @@ The scheduler picks one operation per cycle among the heads of staged
 entries, taking the list order of each sector. An entry whose head is its
 sector's only pending operation goes first, so an atomic on a staged sector
 with nothing ahead reaches execute in cycle 4. Entries with a backlog share
-the other cycles round-robin, and an entry with a pending operation is picked
-at least once in every 2 x TABLE_DEPTH cycles. The scheduler issues no
+the other cycles round-robin, and an entry whose head has waited 31 cycles is
+picked ahead of every other class, so no operation waits longer than that
+while the pipeline can issue. The classes, in order, are: a head that has
+waited 31 cycles, a head that lost the previous cycle, the first operation
+linked onto the empty list of a staged entry, a lone pending operation, and a
+backlog. Each class is served round-robin.
+
+The two bounds conflict when atomics on staged sectors arrive in every cycle
+while a backlog waits. Each time a backlog head reaches its 31-cycle bound it
+takes one issue cycle, and every lone atomic behind it is one cycle late until
+the stream leaves a gap. The 7-cycle latency therefore holds for an atomic on
+a staged sector whose arrival is preceded, within its own latency, by at
+least one cycle without a lone staged atomic, or when no backlog exists. The scheduler issues no
 operation when the response queue could not take every operation already in
 the pipeline plus this one.
 
@@ -183,8 +201,12 @@ among the merge registers whose entry has no operation between schedule and
 execute, preferring a CLOSED entry. The victim's sector and byte mask move to
 the spill register in one cycle, which frees the merge register at once, and
 the spill register is written to the victim's staging slot in the next cycle
-in which no read return holds the write port. A victim with data still in the
-spill register is not reactivated until the spill is written. The 7-cycle
+in which no read return holds the write port. A victim is never a WRITING entry or
+the entry being committed in that cycle, and no victim is taken while the
+spill register is full, so the activation waits. A victim with data still in
+the spill register is not reactivated until the spill is written. An
+activation and the commit of a spilled entry both need the staging read port,
+and the activation goes first. The 7-cycle
 latency holds while the spill register is free, and a run of read returns can
 delay one activation at most by the length of that run.
 
@@ -208,9 +230,27 @@ hand: the entry becomes WRITING, wr_data comes from its merge register (or
 from its staging slot if it was spilled), and the entry is FREE once wr_valid
 has been sent. An entry with an empty byte mask is freed without a write.
 
-The response queue holds the old value of every operation between execute
-and the port. Its depth covers the pipeline, so the scheduler never needs to
-stop an operation that it has issued.
+The protocol models settled the cycle-level rules of the commit:
+
+* an entry closes at the end of its last operation's execute cycle and can be
+  committed from the next cycle;
+* when a hit on a CLOSED entry and the commit of that entry fall in one
+  cycle, the hit wins, and nothing is committed or freed in that cycle;
+* wr_data is taken at the commit, wr_valid leaves in the next cycle, and the
+  entry is FREE at the end of that cycle, so a new read of the sector leaves
+  at least two cycles after the write;
+* no entry is committed while its data is still in the spill register;
+* a read and a write sent in one cycle never carry the same sector;
+* a credit pulse can be used in the cycle after it arrives.
+
+The response queue has six places and holds the old value of every operation
+between execute and the port. An operation is counted against it from its
+read stage, an issue needs two free places and an illegal request one, so the
+scheduler never stops an operation that it has issued.
+
+slice_idle and err_event are registers. slice_idle is low during reset and
+rises one cycle after its conditions hold. err_event pulses in the cycle after
+the ILLEGAL response is queued.
 
 Hub
 ---

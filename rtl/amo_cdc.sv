@@ -11,16 +11,15 @@ module amo_cdc (
 
   input  logic       core_clk,
   input  logic       core_rst_n,
-  input  logic       hub_empty,
-  input  logic [7:0] slice_idle,
+  input  logic       quiet,
   input  logic [9:0] error_event,
   output logic       accept_enable_next,
   output logic [3:0] shift,
   output logic [7:0] slice_enable
 );
 
-  // ten quiet cycles cover eight with every slice idle plus the idle
-  // registers in the slice and in the top.
+  // ten quiet cycles cover eight with every slice idle plus the three idle
+  // registers between a slice's state and the counter.
   localparam logic [3:0] QUIET_CYCLES = 4'd10;
 
   logic       update_req;
@@ -115,12 +114,10 @@ module amo_cdc (
   // core side of the update
   logic       draining;
   logic [3:0] quiet_count;
-  logic       quiet;
   logic       apply;
   logic       draining_next;
   logic       core_ready_next;
 
-  assign quiet           = hub_empty && slice_idle == 8'hff;
   assign apply           = draining && update_req_sync && quiet_count == QUIET_CYCLES;
   assign draining_next   = draining ? (update_req_sync && !apply) : (update_req_sync && !update_ack);
   assign core_ready_next = core_ready || apply;

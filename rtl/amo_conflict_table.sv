@@ -34,8 +34,7 @@ module amo_conflict_table
 
   input  logic                                    staged_valid,
   input  logic [ENTRY_BITS-1:0]                   staged_entry,
-  input  logic                                    exec_valid,
-  input  logic [ENTRY_BITS-1:0]                   exec_entry,
+  input  logic [TABLE_DEPTH-1:0]                  exec_onehot,
   input  logic [MASK_BITS-1:0]                    exec_mask,
   input  logic [TABLE_DEPTH-1:0]                  inflight,
   input  logic                                    commit_valid,
@@ -48,6 +47,7 @@ module amo_conflict_table
   output logic [TABLE_DEPTH-1:0]                  writing,
   output logic [TABLE_DEPTH-1:0]                  closed,
   output logic [TABLE_DEPTH-1:0]                  nonempty,
+  output logic [TABLE_DEPTH-1:0]                  fresh,
   output logic [TABLE_DEPTH-1:0]                  single,
   output logic [TABLE_DEPTH-1:0]                  mask_zero,
   output logic [TABLE_DEPTH-1:0][SLOT_BITS-1:0]   head_slot,
@@ -92,6 +92,10 @@ module amo_conflict_table
   end
 
   assign empty = ~|live;
+
+  // checks
+  one_entry_per_sector: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !in_valid || (hit & (hit - 1'b1)) == '0);
+  return_for_reading_entry: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !staged_valid || state[staged_entry] == ENTRY_READING);
 
   // match
   always_comb begin
@@ -177,12 +181,13 @@ module amo_conflict_table
     assign link_this = linked[i];
     assign pop_this = pop_grant[i];
     assign pend_this = pend_valid & (pend_entry == ENTRY_BITS'(i));
-    assign exec_this = exec_valid & (exec_entry == ENTRY_BITS'(i));
+    assign exec_this = exec_onehot[i];
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         state[i] <= ENTRY_FREE;
         count[i] <= '0;
+        fresh[i] <= 1'b0;
         age[i] <= '0;
       end else begin
         if (alloc_this) begin
@@ -202,6 +207,14 @@ module amo_conflict_table
         end
 
         if (alloc_this) begin
+          fresh[i] <= 1'b0;
+        end else if (link_this && (count[i] == '0 || (pop_this && count[i] == COUNT_BITS'(1)))) begin
+          fresh[i] <= staged[i];
+        end else if (pop_this) begin
+          fresh[i] <= 1'b0;
+        end
+
+        if (alloc_this) begin
           age[i] <= '0;
         end else if (tick && live[i] && !sealed[i]) begin
           age[i] <= age[i] + 2'd1;
@@ -210,16 +223,20 @@ module amo_conflict_table
     end
 
     always_ff @(posedge clk) begin
-      if (alloc_this || link_this) begin
-        tail[i] <= alloc_slot;
-      end
+      if (!rst_n) begin
+        head[i] <= '0;
+        tail[i] <= '0;
+      end else begin
+        if (alloc_this || link_this) begin
+          tail[i] <= alloc_slot;
+        end
 
-      if (alloc_this || (link_this && !nonempty[i])) begin
-        head[i] <= alloc_slot;
-      end else if (pend_this && nonempty[i]) begin
-        head[i] <= pend_next;
+        if (alloc_this || (link_this && !nonempty[i])) begin
+          head[i] <= alloc_slot;
+        end else if (pend_this && nonempty[i]) begin
+          head[i] <= pend_next;
+        end
       end
-
     end
 
     // sector and byte mask

@@ -4,6 +4,7 @@ module amo_distribute (
   input  logic         scan_en,
 
   input  logic         head_valid    [2],
+  input  logic [7:0]   head_target   [2],
   input  logic [1:0]   head_ahead    [2],
   input  logic [2:0]   head_slice    [2],
   input  logic [1:0]   head_pchan    [2],
@@ -44,15 +45,12 @@ module amo_distribute (
   // the same slice. only the older head may enter together with it.
   logic older_port0;
   logic skid_blocked [2];
-  logic port_entry_valid [2];
   logic [ENTRY_BITS-1:0] port_entry [2];
 
   assign older_port0 = !head_valid[1] || head_ahead[0] == 2'd0;
 
   for (genvar port = 0; port < 2; port++) begin : g_port
     assign skid_blocked[port] = head_ahead[port] == 2'd2 && second_valid[1-port] && second_slice[1-port] == head_slice[port];
-
-    assign port_entry_valid[port] = head_valid[port] && !head_disabled[port];
 
     assign port_entry[port] = {head_op[port], head_size[port], head_wide[port], head_addr[port],
                                1'(port), head_tag[port], head_pchan[port], head_data[port]};
@@ -69,8 +67,8 @@ module amo_distribute (
     logic younger0;
     logic younger1;
 
-    assign target0  = port_entry_valid[0] && head_slice[0] == 3'(slice);
-    assign target1  = port_entry_valid[1] && head_slice[1] == 3'(slice);
+    assign target0  = head_target[0][slice];
+    assign target1  = head_target[1][slice];
     assign younger0 = target1 && !older_port0;
     assign younger1 = target0 && older_port0;
 
@@ -82,8 +80,8 @@ module amo_distribute (
     assign enter[1][slice] = target1 && !skid_blocked[1] && (younger1 ? !head_full : !tail_full);
 
     logic                  first_port;
+    logic                  tail_port;
     logic [ENTRY_BITS-1:0] first_entry;
-    logic [ENTRY_BITS-1:0] second_entry;
     logic [ENTRY_BITS-1:0] head_entry;
     logic [ENTRY_BITS-1:0] tail_entry;
     logic                  pop;
@@ -91,10 +89,10 @@ module amo_distribute (
 
     // the older head always enters when anything does, so the order follows
     // from the targets alone and the data select skips the queue state.
-    assign first_port   = (target0 && target1) ? !older_port0 : !target0;
-    assign first_entry  = port_entry[first_port];
-    assign second_entry = port_entry[!first_port];
-    assign pop          = head_full && slice_req_ready[slice];
+    assign first_port  = (target0 && target1) ? !older_port0 : !target0;
+    assign tail_port   = head_full ? first_port : !first_port;
+    assign first_entry = port_entry[first_port];
+    assign pop         = head_full && slice_req_ready[slice];
 
     assign count_next = 2'(head_full) + 2'(tail_full) - 2'(pop) + 2'(enter[0][slice]) + 2'(enter[1][slice]);
 
@@ -130,7 +128,7 @@ module amo_distribute (
     end
 
     always_ff @(posedge tail_clk) begin
-      tail_entry <= head_full ? first_entry : second_entry;
+      tail_entry <= port_entry[tail_port];
     end
 
     assign slice_req_valid[slice] = head_full;
@@ -142,9 +140,13 @@ module amo_distribute (
   assign head_pop[0] = (|enter[0]) || disabled_take[0];
   assign head_pop[1] = (|enter[1]) || disabled_take[1];
 
-  // port 0 wins a tie, so a same-cycle arrival on port 0 counts as older
-  assign new_ahead[0] = held[1] - 2'(head_pop[1]);
-  assign new_ahead[1] = held[0] - 2'(head_pop[0]) + 2'(accept[0]);
+  // port 0 wins a tie, so a same-cycle arrival on port 0 counts as older.
+  // the pops arrive late and only select between ready sums.
+  logic [1:0] held_accepted;
+
+  assign held_accepted = held[0] + 2'(accept[0]);
+  assign new_ahead[0]  = head_pop[1] ? held[1] - 2'd1 : held[1];
+  assign new_ahead[1]  = head_pop[0] ? held_accepted - 2'd1 : held_accepted;
 
   always_comb begin
     queues_empty = 1'b1;

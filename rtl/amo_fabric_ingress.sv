@@ -23,6 +23,7 @@ module amo_fabric_ingress (
   output logic         accept,
   output logic [1:0]   held,
   output logic         head_valid,
+  output logic [7:0]   head_target,
   output logic [1:0]   head_ahead,
   output logic [2:0]   head_slice,
   output logic [1:0]   head_pchan,
@@ -37,24 +38,28 @@ module amo_fabric_ingress (
   output logic [2:0]   second_slice
 );
 
-  localparam int ENTRY_BITS = 315;
+  localparam int ENTRY_BITS = 323;
 
   // address map
   // decode the slice on the way in to keep the distribution path short. the
   // settings change only while the hub is empty.
   logic [4:0] port_channel;
   logic       port_disabled;
+  logic [7:0] port_target;
 
   assign port_channel  = req_addr[5 + shift +: 5];
   assign port_disabled = !slice_enable[port_channel[4:2]];
+  assign port_target   = port_disabled ? 8'd0 : 8'd1 << port_channel[4:2];
 
   logic [ENTRY_BITS-1:0] port_entry;
   logic [ENTRY_BITS-1:0] head_entry;
   logic [ENTRY_BITS-1:0] second_entry;
+  logic [7:0]            head_entry_target;
 
-  assign port_entry = {port_disabled, port_channel, req_op, req_size, req_wide, req_addr, req_tag, req_data};
-  assign {head_disabled, head_slice, head_pchan, head_op, head_size, head_wide, head_addr, head_tag, head_data} = head_entry;
-  assign second_slice = second_entry[ENTRY_BITS-2 -: 3];
+  assign port_entry = {port_target, port_disabled, port_channel, req_op, req_size, req_wide, req_addr, req_tag, req_data};
+  assign {head_entry_target, head_disabled, head_slice, head_pchan, head_op, head_size, head_wide, head_addr, head_tag, head_data} = head_entry;
+  assign second_slice = second_entry[ENTRY_BITS-10 -: 3];
+  assign head_target  = head_valid ? head_entry_target : 8'd0;
 
   assign accept = req_valid && req_ready;
 
@@ -112,8 +117,8 @@ module amo_fabric_ingress (
   logic [1:0] head_ahead_aged;
   logic [1:0] second_ahead_aged;
 
-  assign head_ahead_aged   = head_ahead - 2'((other_pop && head_ahead != 2'd0) ? 1 : 0);
-  assign second_ahead_aged = second_ahead - 2'((other_pop && second_ahead != 2'd0) ? 1 : 0);
+  assign head_ahead_aged   = (other_pop && head_ahead != 2'd0) ? head_ahead - 2'd1 : head_ahead;
+  assign second_ahead_aged = (other_pop && second_ahead != 2'd0) ? second_ahead - 2'd1 : second_ahead;
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin

@@ -29,60 +29,105 @@ module amo_ingress
   output logic [DATA_BITS-1:0]   in_data
 );
 
-  logic running;
-  logic load;
-  logic payload_clk;
-  logic misaligned;
+  localparam int PAYLOAD_BITS = 4 + 2 + 1 + 36 + TAG_BITS + 2 + DATA_BITS;
 
-  assign req_ready = running & (~in_valid | consume);
+  logic                    running;
+  logic                    load;
+  logic                    misaligned;
+  logic                    legal;
+  logic                    main_free;
+  logic                    main_load;
+  logic                    skid_load;
+  logic                    skid_valid;
+  logic                    skid_legal;
+  logic [PAYLOAD_BITS-1:0] request;
+  logic [PAYLOAD_BITS-1:0] skid;
+  logic [PAYLOAD_BITS-1:0] main;
+  logic                    main_clk;
+  logic                    skid_clk;
+
+  // The ready is a register, so the match never reaches the port. A request
+  // that arrives while the one in the input register stalls waits in the
+  // skid register, and req_ready falls until it has moved on.
+  assign req_ready = running & ~skid_valid;
   assign load = req_valid & req_ready;
+  assign main_free = ~in_valid | consume;
+  assign main_load = main_free & (skid_valid | load);
+  assign skid_load = load & ~main_free;
+
+  // legality, checked on the way in
+  always_comb begin
+    case (req_size)
+      2'd0:    misaligned = |req_addr[1:0];
+      2'd1:    misaligned = |req_addr[2:0];
+      2'd2:    misaligned = |req_addr[3:0];
+      default: misaligned = |req_addr[4:0];
+    endcase
+  end
+
+  assign legal = (req_op <= OP_LAST)
+               & ~(req_size == 2'd0 & req_wide)
+               & ~(req_op == OP_CAS & (req_size == 2'd3 | req_wide))
+               & ~misaligned;
+
+  assign request = {req_op, req_size, req_wide, req_addr, req_tag, req_pchan, req_data};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       running <= 1'b0;
       in_valid <= 1'b0;
+      skid_valid <= 1'b0;
     end else begin
       running <= 1'b1;
-      if (load) begin
-        in_valid <= 1'b1;
-      end else if (consume) begin
-        in_valid <= 1'b0;
+      if (main_free) begin
+        in_valid <= skid_valid | load;
+        skid_valid <= 1'b0;
+      end else if (load) begin
+        skid_valid <= 1'b1;
       end
     end
   end
 
-  // input register
-  amo_clock_gate u_payload_gate (
+  // skid register
+  amo_clock_gate u_skid_gate (
     .clk         (clk),
-    .enable      (load | ~rst_n),
+    .enable      (skid_load | ~rst_n),
     .test_enable (scan_en),
-    .gated_clk   (payload_clk)
+    .gated_clk   (skid_clk)
   );
 
-  always_ff @(posedge payload_clk) begin
-    in_op <= req_op;
-    in_size <= req_size;
-    in_wide <= req_wide;
-    in_sector <= req_addr[35:5];
-    in_offset <= req_addr[4:0];
-    in_tag <= req_tag;
-    in_pchan <= req_pchan;
-    in_data <= req_data;
+  always_ff @(posedge skid_clk) begin
+    if (!rst_n) begin
+      skid_legal <= 1'b0;
+    end else begin
+      skid_legal <= legal;
+    end
   end
 
-  // legality
-  always_comb begin
-    case (in_size)
-      2'd0:    misaligned = |in_offset[1:0];
-      2'd1:    misaligned = |in_offset[2:0];
-      2'd2:    misaligned = |in_offset[3:0];
-      default: misaligned = |in_offset[4:0];
-    endcase
+  always_ff @(posedge skid_clk) begin
+    skid <= request;
   end
 
-  assign in_legal = (in_op <= OP_LAST)
-                  & ~(in_size == 2'd0 & in_wide)
-                  & ~(in_op == OP_CAS & (in_size == 2'd3 | in_wide))
-                  & ~misaligned;
+  // input register
+  amo_clock_gate u_main_gate (
+    .clk         (clk),
+    .enable      (main_load | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (main_clk)
+  );
+
+  always_ff @(posedge main_clk) begin
+    if (!rst_n) begin
+      in_legal <= 1'b0;
+    end else begin
+      in_legal <= skid_valid ? skid_legal : legal;
+    end
+  end
+
+  always_ff @(posedge main_clk) begin
+    main <= skid_valid ? skid : request;
+  end
+
+  assign {in_op, in_size, in_wide, in_sector, in_offset, in_tag, in_pchan, in_data} = main;
 
 endmodule

@@ -92,20 +92,26 @@ module amo_mem_read
   end
 
   always_ff @(posedge clk) begin
-    for (int p = 0; p < POOLS; p++) begin
-      if (alloc_valid && alloc_pchan == 2'(p)) begin
-        pool_tail[p] <= alloc_entry;
-      end
-      if (alloc_valid && alloc_pchan == 2'(p) && (!pool_busy[p] || (send[p] && pool_head[p] == pool_tail[p]))) begin
-        pool_head[p] <= alloc_entry;
-      end else if (send[p]) begin
-        pool_head[p] <= next_entry[pool_head[p]];
-      end
-    end
-    for (int i = 0; i < TABLE_DEPTH; i++) begin
+    if (!rst_n) begin
+      pool_head <= '0;
+      pool_tail <= '0;
+      next_entry <= '0;
+    end else begin
       for (int p = 0; p < POOLS; p++) begin
-        if (alloc_valid && alloc_pchan == 2'(p) && pool_busy[p] && pool_tail[p] == ENTRY_BITS'(i)) begin
-          next_entry[i] <= alloc_entry;
+        if (alloc_valid && alloc_pchan == 2'(p)) begin
+          pool_tail[p] <= alloc_entry;
+        end
+        if (alloc_valid && alloc_pchan == 2'(p) && (!pool_busy[p] || (send[p] && pool_head[p] == pool_tail[p]))) begin
+          pool_head[p] <= alloc_entry;
+        end else if (send[p]) begin
+          pool_head[p] <= next_entry[pool_head[p]];
+        end
+      end
+      for (int i = 0; i < TABLE_DEPTH; i++) begin
+        for (int p = 0; p < POOLS; p++) begin
+          if (alloc_valid && alloc_pchan == 2'(p) && pool_busy[p] && pool_tail[p] == ENTRY_BITS'(i)) begin
+            next_entry[i] <= alloc_entry;
+          end
         end
       end
     end
@@ -124,6 +130,10 @@ module amo_mem_read
         credit[p] <= credit[p] - CREDIT_BITS'(send[p]) + CREDIT_BITS'(credit_pulse[p]);
       end
     end
+  end
+
+  for (genvar p = 0; p < POOLS; p++) begin : g_check
+    read_credit_in_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(credit_pulse[p] && credit[p] == CREDIT_BITS'(RD_CREDITS)));
   end
 
   always_comb begin

@@ -15,6 +15,7 @@ module amo_merge_regs
   input  logic [TABLE_DEPTH-1:0]                 closed,
   input  logic                                   candidate_valid,
   input  logic [ENTRY_BITS-1:0]                  candidate_entry,
+  input  logic [TABLE_DEPTH-1:0]                 candidate_onehot,
 
   input  logic                                   activate,
   input  logic [TABLE_DEPTH-1:0]                 activate_grant,
@@ -23,7 +24,7 @@ module amo_merge_regs
   output logic [MERGE_BITS-1:0]                  assign_slot,
 
   input  logic                                   exec_valid,
-  input  logic [MERGE_BITS-1:0]                  exec_slot,
+  input  logic [MERGE_SLOTS-1:0]                 exec_slot,
   input  logic                                   exec_activate,
   input  logic [DATA_BITS-1:0]                   staging_data,
   input  logic [DATA_BITS-1:0]                   new_sector,
@@ -104,12 +105,7 @@ module amo_merge_regs
   // waits while the write-back candidate may read a merge register. Whether
   // one exists is taken from the entries, which keeps the owner lookups off
   // the scheduler's path.
-  always_comb begin
-    victim_entries = has_merge & ~inflight & ~writing;
-    if (candidate_valid) begin
-      victim_entries[candidate_entry] = 1'b0;
-    end
-  end
+  assign victim_entries = has_merge & ~inflight & ~writing & ~candidate_onehot;
 
   assign activation_ok = free_any | (|victim_entries & ~spill_valid & ~port_claim);
   assign assign_slot = free_any ? free_slot : victim_slot;
@@ -186,7 +182,7 @@ module amo_merge_regs
 
     amo_clock_gate u_slot_gate (
       .clk         (clk),
-      .enable      ((exec_valid & (exec_slot == MERGE_BITS'(k))) | ~rst_n),
+      .enable      ((exec_valid & exec_slot[k]) | ~rst_n),
       .test_enable (scan_en),
       .gated_clk   (slot_clk)
     );
@@ -200,7 +196,14 @@ module amo_merge_regs
 
   // The first operation after an activation takes the sector straight from
   // the staging read, and its result is the first value of the register.
-  assign exec_sector = exec_activate ? staging_data : slot_data[exec_slot];
+  always_comb begin
+    exec_sector = exec_activate ? staging_data : '0;
+    for (int k = 0; k < MERGE_SLOTS; k++) begin
+      if (!exec_activate && exec_slot[k]) begin
+        exec_sector = exec_sector | slot_data[k];
+      end
+    end
+  end
   assign port_slot = port_claim ? release_slot : victim_slot;
   assign port_data = slot_data[port_slot];
 

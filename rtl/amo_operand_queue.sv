@@ -36,7 +36,12 @@ module amo_operand_queue
 
   logic [OPERAND_SLOTS-1:0]                free_slots;
   logic [OPERAND_SLOTS-1:0]                alloc_onehot;
-  logic                                    free_seen;
+  logic [OPERAND_SLOTS-1:0]                freed;
+  logic [OPERAND_SLOTS-1:0]                free_after_take;
+  logic [OPERAND_SLOTS-1:0]                free_after_idle;
+  logic [SLOT_BITS-1:0]                    next_after_take;
+  logic [SLOT_BITS-1:0]                    next_after_idle;
+  logic [1:0]                              seen;
   logic [OPERAND_SLOTS-1:0][SLOT_BITS-1:0] next_slot;
   logic [OPERAND_SLOTS-1:0][3:0]           slot_op;
   logic [OPERAND_SLOTS-1:0][1:0]           slot_size;
@@ -46,21 +51,32 @@ module amo_operand_queue
   logic [DATA_BITS-1:0]                    ram_data;
   logic                                    operand_clk;
 
-  // free list
+  // The lowest free slot is kept in a register. Both successors, with and
+  // without a take in this cycle, are found ahead, so the match only picks
+  // one of them.
   always_comb begin
-    free_seen = 1'b0;
-    for (int i = 0; i < OPERAND_SLOTS; i++) begin
-      alloc_onehot[i] = free_slots[i] & ~free_seen;
-      free_seen = free_seen | free_slots[i];
+    alloc_onehot = '0;
+    alloc_onehot[alloc_slot] = 1'b1;
+    freed = '0;
+    if (read_valid) begin
+      freed[read_slot] = 1'b1;
     end
+    free_after_take = (free_slots & ~alloc_onehot) | freed;
+    free_after_idle = free_slots | freed;
   end
 
   always_comb begin
-    alloc_slot = '0;
+    next_after_take = '0;
+    next_after_idle = '0;
+    seen = '0;
     for (int i = 0; i < OPERAND_SLOTS; i++) begin
-      if (alloc_onehot[i]) begin
-        alloc_slot = alloc_slot | SLOT_BITS'(i);
+      if (free_after_take[i] && !seen[0]) begin
+        next_after_take = SLOT_BITS'(i);
       end
+      if (free_after_idle[i] && !seen[1]) begin
+        next_after_idle = SLOT_BITS'(i);
+      end
+      seen = seen | {free_after_idle[i], free_after_take[i]};
     end
   end
 
@@ -69,14 +85,10 @@ module amo_operand_queue
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       free_slots <= '1;
+      alloc_slot <= '0;
     end else begin
-      for (int i = 0; i < OPERAND_SLOTS; i++) begin
-        if (take && alloc_onehot[i]) begin
-          free_slots[i] <= 1'b0;
-        end else if (pop_valid && pop_slot == SLOT_BITS'(i)) begin
-          free_slots[i] <= 1'b1;
-        end
-      end
+      free_slots <= take ? free_after_take : free_after_idle;
+      alloc_slot <= take ? next_after_take : next_after_idle;
     end
   end
 
@@ -114,7 +126,11 @@ module amo_operand_queue
     );
 
     always_ff @(posedge link_clk) begin
-      next <= alloc_slot;
+      if (!rst_n) begin
+        next <= '0;
+      end else begin
+        next <= alloc_slot;
+      end
     end
 
     assign slot_op[i] = op;

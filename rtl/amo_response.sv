@@ -5,7 +5,7 @@ module amo_response
   input  logic                 rst_n,
   input  logic                 scan_en,
 
-  input  logic                 issue,
+  input  logic                 issued,
   output logic                 issue_room,
   output logic                 illegal_room,
   output logic                 idle,
@@ -29,6 +29,7 @@ module amo_response
   localparam int COUNT_BITS = $clog2(RESPONSE_DEPTH + 1);
 
   logic [COUNT_BITS-1:0]                     reserved;
+  logic [COUNT_BITS-1:0]                     held;
   logic [COUNT_BITS-1:0]                     count;
   logic [POINTER_BITS-1:0]                   head;
   logic [POINTER_BITS-1:0]                   tail;
@@ -49,18 +50,21 @@ module amo_response
   endfunction
 
   // Every operation holds a place from issue to the port, so the pipeline
-  // never has to stop. One place is kept back for an illegal request.
+  // never has to stop. One place is kept back for an illegal request. An
+  // operation is counted from the cycle after its issue, when it is in the
+  // read stage, to keep the grant off the counter.
   assign leave = rsp_valid & rsp_ready;
-  assign issue_room = reserved <= COUNT_BITS'(RESPONSE_DEPTH - 2);
-  assign illegal_room = reserved <= COUNT_BITS'(RESPONSE_DEPTH - 1);
-  assign idle = reserved == '0;
+  assign held = reserved + COUNT_BITS'(issued);
+  assign issue_room = held <= COUNT_BITS'(RESPONSE_DEPTH - 2);
+  assign illegal_room = held <= COUNT_BITS'(RESPONSE_DEPTH - 1);
+  assign idle = held == '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       reserved <= '0;
       err_event <= 1'b0;
     end else begin
-      reserved <= reserved + COUNT_BITS'(issue) + COUNT_BITS'(illegal_valid) - COUNT_BITS'(leave);
+      reserved <= held + COUNT_BITS'(illegal_valid) - COUNT_BITS'(leave);
       err_event <= illegal_valid;
     end
   end

@@ -11,6 +11,7 @@ module amo_scheduler
 
   input  logic [TABLE_DEPTH-1:0]                 staged,
   input  logic [TABLE_DEPTH-1:0]                 nonempty,
+  input  logic [TABLE_DEPTH-1:0]                 fresh,
   input  logic [TABLE_DEPTH-1:0]                 single,
   input  logic [TABLE_DEPTH-1:0][SLOT_BITS-1:0]  head_slot,
   input  logic [TABLE_DEPTH-1:0]                 has_merge,
@@ -32,8 +33,8 @@ module amo_scheduler
   output logic                                   read_activate,
 
   output logic                                   exec_valid,
-  output logic [ENTRY_BITS-1:0]                  exec_entry,
-  output logic [MERGE_BITS-1:0]                  exec_merge,
+  output logic [TABLE_DEPTH-1:0]                 exec_onehot,
+  output logic [MERGE_SLOTS-1:0]                 exec_merge,
   output logic                                   exec_activate,
 
   output logic [TABLE_DEPTH-1:0]                 inflight
@@ -45,17 +46,17 @@ module amo_scheduler
   logic [TABLE_DEPTH-1:0]                pending;
   logic [TABLE_DEPTH-1:0]                ready;
   logic [TABLE_DEPTH-1:0]                starved;
+  logic [TABLE_DEPTH-1:0]                late;
+  logic [TABLE_DEPTH-1:0]                waited;
   logic [TABLE_DEPTH-1:0]                first;
+  logic [TABLE_DEPTH-1:0]                alone;
   logic [TABLE_DEPTH-1:0]                backlog;
-  logic [TABLE_DEPTH-1:0]                backlog_upper;
-  logic [TABLE_DEPTH-1:0]                pick_starved;
-  logic [TABLE_DEPTH-1:0]                pick_first;
-  logic [TABLE_DEPTH-1:0]                pick_backlog;
+  logic [TABLE_DEPTH-1:0]                candidates;
+  logic [TABLE_DEPTH-1:0]                upper;
   logic [TABLE_DEPTH-1:0]                pick_upper;
-  logic [3:0]                            seen;
+  logic [TABLE_DEPTH-1:0]                pick_any;
+  logic [1:0]                            seen;
   logic [TABLE_DEPTH-1:0]                read_onehot;
-  logic [TABLE_DEPTH-1:0]                exec_onehot;
-  logic                                  grant_backlog;
   logic [TABLE_DEPTH-1:0][WAIT_BITS-1:0] wait_count;
   logic [ENTRY_BITS-1:0]                 turn;
   logic                                  pop_merged;
@@ -70,43 +71,41 @@ module amo_scheduler
     assign starved[i] = ready[i] & (wait_count[i] == WAIT_LIMIT);
   end
 
+  assign first = ready & fresh;
+  assign alone = ready & ~fresh & single;
+  assign backlog = ready & ~fresh & ~single;
+  assign late = (first | alone) & waited;
+
+  // A pending entry that has waited TABLE_DEPTH - 1 cycles goes first, which
+  // bounds the wait of a backlog to 2 x TABLE_DEPTH cycles. Then an operation
+  // that has already lost one cycle, one that reached a staged sector with
+  // nothing ahead of it, the last pending operation of an entry and the
+  // backlogs. Within a class the turn goes round.
   always_comb begin
-    for (int i = 0; i < TABLE_DEPTH; i++) begin
-      backlog_upper[i] = backlog[i] & (ENTRY_BITS'(i) >= turn);
+    if (|starved) begin
+      candidates = starved;
+    end else if (|late) begin
+      candidates = late;
+    end else if (|first) begin
+      candidates = first;
+    end else if (|alone) begin
+      candidates = alone;
+    end else begin
+      candidates = backlog;
     end
   end
 
-  assign first = ready & single;
-  assign backlog = ready & ~single;
-
-  // An operation with nothing ahead of it on its sector goes first. A pending
-  // entry that has waited TABLE_DEPTH - 1 cycles overrides it, which bounds
-  // the wait of a backlog to 2 x TABLE_DEPTH cycles.
   always_comb begin
     seen = '0;
     for (int i = 0; i < TABLE_DEPTH; i++) begin
-      pick_starved[i] = starved[i] & ~seen[0];
-      pick_first[i] = first[i] & ~seen[1];
-      pick_upper[i] = backlog_upper[i] & ~seen[2];
-      pick_backlog[i] = backlog[i] & ~seen[3];
-      seen = seen | {backlog[i], backlog_upper[i], first[i], starved[i]};
+      upper[i] = candidates[i] & (ENTRY_BITS'(i) >= turn);
+      pick_upper[i] = upper[i] & ~seen[1];
+      pick_any[i] = candidates[i] & ~seen[0];
+      seen = seen | {upper[i], candidates[i]};
     end
   end
 
-  always_comb begin
-    grant_backlog = 1'b0;
-    if (|starved) begin
-      grant = pick_starved;
-    end else if (|first) begin
-      grant = pick_first;
-    end else if (|backlog_upper) begin
-      grant = pick_upper;
-      grant_backlog = 1'b1;
-    end else begin
-      grant = pick_backlog;
-      grant_backlog = |backlog;
-    end
-  end
+  assign grant = seen[1] ? pick_upper : pick_any;
 
   assign pop_valid = |grant;
 
@@ -131,8 +130,10 @@ module amo_scheduler
     if (!rst_n) begin
       turn <= '0;
       wait_count <= '0;
+      waited <= '0;
     end else begin
-      if (grant_backlog) begin
+      waited <= (first | alone) & ~grant;
+      if (pop_valid) begin
         turn <= pop_entry + ENTRY_BITS'(1);
       end
       for (int i = 0; i < TABLE_DEPTH; i++) begin
@@ -154,7 +155,6 @@ module amo_scheduler
       read_merge <= '0;
       read_activate <= 1'b0;
       exec_valid <= 1'b0;
-      exec_entry <= '0;
       exec_merge <= '0;
       exec_activate <= 1'b0;
     end else begin
@@ -164,8 +164,7 @@ module amo_scheduler
       read_merge <= pop_merged ? pop_merge : assign_slot;
       read_activate <= activate;
       exec_valid <= read_valid;
-      exec_entry <= read_entry;
-      exec_merge <= read_merge;
+      exec_merge <= MERGE_SLOTS'(1) << read_merge;
       exec_activate <= read_valid & read_activate;
     end
   end

@@ -1,7 +1,7 @@
 module amo_slice
   import amo_pkg::*;
 #(
-  parameter int TABLE_DEPTH = 32,
+  parameter int TABLE_DEPTH = 24,
   parameter int MERGE_SLOTS = 8
 ) (
   input  logic         core_clk,
@@ -87,6 +87,7 @@ module amo_slice
   logic [TABLE_DEPTH-1:0]                  writing;
   logic [TABLE_DEPTH-1:0]                  closed;
   logic [TABLE_DEPTH-1:0]                  nonempty;
+  logic [TABLE_DEPTH-1:0]                  fresh;
   logic [TABLE_DEPTH-1:0]                  single;
   logic [TABLE_DEPTH-1:0]                  mask_zero;
   logic [TABLE_DEPTH-1:0][SLOT_BITS-1:0]   head_slot;
@@ -105,8 +106,8 @@ module amo_slice
   logic [SLOT_BITS-1:0]                   read_slot;
   logic                                   read_activate;
   logic                                   exec_valid;
-  logic [ENTRY_BITS-1:0]                  exec_entry;
-  logic [MERGE_BITS-1:0]                  exec_merge;
+  logic [TABLE_DEPTH-1:0]                 exec_onehot;
+  logic [MERGE_SLOTS-1:0]                 exec_merge;
   logic                                   exec_activate;
   logic [ENTRY_BITS-1:0]                  read_entry;
   logic [TABLE_DEPTH-1:0]                 inflight;
@@ -147,10 +148,11 @@ module amo_slice
   // write-back
   logic                                   candidate_valid;
   logic [ENTRY_BITS-1:0]                  candidate_entry;
+  logic [TABLE_DEPTH-1:0]                 candidate_onehot;
   logic                                   commit_valid;
   logic                                   commit_free;
   logic [ENTRY_BITS-1:0]                  commit_entry;
-  logic                                   staging_read;
+  logic                                   staging_wanted;
   logic                                   port_claim;
   logic                                   release_valid;
   logic [ENTRY_BITS-1:0]                  release_entry;
@@ -211,8 +213,7 @@ module amo_slice
     .pend_next      (pend_next),
     .staged_valid   (ret_write),
     .staged_entry   (ret_slot[ENTRY_BITS-1:0]),
-    .exec_valid     (exec_valid),
-    .exec_entry     (exec_entry),
+    .exec_onehot    (exec_onehot),
     .exec_mask      (byte_mask),
     .inflight       (inflight),
     .commit_valid   (commit_valid),
@@ -224,6 +225,7 @@ module amo_slice
     .writing        (writing),
     .closed         (closed),
     .nonempty       (nonempty),
+    .fresh          (fresh),
     .single         (single),
     .mask_zero      (mask_zero),
     .head_slot      (head_slot),
@@ -288,87 +290,89 @@ module amo_slice
   amo_staging_buffer #(
     .TABLE_DEPTH (TABLE_DEPTH)
   ) u_staging (
-    .clk             (core_clk),
-    .ret_write       (ret_write),
-    .ret_slot        (ret_slot),
-    .ret_word        (ret_word),
-    .spill_valid     (spill_valid),
-    .spill_entry     (spill_entry),
-    .spill_data      (spill_data),
-    .spill_done      (spill_done),
-    .activate_read   (read_valid & read_activate),
-    .activate_entry  (read_entry),
-    .writeback_read  (staging_read),
-    .writeback_entry (commit_entry),
-    .read_data       (staging_data)
+    .clk              (core_clk),
+    .ret_write        (ret_write),
+    .ret_slot         (ret_slot),
+    .ret_word         (ret_word),
+    .spill_valid      (spill_valid),
+    .spill_entry      (spill_entry),
+    .spill_data       (spill_data),
+    .spill_done       (spill_done),
+    .activate_read    (read_valid & read_activate),
+    .activate_entry   (read_entry),
+    .writeback_wanted (staging_wanted),
+    .writeback_entry  (candidate_entry),
+    .read_data        (staging_data)
   );
 
   amo_scheduler #(
     .TABLE_DEPTH (TABLE_DEPTH),
     .MERGE_SLOTS (MERGE_SLOTS)
   ) u_scheduler (
-    .clk               (core_clk),
-    .rst_n             (rst_n),
-    .staged            (staged),
-    .nonempty          (nonempty),
-    .single            (single),
-    .head_slot         (head_slot),
-    .has_merge         (has_merge),
-    .entry_slot        (entry_slot),
-    .spill_block       (spill_block),
-    .activation_ok     (activation_ok),
-    .assign_slot       (assign_slot),
-    .issue_room        (issue_room),
-    .pop_valid         (pop_valid),
-    .grant             (grant),
-    .pop_entry         (pop_entry),
-    .pop_slot          (pop_slot),
-    .activate          (activate),
-    .read_valid        (read_valid),
-    .read_entry        (read_entry),
-    .read_slot         (read_slot),
-    .read_activate     (read_activate),
-    .exec_valid        (exec_valid),
-    .exec_entry        (exec_entry),
-    .exec_merge        (exec_merge),
-    .exec_activate     (exec_activate),
-    .inflight          (inflight)
+    .clk           (core_clk),
+    .rst_n         (rst_n),
+    .staged        (staged),
+    .nonempty      (nonempty),
+    .fresh         (fresh),
+    .single        (single),
+    .head_slot     (head_slot),
+    .has_merge     (has_merge),
+    .entry_slot    (entry_slot),
+    .spill_block   (spill_block),
+    .activation_ok (activation_ok),
+    .assign_slot   (assign_slot),
+    .issue_room    (issue_room),
+    .pop_valid     (pop_valid),
+    .grant         (grant),
+    .pop_entry     (pop_entry),
+    .pop_slot      (pop_slot),
+    .activate      (activate),
+    .read_valid    (read_valid),
+    .read_entry    (read_entry),
+    .read_slot     (read_slot),
+    .read_activate (read_activate),
+    .exec_valid    (exec_valid),
+    .exec_onehot   (exec_onehot),
+    .exec_merge    (exec_merge),
+    .exec_activate (exec_activate),
+    .inflight      (inflight)
   );
 
   amo_merge_regs #(
     .TABLE_DEPTH (TABLE_DEPTH),
     .MERGE_SLOTS (MERGE_SLOTS)
   ) u_merge (
-    .clk             (core_clk),
-    .rst_n           (rst_n),
-    .scan_en         (scan_en),
-    .inflight        (inflight),
-    .writing         (writing),
-    .closed          (closed),
-    .candidate_valid (candidate_valid),
-    .candidate_entry (candidate_entry),
-    .activate        (activate),
-    .activate_grant  (grant),
-    .activate_entry  (pop_entry),
-    .activation_ok   (activation_ok),
-    .assign_slot     (assign_slot),
-    .exec_valid      (exec_valid),
-    .exec_slot       (exec_merge),
-    .exec_activate   (exec_activate),
-    .staging_data    (staging_data),
-    .new_sector      (new_sector),
-    .exec_sector     (exec_sector),
-    .port_claim      (port_claim),
-    .port_data       (port_data),
-    .commit_valid    (commit_valid),
-    .commit_entry    (commit_entry),
-    .spill_valid     (spill_valid),
-    .spill_entry     (spill_entry),
-    .spill_data      (spill_data),
-    .spill_done      (spill_done),
-    .spill_block     (spill_block),
-    .has_merge       (has_merge),
-    .entry_slot      (entry_slot)
+    .clk              (core_clk),
+    .rst_n            (rst_n),
+    .scan_en          (scan_en),
+    .inflight         (inflight),
+    .writing          (writing),
+    .closed           (closed),
+    .candidate_valid  (candidate_valid),
+    .candidate_entry  (candidate_entry),
+    .candidate_onehot (candidate_onehot),
+    .activate         (activate),
+    .activate_grant   (grant),
+    .activate_entry   (pop_entry),
+    .activation_ok    (activation_ok),
+    .assign_slot      (assign_slot),
+    .exec_valid       (exec_valid),
+    .exec_slot        (exec_merge),
+    .exec_activate    (exec_activate),
+    .staging_data     (staging_data),
+    .new_sector       (new_sector),
+    .exec_sector      (exec_sector),
+    .port_claim       (port_claim),
+    .port_data        (port_data),
+    .commit_valid     (commit_valid),
+    .commit_entry     (commit_entry),
+    .spill_valid      (spill_valid),
+    .spill_entry      (spill_entry),
+    .spill_data       (spill_data),
+    .spill_done       (spill_done),
+    .spill_block      (spill_block),
+    .has_merge        (has_merge),
+    .entry_slot       (entry_slot)
   );
 
   amo_alu u_alu (
@@ -386,42 +390,43 @@ module amo_slice
   amo_writeback #(
     .TABLE_DEPTH (TABLE_DEPTH)
   ) u_writeback (
-    .clk               (core_clk),
-    .rst_n             (rst_n),
-    .scan_en           (scan_en),
-    .closed            (closed),
-    .mask_zero         (mask_zero),
-    .entry_pchan       (entry_pchan),
-    .entry_sector      (entry_sector),
-    .entry_mask        (entry_mask),
-    .linked            (linked),
-    .has_merge         (has_merge),
-    .spill_block       (spill_block),
-    .candidate_valid   (candidate_valid),
-    .candidate_entry   (candidate_entry),
-    .staging_busy      (read_valid & read_activate),
-    .commit_valid      (commit_valid),
-    .commit_free       (commit_free),
-    .commit_entry      (commit_entry),
-    .staging_read      (staging_read),
-    .port_claim        (port_claim),
-    .port_data         (port_data),
-    .staging_data      (staging_data),
-    .release_valid     (release_valid),
-    .release_entry     (release_entry),
-    .wr_valid          (wr_valid),
-    .wr_addr           (wr_addr),
-    .wr_data           (wr_data),
-    .wr_mask           (wr_mask),
-    .wr_credit         (wr_credit),
-    .credits_home      (write_credits_home)
+    .clk              (core_clk),
+    .rst_n            (rst_n),
+    .scan_en          (scan_en),
+    .closed           (closed),
+    .mask_zero        (mask_zero),
+    .entry_pchan      (entry_pchan),
+    .entry_sector     (entry_sector),
+    .entry_mask       (entry_mask),
+    .linked           (linked),
+    .has_merge        (has_merge),
+    .spill_block      (spill_block),
+    .candidate_valid  (candidate_valid),
+    .candidate_entry  (candidate_entry),
+    .candidate_onehot (candidate_onehot),
+    .staging_busy     (read_valid & read_activate),
+    .commit_valid     (commit_valid),
+    .commit_free      (commit_free),
+    .commit_entry     (commit_entry),
+    .staging_wanted   (staging_wanted),
+    .port_claim       (port_claim),
+    .port_data        (port_data),
+    .staging_data     (staging_data),
+    .release_valid    (release_valid),
+    .release_entry    (release_entry),
+    .wr_valid         (wr_valid),
+    .wr_addr          (wr_addr),
+    .wr_data          (wr_data),
+    .wr_mask          (wr_mask),
+    .wr_credit        (wr_credit),
+    .credits_home     (write_credits_home)
   );
 
   amo_response u_response (
     .clk           (core_clk),
     .rst_n         (rst_n),
     .scan_en       (scan_en),
-    .issue         (pop_valid),
+    .issued        (read_valid),
     .issue_room    (issue_room),
     .illegal_room  (illegal_room),
     .idle          (response_idle),

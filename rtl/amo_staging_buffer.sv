@@ -17,7 +17,7 @@ module amo_staging_buffer
 
   input  logic                    activate_read,
   input  logic [ENTRY_BITS-1:0]   activate_entry,
-  input  logic                    writeback_read,
+  input  logic                    writeback_wanted,
   input  logic [ENTRY_BITS-1:0]   writeback_entry,
   output logic [DATA_BITS-1:0]    read_data
 );
@@ -34,9 +34,11 @@ module amo_staging_buffer
   assign write_slot = ret_write ? ret_slot : STAGING_BITS'(spill_entry);
   assign write_data = ret_write ? ret_word : spill_data;
 
-  // read port, the write-back stays off it while an activation reads
-  assign read_enable = activate_read | writeback_read;
-  assign read_slot = writeback_read ? STAGING_BITS'(writeback_entry) : STAGING_BITS'(activate_entry);
+  // The write-back candidate's slot is read whenever no activation holds the
+  // port, before the commit is known, which keeps the match off the macro
+  // pins. The data is used only if the commit takes place.
+  assign read_enable = activate_read | writeback_wanted;
+  assign read_slot = activate_read ? STAGING_BITS'(activate_entry) : STAGING_BITS'(writeback_entry);
 
   amo_sram_64x64 u_sb_ram0 (
     .clk     (clk),

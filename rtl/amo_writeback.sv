@@ -20,11 +20,12 @@ module amo_writeback
 
   output logic                                    candidate_valid,
   output logic [ENTRY_BITS-1:0]                   candidate_entry,
+  output logic [TABLE_DEPTH-1:0]                  candidate_onehot,
 
   output logic                                    commit_valid,
   output logic                                    commit_free,
   output logic [ENTRY_BITS-1:0]                   commit_entry,
-  output logic                                    staging_read,
+  output logic                                    staging_wanted,
 
   output logic                                    port_claim,
   input  logic [DATA_BITS-1:0]                    port_data,
@@ -43,6 +44,7 @@ module amo_writeback
 
   logic [POOLS-1:0][CREDIT_BITS-1:0] credit;
   logic [POOLS-1:0]                  credit_pulse;
+  logic [POOLS-1:0]                  credit_used;
   logic [POOLS-1:0]                  credit_ok;
   logic [TABLE_DEPTH-1:0]            eligible;
   logic [TABLE_DEPTH-1:0]            pool;
@@ -58,11 +60,14 @@ module amo_writeback
   logic                              send_valid;
   logic [ENTRY_BITS-1:0]             send_entry;
   logic                              direct_write;
+  logic                              staging_read;
   logic [ENTRY_BITS-1:0]             write_entry;
   logic                              data_clk;
 
+  // A credit taken by a commit is subtracted one cycle later, and counts as
+  // gone in the meantime, which keeps the match off the counters.
   for (genvar p = 0; p < POOLS; p++) begin : g_credit_ok
-    assign credit_ok[p] = credit[p] != '0;
+    assign credit_ok[p] = (credit[p] != '0) & ~(credit_used[p] & (credit[p] == CREDIT_BITS'(1)));
   end
 
   for (genvar i = 0; i < TABLE_DEPTH; i++) begin : g_eligible
@@ -107,9 +112,11 @@ module amo_writeback
     if (!rst_n) begin
       candidate_valid <= 1'b0;
       candidate_entry <= '0;
+      candidate_onehot <= '0;
       turn <= '0;
     end else begin
       candidate_valid <= |pool;
+      candidate_onehot <= pick;
       if (|pool) begin
         candidate_entry <= pick_entry;
         turn <= pick_entry + ENTRY_BITS'(1);
@@ -130,27 +137,34 @@ module amo_writeback
   assign commit_pchan = entry_pchan[candidate_entry];
   assign direct_write = commit_write & has_merge[candidate_entry];
   assign staging_read = commit_write & ~has_merge[candidate_entry];
-  assign port_claim = candidate_valid & has_merge[candidate_entry] & ~mask_zero[candidate_entry];
+  assign port_claim = |(candidate_onehot & has_merge);
+  assign staging_wanted = candidate_valid & ~port_claim;
 
   // write credits
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credit_pulse <= '0;
+      credit_used <= '0;
       for (int p = 0; p < POOLS; p++) begin
         credit[p] <= CREDIT_BITS'(WR_CREDITS);
       end
     end else begin
       credit_pulse <= wr_credit;
       for (int p = 0; p < POOLS; p++) begin
-        credit[p] <= credit[p] - CREDIT_BITS'(commit_write && commit_pchan == 2'(p)) + CREDIT_BITS'(credit_pulse[p]);
+        credit_used[p] <= commit_write && commit_pchan == 2'(p);
+        credit[p] <= credit[p] - CREDIT_BITS'(credit_used[p]) + CREDIT_BITS'(credit_pulse[p]);
       end
     end
+  end
+
+  for (genvar p = 0; p < POOLS; p++) begin : g_check
+    write_credit_in_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(credit_pulse[p] && !credit_used[p] && credit[p] == CREDIT_BITS'(WR_CREDITS)));
   end
 
   always_comb begin
     credits_home = 1'b1;
     for (int p = 0; p < POOLS; p++) begin
-      credits_home = credits_home & (credit[p] == CREDIT_BITS'(WR_CREDITS));
+      credits_home = credits_home & ~credit_used[p] & (credit[p] == CREDIT_BITS'(WR_CREDITS));
     end
   end
 

@@ -211,8 +211,7 @@ module hibbing_amo (
     .error_flags  (error_flags)
   );
 
-  logic       hub_empty;
-  logic [7:0] slice_idle_held;
+  logic       quiet;
   logic [9:0] error_event;
   logic       accept_enable_next;
   logic [3:0] shift;
@@ -230,8 +229,7 @@ module hibbing_amo (
     .error_flags        (error_flags),
     .core_clk           (core_clk),
     .core_rst_n         (core_rst_sync_n),
-    .hub_empty          (hub_empty),
-    .slice_idle         (slice_idle_held),
+    .quiet              (quiet),
     .error_event        (error_event),
     .accept_enable_next (accept_enable_next),
     .shift              (shift),
@@ -262,6 +260,7 @@ module hibbing_amo (
   logic         accept        [2];
   logic [1:0]   held          [2];
   logic         head_valid    [2];
+  logic [7:0]   head_target   [2];
   logic [1:0]   head_ahead    [2];
   logic [2:0]   head_slice    [2];
   logic [1:0]   head_pchan    [2];
@@ -299,6 +298,7 @@ module hibbing_amo (
       .accept             (accept[port]),
       .held               (held[port]),
       .head_valid         (head_valid[port]),
+      .head_target        (head_target[port]),
       .head_ahead         (head_ahead[port]),
       .head_slice         (head_slice[port]),
       .head_pchan         (head_pchan[port]),
@@ -333,6 +333,7 @@ module hibbing_amo (
     .rst_n           (core_rst_sync_n),
     .scan_en         (scan_en),
     .head_valid      (head_valid),
+    .head_target     (head_target),
     .head_ahead      (head_ahead),
     .head_slice      (head_slice),
     .head_pchan      (head_pchan),
@@ -408,22 +409,29 @@ module hibbing_amo (
   assign fab1_rsp_data   = fab_rsp_data[1];
 
   // slice status
+  // register the drain condition, which gathers valid bits from every
+  // section of the hub.
   logic [7:0] slice_idle;
+  logic [7:0] slice_idle_held;
   logic [7:0] slice_error;
   logic [7:0] slice_error_held;
+  logic       hub_empty;
+
+  assign hub_empty = held[0] == 2'd0 && held[1] == 2'd0 && queues_empty && responses_empty;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_sync_n) begin
       slice_idle_held  <= 8'd0;
       slice_error_held <= 8'd0;
+      quiet            <= 1'b0;
     end else begin
       slice_idle_held  <= slice_idle;
       slice_error_held <= slice_error;
+      quiet            <= hub_empty && slice_idle_held == 8'hff;
     end
   end
 
   assign error_event = {disabled_take[1], disabled_take[0], slice_error_held};
-  assign hub_empty   = held[0] == 2'd0 && held[1] == 2'd0 && queues_empty && responses_empty;
 
   // slices
   logic [3:0] slice_scan_out [8];
