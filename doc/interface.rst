@@ -379,9 +379,13 @@ pipeline stages. The controller's queues reset with core_rst_n.
 Both clocks must run for the whole minimum length, because each side of the
 register crossing must see the other's handshake signals settle.
 
-While core_rst_n is asserted, and for at least 4 cycles after it is released,
-fab*_req_ready and fab*_rsp_valid are low, memk_rd_valid and memk_wr_valid are
-low, and memk_ret_valid, memk_rd_credit and memk_wr_credit are ignored. Every
+The core reset reaches every core register within 4 core_clk cycles of the
+falling edge of core_rst_n (two synchronizer stages and two pipeline stages).
+From then until at least 4 cycles after release, fab*_req_ready and
+fab*_rsp_valid are low, memk_rd_valid and memk_wr_valid are low, and
+memk_ret_valid, memk_rd_credit and memk_wr_credit are ignored. A transfer or
+pulse in the first 4 cycles of the reset may still be taken, and its effect is
+cleared by the reset. Every
 atomic in flight is dropped without a response, and open entries are not
 written. The register block keeps its values. After release the core side
 takes the register values through an update (STATUS.READY rises) before the

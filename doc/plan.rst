@@ -282,7 +282,18 @@ for 8 consecutive cycles and the idle signals' pipeline has been flushed,
 samples the values and acknowledges. After a core reset the core side has no
 valid settings, and asks the register side for an update before it accepts a
 request. After a register reset the register side starts an update with its
-reset values.
+reset values. Until the first update after a core reset the core side holds
+SHIFT 0 with every slice disabled, and accepts no request.
+
+The core side applies an update after 10 consecutive quiet cycles: 8 with
+every slice idle, plus the two idle registers between the slices and the
+counter. STATUS.BUSY stays 1 until the handshake has fully returned to rest,
+a few reg_clk cycles after the values are applied. The register block
+acknowledges an access one reg_clk cycle after it sees csr_req. A write of
+CONTROL with DRAIN at 0 is acknowledged normally and changes nothing. The
+ERROR flags are held on the register side, so a core reset leaves them set
+and a register reset clears them. Each fabric port's DISABLED responses form
+a ninth requester of that port's round-robin arbiter.
 
 Resets, scan and clock gating
 -----------------------------

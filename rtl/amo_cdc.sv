@@ -18,8 +18,8 @@ module amo_cdc (
   output logic [7:0] slice_enable
 );
 
-  // ten quiet cycles cover eight with every slice idle plus the three idle
-  // registers between a slice's state and the counter.
+  // ten quiet cycles cover eight with every slice idle plus the two
+  // registers between the slice_idle ports and the counter.
   localparam logic [3:0] QUIET_CYCLES = 4'd10;
 
   logic       update_req;

@@ -26,6 +26,8 @@ module amo_merge (
   localparam logic [1:0] RSP_DISABLED = 2'd2;
 
   // response register per slice
+  // each register has a skid entry, so the ready to the slice comes straight
+  // from a flop of its own. a ready from the arbiter would cross the hub twice.
   logic [7:0]            slice_held;
   logic [7:0]            slice_port;
   logic [ENTRY_BITS-1:0] slice_entry [8];
@@ -33,36 +35,64 @@ module amo_merge (
 
   for (genvar slice = 0; slice < 8; slice++) begin : g_slice
     logic                  held;
-    logic                  port;
+    logic                  skid_held;
+    logic                  skid_held_next;
+    logic                  ready;
     logic                  granted;
     logic                  load;
-    logic                  entry_clk;
+    logic                  front_load;
+    logic                  port;
+    logic                  skid_port;
     logic [ENTRY_BITS-1:0] entry;
+    logic [ENTRY_BITS-1:0] skid_entry;
+    logic [ENTRY_BITS-1:0] rsp_entry;
 
-    assign granted = grant[0][slice] || grant[1][slice];
-    assign load    = slice_rsp_valid[slice] && slice_rsp_ready[slice];
+    assign granted        = grant[0][slice] || grant[1][slice];
+    assign load           = slice_rsp_valid[slice] && slice_rsp_ready[slice];
+    assign front_load     = !held || granted;
+    assign skid_held_next = held && !granted && (skid_held || load);
+    assign rsp_entry      = {slice_rsp_tag[slice][9:0], slice_rsp_status[slice], slice_rsp_data[slice]};
 
     always_ff @(posedge core_clk) begin
       if (!rst_n) begin
-        held <= 1'b0;
+        held      <= 1'b0;
+        skid_held <= 1'b0;
+        ready     <= 1'b1;
       end else begin
-        held <= load || (held && !granted);
+        held      <= front_load ? (skid_held || load) : 1'b1;
+        skid_held <= skid_held_next;
+        ready     <= !skid_held_next;
       end
     end
 
+    logic entry_clk;
+    logic skid_clk;
+
     amo_clock_gate u_entry_gate (
       .clk         (core_clk),
-      .enable      (load || !rst_n),
+      .enable      (front_load || !rst_n),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
 
+    amo_clock_gate u_skid_gate (
+      .clk         (core_clk),
+      .enable      (load || !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (skid_clk)
+    );
+
     always_ff @(posedge entry_clk) begin
-      port  <= slice_rsp_tag[slice][10];
-      entry <= {slice_rsp_tag[slice][9:0], slice_rsp_status[slice], slice_rsp_data[slice]};
+      port  <= skid_held ? skid_port : slice_rsp_tag[slice][10];
+      entry <= skid_held ? skid_entry : rsp_entry;
     end
 
-    assign slice_rsp_ready[slice] = !held || granted;
+    always_ff @(posedge skid_clk) begin
+      skid_port  <= slice_rsp_tag[slice][10];
+      skid_entry <= rsp_entry;
+    end
+
+    assign slice_rsp_ready[slice] = ready;
     assign slice_held[slice]      = held;
     assign slice_port[slice]      = port;
     assign slice_entry[slice]     = entry;
