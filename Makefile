@@ -9,3 +9,7 @@ help:
 	@echo "targets: lint bench synth-slice place-slice synth-top place-top model signoff ci"
 
 include $(sort $(wildcard tools/*.mk flow/*/*.mk tb/*.mk model/*.mk scripts/*.mk))
+
+.PHONY: ci
+ci:
+	bash scripts/ci.sh

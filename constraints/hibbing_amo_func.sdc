@@ -7,6 +7,16 @@ set_clock_uncertainty -setup 35 [all_clocks]
 set_clock_uncertainty -hold 5 [all_clocks]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
+# Sign-off takes the slices' timing views as typical-only, so their arcs carry
+# 10% each way.
+set_timing_derate -cell_delay -early 0.90 [get_cells u_slice*]
+set_timing_derate -cell_delay -late 1.10 [get_cells u_slice*]
+
+# test controls
+# Functional operation holds scan_en and test_mode low.
+set_case_analysis 0 [get_ports scan_en]
+# test_mode low keeps the reset synchronizers in the reset path
+set_case_analysis 0 [get_ports test_mode]
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
@@ -42,8 +52,6 @@ set_output_delay {*}$reg_outside -max 2500 $csr_outputs
 set_output_delay {*}$reg_outside -min 0 $csr_outputs
 
 # test ports
-# scan_en and test_mode are left free here, so that the layout also closes
-# the shift paths; the shift mode holds them by case analysis.
 set test_inputs [get_ports {scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set test_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 set_input_delay {*}$core_outside -max 353 $test_inputs

@@ -7,6 +7,10 @@ set_clock_uncertainty -setup 35 [all_clocks]
 set_clock_uncertainty -hold 5 [all_clocks]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
+# Sign-off takes the slices' timing views as typical-only, so their arcs carry
+# 10% each way.
+set_timing_derate -cell_delay -early 0.90 [get_cells u_slice*]
+set_timing_derate -cell_delay -late 1.10 [get_cells u_slice*]
 
 # shift
 # scan_en and test_mode are held high for the whole shift.

@@ -12,3 +12,9 @@ run,date,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,no
 005,2026-12-23,amo_slice,f514aa9-dirty,equivalence,,,,,,,,placed netlist proved equal to its RTL in 13 s; earlier failures compared a netlist of older RTL
 007,2026-12-23,amo_slice,f514aa9-dirty,place,48.0,0.0,-10.6,1,,45269,9473,clean rebuild; worst path operand-queue free-slot chain to macro waddr; equivalence exit 0; no inferred clock gates pay
 008,2026-12-23,amo_slice,f514aa9-dirty,place,53.8,0.0,-10.9,2,,45348,9477,flow constraints leave scan_en free and its SE paths lead; 71.1 ps with the func constraints; equivalence exit 0
+106,2026-12-23,hibbing_amo,f514aa9-dirty,place,-155.1,-6147.9,27.3,370733,,107522,13410.5,slice's own views; slices numbered south to north; reset stage beside each slice; LVT and RVT only; merge and north memory ports fail
+107,2026-12-23,hibbing_amo,f514aa9-dirty,place,-124.5,-1188.8,21.9,355375,,99026,12911.6,repair reads the dont-use list and stacked buffers are removed; 10% derate on the slices; rsp_ready and north row memory ports fail
+010,2026-12-23,amo_slice,95f166a-dirty,cts,-379.1,-905898.0,-376.5,,,58497,8869.3,macro clock pins on the nearest ungated leaf 56 to 85 um away; macros up to 635 ps late; hold buffers 11.07%
+011,2026-12-23,amo_slice,95f166a-dirty,cts,35.5,0.0,7.4,,,51103,8110.9,macros on own buffers fed early; chains stitched again by clock leaf; hold buffers 9.07% to 3.31%
+012,2026-12-23,amo_slice,95f166a-dirty,global route,21.2,0.0,7.7,135,0,,,126 edges over adjusted capacity before the strip under the macro row and the 15% reserve on M4 and M5; 2 after; detailed route 0 markers
+013,2026-12-23,amo_slice,95f166a-dirty,final,32.3,0.0,6.5,6,0,43736,7194.1,TABLE_DEPTH 24 RTL; SLVT tree 213 ps insertion; hold buffers 4.30% to 2.34%; sign-off slack electrical clocks pass at +40.2 and +6.2 ps

@@ -1,7 +1,4 @@
 #!/usr/bin/env python3
-"""Holds the top's placed DEF and both levels' flow settings to the floorplan
-and scan targets of the specification. Exits 1 on any miss or missing input."""
-
 import argparse
 import os
 import re
@@ -62,7 +59,7 @@ def read_lef(text):
         pins = {}
         for pin in re.finditer(r"^\s*PIN (\S+)(.*?)^\s*END \1", body, re.S | re.M):
             direction = re.search(r"DIRECTION (\w+)", pin.group(2))
-            rects = [tuple(map(float, r)) for r in re.findall(r"RECT ([-\d.]+) ([-\d.]+) ([-\d.]+) ([-\d.]+)", pin.group(2))]
+            rects = [tuple(map(float, r)) for r in re.findall(r"RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)", pin.group(2))]
             use = re.search(r"USE (\w+)", pin.group(2))
             pins[pin.group(1)] = (direction.group(1) if direction else "INPUT", rects, use.group(1) if use else "SIGNAL")
         macros[match.group(1)] = (float(size.group(1)), float(size.group(2))) if size else None, pins
@@ -274,7 +271,10 @@ if len(memory_span) == 8 and len(row_y) == 3:
 step = 0.5
 for k, (x0, y0, x1, y1, _, _) in slices.items():
     for pin, (_, rects, use) in slice_pins.items():
-        if use in ("POWER", "GROUND") or not rects:
+        if use in ("POWER", "GROUND"):
+            continue
+        if not rects:
+            fail("pin faces", f"u_slice{k}/{pin} has no shape in the slice LEF")
             continue
         px0, py0, px1, py1 = rects[0]
         cx, cy = x0 + (px0 + px1) / 2, y0 + (py0 + py1) / 2

@@ -10,9 +10,10 @@ export PLATFORM = asap7
 
 # synthesis
 export VERILOG_FILES = $(sort $(wildcard $(HIBBING_ROOT)/rtl/*.sv))
-export SDC_FILE = $(HIBBING_ROOT)/constraints/hibbing_amo_func.sdc
+export SDC_FILE = $(HIBBING_ROOT)/constraints/hibbing_amo_flow.sdc
 export CORNER = WC
-export ASAP7_USE_VT = LVT RVT SLVT
+# SLVT is left to the slices, whose share of the 28% cap it needs.
+export ASAP7_USE_VT = LVT RVT
 
 # slice views
 SLICE_VIEWS ?= $(HIBBING_ROOT)/build/amo_slice/views
@@ -27,10 +28,12 @@ export TAPCELL_TCL = $(HIBBING_FLOW)/taps.tcl
 export PDN_TCL = $(HIBBING_FLOW)/pdn.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export FASTROUTE_TCL = $(HIBBING_FLOW)/fastroute.tcl
 export REMOVE_ABC_BUFFERS = 1
 
 # placement
 export PRE_GLOBAL_PLACE_TCL = $(HIBBING_FLOW)/sections.tcl
 export POST_GLOBAL_PLACE_TCL = $(HIBBING_FLOW)/scan_stitch.tcl
 export PLACE_DENSITY = 0.55
+export POST_REPAIR_TIMING_POST_PLACE_TCL = $(HIBBING_FLOW)/buffer_chains.tcl
 endif

@@ -50,21 +50,32 @@ if { $::fp(notch_x) < $::fp(col1) + $::fp(slice_w) } {
   utl::error FLW 2 "notch at x $::fp(notch_x) overlaps slice column c1"
 }
 
-# Each column's memory pins lie below it, one span per slice in queue order.
-# The north slice takes the west span and its bus comes down over the west
-# part of the column, the middle slice takes the east span, and the south
-# slice, whose pins face the margin, takes the span in between. The buses
-# of a column then never cross and the south bus shifts least.
+# Each column's memory pins lie below it, one span per slice in queue order,
+# and the slices are numbered from south to north. The north slice's bus runs
+# furthest, so it takes the east span, beside the channel east of its column
+# where its repeaters stand. Repeaters dropped over a slice are otherwise
+# pushed to the nearest rows, which for the west spans are the hub's.
 set ::fp(slices) {
-  u_slice0 0 2
-  u_slice1 0 0
-  u_slice2 0 1
-  u_slice3 1 2
-  u_slice4 1 0
-  u_slice5 1 1
-  u_slice6 2 1
-  u_slice7 2 0
+  u_slice0 0 0
+  u_slice1 0 1
+  u_slice2 0 2
+  u_slice3 1 0
+  u_slice4 1 1
+  u_slice5 1 2
+  u_slice6 2 0
+  u_slice7 2 1
 }
 
 set ::fp(die_polygon) [list 0 0 $::fp(die_w) 0 $::fp(die_w) $::fp(notch_y) \
   $::fp(notch_x) $::fp(notch_y) $::fp(notch_x) $::fp(die_h) 0 $::fp(die_h)]
+
+# The core stands one row inside the die, so that the outermost rails and
+# straps end within the die.
+set ::fp(core_inset) 0.27
+set inset $::fp(core_inset)
+set ::fp(core_polygon) [list $inset $inset \
+  [expr { $::fp(die_w) - $inset }] $inset \
+  [expr { $::fp(die_w) - $inset }] [expr { $::fp(notch_y) - $inset }] \
+  [expr { $::fp(notch_x) - $inset }] [expr { $::fp(notch_y) - $inset }] \
+  [expr { $::fp(notch_x) - $inset }] [expr { $::fp(die_h) - $inset }] \
+  $inset [expr { $::fp(die_h) - $inset }]]

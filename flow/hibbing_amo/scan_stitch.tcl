@@ -131,21 +131,32 @@ proc units { flops } {
   return $result
 }
 
-# Walks units in lanes 6 um high from north to south, alternating east and west.
-proc serpentine { units } {
-  set lane_height [expr { 6.0 * [[ord::get_db_block] getDbUnitsPerMicron] }]
-  set top [tcl::mathfunc::max {*}[lmap unit $units { lindex $unit 2 }]]
-  set keyed {}
-  foreach unit $units {
-    lassign $unit flops x y
-    set lane [expr { int(($top - $y) / $lane_height) }]
-    lappend keyed [list $flops $lane [expr { $lane % 2 == 0 ? $x : -$x }]]
-  }
+# Orders units by always taking the nearest one left, starting from a point,
+# so that no scan hop crosses the die.
+proc nearest_order { units x y } {
   set ordered {}
-  foreach item [lsort -integer -index 1 [lsort -integer -index 2 $keyed]] {
-    lappend ordered {*}[lindex $item 0]
+  while { [llength $units] > 0 } {
+    set best 0
+    set best_distance inf
+    set index 0
+    foreach unit $units {
+      set distance [expr { abs([lindex $unit 1] - $x) + abs([lindex $unit 2] - $y) }]
+      if { $distance < $best_distance } {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    lassign [lindex $units $best] flops x y
+    lappend ordered {*}$flops
+    set units [lreplace $units $best $best]
   }
   return $ordered
+}
+
+proc port_location { name } {
+  set box [[lindex [[[ord::get_db_block] findBTerm $name] getBPins] 0] getBBox]
+  return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
 }
 
 # Joins the flops in order from the entry net, and hands the last output to
@@ -174,7 +185,17 @@ set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
 # chains 0 to 7
 # The hub flops are cut into eight bands from north to south, and each band
 # goes to a slice of the row beside it, so that a chain ends close to its row.
-set core_units [units $core_flops]
+# The reset stages beside each slice close that slice's chain, so that the
+# last hub flop of a chain sits next to the slice's scan_in[0].
+set core_units {}
+set reset_units {}
+foreach unit [units $core_flops] {
+  if { [regexp {^slice_reset_stage\\?\[(\d)} [[lindex $unit 0 0] getName] -> k] } {
+    dict lappend reset_units $k {*}[lindex $unit 0]
+  } else {
+    lappend core_units $unit
+  }
+}
 set core_units [lsort -integer -decreasing -index 2 $core_units]
 set slice_order {}
 foreach row { 2 1 0 } {
@@ -189,7 +210,10 @@ for { set band 0 } { $band < 8 } { incr band } {
   set chain [lindex $slice_order $band]
   set first [expr { $band * $total / 8 }]
   set last [expr { ($band + 1) * $total / 8 - 1 }]
-  set flops [serpentine [lrange $core_units $first $last]]
+  set flops [nearest_order [lrange $core_units $first $last] {*}[port_location "scan_in\[$chain\]"]]
+  if { [dict exists $reset_units $chain] } {
+    lappend flops {*}[dict get $reset_units $chain]
+  }
   set slice_pin [[$block findInst u_slice$chain] findITerm "scan_in\[0\]"]
   set entry_net [$slice_pin getNet]
   if { $entry_net == "NULL" } {
@@ -211,7 +235,8 @@ if { $tie_source != "NULL" && [regexp {^BUF} [[[$tie_source getInst] getMaster] 
   }
   set tied [$exit_iterm getNet]
 }
-stitch 8 [serpentine [units $reg_flops]] [port_net "scan_in\[8\]"] $exit_iterm $exit_bterm $report
+stitch 8 [nearest_order [units $reg_flops] {*}[port_location "scan_in\[8\]"]] [port_net "scan_in\[8\]"] \
+  $exit_iterm $exit_bterm $report
 if { $tied != "NULL" && [llength [$tied getBTerms]] == 0 } {
   foreach iterm [$tied getITerms] {
     if { [string match TIE* [[[$iterm getInst] getMaster] getName]] } {

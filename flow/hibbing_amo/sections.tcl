@@ -50,3 +50,18 @@ for { set row 0 } { $row < 3 } { incr row } {
 # register block, crossings and reset synchronizers, north of row r2
 set north_y0 [expr { $::fp(row2) + $::fp(slice_h) + 1.08 }]
 fence north [list 0 $north_y0 $::fp(notch_x) $::fp(die_h)] {^u_(csr|cdc|core_reset_sync|reg_reset_sync)\.}
+
+# slice reset stages
+# The slice's rst_n has little of the cycle left inside the slice, so each
+# slice's last reset stage stands in the channel right beside its rst_n pin.
+# A fence must lie on whole rows and sites, or the placer finds no room in it.
+set columns [list $::fp(col0) $::fp(col1) $::fp(col2)]
+set reset_pin [[[[ord::get_db] findMaster amo_slice] findMTerm rst_n] getBBox]
+set reset_y [expr { ([$reset_pin yMin] + [$reset_pin yMax]) / 2.0 / $dbu }]
+foreach { name column row } $::fp(slices) {
+  set k [string range $name [string length u_slice] end]
+  set x0 [expr { [lindex $columns $column] + $::fp(slice_w) + 1.08 }]
+  set y0 [snap_down [expr { [lindex $rows $row] + $reset_y - 4.0 }] 0.27]
+  set box [list $x0 $y0 [snap_down [expr { $x0 + 6.0 }] 0.054] [expr { $y0 + 30 * 0.27 }]]
+  fence reset_$k $box "^slice_reset_stage\\\\?\\\[$k\\\\?\\\]\\\\?\\\[1"
+}

@@ -4,8 +4,8 @@ source [file join [file dirname [info script]] geometry.tcl]
 # polygon, so the row under that edge is shortened to end at the notch.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set notch_x [expr { round($::fp(notch_x) * $dbu) }]
-set notch_y [expr { round($::fp(notch_y) * $dbu) }]
+set notch_x [expr { round(($::fp(notch_x) - $::fp(core_inset)) * $dbu) }]
+set notch_y [expr { round(($::fp(notch_y) - $::fp(core_inset)) * $dbu) }]
 foreach row [$block getRows] {
   set site [$row getSite]
   set box [$row getBBox]

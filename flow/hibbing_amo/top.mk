@@ -5,12 +5,12 @@ TOP_RESULTS := $(CURDIR)/$(TOP_BUILD)/results/asap7/hibbing_amo/base
 TOP_REPORTS := $(CURDIR)/$(TOP_BUILD)/reports/asap7/hibbing_amo/base
 TOP_SYNTH_SCRIPT ?= tools/synth_top.tcl
 TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
-SLICE_VIEWS ?= $(CURDIR)/$(BUILD)/amo_slice/views
-SLICE_SLOW_LIB ?= $(SLICE_VIEWS)/amo_slice_ss.lib
+TOP_SLICE_VIEWS ?= $(CURDIR)/$(BUILD)/amo_slice/views
+TOP_SLICE_LIB ?= $(TOP_SLICE_VIEWS)/amo_slice_ss.lib
 
 TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/hibbing_amo/config.mk \
-	WORK_HOME=$(CURDIR)/$(TOP_BUILD) SLICE_VIEWS=$(SLICE_VIEWS) \
+	WORK_HOME=$(CURDIR)/$(TOP_BUILD) SLICE_VIEWS=$(TOP_SLICE_VIEWS) \
 	OPENROAD_EXE=$(LAYOUT_TOOL) NUM_CORES=$(THREADS) \
 	DONT_USE_CELLS="$(TOP_DONT_USE)" $(TOP_LAYOUT_VARS) \
 	-o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
@@ -22,20 +22,20 @@ $(TOP_SYNTH)/sources.f: rtl/top.f
 	mkdir -p $(@D)
 	cp rtl/top.f $@
 
-$(TOP_NETLIST): $(TOP_SYNTH)/sources.f $(shell cat rtl/top.f 2>/dev/null) constraints/hibbing_amo_func.sdc $(TOP_SYNTH_SCRIPT) $(SLICE_SLOW_LIB)
+$(TOP_NETLIST): $(TOP_SYNTH)/sources.f $(shell cat rtl/top.f 2>/dev/null) constraints/hibbing_amo_func.sdc $(TOP_SYNTH_SCRIPT) $(TOP_SLICE_LIB)
 	$(SYNTH_TOOL) $(TOP_SYNTH_SCRIPT) $(TOP_SYNTH) $(TOP_SYNTH)/sources.f constraints/hibbing_amo_func.sdc \
-		$(SLICE_SLOW_LIB) $(THREADS) > $(TOP_SYNTH)/synth.log 2>&1 || (tail -20 $(TOP_SYNTH)/synth.log; exit 1)
+		$(TOP_SLICE_LIB) $(THREADS) > $(TOP_SYNTH)/synth.log 2>&1 || (tail -20 $(TOP_SYNTH)/synth.log; exit 1)
 	grep -E '^(cells|registers|area|worst slack)' $(TOP_SYNTH)/synth.log
 
 synth-top: $(TOP_NETLIST)
 
 # floorplan
 $(TOP_RESULTS)/2_floorplan.odb: $(TOP_NETLIST) $(wildcard flow/hibbing_amo/*.tcl flow/hibbing_amo/config.mk) \
-		constraints/hibbing_amo_func.sdc $(SLICE_VIEWS)/amo_slice.lef
+		constraints/hibbing_amo_flow.sdc constraints/hibbing_amo_func.sdc $(TOP_SLICE_VIEWS)/amo_slice.lef
 	mkdir -p $(TOP_RESULTS)
 	$(TOP_FLOW) clean_synth clean_floorplan
 	cp $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v
-	cp constraints/hibbing_amo_func.sdc $(TOP_RESULTS)/1_2_yosys.sdc
+	cp constraints/hibbing_amo_flow.sdc $(TOP_RESULTS)/1_2_yosys.sdc
 	$(TOP_FLOW) floorplan
 	LAYOUT_DB=$(TOP_RESULTS)/2_floorplan.odb LAYOUT_DEF=$(TOP_RESULTS)/2_floorplan.def \
 		$(LAYOUT_CMD) flow/hibbing_amo/write_def.tcl
@@ -56,14 +56,14 @@ place-top: $(TOP_RESULTS)/3_6_place_repair_timing.odb
 # scaled down to keep the committed picture small.
 image-top: $(TOP_RESULTS)/3_6_place_repair_timing.odb
 	mkdir -p doc/images
-	QT_QPA_PLATFORM=offscreen SLICE_LEF=$(SLICE_VIEWS)/amo_slice.lef LAYOUT_DEF=$(TOP_RESULTS)/3_place.def \
+	QT_QPA_PLATFORM=offscreen SLICE_LEF=$(TOP_SLICE_VIEWS)/amo_slice.lef LAYOUT_DEF=$(TOP_RESULTS)/3_place.def \
 		RESOLUTION=0.15 IMAGE=$(CURDIR)/$(TOP_BUILD)/placed_full.png openroad -exit -no_init flow/hibbing_amo/image.tcl
 	convert $(TOP_BUILD)/placed_full.png -resize 800x800 -colors 64 doc/images/hibbing_amo_placed.png
 
 check-floorplan-top: $(TOP_RESULTS)/3_6_place_repair_timing.odb
 	python3 scripts/check_floorplan.py --def $(TOP_RESULTS)/3_place.def \
 		--top-config flow/hibbing_amo/config.mk --slice-config flow/amo_slice/config.mk \
-		--slice-lef $(SLICE_VIEWS)/amo_slice.lef
+		--slice-lef $(TOP_SLICE_VIEWS)/amo_slice.lef
 
 # The good case must pass, every other case must fail on its own rule group,
 # and a missing input must fail.
