@@ -1,3 +1,4 @@
+SIM_TOOL ?= poppy
 BENCH_THREADS ?= 4
 
 # file list, top, seed, plusargs
