@@ -18,3 +18,10 @@ run,date,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,no
 011,2026-12-23,amo_slice,95f166a-dirty,cts,35.5,0.0,7.4,,,51103,8110.9,macros on own buffers fed early; chains stitched again by clock leaf; hold buffers 9.07% to 3.31%
 012,2026-12-23,amo_slice,95f166a-dirty,global route,21.2,0.0,7.7,135,0,,,126 edges over adjusted capacity before the strip under the macro row and the 15% reserve on M4 and M5; 2 after; detailed route 0 markers
 013,2026-12-23,amo_slice,95f166a-dirty,final,32.3,0.0,6.5,6,0,43736,7194.1,TABLE_DEPTH 24 RTL; SLVT tree 213 ps insertion; hold buffers 4.30% to 2.34%; sign-off slack electrical clocks pass at +40.2 and +6.2 ps
+110,2026-12-23,hibbing_amo,a39ee7e-dirty,cts,-30.7,-445.0,5.2,,,114792,15185.2,first clock tree; skew across the hierarchy 65.5 ps at SS; hold buffers 3.23%; north row memory ports fail
+111,2026-12-23,hibbing_amo,a39ee7e-dirty,global route,,,,419024,,114792,15185.2,run 110 routed globally; hub 162763 of 215024 listed; hub cuts 2112 and 2114 nets; stopped before detailed route
+112,2026-12-23,hibbing_amo,a39ee7e-dirty,cts,-265.0,-20128.8,2.7,,,138832,17844.4,interim row merge RTL; port buffers crowded out of the south margin under c0; hold buffers 4.25%
+113,2026-12-23,hibbing_amo,a39ee7e-dirty,global route,-123.2,-1838.7,5.0,413549,,122152,15962.1,row merge RTL; timing after the tree; hub cuts 2034 and 1749 nets; hub 194434 of 234493 listed; skew 67.6 ps
+114,2026-12-23,hibbing_amo,a39ee7e-dirty,global route,,,,383288,,,,trial on run 110 netlist with a 21.6 um south margin; not adopted
+115,2026-12-23,hibbing_amo,a39ee7e-dirty,global route,-741.9,,,,,,,trial on run 113 netlist with a 21.6 um south margin; about 2 million tracks over after 13 rounds; stopped
+014,2026-12-23,amo_slice,95f166a-dirty,sign-off,40.2,0.0,6.2,6,0,43736,7194.1,SIGNOFF PASS with 28 checks; three ports listed under allow; IR drop 0.78%; 21 min

@@ -64,3 +64,18 @@ hold = { scan_en = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and the four chains stitched after placement"
+
+[[allow]]
+what = "constant_output"
+names = ["rsp_status[1]"]
+reason = "the slice returns only OKAY and ILLEGAL, and DISABLED comes from the hub, so bit 1 is tied low"
+
+[[allow]]
+what = "constant_output"
+names = ["rd_id[5]"]
+reason = "rd_id is the table entry, and at TABLE_DEPTH = 24 no entry index reaches bit 5 of the port's fixed width"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the slice gets its reset synchronized from the top and has no bypass, so test_mode is only carried for the top's port list"

@@ -37,4 +37,23 @@ export IO_PLACER_V = M3
 export PLACE_DENSITY = 0.62
 export TNS_END_PERCENT = 100
 export SKIP_REPORT_METRICS = 1
+
+# clock tree
+export LAYER_PARASITICS_FILE = $(SLICE_ROOT)/flow/amo_slice/rc.tcl
+export SLICE_FLOW_SDC = $(SDC_FILE)
+export PRE_CTS_TCL = $(SLICE_ROOT)/flow/amo_slice/cts_pre.tcl
+export POST_CTS_TCL = $(SLICE_ROOT)/flow/amo_slice/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+# The tree is built of SLVT buffers. Its insertion delay falls from about
+# 350 to 215 ps at SS, and with it the 5% derates on the branches that two
+# flops do not share, which roughly halves the hold buffers.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30 \
+	-buf_list {$(foreach size,4 6f 8 10 12f 16f 24,BUFx$(size)_ASAP7_75t_SL)}
+# Hold is repaired to 5 ps, the amount by which flat timing of the top reads
+# hold inside a block worse than the block alone.
+export HOLD_SLACK_MARGIN = 5
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(SLICE_ROOT)/flow/amo_slice/fastroute.tcl
+export PRE_DETAIL_ROUTE_TCL = $(SLICE_ROOT)/flow/amo_slice/route_pre.tcl
 endif

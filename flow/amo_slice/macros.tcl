@@ -55,3 +55,10 @@ foreach name [concat $operand_macros $staging_macros] {
     $inst setPlacementStatus FIRM
 }
 puts [format "macro row: pitch %.3f um, pin channel %.3f um, bottom %.3f um" $pitch $channel $bottom]
+
+# Cells may fill only half of a strip under the macro row, which leaves
+# routing room where the 1,600 macro pins turn south into the logic.
+set strip [expr {int(8.0 * $dbu)}]
+set blockage [odb::dbBlockage_create $block [$core xMin] [expr {$band_bottom - $strip}] [$core xMax] $band_bottom]
+$blockage setMaxDensity 50
+$blockage setSoft

@@ -9,6 +9,8 @@ SLICE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 PICTURE_CMD = openroad -no_init -no_splash -exit
 SLICE_CELL_LEFS = $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 SLICE_HOLD_LIMIT = 4
+# fillers only, because decap placed after routing can break spacing to the wires
+SLICE_FILL := $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 
 # the flow runs in a clean environment because other levels' settings are exported from the root Makefile
 SLICE_FLOW = env -i PATH="$(PATH)" HOME="$(HOME)" FLOW_HOME="$(FLOW_HOME)" PDK_ROOT="$(PDK_ROOT)" TMPDIR=/tmp \
@@ -17,10 +19,10 @@ SLICE_FLOW = env -i PATH="$(PATH)" HOME="$(HOME)" FLOW_HOME="$(FLOW_HOME)" PDK_R
 	WORK_HOME=$(CURDIR)/$(SLICE_BUILD) \
 	SLICE_ROOT=$(CURDIR) SLICE_NETLIST=$(SLICE_NETLIST) \
 	OPENROAD_EXE=$(LAYOUT_TOOL) NUM_CORES=$(THREADS) \
-	DONT_USE_CELLS="$(SLICE_DONT_USE)" \
+	DONT_USE_CELLS="$(SLICE_DONT_USE)" FILL_CELLS="$(SLICE_FILL)" \
 	-o $(SLICE_RESULTS)/1_2_yosys.v -o $(SLICE_RESULTS)/1_2_yosys.sdc
 
-.PHONY: synth-slice floorplan-slice place-slice views-slice
+.PHONY: synth-slice floorplan-slice place-slice cts-slice grt-slice route-slice final-slice gds-slice views-slice routed-picture-slice
 
 # synthesis
 $(SLICE_SYNTH)/sources.f: $(wildcard rtl/*.sv rtl/*.f)
@@ -88,21 +90,79 @@ picture-slice: $(SLICE_RESULTS)/3_place.odb
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(SLICE_RESULTS)/3_place.def LAYOUT_IMAGE=doc/images/amo_slice_placed.png \
 		$(PICTURE_CMD) flow/amo_slice/picture.tcl > $(SLICE_BUILD)/picture.log 2>&1
 
-# views for the top, one corner a session, without the drivers that would count into every arc
-SLICE_VIEWS := $(SLICE_BUILD)/views
-views-slice: $(SLICE_RESULTS)/3_place.odb
-	mkdir -p $(SLICE_VIEWS)
-	grep -v set_driving_cell constraints/amo_slice_func.sdc > $(SLICE_VIEWS)/amo_slice_views.sdc
-	VIEW_CORNER=slow LAYOUT_DB=$< VIEW_SDC=$(SLICE_VIEWS)/amo_slice_views.sdc \
-		VIEW_LIB=$(SLICE_VIEWS)/amo_slice_ss.lib VIEW_LEF=$(SLICE_VIEWS)/amo_slice.lef \
-		$(LAYOUT_CMD) flow/amo_slice/views.tcl > $(SLICE_VIEWS)/slow.log 2>&1
-	VIEW_CORNER=fast LAYOUT_DB=$< VIEW_SDC=$(SLICE_VIEWS)/amo_slice_views.sdc \
-		VIEW_LIB=$(SLICE_VIEWS)/amo_slice_ff.lib \
-		$(LAYOUT_CMD) flow/amo_slice/views.tcl > $(SLICE_VIEWS)/fast.log 2>&1
-	ls $(SLICE_VIEWS)/amo_slice.lef $(SLICE_VIEWS)/amo_slice_ss.lib $(SLICE_VIEWS)/amo_slice_ff.lib
-
 # global route preview of the placed slice
 congestion-slice: $(SLICE_RESULTS)/3_place.odb
 	LAYOUT_DB=$< CONGESTION_REPORT=$(SLICE_REPORTS)/congestion.rpt \
 		$(LAYOUT_CMD) flow/amo_slice/congestion.tcl > $(SLICE_BUILD)/congestion.log 2>&1
 	grep -E 'GRT-9010|overflow' $(SLICE_BUILD)/congestion.log || true
+
+# stage report on the saved database, one session a mode
+SLICE_STAGE_REPORT = for mode in func shift; do \
+	LAYOUT_DB=$(1) LAYOUT_STAGE=$(2) LAYOUT_SPEF=$(3) LAYOUT_MODE=$$mode LAYOUT_SDC=constraints/amo_slice_$$mode.sdc \
+	$(LAYOUT_CMD) flow/amo_slice/report_stage.tcl > $(SLICE_REPORTS)/$(2)_$$mode.rpt 2>&1 \
+	|| { tail -20 $(SLICE_REPORTS)/$(2)_$$mode.rpt; exit 1; }; \
+	grep -E '^(corner|clock|placement)' $(SLICE_REPORTS)/$(2)_$$mode.rpt; done
+SLICE_SHARES = python3 scripts/vt_share.py $(1) && \
+	python3 scripts/hold_share.py $(1) $(SLICE_CELL_LEFS) --limit $(SLICE_HOLD_LIMIT)
+
+# clock tree
+SLICE_CTS_SCRIPTS := $(addprefix flow/amo_slice/,rc.tcl cts_pre.tcl cts_post.tcl scan_reorder.tcl)
+$(SLICE_RESULTS)/4_cts.odb: $(SLICE_RESULTS)/3_place.odb $(SLICE_CTS_SCRIPTS)
+	$(SLICE_FLOW) clean_cts
+	$(SLICE_FLOW) do-cts
+	LAYOUT_DB=$@ LAYOUT_DEF=$(SLICE_RESULTS)/4_cts.def $(LAYOUT_CMD) flow/amo_slice/write_def.tcl
+	$(call SLICE_STAGE_REPORT,$@,cts,)
+	$(call SLICE_SHARES,$(SLICE_RESULTS)/4_cts.def)
+
+cts-slice: $(SLICE_RESULTS)/4_cts.odb
+
+# global route, which stops on overflow
+$(SLICE_RESULTS)/5_1_grt.odb: $(SLICE_RESULTS)/4_cts.odb flow/amo_slice/fastroute.tcl
+	$(SLICE_FLOW) clean_route
+	$(SLICE_FLOW) do-5_1_grt
+	LAYOUT_DB=$@ LAYOUT_DEF=$(SLICE_RESULTS)/5_1_grt.def $(LAYOUT_CMD) flow/amo_slice/write_def.tcl
+	$(call SLICE_STAGE_REPORT,$@,grt,)
+
+grt-slice: $(SLICE_RESULTS)/5_1_grt.odb
+
+# detailed route and fill
+$(SLICE_RESULTS)/5_route.odb: $(SLICE_RESULTS)/5_1_grt.odb flow/amo_slice/route_pre.tcl
+	$(SLICE_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	LAYOUT_DB=$@ LAYOUT_DEF=$(SLICE_RESULTS)/5_route.def $(LAYOUT_CMD) flow/amo_slice/write_def.tcl
+
+route-slice: $(SLICE_RESULTS)/5_route.odb
+
+# final database, its DEF, netlist and reports on extracted parasitics
+$(SLICE_RESULTS)/6_final.odb: $(SLICE_RESULTS)/5_route.odb
+	$(SLICE_FLOW) do-finish
+	$(call SLICE_STAGE_REPORT,$@,final,$(SLICE_RESULTS)/6_final.spef)
+
+final-slice: $(SLICE_RESULTS)/6_final.odb
+	$(call SLICE_SHARES,$(SLICE_RESULTS)/6_final.def)
+	python3 scripts/scan_shift.py $(SLICE_RESULTS)/6_final.v --work $(SLICE_BUILD)/scan_shift --simulator "$(SIM_RUN)"
+
+# stream with the platform's layer map, macros left as empty cells
+$(SLICE_RESULTS)/6_final.gds: $(SLICE_RESULTS)/6_final.odb
+	$(SLICE_FLOW) do-gds
+
+gds-slice: $(SLICE_RESULTS)/6_final.gds
+
+# views for the top from the final database, one corner a session, without
+# the port drivers that would count into every arc
+SLICE_VIEWS := $(SLICE_BUILD)/views
+views-slice: $(SLICE_RESULTS)/6_final.odb
+	mkdir -p $(SLICE_VIEWS)
+	grep -v set_driving_cell constraints/amo_slice_func.sdc > $(SLICE_VIEWS)/amo_slice_views.sdc
+	for corner in slow typical fast; do \
+		VIEW_CORNER=$$corner LAYOUT_DB=$< LAYOUT_SPEF=$(SLICE_RESULTS)/6_final.spef \
+		VIEW_SDC=$(SLICE_VIEWS)/amo_slice_views.sdc VIEW_LIB=$(SLICE_VIEWS)/amo_slice_$$corner.lib \
+		$(LAYOUT_CMD) flow/amo_slice/views.tcl > $(SLICE_VIEWS)/$$corner.log 2>&1 \
+		|| { tail -20 $(SLICE_VIEWS)/$$corner.log; exit 1; }; \
+	done
+	LAYOUT_DB=$< VIEW_LEF=$(SLICE_VIEWS)/amo_slice.lef $(LAYOUT_CMD) flow/amo_slice/abstract.tcl \
+		> $(SLICE_VIEWS)/lef.log 2>&1 || (tail -20 $(SLICE_VIEWS)/lef.log; exit 1)
+	ls $(addprefix $(SLICE_VIEWS)/amo_slice,.lef _slow.lib _typical.lib _fast.lib)
+
+routed-picture-slice: $(SLICE_RESULTS)/6_final.odb
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(SLICE_RESULTS)/6_final.def LAYOUT_IMAGE=doc/images/amo_slice_routed.png \
+		$(PICTURE_CMD) flow/amo_slice/picture.tcl > $(SLICE_BUILD)/picture_routed.log 2>&1

@@ -1,7 +1,7 @@
 set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform/lib/NLDM
 set corner $::env(VIEW_CORNER)
-set tag [dict get {slow SS fast FF} $corner]
+set tag [dict get {slow SS typical TT fast FF} $corner]
 
 # one corner a session, so that each view keeps its own clock-to-output
 foreach vt {LVT RVT SLVT} {
@@ -12,9 +12,12 @@ foreach vt {LVT RVT SLVT} {
 }
 read_liberty $lib_dir/fakeregfile_64x64.lib
 read_db $::env(LAYOUT_DB)
-read_sdc $::env(VIEW_SDC)
-source $platform/setRC.tcl
-estimate_parasitics -placement
+source [file dirname [info script]]/rc.tcl
+read_spef $::env(LAYOUT_SPEF)
 
+set ::clock_tree_built 1
+read_sdc $::env(VIEW_SDC)
+set_propagated_clock [all_clocks]
+
+report_clock_latency
 write_timing_model -library_name amo_slice_$corner -cell_name amo_slice $::env(VIEW_LIB)
-if {[info exists ::env(VIEW_LEF)]} { write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF) }

@@ -1,4 +1,5 @@
 read_db $::env(LAYOUT_DB)
+source [file dirname [info script]]/route_pre.tcl
 write_def $::env(LAYOUT_DEF)
 if {[info exists ::env(LAYOUT_NETLIST)]} {
     set taps {}
