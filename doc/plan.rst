@@ -265,8 +265,13 @@ Hub
    amo_distribute        per slice a two-entry queue that takes up to two requests a cycle
                          in arrival order; a request waits while the other port holds an
                          older one for the same slice
-   amo_merge             per slice a response register, per fabric port an 8-to-1
-                         round-robin arbiter and output register; DISABLED responses
+   amo_merge             per slice a two-entry response buffer, per row and fabric
+                         port a first merge stage (amo_merge_row), per fabric port a
+                         final arbiter over the three rows and the DISABLED responses
+   amo_merge_row         round-robin arbiter over one row's slices and a response
+                         buffer, for each fabric port
+   amo_response_buffer   two-entry buffer (front and skid entry) whose ready comes
+                         from a flip-flop
    amo_csr               register block in the reg_clk domain
    amo_cdc               request and acknowledge handshake for the settings, synchronized
                          error flags and their clear
@@ -274,6 +279,23 @@ Hub
 
 The hub answers a request for a disabled slice itself, with DISABLED, through
 the merge's response path of that fabric port.
+
+The response path is split by row, so that each row's buses stay in its
+section of the hub. Row r0 holds slices 0, 3 and 6, row r1 slices 1, 4 and 7,
+and row r2 slices 2 and 5. Each slice's response enters a two-entry buffer
+whose ready is a flip-flop, so the slice's rsp_ready never waits for an
+arbiter. Each row has, for each fabric port, a round-robin arbiter over its
+slices and a buffer. The final arbiter of a port chooses among the three row
+buffers and the hub's DISABLED responses with a grant that is registered one
+cycle ahead from the valid bits that the rows will hold, so no path runs from
+one row section to another. Every stage is first in, first out, so the
+responses of one slice keep their order. The distribution decodes each
+slice's queue from registered per-port target bits, one copy of the order
+count per row.
+
+Only bit 0 of a slice's rsp_status enters the merge, because a slice never
+returns DISABLED, and the top drives memk_rd_id[5] low, because the slice's
+24 entries never reach that bit.
 
 An update of the settings starts on the register side, which raises a request
 with the new values held stable. The core side stops accepting fabric
@@ -292,8 +314,8 @@ a few reg_clk cycles after the values are applied. The register block
 acknowledges an access one reg_clk cycle after it sees csr_req. A write of
 CONTROL with DRAIN at 0 is acknowledged normally and changes nothing. The
 ERROR flags are held on the register side, so a core reset leaves them set
-and a register reset clears them. Each fabric port's DISABLED responses form
-a ninth requester of that port's round-robin arbiter.
+and a register reset clears them. Each fabric port's DISABLED responses are one
+requester of that port's final arbiter.
 
 Resets, scan and clock gating
 -----------------------------

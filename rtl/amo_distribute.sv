@@ -5,8 +5,7 @@ module amo_distribute (
 
   input  logic         head_valid    [2],
   input  logic [7:0]   head_target   [2],
-  input  logic [1:0]   head_ahead    [2],
-  input  logic [2:0]   head_slice    [2],
+  input  logic [5:0]   row_ahead     [2],
   input  logic [1:0]   head_pchan    [2],
   input  logic         head_disabled [2],
   input  logic [3:0]   head_op       [2],
@@ -15,8 +14,7 @@ module amo_distribute (
   input  logic [35:0]  head_addr     [2],
   input  logic [9:0]   head_tag      [2],
   input  logic [255:0] head_data     [2],
-  input  logic         second_valid  [2],
-  input  logic [2:0]   second_slice  [2],
+  input  logic [7:0]   second_target [2],
   input  logic [1:0]   held          [2],
   input  logic         accept        [2],
   output logic         head_pop      [2],
@@ -40,18 +38,9 @@ module amo_distribute (
 
   localparam int ENTRY_BITS = 312;
 
-  // port order
-  // a head may not pass an older request of the other port that waits for
-  // the same slice. only the older head may enter together with it.
-  logic older_port0;
-  logic skid_blocked [2];
   logic [ENTRY_BITS-1:0] port_entry [2];
 
-  assign older_port0 = !head_valid[1] || head_ahead[0] == 2'd0;
-
   for (genvar port = 0; port < 2; port++) begin : g_port
-    assign skid_blocked[port] = head_ahead[port] == 2'd2 && second_valid[1-port] && second_slice[1-port] == head_slice[port];
-
     assign port_entry[port] = {head_op[port], head_size[port], head_wide[port], head_addr[port],
                                1'(port), head_tag[port], head_pchan[port], head_data[port]};
 
@@ -59,25 +48,44 @@ module amo_distribute (
   end
 
   // per slice queues
+  // a queue reads its row's copy of the order counts. port 1's valid bit is
+  // left out of the port order, because an order only matters where both
+  // heads target this slice.
   logic [7:0] enter [2];
 
   for (genvar slice = 0; slice < 8; slice++) begin : g_slice
-    logic target0;
-    logic target1;
-    logic younger0;
-    logic younger1;
+    localparam int ROW = slice % 3;
 
-    assign target0  = head_target[0][slice];
-    assign target1  = head_target[1][slice];
-    assign younger0 = target1 && !older_port0;
-    assign younger1 = target0 && older_port0;
+    logic [1:0] ahead0;
+    logic [1:0] ahead1;
+    logic       older_port0;
+    logic       target0;
+    logic       target1;
+    logic       younger0;
+    logic       younger1;
+    logic       blocked0;
+    logic       blocked1;
+
+    assign ahead0      = row_ahead[0][2*ROW +: 2];
+    assign ahead1      = row_ahead[1][2*ROW +: 2];
+    assign older_port0 = ahead0 == 2'd0;
+    assign target0     = head_target[0][slice];
+    assign target1     = head_target[1][slice];
+    assign younger0    = target1 && !older_port0;
+    assign younger1    = target0 && older_port0;
+
+    // port order
+    // a head may not pass an older request of the other port that waits for
+    // the same slice. only the older head may enter together with it.
+    assign blocked0 = ahead0 == 2'd2 && second_target[1][slice];
+    assign blocked1 = ahead1 == 2'd2 && second_target[0][slice];
 
     // two-entry queue, the head register drives the slice
     logic head_full;
     logic tail_full;
 
-    assign enter[0][slice] = target0 && !skid_blocked[0] && (younger0 ? !head_full : !tail_full);
-    assign enter[1][slice] = target1 && !skid_blocked[1] && (younger1 ? !head_full : !tail_full);
+    assign enter[0][slice] = target0 && !blocked0 && (younger0 ? !head_full : !tail_full);
+    assign enter[1][slice] = target1 && !blocked1 && (younger1 ? !head_full : !tail_full);
 
     logic                  first_port;
     logic                  tail_port;

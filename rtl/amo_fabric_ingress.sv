@@ -24,8 +24,7 @@ module amo_fabric_ingress (
   output logic [1:0]   held,
   output logic         head_valid,
   output logic [7:0]   head_target,
-  output logic [1:0]   head_ahead,
-  output logic [2:0]   head_slice,
+  output logic [5:0]   row_ahead,
   output logic [1:0]   head_pchan,
   output logic         head_disabled,
   output logic [3:0]   head_op,
@@ -34,11 +33,10 @@ module amo_fabric_ingress (
   output logic [35:0]  head_addr,
   output logic [9:0]   head_tag,
   output logic [255:0] head_data,
-  output logic         second_valid,
-  output logic [2:0]   second_slice
+  output logic [7:0]   second_target
 );
 
-  localparam int ENTRY_BITS = 323;
+  localparam int ENTRY_BITS = 312;
 
   // address map
   // decode the slice on the way in to keep the distribution path short. the
@@ -54,16 +52,14 @@ module amo_fabric_ingress (
   logic [ENTRY_BITS-1:0] port_entry;
   logic [ENTRY_BITS-1:0] head_entry;
   logic [ENTRY_BITS-1:0] second_entry;
-  logic [7:0]            head_entry_target;
 
-  assign port_entry = {port_target, port_disabled, port_channel, req_op, req_size, req_wide, req_addr, req_tag, req_data};
-  assign {head_entry_target, head_disabled, head_slice, head_pchan, head_op, head_size, head_wide, head_addr, head_tag, head_data} = head_entry;
-  assign second_slice = second_entry[ENTRY_BITS-10 -: 3];
-  assign head_target  = head_valid ? head_entry_target : 8'd0;
+  assign port_entry = {port_disabled, port_channel[1:0], req_op, req_size, req_wide, req_addr, req_tag, req_data};
+  assign {head_disabled, head_pchan, head_op, head_size, head_wide, head_addr, head_tag, head_data} = head_entry;
 
   assign accept = req_valid && req_ready;
 
   // entry moves
+  logic second_valid;
   logic head_load;
   logic head_valid_next;
   logic second_valid_next;
@@ -81,6 +77,25 @@ module amo_fabric_ingress (
       head_valid   <= head_valid_next;
       second_valid <= second_valid_next;
       req_ready    <= accept_enable_next && !second_valid_next;
+    end
+  end
+
+  // slice targets
+  // a target bit is low while its entry is empty, so each bit drives only the
+  // queue of its own slice and needs no valid beside it.
+  logic [7:0] head_target_next;
+  logic [7:0] second_target_next;
+
+  assign head_target_next   = !head_load ? head_target : second_valid ? second_target : accept ? port_target : 8'd0;
+  assign second_target_next = !second_valid_next ? 8'd0 : second_valid ? second_target : port_target;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      head_target   <= 8'd0;
+      second_target <= 8'd0;
+    end else begin
+      head_target   <= head_target_next;
+      second_target <= second_target_next;
     end
   end
 
@@ -113,30 +128,41 @@ module amo_fabric_ingress (
   // arrival order against the other port
   // each entry counts the other port's held requests that arrived before it.
   // the count falls as those leave, so zero marks the older head.
+  logic [1:0] head_ahead;
   logic [1:0] second_ahead;
   logic [1:0] head_ahead_aged;
   logic [1:0] second_ahead_aged;
+  logic [1:0] head_ahead_next;
 
   assign head_ahead_aged   = (other_pop && head_ahead != 2'd0) ? head_ahead - 2'd1 : head_ahead;
   assign second_ahead_aged = (other_pop && second_ahead != 2'd0) ? second_ahead - 2'd1 : second_ahead;
+  assign head_ahead_next   = !head_load ? head_ahead_aged : second_valid ? second_ahead_aged : new_ahead;
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       head_ahead   <= 2'd0;
       second_ahead <= 2'd0;
     end else begin
-      if (!head_load) begin
-        head_ahead <= head_ahead_aged;
-      end else if (second_valid) begin
-        head_ahead <= second_ahead_aged;
-      end else begin
-        head_ahead <= new_ahead;
-      end
+      head_ahead <= head_ahead_next;
 
       if (second_valid) begin
         second_ahead <= second_ahead_aged;
       end else begin
         second_ahead <= new_ahead;
+      end
+    end
+  end
+
+  // copies for the hub sections
+  // each row section of the distribution reads its own copy of the order
+  // count, so no flop fans out to queues in more than one section and no
+  // select path runs along the hub.
+  for (genvar row = 0; row < 3; row++) begin : g_row
+    always_ff @(posedge core_clk) begin
+      if (!rst_n) begin
+        row_ahead[2*row +: 2] <= 2'd0;
+      end else begin
+        row_ahead[2*row +: 2] <= head_ahead_next;
       end
     end
   end

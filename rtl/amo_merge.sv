@@ -3,11 +3,11 @@ module amo_merge (
   input  logic         rst_n,
   input  logic         scan_en,
 
-  input  logic         slice_rsp_valid  [8],
-  output logic         slice_rsp_ready  [8],
-  input  logic [10:0]  slice_rsp_tag    [8],
-  input  logic [1:0]   slice_rsp_status [8],
-  input  logic [255:0] slice_rsp_data   [8],
+  input  logic         slice_rsp_valid   [8],
+  output logic         slice_rsp_ready   [8],
+  input  logic [10:0]  slice_rsp_tag     [8],
+  input  logic         slice_rsp_illegal [8],
+  input  logic [255:0] slice_rsp_data    [8],
 
   input  logic         disabled_take [2],
   input  logic [9:0]   disabled_tag  [2],
@@ -22,92 +22,98 @@ module amo_merge (
   output logic         responses_empty
 );
 
-  localparam int ENTRY_BITS = 268;
+  // a slice never answers DISABLED, so its responses carry only the ILLEGAL
+  // bit of the status
+  localparam int ROW_BITS   = 267;
+  localparam int SLICE_BITS = ROW_BITS + 1;
+  localparam int PORT_BITS  = ROW_BITS + 1;
   localparam logic [1:0] RSP_DISABLED = 2'd2;
 
-  // response register per slice
-  // each register has a skid entry, so the ready to the slice comes straight
-  // from a flop of its own. a ready from the arbiter would cross the hub twice.
+  // response buffer per slice
   logic [7:0]            slice_held;
   logic [7:0]            slice_port;
-  logic [ENTRY_BITS-1:0] slice_entry [8];
-  logic [8:0]            grant [2];
+  logic [7:0]            slice_pop;
+  logic [ROW_BITS-1:0]   slice_entry [8];
 
   for (genvar slice = 0; slice < 8; slice++) begin : g_slice
-    logic                  held;
-    logic                  skid_held;
-    logic                  skid_held_next;
-    logic                  ready;
-    logic                  granted;
-    logic                  load;
-    logic                  front_load;
-    logic                  port;
-    logic                  skid_port;
-    logic [ENTRY_BITS-1:0] entry;
-    logic [ENTRY_BITS-1:0] skid_entry;
-    logic [ENTRY_BITS-1:0] rsp_entry;
+    logic [SLICE_BITS-1:0] entry;
 
-    assign granted        = grant[0][slice] || grant[1][slice];
-    assign load           = slice_rsp_valid[slice] && slice_rsp_ready[slice];
-    assign front_load     = !held || granted;
-    assign skid_held_next = held && !granted && (skid_held || load);
-    assign rsp_entry      = {slice_rsp_tag[slice][9:0], slice_rsp_status[slice], slice_rsp_data[slice]};
-
-    always_ff @(posedge core_clk) begin
-      if (!rst_n) begin
-        held      <= 1'b0;
-        skid_held <= 1'b0;
-        ready     <= 1'b1;
-      end else begin
-        held      <= front_load ? (skid_held || load) : 1'b1;
-        skid_held <= skid_held_next;
-        ready     <= !skid_held_next;
-      end
-    end
-
-    logic entry_clk;
-    logic skid_clk;
-
-    amo_clock_gate u_entry_gate (
-      .clk         (core_clk),
-      .enable      (front_load || !rst_n),
-      .test_enable (scan_en),
-      .gated_clk   (entry_clk)
+    /* verilator lint_off PINCONNECTEMPTY */
+    amo_response_buffer #(
+      .WIDTH (SLICE_BITS)
+    ) u_buffer (
+      .core_clk       (core_clk),
+      .rst_n          (rst_n),
+      .scan_en        (scan_en),
+      .in_valid       (slice_rsp_valid[slice]),
+      .in_ready       (slice_rsp_ready[slice]),
+      .in_entry       ({slice_rsp_tag[slice], slice_rsp_illegal[slice], slice_rsp_data[slice]}),
+      .out_valid      (slice_held[slice]),
+      .out_pop        (slice_pop[slice]),
+      .out_entry      (entry),
+      .out_valid_next (),
+      .in_ready_next  ()
     );
+    /* verilator lint_on PINCONNECTEMPTY */
 
-    amo_clock_gate u_skid_gate (
-      .clk         (core_clk),
-      .enable      (load || !rst_n),
-      .test_enable (scan_en),
-      .gated_clk   (skid_clk)
+    assign slice_port[slice]  = entry[SLICE_BITS-1];
+    assign slice_entry[slice] = entry[ROW_BITS-1:0];
+  end
+
+  // first stage per row
+  // rows follow the slice placement, slices r, r+3 and r+6 in row r
+  logic                row_valid      [3][2];
+  logic                row_valid_next [3][2];
+  logic                row_pop        [3][2];
+  logic [ROW_BITS-1:0] row_entry      [3][2];
+
+  for (genvar row = 0; row < 3; row++) begin : g_row
+    localparam int SLICES = (row + 6 < 8) ? 3 : 2;
+
+    logic [SLICES-1:0]   member_held;
+    logic [SLICES-1:0]   member_port;
+    logic [SLICES-1:0]   member_pop;
+    logic [ROW_BITS-1:0] member_entry [SLICES];
+
+    for (genvar member = 0; member < SLICES; member++) begin : g_member
+      assign member_held[member]         = slice_held[row + 3 * member];
+      assign member_port[member]         = slice_port[row + 3 * member];
+      assign member_entry[member]        = slice_entry[row + 3 * member];
+      assign slice_pop[row + 3 * member] = member_pop[member];
+    end
+
+    amo_merge_row #(
+      .SLICES     (SLICES),
+      .ENTRY_BITS (ROW_BITS)
+    ) u_row (
+      .core_clk       (core_clk),
+      .rst_n          (rst_n),
+      .scan_en        (scan_en),
+      .slice_held     (member_held),
+      .slice_port     (member_port),
+      .slice_entry    (member_entry),
+      .slice_pop      (member_pop),
+      .row_valid      (row_valid[row]),
+      .row_valid_next (row_valid_next[row]),
+      .row_pop        (row_pop[row]),
+      .row_entry      (row_entry[row])
     );
-
-    always_ff @(posedge entry_clk) begin
-      port  <= skid_held ? skid_port : slice_rsp_tag[slice][10];
-      entry <= skid_held ? skid_entry : rsp_entry;
-    end
-
-    always_ff @(posedge skid_clk) begin
-      skid_port  <= slice_rsp_tag[slice][10];
-      skid_entry <= rsp_entry;
-    end
-
-    assign slice_rsp_ready[slice] = ready;
-    assign slice_held[slice]      = held;
-    assign slice_port[slice]      = port;
-    assign slice_entry[slice]     = entry;
   end
 
   // hub answers for disabled slices
-  logic       disabled_held [2];
+  logic       disabled_held      [2];
+  logic       disabled_held_next [2];
   logic [9:0] disabled_entry_tag [2];
+  logic [3:0] grant              [2];
 
   for (genvar port = 0; port < 2; port++) begin : g_disabled
+    assign disabled_held_next[port] = disabled_take[port] || (disabled_held[port] && !grant[port][3]);
+
     always_ff @(posedge core_clk) begin
       if (!rst_n) begin
         disabled_held[port] <= 1'b0;
       end else begin
-        disabled_held[port] <= disabled_take[port] || (disabled_held[port] && !grant[port][8]);
+        disabled_held[port] <= disabled_held_next[port];
       end
     end
 
@@ -120,90 +126,80 @@ module amo_merge (
     assign disabled_free[port] = !disabled_held[port];
   end
 
-  // per port arbiter and output
-  logic skid_held [2];
-
+  // final stage per port over the rows and the hub's own answers
+  // the grant is a register, chosen one cycle ahead from the valid bits that
+  // the rows will hold. a row's pop then starts at a flop, and no path runs
+  // from one row section through the arbiter into another.
   for (genvar port = 0; port < 2; port++) begin : g_port
-    logic [8:0] request;
-    logic [8:0] above_last;
-    logic [8:0] masked;
-    logic [8:0] pick;
+    logic [3:0] request_next;
+    logic [3:0] above_last;
+    logic [3:0] masked;
+    logic [3:0] pick;
+    logic [3:0] grant_next;
+    logic       buffer_ready_next;
     logic       push;
 
-    assign request = {disabled_held[port], slice_held & (port == 0 ? ~slice_port : slice_port)};
-    assign masked  = request & above_last;
-    assign pick    = (masked != 9'd0) ? (masked & (~masked + 9'd1)) : (request & (~request + 9'd1));
-    assign grant[port] = skid_held[port] ? 9'd0 : pick;
-    assign push    = grant[port] != 9'd0;
+    assign request_next = {disabled_held_next[port], row_valid_next[2][port], row_valid_next[1][port], row_valid_next[0][port]};
+    assign masked       = request_next & above_last;
+    assign pick         = (masked != 4'd0) ? (masked & (~masked + 4'd1)) : (request_next & (~request_next + 4'd1));
+    assign grant_next   = buffer_ready_next ? pick : 4'd0;
+    assign push         = grant[port] != 4'd0;
+
+    for (genvar row = 0; row < 3; row++) begin : g_pop
+      assign row_pop[row][port] = grant[port][row];
+    end
 
     // round robin from the last grant
     always_ff @(posedge core_clk) begin
       if (!rst_n) begin
-        above_last <= '1;
-      end else if (push) begin
-        above_last <= ~(grant[port] | (grant[port] - 9'd1));
+        grant[port] <= 4'd0;
+        above_last  <= '1;
+      end else begin
+        grant[port] <= grant_next;
+        if (grant_next != 4'd0) begin
+          above_last <= ~(grant_next | (grant_next - 4'd1));
+        end
       end
     end
 
-    logic [ENTRY_BITS-1:0] push_entry;
+    logic [PORT_BITS-1:0] push_entry;
 
     always_comb begin
-      push_entry = grant[port][8] ? {disabled_entry_tag[port], RSP_DISABLED, 256'd0} : '0;
-      for (int slice = 0; slice < 8; slice++) begin
-        push_entry |= grant[port][slice] ? slice_entry[slice] : '0;
+      push_entry = grant[port][3] ? {disabled_entry_tag[port], RSP_DISABLED, 256'd0} : '0;
+      for (int row = 0; row < 3; row++) begin
+        push_entry |= grant[port][row] ? {row_entry[row][port][ROW_BITS-1 -: 10], 1'b0, row_entry[row][port][256:0]} : '0;
       end
     end
 
     // output register with skid
-    logic out_load;
-    logic out_valid_next;
-    logic skid_held_next;
+    logic [PORT_BITS-1:0] out_entry;
 
-    assign out_load       = !rsp_valid[port] || rsp_ready[port];
-    assign out_valid_next = out_load ? (skid_held[port] || push) : 1'b1;
-    assign skid_held_next = rsp_valid[port] && !rsp_ready[port] && (skid_held[port] || push);
-
-    always_ff @(posedge core_clk) begin
-      if (!rst_n) begin
-        rsp_valid[port] <= 1'b0;
-        skid_held[port] <= 1'b0;
-      end else begin
-        rsp_valid[port] <= out_valid_next;
-        skid_held[port] <= skid_held_next;
-      end
-    end
-
-    logic out_clk;
-    logic skid_clk;
-    logic [ENTRY_BITS-1:0] out_entry;
-    logic [ENTRY_BITS-1:0] skid_entry;
-
-    amo_clock_gate u_out_gate (
-      .clk         (core_clk),
-      .enable      (out_load || !rst_n),
-      .test_enable (scan_en),
-      .gated_clk   (out_clk)
+    /* verilator lint_off PINCONNECTEMPTY */
+    amo_response_buffer #(
+      .WIDTH (PORT_BITS)
+    ) u_buffer (
+      .core_clk       (core_clk),
+      .rst_n          (rst_n),
+      .scan_en        (scan_en),
+      .in_valid       (push),
+      .in_ready       (),
+      .in_entry       (push_entry),
+      .out_valid      (rsp_valid[port]),
+      .out_pop        (rsp_valid[port] && rsp_ready[port]),
+      .out_entry      (out_entry),
+      .out_valid_next (),
+      .in_ready_next  (buffer_ready_next)
     );
-
-    amo_clock_gate u_skid_gate (
-      .clk         (core_clk),
-      .enable      (push || !rst_n),
-      .test_enable (scan_en),
-      .gated_clk   (skid_clk)
-    );
-
-    always_ff @(posedge out_clk) begin
-      out_entry <= skid_held[port] ? skid_entry : push_entry;
-    end
-
-    always_ff @(posedge skid_clk) begin
-      skid_entry <= push_entry;
-    end
+    /* verilator lint_on PINCONNECTEMPTY */
 
     assign {rsp_tag[port], rsp_status[port], rsp_data[port]} = out_entry;
   end
 
-  assign responses_empty = slice_held == 8'd0 && !disabled_held[0] && !disabled_held[1]
-                        && !rsp_valid[0] && !rsp_valid[1] && !skid_held[0] && !skid_held[1];
+  assign responses_empty = slice_held == 8'd0
+                        && !row_valid[0][0] && !row_valid[0][1]
+                        && !row_valid[1][0] && !row_valid[1][1]
+                        && !row_valid[2][0] && !row_valid[2][1]
+                        && !disabled_held[0] && !disabled_held[1]
+                        && !rsp_valid[0] && !rsp_valid[1];
 
 endmodule

@@ -261,8 +261,7 @@ module hibbing_amo (
   logic [1:0]   held          [2];
   logic         head_valid    [2];
   logic [7:0]   head_target   [2];
-  logic [1:0]   head_ahead    [2];
-  logic [2:0]   head_slice    [2];
+  logic [5:0]   row_ahead     [2];
   logic [1:0]   head_pchan    [2];
   logic         head_disabled [2];
   logic [3:0]   head_op       [2];
@@ -271,8 +270,7 @@ module hibbing_amo (
   logic [35:0]  head_addr     [2];
   logic [9:0]   head_tag      [2];
   logic [255:0] head_data     [2];
-  logic         second_valid  [2];
-  logic [2:0]   second_slice  [2];
+  logic [7:0]   second_target [2];
   logic         head_pop      [2];
   logic [1:0]   new_ahead     [2];
 
@@ -299,8 +297,7 @@ module hibbing_amo (
       .held               (held[port]),
       .head_valid         (head_valid[port]),
       .head_target        (head_target[port]),
-      .head_ahead         (head_ahead[port]),
-      .head_slice         (head_slice[port]),
+      .row_ahead          (row_ahead[port]),
       .head_pchan         (head_pchan[port]),
       .head_disabled      (head_disabled[port]),
       .head_op            (head_op[port]),
@@ -309,8 +306,7 @@ module hibbing_amo (
       .head_addr          (head_addr[port]),
       .head_tag           (head_tag[port]),
       .head_data          (head_data[port]),
-      .second_valid       (second_valid[port]),
-      .second_slice       (second_slice[port])
+      .second_target      (second_target[port])
     );
   end
 
@@ -334,8 +330,7 @@ module hibbing_amo (
     .scan_en         (scan_en),
     .head_valid      (head_valid),
     .head_target     (head_target),
-    .head_ahead      (head_ahead),
-    .head_slice      (head_slice),
+    .row_ahead       (row_ahead),
     .head_pchan      (head_pchan),
     .head_disabled   (head_disabled),
     .head_op         (head_op),
@@ -344,8 +339,7 @@ module hibbing_amo (
     .head_addr       (head_addr),
     .head_tag        (head_tag),
     .head_data       (head_data),
-    .second_valid    (second_valid),
-    .second_slice    (second_slice),
+    .second_target   (second_target),
     .held            (held),
     .accept          (accept),
     .head_pop        (head_pop),
@@ -365,38 +359,38 @@ module hibbing_amo (
   );
 
   // response merge
-  logic         slice_rsp_valid  [8];
-  logic         slice_rsp_ready  [8];
-  logic [10:0]  slice_rsp_tag    [8];
-  logic [1:0]   slice_rsp_status [8];
-  logic [255:0] slice_rsp_data   [8];
-  logic         fab_rsp_valid    [2];
-  logic         fab_rsp_ready    [2];
-  logic [9:0]   fab_rsp_tag      [2];
-  logic [1:0]   fab_rsp_status   [2];
-  logic [255:0] fab_rsp_data     [2];
+  logic         slice_rsp_valid   [8];
+  logic         slice_rsp_ready   [8];
+  logic [10:0]  slice_rsp_tag     [8];
+  logic         slice_rsp_illegal [8];
+  logic [255:0] slice_rsp_data    [8];
+  logic         fab_rsp_valid     [2];
+  logic         fab_rsp_ready     [2];
+  logic [9:0]   fab_rsp_tag       [2];
+  logic [1:0]   fab_rsp_status    [2];
+  logic [255:0] fab_rsp_data      [2];
   logic         responses_empty;
 
   assign fab_rsp_ready = '{fab0_rsp_ready, fab1_rsp_ready};
 
   amo_merge u_merge (
-    .core_clk         (core_clk),
-    .rst_n            (core_rst_sync_n),
-    .scan_en          (scan_en),
-    .slice_rsp_valid  (slice_rsp_valid),
-    .slice_rsp_ready  (slice_rsp_ready),
-    .slice_rsp_tag    (slice_rsp_tag),
-    .slice_rsp_status (slice_rsp_status),
-    .slice_rsp_data   (slice_rsp_data),
-    .disabled_take    (disabled_take),
-    .disabled_tag     (head_tag),
-    .disabled_free    (disabled_free),
-    .rsp_valid        (fab_rsp_valid),
-    .rsp_ready        (fab_rsp_ready),
-    .rsp_tag          (fab_rsp_tag),
-    .rsp_status       (fab_rsp_status),
-    .rsp_data         (fab_rsp_data),
-    .responses_empty  (responses_empty)
+    .core_clk          (core_clk),
+    .rst_n             (core_rst_sync_n),
+    .scan_en           (scan_en),
+    .slice_rsp_valid   (slice_rsp_valid),
+    .slice_rsp_ready   (slice_rsp_ready),
+    .slice_rsp_tag     (slice_rsp_tag),
+    .slice_rsp_illegal (slice_rsp_illegal),
+    .slice_rsp_data    (slice_rsp_data),
+    .disabled_take     (disabled_take),
+    .disabled_tag      (head_tag),
+    .disabled_free     (disabled_free),
+    .rsp_valid         (fab_rsp_valid),
+    .rsp_ready         (fab_rsp_ready),
+    .rsp_tag           (fab_rsp_tag),
+    .rsp_status        (fab_rsp_status),
+    .rsp_data          (fab_rsp_data),
+    .responses_empty   (responses_empty)
   );
 
   assign fab0_rsp_valid  = fab_rsp_valid[0];
@@ -434,7 +428,27 @@ module hibbing_amo (
   assign error_event = {disabled_take[1], disabled_take[0], slice_error_held};
 
   // slices
+  // rd_id[5] and rsp_status[1] are constant inside the slice, and its timing
+  // view gives those pins no arc. they drive nothing here and the top ties
+  // its own rd_id[5] low, so that no port or register hangs on an untimed pin.
   logic [3:0] slice_scan_out [8];
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [5:0] slice_rd_id      [8];
+  logic [1:0] slice_rsp_status [8];
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign mem0_rd_id = {1'b0, slice_rd_id[0][4:0]};
+  assign mem1_rd_id = {1'b0, slice_rd_id[1][4:0]};
+  assign mem2_rd_id = {1'b0, slice_rd_id[2][4:0]};
+  assign mem3_rd_id = {1'b0, slice_rd_id[3][4:0]};
+  assign mem4_rd_id = {1'b0, slice_rd_id[4][4:0]};
+  assign mem5_rd_id = {1'b0, slice_rd_id[5][4:0]};
+  assign mem6_rd_id = {1'b0, slice_rd_id[6][4:0]};
+  assign mem7_rd_id = {1'b0, slice_rd_id[7][4:0]};
+
+  for (genvar slice = 0; slice < 8; slice++) begin : g_status
+    assign slice_rsp_illegal[slice] = slice_rsp_status[slice][0];
+  end
 
   for (genvar slice = 0; slice < 8; slice++) begin : g_scan
     assign scan_out[slice] = slice_scan_out[slice][3];
@@ -467,7 +481,7 @@ module hibbing_amo (
     .rsp_data   (slice_rsp_data[0]),
     .rd_valid   (mem0_rd_valid),
     .rd_addr    (mem0_rd_addr),
-    .rd_id      (mem0_rd_id),
+    .rd_id      (slice_rd_id[0]),
     .rd_credit  (mem0_rd_credit),
     .ret_valid  (mem0_ret_valid),
     .ret_id     (mem0_ret_id),
@@ -504,7 +518,7 @@ module hibbing_amo (
     .rsp_data   (slice_rsp_data[1]),
     .rd_valid   (mem1_rd_valid),
     .rd_addr    (mem1_rd_addr),
-    .rd_id      (mem1_rd_id),
+    .rd_id      (slice_rd_id[1]),
     .rd_credit  (mem1_rd_credit),
     .ret_valid  (mem1_ret_valid),
     .ret_id     (mem1_ret_id),
@@ -541,7 +555,7 @@ module hibbing_amo (
     .rsp_data   (slice_rsp_data[2]),
     .rd_valid   (mem2_rd_valid),
     .rd_addr    (mem2_rd_addr),
-    .rd_id      (mem2_rd_id),
+    .rd_id      (slice_rd_id[2]),
     .rd_credit  (mem2_rd_credit),
     .ret_valid  (mem2_ret_valid),
     .ret_id     (mem2_ret_id),
@@ -578,7 +592,7 @@ module hibbing_amo (
     .rsp_data   (slice_rsp_data[3]),
     .rd_valid   (mem3_rd_valid),
     .rd_addr    (mem3_rd_addr),
-    .rd_id      (mem3_rd_id),
+    .rd_id      (slice_rd_id[3]),
     .rd_credit  (mem3_rd_credit),
     .ret_valid  (mem3_ret_valid),
     .ret_id     (mem3_ret_id),
@@ -615,7 +629,7 @@ module hibbing_amo (
     .rsp_data   (slice_rsp_data[4]),
     .rd_valid   (mem4_rd_valid),
     .rd_addr    (mem4_rd_addr),
-    .rd_id      (mem4_rd_id),
+    .rd_id      (slice_rd_id[4]),
     .rd_credit  (mem4_rd_credit),
     .ret_valid  (mem4_ret_valid),
     .ret_id     (mem4_ret_id),
@@ -652,7 +666,7 @@ module hibbing_amo (
     .rsp_data   (slice_rsp_data[5]),
     .rd_valid   (mem5_rd_valid),
     .rd_addr    (mem5_rd_addr),
-    .rd_id      (mem5_rd_id),
+    .rd_id      (slice_rd_id[5]),
     .rd_credit  (mem5_rd_credit),
     .ret_valid  (mem5_ret_valid),
     .ret_id     (mem5_ret_id),
@@ -689,7 +703,7 @@ module hibbing_amo (
     .rsp_data   (slice_rsp_data[6]),
     .rd_valid   (mem6_rd_valid),
     .rd_addr    (mem6_rd_addr),
-    .rd_id      (mem6_rd_id),
+    .rd_id      (slice_rd_id[6]),
     .rd_credit  (mem6_rd_credit),
     .ret_valid  (mem6_ret_valid),
     .ret_id     (mem6_ret_id),
@@ -726,7 +740,7 @@ module hibbing_amo (
     .rsp_data   (slice_rsp_data[7]),
     .rd_valid   (mem7_rd_valid),
     .rd_addr    (mem7_rd_addr),
-    .rd_id      (mem7_rd_id),
+    .rd_id      (slice_rd_id[7]),
     .rd_credit  (mem7_rd_credit),
     .ret_valid  (mem7_ret_valid),
     .ret_id     (mem7_ret_id),
