@@ -22,6 +22,7 @@ set_case_analysis 0 [get_ports test_mode]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]
 set_max_transition 120 [current_design]
+set_max_transition -clock_path 60 [all_clocks]
 
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]

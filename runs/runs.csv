@@ -25,3 +25,7 @@ run,date,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,no
 114,2026-12-23,hibbing_amo,a39ee7e-dirty,global route,,,,383288,,,,trial on run 110 netlist with a 21.6 um south margin; not adopted
 115,2026-12-23,hibbing_amo,a39ee7e-dirty,global route,-741.9,,,,,,,trial on run 113 netlist with a 21.6 um south margin; about 2 million tracks over after 13 rounds; stopped
 014,2026-12-23,amo_slice,95f166a-dirty,sign-off,40.2,0.0,6.2,6,0,43736,7194.1,SIGNOFF PASS with 28 checks; three ports listed under allow; IR drop 0.78%; 21 min
+116,2026-12-23,hibbing_amo,6b9723a-dirty,global route,-129.6,-1489.8,5.7,376332,,125324,16507.4,60 ps clock path limit; 15% reserve on M4 and M5; deeper tree; hold buffers 4.48%; timing after the tree
+117,2026-12-23,hibbing_amo,6b9723a-dirty,global route,-27.7,-95.7,6.7,780121,,134360,17274.2,SLVT buffers for the tree and repair; 17.3% SLVT; route demand up a fifth; timing after the tree
+118,2026-12-23,hibbing_amo,6b9723a-dirty,global route,-12.6,-25.9,6.3,326092,,121081,16089.1,SLVT buffers for the tree alone; hold buffers 3.19%; skew 59.4 ps; hub 91% of listed overflow; timing after the tree
+119,2026-12-23,hibbing_amo,6b9723a-dirty,global route,-7.8,,,240789,,,,trial of run 118 settings with a 55 um hub (widest under the notch); hub vertical overflow down by 29%; not adopted

@@ -3,7 +3,8 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/hibbing_amo/results/asap7/hibbing_amo/base/1_synth.v"
+# the layout starts from the synthesized netlist itself, and the flow writes no 1_synth.v
+synth = "build/hibbing_amo/synth/hibbing_amo.v"
 def = "build/hibbing_amo/results/asap7/hibbing_amo/base/6_final.def"
 gds = "build/hibbing_amo/results/asap7/hibbing_amo/base/6_final.gds"
 

@@ -12,13 +12,18 @@ export PLATFORM = asap7
 export VERILOG_FILES = $(sort $(wildcard $(HIBBING_ROOT)/rtl/*.sv))
 export SDC_FILE = $(HIBBING_ROOT)/constraints/hibbing_amo_flow.sdc
 export CORNER = WC
-# SLVT is left to the slices, whose share of the 28% cap it needs.
-export ASAP7_USE_VT = LVT RVT
+# The clock tree alone is built of SLVT buffers, because a shorter tree
+# costs fewer hold buffers between branches. The dont-use list keeps every
+# SLVT cell out of placement and repair.
+export ASAP7_USE_VT = LVT RVT SLVT
 
-# slice views
+# slice views, and repair at both corners
 SLICE_VIEWS ?= $(HIBBING_ROOT)/build/amo_slice/views
 export ADDITIONAL_LEFS = $(SLICE_VIEWS)/amo_slice.lef
-export ADDITIONAL_LIBS = $(SLICE_VIEWS)/amo_slice_ss.lib
+export ADDITIONAL_LIBS = $(SLICE_VIEWS)/amo_slice_slow.lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SLICE_VIEWS)/amo_slice_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLICE_VIEWS)/amo_slice_fast.lib
 
 # floorplan
 export PRE_FLOORPLAN_TCL = $(HIBBING_FLOW)/floorplan_pre.tcl
@@ -36,4 +41,25 @@ export PRE_GLOBAL_PLACE_TCL = $(HIBBING_FLOW)/sections.tcl
 export POST_GLOBAL_PLACE_TCL = $(HIBBING_FLOW)/scan_stitch.tcl
 export PLACE_DENSITY = 0.55
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(HIBBING_FLOW)/buffer_chains.tcl
+
+# clock tree
+# The tree is built without timing repair, so that the port budgets can
+# follow it. The hook reads the SDC again and repairs setup and hold.
+export LAYER_PARASITICS_FILE = $(HIBBING_FLOW)/rc.tcl
+export TOP_FLOW_SDC = $(SDC_FILE)
+export POST_CTS_TCL = $(HIBBING_FLOW)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 40 \
+	-buf_list {$(foreach size,4 6f 8 10 12f 16f 24,BUFx$(size)_ASAP7_75t_SL)}
+export HOLD_SLACK_MARGIN = 5
+export TNS_END_PERCENT = 100
+export SKIP_REPORT_METRICS = 1
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(HIBBING_FLOW)/fastroute.tcl
+
+# final database and GDS
+export PRE_FINAL_REPORT_TCL = $(HIBBING_FLOW)/final_pre.tcl
+export ADDITIONAL_GDS = $(HIBBING_ROOT)/build/amo_slice/results/asap7/amo_slice/base/6_final.gds
+export GDS_ALLOW_EMPTY = fake.*
 endif

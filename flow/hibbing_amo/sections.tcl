@@ -26,10 +26,10 @@ proc fence { name box pattern } {
 }
 
 # hub sections
-# Each row's section holds the distribution queues and response registers of
-# the slices in that row, in a 20 um band right beside column c0. The west
-# part of the hub stays free for the two ingress ports, the per-port merge
-# and the port buffers.
+# Each row's section holds the distribution queues and response buffers of
+# the slices in that row and the row's first merge stage, in a 20 um band
+# right beside column c0. The west part of the hub stays free for the two
+# ingress ports, the per-port merge and the port buffers.
 set section_w 20.0
 set section_x1 [expr { $::fp(col0) - 1.08 }]
 set section_x0 [expr { $section_x1 - $section_w }]
@@ -43,7 +43,9 @@ for { set row 0 } { $row < 3 } { incr row } {
   }
   set y0 [lindex $rows $row]
   set y1 [expr { $y0 + $::fp(slice_h) }]
-  set pattern "^u_(distribute|merge)\\.g_slice\\\\?\\\[([join $members |])\\\\?\\\]\\."
+  set slice_pattern "g_slice\\\\?\\\[([join $members |])\\\\?\\\]"
+  set row_pattern "g_row\\\\?\\\[$row\\\\?\\\]"
+  set pattern "^u_(distribute|merge)\\.($slice_pattern|$row_pattern)\\."
   fence hub_r$row [list $section_x0 $y0 $section_x1 $y1] $pattern
 }
 

@@ -4,18 +4,24 @@ TOP_NETLIST := $(CURDIR)/$(TOP_SYNTH)/hibbing_amo.v
 TOP_RESULTS := $(CURDIR)/$(TOP_BUILD)/results/asap7/hibbing_amo/base
 TOP_REPORTS := $(CURDIR)/$(TOP_BUILD)/reports/asap7/hibbing_amo/base
 TOP_SYNTH_SCRIPT ?= tools/synth_top.tcl
-TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+TOP_SLVT_LOGIC := $(foreach family,A C DFF DHL DLL FA HA HB INV MAJ N O TIE X,$(family)*_ASAP7_75t_SL)
+TOP_CTS_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* $(TOP_SLVT_LOGIC)
+TOP_DONT_USE := $(TOP_CTS_DONT_USE) BUF*_ASAP7_75t_SL
 TOP_SLICE_VIEWS ?= $(CURDIR)/$(BUILD)/amo_slice/views
-TOP_SLICE_LIB ?= $(TOP_SLICE_VIEWS)/amo_slice_ss.lib
+TOP_SLICE_LIB ?= $(TOP_SLICE_VIEWS)/amo_slice_slow.lib
+
+# fillers only, because decap placed after routing can break spacing to the wires
+TOP_FILL := $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 
 TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/hibbing_amo/config.mk \
 	WORK_HOME=$(CURDIR)/$(TOP_BUILD) SLICE_VIEWS=$(TOP_SLICE_VIEWS) \
 	OPENROAD_EXE=$(LAYOUT_TOOL) NUM_CORES=$(THREADS) \
-	DONT_USE_CELLS="$(TOP_DONT_USE)" $(TOP_LAYOUT_VARS) \
+	DONT_USE_CELLS="$(TOP_DONT_USE)" FILL_CELLS="$(TOP_FILL)" $(TOP_LAYOUT_VARS) \
 	-o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 
-.PHONY: synth-top floorplan-top place-top image-top check-floorplan-top check-floorplan-cases
+.PHONY: synth-top floorplan-top place-top cts-top grt-top route-top final-top gds-top image-top routed-image-top
+.PHONY: check-floorplan-top check-floorplan-cases skew-top flat-timing-top check-top-script-cases
 
 # synthesis
 $(TOP_SYNTH)/sources.f: rtl/top.f
@@ -30,7 +36,9 @@ $(TOP_NETLIST): $(TOP_SYNTH)/sources.f $(shell cat rtl/top.f 2>/dev/null) constr
 synth-top: $(TOP_NETLIST)
 
 # floorplan
-$(TOP_RESULTS)/2_floorplan.odb: $(TOP_NETLIST) $(wildcard flow/hibbing_amo/*.tcl flow/hibbing_amo/config.mk) \
+TOP_FLOORPLAN_SCRIPTS := $(addprefix flow/hibbing_amo/,config.mk floorplan_pre.tcl floorplan.tcl geometry.tcl \
+	slices.tcl pins.tcl scan_swap.tcl taps.tcl pdn.tcl fastroute.tcl write_def.tcl)
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_NETLIST) $(TOP_FLOORPLAN_SCRIPTS) \
 		constraints/hibbing_amo_flow.sdc constraints/hibbing_amo_func.sdc $(TOP_SLICE_VIEWS)/amo_slice.lef
 	mkdir -p $(TOP_RESULTS)
 	$(TOP_FLOW) clean_synth clean_floorplan
@@ -43,13 +51,86 @@ $(TOP_RESULTS)/2_floorplan.odb: $(TOP_NETLIST) $(wildcard flow/hibbing_amo/*.tcl
 floorplan-top: $(TOP_RESULTS)/2_floorplan.odb
 
 # placement, with a first setup repair
-$(TOP_RESULTS)/3_6_place_repair_timing.odb: $(TOP_RESULTS)/2_floorplan.odb
+TOP_PLACE_SCRIPTS := $(addprefix flow/hibbing_amo/,sections.tcl scan_stitch.tcl buffer_chains.tcl) tools/top_place_repair.tcl
+$(TOP_RESULTS)/3_6_place_repair_timing.odb: $(TOP_RESULTS)/2_floorplan.odb $(TOP_PLACE_SCRIPTS)
 	$(TOP_FLOW) clean_place
 	$(TOP_FLOW) place do-3_6_place_repair_timing
 	LAYOUT_DB=$(TOP_RESULTS)/3_6_place_repair_timing.odb LAYOUT_DEF=$(TOP_RESULTS)/3_place.def \
 		$(LAYOUT_CMD) flow/hibbing_amo/write_def.tcl
 
 place-top: $(TOP_RESULTS)/3_6_place_repair_timing.odb
+
+# stage reports in both modes, at SS, TT and FF
+TOP_STAGE_REPORT = mkdir -p $(TOP_REPORTS) && for mode in func shift; do \
+	LAYOUT_DB=$(1) LAYOUT_STAGE=$(2) LAYOUT_SPEF=$(3) LAYOUT_MODE=$$mode LAYOUT_SDC=constraints/hibbing_amo_$$mode.sdc \
+	SLICE_VIEWS=$(TOP_SLICE_VIEWS) LAYOUT_ARRIVALS=$(TOP_REPORTS)/$(2)_arrivals.tsv LAYOUT_ESTIMATE=$(TOP_REPORTS)/$(2) \
+	$(LAYOUT_CMD) flow/hibbing_amo/report_stage.tcl > $(TOP_REPORTS)/$(2)_$$mode.rpt 2>&1 \
+	|| { tail -20 $(TOP_REPORTS)/$(2)_$$mode.rpt; exit 1; }; \
+	grep -E '^(corner|clock|placement)' $(TOP_REPORTS)/$(2)_$$mode.rpt; done
+TOP_CELL_LEFS = $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+TOP_HOLD_LIMIT = 4
+TOP_SHARES = python3 scripts/vt_share.py $(1) && \
+	python3 scripts/hold_share.py $(1) $(TOP_CELL_LEFS) --limit $(TOP_HOLD_LIMIT)
+TOP_SLICE_ARRIVALS := $(TOP_BUILD)/slice_arrivals.tsv
+TOP_SKEW = python3 scripts/skew.py --top $(TOP_REPORTS)/$(1)_arrivals.tsv --slice $(TOP_SLICE_ARRIVALS) --limit 100
+
+# clock tree, from the repaired placement
+# The shares and the skew are printed here and judged at the final stage, so
+# that a miss does not hold up the global route that shows the congestion.
+TOP_CTS_SCRIPTS := $(addprefix flow/hibbing_amo/,rc.tcl cts_post.tcl report_stage.tcl)
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_CTS_SCRIPTS) constraints/hibbing_amo_flow.sdc $(TOP_SLICE_ARRIVALS)
+	$(TOP_FLOW) clean_cts
+	cp $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_RESULTS)/3_place.odb
+	$(TOP_FLOW) DONT_USE_CELLS="$(TOP_CTS_DONT_USE)" do-cts
+	LAYOUT_DB=$@ LAYOUT_DEF=$(TOP_RESULTS)/4_cts.def $(LAYOUT_CMD) flow/hibbing_amo/write_def.tcl
+	$(call TOP_STAGE_REPORT,$@,cts,)
+	-$(call TOP_SHARES,$(TOP_RESULTS)/4_cts.def)
+	-$(call TOP_SKEW,cts)
+
+cts-top: $(TOP_RESULTS)/4_cts.odb
+
+# global route, which stops on overflow
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb flow/hibbing_amo/fastroute.tcl
+	$(TOP_FLOW) clean_route
+	$(TOP_FLOW) do-5_1_grt
+	LAYOUT_DB=$@ LAYOUT_DEF=$(TOP_RESULTS)/5_1_grt.def $(LAYOUT_CMD) flow/hibbing_amo/write_def.tcl
+	$(call TOP_STAGE_REPORT,$@,grt,)
+	-$(call TOP_SHARES,$(TOP_RESULTS)/5_1_grt.def)
+
+grt-top: $(TOP_RESULTS)/5_1_grt.odb
+
+# detailed route and fill
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
+	$(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	LAYOUT_DB=$@ LAYOUT_DEF=$(TOP_RESULTS)/5_route.def $(LAYOUT_CMD) flow/hibbing_amo/write_def.tcl
+
+route-top: $(TOP_RESULTS)/5_route.odb
+
+# final database, its DEF, netlist and reports on extracted parasitics
+$(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb flow/hibbing_amo/final_pre.tcl
+	$(TOP_FLOW) do-finish
+	$(call TOP_STAGE_REPORT,$@,final,$(TOP_RESULTS)/6_final.spef)
+
+final-top: $(TOP_RESULTS)/6_final.odb
+	$(call TOP_SHARES,$(TOP_RESULTS)/6_final.def)
+	$(call TOP_SKEW,final)
+
+# stream with the platform's layer map, the slices' GDS merged as cells
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb
+	$(TOP_FLOW) do-gds
+
+gds-top: $(TOP_RESULTS)/6_final.gds
+
+# skew of core_clk across the hierarchy, from the slice's own register arrivals
+$(TOP_SLICE_ARRIVALS): $(BUILD)/amo_slice/results/asap7/amo_slice/base/6_final.odb flow/hibbing_amo/slice_arrivals.tcl
+	LAYOUT_DB=$< LAYOUT_SPEF=$(BUILD)/amo_slice/results/asap7/amo_slice/base/6_final.spef \
+		LAYOUT_SDC=$(TOP_SLICE_VIEWS)/amo_slice_views.sdc LAYOUT_ARRIVALS=$@ \
+		$(LAYOUT_CMD) flow/hibbing_amo/slice_arrivals.tcl > $(TOP_BUILD)/slice_arrivals.log 2>&1 \
+		|| { tail -20 $(TOP_BUILD)/slice_arrivals.log; exit 1; }
+
+TOP_SKEW_STAGE ?= cts
+skew-top: $(TOP_SLICE_ARRIVALS)
+	$(call TOP_SKEW,$(TOP_SKEW_STAGE))
 
 # picture and floorplan check
 # The layout is drawn at 0.15 um a pixel, so that single cells show, and then
@@ -59,6 +140,12 @@ image-top: $(TOP_RESULTS)/3_6_place_repair_timing.odb
 	QT_QPA_PLATFORM=offscreen SLICE_LEF=$(TOP_SLICE_VIEWS)/amo_slice.lef LAYOUT_DEF=$(TOP_RESULTS)/3_place.def \
 		RESOLUTION=0.15 IMAGE=$(CURDIR)/$(TOP_BUILD)/placed_full.png openroad -exit -no_init flow/hibbing_amo/image.tcl
 	convert $(TOP_BUILD)/placed_full.png -resize 800x800 -colors 64 doc/images/hibbing_amo_placed.png
+
+routed-image-top: $(TOP_RESULTS)/6_final.odb
+	mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen SLICE_LEF=$(TOP_SLICE_VIEWS)/amo_slice.lef LAYOUT_DEF=$(TOP_RESULTS)/6_final.def \
+		RESOLUTION=0.15 IMAGE=$(CURDIR)/$(TOP_BUILD)/routed_full.png openroad -exit -no_init flow/hibbing_amo/image.tcl
+	convert $(TOP_BUILD)/routed_full.png -resize 800x800 -colors 64 doc/images/hibbing_amo_routed.png
 
 check-floorplan-top: $(TOP_RESULTS)/3_6_place_repair_timing.odb
 	python3 scripts/check_floorplan.py --def $(TOP_RESULTS)/3_place.def \
@@ -82,3 +169,31 @@ check-floorplan-cases:
 	done
 	@! python3 scripts/check_floorplan.py --def tests/cases/floorplan/missing.def --top-config flow/hibbing_amo/config.mk \
 		--slice-config flow/amo_slice/config.mk --slice-lef tests/cases/floorplan/good/amo_slice.lef
+
+# flat timing with every slice's own netlist and parasitics, both modes
+# Before the final stage the top's parasitics are the stage report's
+# estimates, one file a corner.
+TOP_FLAT_STAGE ?= final
+TOP_FLAT_NETLIST = $(if $(filter final,$(TOP_FLAT_STAGE)),$(TOP_RESULTS)/6_final.v,$(TOP_REPORTS)/$(TOP_FLAT_STAGE).v)
+TOP_FLAT_SPEF = $(if $(filter final,$(TOP_FLAT_STAGE)),$(TOP_RESULTS)/6_final.spef,$(TOP_REPORTS)/$(TOP_FLAT_STAGE)_CORNER.spef)
+SLICE_FINAL := $(BUILD)/amo_slice/results/asap7/amo_slice/base
+flat-timing-top:
+	@status=0; for mode in func shift; do \
+		FLAT_TOP_NETLIST=$(TOP_FLAT_NETLIST) FLAT_TOP_SPEF=$(TOP_FLAT_SPEF) \
+		FLAT_SLICE_NETLIST=$(SLICE_FINAL)/6_final.v FLAT_SLICE_SPEF=$(SLICE_FINAL)/6_final.spef \
+		FLAT_SDC=constraints/hibbing_amo_$$mode.sdc FLAT_MODE=$$mode \
+		$(LAYOUT_CMD) scripts/flat_timing.tcl > $(TOP_BUILD)/flat_$(TOP_FLAT_STAGE)_$$mode.rpt 2>&1 || status=1; \
+		grep -E '^flat' $(TOP_BUILD)/flat_$(TOP_FLAT_STAGE)_$$mode.rpt || { tail -5 $(TOP_BUILD)/flat_$(TOP_FLAT_STAGE)_$$mode.rpt; status=1; }; \
+	done; exit $$status
+
+# Each script must fail on its bad case: a table with a slice missing, and a
+# top without slices.
+check-top-script-cases: $(TOP_SLICE_ARRIVALS)
+	! python3 scripts/skew.py --top tests/cases/skew/top_seven_slices.tsv --slice $(TOP_SLICE_ARRIVALS) --limit 100
+	! python3 scripts/skew.py --top tests/cases/skew/missing.tsv --slice $(TOP_SLICE_ARRIVALS) --limit 100
+	! FLAT_TOP_NETLIST=tests/cases/flat_timing/no_slices.v FLAT_TOP_SPEF=tests/cases/flat_timing/no_slices.spef \
+		FLAT_SLICE_NETLIST=$(SLICE_FINAL)/6_final.v FLAT_SLICE_SPEF=$(SLICE_FINAL)/6_final.spef \
+		FLAT_SDC=constraints/hibbing_amo_func.sdc FLAT_MODE=func $(LAYOUT_CMD) scripts/flat_timing.tcl
+	! FLAT_TOP_NETLIST=$(TOP_RESULTS)/6_final.v FLAT_TOP_SPEF=tests/cases/flat_timing/missing.spef \
+		FLAT_SLICE_NETLIST=$(SLICE_FINAL)/6_final.v FLAT_SLICE_SPEF=$(SLICE_FINAL)/6_final.spef \
+		FLAT_SDC=constraints/hibbing_amo_func.sdc FLAT_MODE=func $(LAYOUT_CMD) scripts/flat_timing.tcl
