@@ -21,6 +21,8 @@
     "rtl/amo_cdc.sv",
     "rtl/amo_fabric_ingress.sv",
     "rtl/amo_distribute.sv",
+    "rtl/amo_response_buffer.sv",
+    "rtl/amo_merge_row.sv",
     "rtl/amo_merge.sv",
     "rtl/hibbing_amo.sv"
   ],
@@ -60,7 +62,16 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload +seed=1",
+      "+test=stress +seed=1",
+      "+test=disable +seed=1",
+      "+test=remap +seed=1",
+      "+test=order +seed=1",
+      "+test=backpressure +seed=1",
+      "+test=core_reset +seed=1",
+      "+test=reg_reset +seed=1",
+      "+test=reset_min +seed=1",
+      "+test=registers +seed=1"
     ]
   },
   "spec": "doc/plan.rst",

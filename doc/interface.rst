@@ -96,7 +96,7 @@ Address map
 The interleave setting (register INTERLEAVE, field SHIFT, 0 to 15) mirrors
 the memory controller's address map. The 5-bit pseudo-channel of a sector is
 ``sector[SHIFT+4:SHIFT]``. Its upper three bits select the slice (slice k
-serves pseudo-channels 4k to 4k+3 and owns memory port memk_), and its lower
+serves pseudo-channels 4k to 4k+3 and owns memory port ``memk_``), and its lower
 two bits, the local pseudo-channel, select one of the slice's four credit
 pools. The hub passes the local pseudo-channel to the slice with the request
 (req_pchan), so the slice never decodes the address map itself. All requests

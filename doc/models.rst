@@ -30,7 +30,7 @@ arbitration, the specification's included.
 
 It contains the input register, the conflict table with the states FREE,
 READING, STAGED, CLOSED and WRITING, the operation lists with head, tail and
-next pointers and the free list, the read wait queue and read credits, the
+next pointers in the operand slots, the read wait queue and read credits, the
 read and execute stages, the merge registers, the spill register, the staging
 slots, the write-back register and write credits, and the controller's queue.
 The stage timing is that of the slice pipeline table: match in cycle 1,
@@ -81,8 +81,9 @@ Message model
 -------------
 
 The model (amo_messages.m) has two slices with one table entry, one
-pseudo-channel queue and one read and one write credit each, three sectors, a
-master that issues 4 adds, one core reset and one settings update. Slice k
+pseudo-channel queue, one read credit and two write credits each, three
+sectors, a master that issues 6 adds, one core reset and two settings
+updates. Slice k
 owns sector s when (s + interleave) modulo 2 is k, and the update flips the
 interleave. The controller serves each queue in order, so a read returns the
 data written by every earlier write in its queue, and it returns a read
@@ -110,9 +111,9 @@ Results
    ==================== ============ ============ =========================
    model                states       rules fired  time (4 threads)
    ==================== ============ ============ =========================
-   pipeline, pair       5,223,572    46,732,920   145 s
-   pipeline, triple     7,367,734    8,973,294    134 s
-   messages             208,656      877,143      3 s
+   pipeline, pair       5,223,572    46,732,920   146 s
+   pipeline, triple     7,373,336    34,781,008   130 s
+   messages             6,218,160    31,260,058   107 s
    ==================== ============ ============ =========================
 
 Every model passes. The broken variants below were run once each, by editing
@@ -120,40 +121,50 @@ a copy of the model in build/model. Each failed as shown, and each
 counterexample was turned into a slice testbench case in tests/cases/ at the
 slice's own sizes (pool 0 sectors, addresses that are multiples of 0x400).
 
-.. table:: Broken variants
+.. list-table:: Broken variants
+   :header-rows: 1
+   :widths: 40 40 20
 
-   ====================================== ==================================== ==========================
-   variant                                result                               testbench case
-   ====================================== ==================================== ==========================
-   a hit on a CLOSED entry allocates a    wrong old value after 23 cycles:     closed_reread.stim
-   new entry instead of reopening it      the new read overtakes the write
-   the write-back commits an entry that   the operation is linked into an      reopen_at_commit.stim
-   the input register hits in the same    entry that is freed, and is lost
-   cycle
-   the entry is freed at the commit and   wrong old value: a new read leaves   write_waits_for_credit.stim
-   the write waits for its credit         before the waiting write
-   the entry is freed at the commit, the  passes                               none
-   write leaves in the next cycle
-   a STAGED entry with an operation in    execute finds no merge register      victim_in_flight.stim
-   read or execute is taken as victim
-   a CLOSED entry is committed while its  write-back reads a stale staging     commit_during_spill.stim
-   data is in the spill register          slot (triple size only)
-   a victim is reactivated while its      not reached at either size           none
-   data is in the spill register
-   the controller's queues survive a      return for a read that is not        none (reset)
-   core reset                             outstanding after 8 steps
-   an update is applied when the hub's    a sector is held by two slices       none (top level)
-   queues are empty
-   an update is applied when every entry  wrong old value: the new slice reads none (top level)
-   is free but write credits are out      before the old write is served
-   ====================================== ==================================== ==========================
+   * - variant
+     - result
+     - testbench case
+   * - a hit on a CLOSED entry allocates a new entry instead of reopening it
+     - wrong old value after 23 cycles, because the new read overtakes the write
+     - closed_reread.stim
+   * - the write-back commits an entry that the input register hits in the same cycle
+     - the operation is linked into an entry that is freed, and is lost
+     - reopen_at_commit.stim
+   * - the entry is freed at the commit and the write waits for its credit
+     - wrong old value, because a new read leaves before the waiting write
+     - write_waits_for_credit.stim
+   * - the entry is freed at the commit and the write leaves in the next cycle
+     - passes
+     - none
+   * - a STAGED entry with an operation in read or execute is taken as victim
+     - execute finds no merge register
+     - victim_in_flight.stim
+   * - a CLOSED entry is committed while its data is in the spill register
+     - write-back reads a stale staging slot (triple size only)
+     - commit_during_spill.stim
+   * - a victim is reactivated while its data is in the spill register
+     - not reached
+     - none
+   * - the controller's queues survive a core reset
+     - return for a read that is not outstanding, after 8 steps
+     - none (reset)
+   * - an update is applied when the hub's queues are empty
+     - a sector is held by two slices
+     - none (top level)
+   * - an update is applied when every entry is free but write credits are out
+     - wrong old value, because the new slice reads before the old write is served
+     - none (top level)
 
 The reset and update cases need a core reset or a register write, which the
 slice stimulus format cannot express, so they are left to the top-level
 testbench. The reactivation rule needs a free merge register in the cycle
-after a spill while a return holds the staging write port, which takes four
-entries, two merge registers and more requests than a five-minute run allows.
-It is not checked by the models.
+after a spill while a return holds the staging write port. It was not reached
+at the triple size, nor with four entries, two merge registers and bursts of
+four requests, so it is not checked by the models.
 
 Decisions
 ---------
@@ -210,6 +221,6 @@ requests, resets and the macros' own timing are left out.
 
 The message model merges an entry's commit and its write into one step, so
 the race between them is covered by the pipeline model only. It has one
-entry per slice, one queue per slice, at most 4 requests, one reset and one
-update. The reset happens between two steps of the model, so the length of
+entry per slice, one queue per slice, at most 6 requests, one reset and two
+updates. The reset happens between two steps of the model, so the length of
 the reset and the order of events inside it are not covered.

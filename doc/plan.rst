@@ -331,3 +331,408 @@ see it.
 Wide registers (operand and response data, merge registers, input registers)
 are behind amo_clock_gate, whose test enable is scan_en. Memories are behind
 amo_sram_64x64, and every signal crossing between the clocks passes amo_sync.
+
+Slice floorplan
+---------------
+
+The slice is a rectangular hard macro. Its eight SRAM macros form one row
+under the north edge, and the logic fills the rows below them. The floorplan
+script finds the macros and the cell area by query, so the outline follows the
+netlist. The derivation below was made on the first netlist, at
+TABLE_DEPTH = 32. At TABLE_DEPTH = 24 the same script gives a die of
+117.072 x 135.270 um (run 014).
+
+.. table:: Outline
+
+   ===================== ============= =============================================
+   size                  value         derivation
+   ===================== ============= =============================================
+   macro                 8.36 x 28 um  fakeregfile_64x64
+   macro pitch           14.364 um     core width / 8
+   pin channel           6.004 um      macro pitch less the macro width
+   core width            114.912 um    8 x (8.36 + 6), snapped to the 0.054 um site
+   cell area             6,849.5 um2   netlist after the scan swap, taps excluded
+   macro area            1,872.6 um2   8 x 8.36 x 28
+   core height           143.370 um    (6,849.5 + 1,872.6) / 0.53 / 114.912,
+                                       snapped up to the 0.27 um row
+   core margin           1.08 um       4 rows, 20 sites
+   die                   117.072 x     core plus the margin on each side
+                         145.530 um
+   ===================== ============= =============================================
+
+Utilization counts cells and macros over the core, at 53% when the floorplan
+is made. Rows under the macro row and its 2 um halo are removed, so the
+logic rows start 30 um below the north edge of the core.
+
+Macro row
+~~~~~~~~~
+
+The operand-queue macros (u_oq_ram0 to u_oq_ram3) take the west half of the
+row and the staging-buffer macros (u_sb_ram0 to u_sb_ram3) the east half, in
+index order from west to east. Every macro has its pins on one long edge on
+M4, and each faces the middle of the slice: the operand-queue macros are
+mirrored (MY), with their pins on the east edge, and the staging-buffer
+macros are unmirrored (R0), with their pins on the west edge. The two halves
+therefore meet at a 12 um gap in the middle, where the scheduler, ALU and
+merge registers lie below.
+
+A macro has 200 signal pins over 28 um. Leaving the pin edge on M4, they
+turn south on M3 and M5 in the channel, which gives 166 M3 and 125 M5
+tracks over 6 um, less the one or two supply straps that cross it. The 200
+wires therefore use about 70% of the channel's vertical tracks, which is why
+the channel is not narrower. The channels hold no rows, so no cell is placed
+in them.
+
+Pins
+~~~~
+
+.. table:: Pins by edge
+
+   ====== ============================================ ====== ====== =======================
+   edge   ports                                        pins   layer  span
+   ====== ============================================ ====== ====== =======================
+   west   req\_*, rsp\_*                               585    M4     below the macro row
+   south  rd\_*, ret\_*, wr\_*                         629    M3     whole edge
+   east   core_clk, rst_n, scan_en, test_mode,         14     M4     below the macro row
+          scan_in, scan_out, slice_idle, err_event
+   ====== ============================================ ====== ====== =======================
+
+The south pins use M3 because the supply straps occupy M5.
+
+Power grid
+~~~~~~~~~~
+
+.. table:: Slice grid
+
+   ======= =========== ========== ========== =================================
+   layer   direction   width (um) pitch (um) use
+   ======= =========== ========== ========== =================================
+   M1, M2  east        0.018      0.54       rails along the cell rows
+   M5      north       0.120      5.4        straps, the slice's supply pins
+   ======= =========== ========== ========== =================================
+
+The straps cross the macro row and join each macro's M4 supply pins. The
+top joins the straps from its M6 straps where these pass over the slice.
+The slice's share of the static IR drop is 1.0% of the supply.
+
+Scan
+~~~~
+
+Every flip-flop is swapped to the SDFH flop of the same drive and threshold
+after the floorplan, with its scan enable on scan_en. After a first global
+placement the flops are split by height into four bands of equal count, one
+chain each, from south (chain 0) to north (chain 3). A chain runs through
+its band in lanes about 6 um high, alternately west and east, in an even
+number of lanes, so that both ends lie at the east edge where scan_in and
+scan_out are. The SDFH flop has only an inverted output, so every stage of a
+chain inverts. The macros are not on the chains.
+
+.. table:: Chains
+
+   ======= ========== ========================
+   chain   flops      clock
+   ======= ========== ========================
+   0       2,786      core_clk, south band
+   1       2,786      core_clk
+   2       2,786      core_clk
+   3       2,787      core_clk, north band
+   ======= ========== ========================
+
+Port budgets
+~~~~~~~~~~~~
+
+Port delays count from the mean clock arrival at the slice's registers. The
+outside share of each path covers the top's wiring, the register and logic at
+the far end, and 60 ps of clock skew between the slice and the top (40 ps in
+the top and 20 ps between the slice's view and its routed layout). Wires of
+the top run over the slices with repeaters only in the channels. A BUFx4
+driving a 130 um M6 hop, one slice pitch, takes about 55 ps at SS and the
+wire about 15 ps, so the top's wiring is counted at 70 ps per hop.
+
+.. table:: Outside share of a slice port path at SS
+
+   ======================== ========================== ==========================
+   item                     fabric side (ps)           memory side (ps)
+   ======================== ========================== ==========================
+   far end                  55 clock-to-output of the  410 controller budget at
+                            hub section register       the top's pin
+   top wiring               140 for 260 um (2 hops)    160 for 300 um, 20 for the
+                                                       port buffer
+   clock skew               60                         60
+   derate (5%)              10                         10
+   sum                      265                        660
+   reserve                  205                        40
+   budget                   470                        700
+   ======================== ========================== ==========================
+
+For slice outputs on the fabric side the far end is the hub's pop or merge
+logic and its setup (about 100 ps), so the reserve there is about 160 ps.
+The east-edge ports take the fabric figure, because rst_n comes from the
+top's reset pipeline and slice_idle and err_event go to the hub. Every input
+has a BUFx4_ASAP7_75t_L driver and every output a 5 fF load. Minimum delays
+are 0.
+
+.. table:: Slice port budgets (func, core_clk at 1,176 ps)
+
+   ========================================= ============= ======================
+   ports                                     outside (ps)  left in the slice (ps)
+   ========================================= ============= ======================
+   req\_*, rsp\_* (in and out)               470           671
+   rd\_*, ret\_*, wr\_* (in and out)         700           441
+   rst_n, scan_en, test_mode, scan_in,       470           671
+   scan_out, slice_idle, err_event
+   every port in shift mode (10 ns)          3,000         6,965
+   ========================================= ============= ======================
+
+Hold buffers
+~~~~~~~~~~~~
+
+Hold buffers in the slice must stay under 4% of its cell area at the first
+stepping, as in the top, which leaves four points of the second stepping's
+8%. One BUFx2 (0.073 um2) at each of the 1,136 macro inputs comes to 83 um2,
+1.1% of the placed cell area of 7,555 um2, and the rest is left for the scan
+paths and the memory inputs. This is why the macro clock pins hang on the
+leaves of the register tree, slightly early, instead of on a macro tree of
+their own.
+
+Top-level floorplan
+-------------------
+
+The top is an L-shaped die that holds the eight slices as hard macros in
+three columns and three rows, the hub in a strip along the west edge and the
+register block in a strip north of the slices. Every size below follows from
+the slice's LEF outline, 117.072 x 145.53 um when these figures were taken, by the floorplan script,
+which snaps slice origins to 0.432 um in x and 2.16 um in y so that the slice
+pins lie on the top's M4 and M5 tracks. The figures were taken with a slice
+view that has the slice's port list and outline but no layout behind it, so
+timing and routing figures are estimates until the hardened slice's own
+views are used.
+
+Die and notch
+~~~~~~~~~~~~~
+
+The width is the hub, three slices, two column channels and the east
+margin. The height is set by the notch, whose 40% must clear row r1 by at
+least 6 um, and the strip north of row r2 takes what is left.
+
+.. table:: Outline
+
+   ========================= ============ ======================================
+   size                      value (um)   derivation
+   ========================= ============ ======================================
+   hub strip                 50.112       50 um, snapped up
+   column channel            11.664       12 um, snapped down
+   row channel               9.990        12 um, snapped down
+   south margin              10.800       10 um, snapped up
+   east margin               10.368       die width less column c2
+   die width                 435.024      50.112 + 3 x 117.072 + 2 x 11.664 + 10.368
+   die height                531.360      (311.85 + 6) / 0.6, snapped up
+   notch                     130.464 x    30.0% of the width by 39.8% of the height,
+                             211.680      from (304.56, 319.68)
+   notch clearance           8.64, 7.83   east of r2c1, north of r1c2
+   north strip               63.990       die height less the top of row r2
+   ========================= ============ ======================================
+
+Slice grid
+~~~~~~~~~~
+
+Each column's memory pins lie below it, one span per slice in queue order,
+and the slices of a column are numbered from south to north. The north
+slice's bus runs furthest, so it takes the east span, beside the channel
+east of its column, where its repeaters stand. Repeaters that the repair
+drops over a slice are moved to the nearest rows, and for a west span these
+are the hub's, which puts the bus into the hub's own cut. Every slice is unmirrored,
+so that its fabric pins face west, its memory pins south and its other pins
+east, into the hub, a channel, the notch gap or the east margin.
+
+.. table:: Slice placement (origin of the R0 outline)
+
+   ========= ====== ===== ========= =========
+   instance  column row   x (um)    y (um)
+   ========= ====== ===== ========= =========
+   u_slice0  c0     r0    50.112    10.800
+   u_slice1  c0     r1    50.112    166.320
+   u_slice2  c0     r2    50.112    321.840
+   u_slice3  c1     r0    178.848   10.800
+   u_slice4  c1     r1    178.848   166.320
+   u_slice5  c1     r2    178.848   321.840
+   u_slice6  c2     r0    307.584   10.800
+   u_slice7  c2     r1    307.584   166.320
+   ========= ====== ===== ========= =========
+
+Rows are cut 1.08 um around every slice, so no cell stands in front of a
+slice pin.
+
+Hub, north strip and margins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The hub has a section for each row, a fence 20 um wide against column c0
+over the height of that row. A section holds the distribution queues
+(u_distribute.g_slice[k]) and response registers (u_merge.g_slice[k]) of the
+slices in its row: slices 0, 3 and 6 in r0, 1, 4 and 7 in r1, 2 and 5 in r2.
+The west 29 um of the hub are left to the two fabric ingress units beside
+their pins, the per-port arbiters and output registers, and the port buffers.
+Each slice's last reset stage stands in a fence of 6 x 8.1 um in the channel
+beside the slice's rst_n pin, because the slice's own reset distribution
+leaves only about 590 ps of the cycle to the top.
+
+The north strip is a fence of 304.56 x 63.99 um that holds u_csr, u_cdc and
+both reset synchronizers. What they leave of it is for decap. The south and
+east margins hold the port buffers and the wiring that brings each memory
+bus into queue order.
+
+Pins
+~~~~
+
+.. table:: Pins by edge
+
+   ====== ====================================== ====== ========== =============================
+   edge   ports                                  pins   layers     place
+   ====== ====================================== ====== ========== =============================
+   south  mem0\_ to mem7\_                       5,032  M5 and M7  each column's ports below it,
+                                                                   mem0 west to mem7 east
+   west   fab0\_                                 581    M4 and M6  beside row r0
+   west   fab1\_                                 581    M4 and M6  beside row r1
+   west   core_clk, core_rst_n                   2      M6         in the r0 to r1 channel
+   north  scan_in, scan_en, test_mode,           12     M5         above the hub
+          scan_out[8]
+   north  csr\_, reg_clk, reg_rst_n              78     M5         from 60 um to 163 um
+   north  scan_out[0] to scan_out[2]             3      M5         above the east side of c0
+   north  scan_out[3] to scan_out[7]             5      M5         at the notch corner
+   ====== ====================================== ====== ========== =============================
+
+Inside a memory port the pins follow the slice's own south pins from west to
+east. The densest stretch is column c0, 1,887 pins over 122.9 um or 15.4 pins
+per um, against 18.2 pins per um that M5 and M7 give with every pin two
+tracks from the next on its layer. A scan_out sits above its slice's column
+because the path from the slice's last scan flop has only the port budget.
+
+Routing demand
+~~~~~~~~~~~~~~
+
+Above the slices only M6 (east) and M7 (south) are free, so a cut through a
+row of slices offers M7 over the slices and M3, M5 and M7 in the hub, the
+channels and the margins. Straps take 5% of M7 and 5% of M6 over the
+slices. Demand is the number of placed nets whose pins lie on both sides of
+the cut, repeaters counted as they split a net.
+
+.. table:: Demand per cut at placement
+
+   ========================== ======== ======== ========================= ======
+   cut                        demand   plan     free tracks               use
+   ========================== ======== ======== ========================= ======
+   rows r0 and r1, full width 6,099    3,150    10,483 through row r0     58%
+   rows r0 and r1, in the hub 2,172    1,160    3,149 in 50 um            69%
+   rows r1 and r2, in the hub 2,210             3,149 in 50 um            70%
+   columns c0 and c1          3,567    2,900    12,467 through column c1  29%
+   ========================== ======== ======== ========================= ======
+
+The tracks through row r0 are 5,211 on M7 over the slices, 3,149 in the hub,
+1,469 in the column channels and 653 in the east margin. The tracks through
+column c1 are 6,458 on M6 over the slices, 1,267 in the row channels, 685 in
+the south margin and 4,057 in the north strip. The router keeps a quarter of
+M2 to M5 in reserve for cell pins, and 5% of M6 and M7, which no cell pin
+uses. That leaves 2,489 tracks in the hub, so its own cut is 87% full at the
+r0 to r1 boundary and 89% at the r1 to r2 boundary.
+
+The hub carries more than the plan's per-port buses because the merge has no
+first stage per row. Each slice's 279-bit response register feeds both ports'
+8-to-1 arbiters, so the response buses of every row run the length of the
+hub. A first merge stage per row and port brings the hub's own cut to about
+1,200 wires.
+
+Timing budgets
+~~~~~~~~~~~~~~
+
+Port budgets count from the mean clock arrival at the registers.
+
+.. table:: Port budgets
+
+   ============================ ======================== ==============================
+   ports                        outside                  left in the top at 1,176 ps
+   ============================ ======================== ==============================
+   fabric inputs and outputs    530 ps, core_clk         611 ps to or from the hub's
+                                                         port registers
+   memory inputs and outputs    410 ps, core_clk         731 ps for up to 320 um of
+                                                         wire and the slice's own
+                                                         clock-to-output or setup
+   register port                2,500 ps, reg_clk        2,465 ps
+   scan_in, scan_out,           353 ps (30%), core_clk   788 ps
+   functional
+   chain 8, functional          1,500 ps (30%), reg_clk  3,465 ps
+   every port, shift            3,000 ps (30% of 10 ns)  6,965 ps
+   resets                       set_max_delay 1,176 ps
+   crossings                    set_max_delay 1,176 ps,
+                                no hold check
+   ============================ ======================== ==============================
+
+Every port has a BUFx4_ASAP7_75t_L driver and a 5 fF load. The functional
+mode holds scan_en and test_mode low and the shift mode holds them high. The
+layout flow leaves both free, so that shift paths get hold repair, and does
+not time them for setup at the functional period. Hub to slice
+paths are one cycle from a section register to the slice's input register,
+up to 260 um east for column c2 on M6 with repeaters in the channels.
+
+Clock skew
+~~~~~~~~~~
+
+Skew across the hierarchy must stay at or below 100 ps at every corner. It
+is shared as 40 ps inside a slice, 40 ps in the top between the hub's
+registers and the slice clock pins (with each slice's insertion delay taken
+from its timing view), and 20 ps for the difference between a slice's view
+and its routed layout.
+
+Power grid and IR drop
+~~~~~~~~~~~~~~~~~~~~~~
+
+The static drop is shared as 1.0% of the supply inside a slice and 2.0% in
+the top, 7 mV and 14 mV at TT (0.7 V), with 1.5 mW taken for each of the 64
+SRAM macros. The slices' M5 straps are their supply pins and join the top's
+M6 straps where these pass over them.
+
+.. table:: Top grid
+
+   ======= =========== ========== ========== ================================
+   layer   direction   width (um) pitch (um) where
+   ======= =========== ========== ========== ================================
+   M1, M2  east        0.018      0.54       rails along the cell rows
+   M5      north       0.120      10.8       cell areas
+   M6      east        0.288      10.8       everywhere, over the slices too
+   M7      north       0.544      21.6       everywhere
+   M8      east        1.600      21.6       mesh
+   M9      north       1.600      21.6       mesh, the bump feed points
+   ======= =========== ========== ========== ================================
+
+Vias above M6 have set cut pitches (0.078 um for V6 and V7, 0.114 um for V8),
+because the default arrays break the cut spacing.
+
+Hold buffers
+~~~~~~~~~~~~
+
+Hold buffers in the top must stay under 4% of the top's own cell area at the
+first stepping, which leaves four points of the second stepping's 8% for its
+10 ps of hold uncertainty. The top has no SRAM of its own, so its hold work
+lies on the memory input ports, the scan paths and the slice inputs.
+
+Scan chains
+~~~~~~~~~~~
+
+.. table:: Chains
+
+   ========== ========= ================================================
+   chain      clock     contents
+   ========== ========= ================================================
+   0 to 7     core_clk  about 1,200 hub flops, then the four chains of
+                        slice k in series
+   8          reg_clk   the register block and the register side of the
+                        crossings, 126 flops
+   ========== ========= ================================================
+
+The hub's core_clk flops are cut into eight bands from north to south, and
+each band goes to a slice of the row beside it (chains 2 and 5 north, 1, 4
+and 7 in the middle, 0, 3 and 6 south). Inside a band the chain always takes
+the nearest flop next, starting at its scan_in pin, and it ends with the
+slice's two reset stages, the last of which stands beside the slice. A flop
+whose output feeds one flop alone, such as a synchronizer's first stage,
+stays right before that flop in its chain, so no chain taps a synchronizer's
+first stage.

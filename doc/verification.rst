@@ -51,8 +51,10 @@ delay, in any order across and within queues.
 
 The model resets with the core reset (rst_n at the slice, core_rst_n at the
 top) and drops everything queued. In the reset runs it drives random values on
-ret_valid, ret_id, ret_data and both credit buses for as long as its reset is
-asserted, which the slice must ignore. The testbench can hold the returns, the
+ret_valid, ret_id, ret_data and both credit buses while the reset is asserted,
+which the slice must ignore. At the top this starts at the 7th core_clk edge of
+the reset, once the reset has passed the synchronizer and the pipeline to the
+slices (see the reset windows below). The testbench can hold the returns, the
 reads or the writes of any pseudo-channel, which is how credits are held at
 zero and slices are stalled.
 
@@ -73,7 +75,9 @@ with cycles counted from the release of the reset that starts each file::
    <cycle> hold_returns <0|1>
 
 Numbers are decimal, the address and data are hexadecimal with or without
-``0x``. The local pseudo-channel is taken from sector bits 1 and 0, as with
+``0x``. While hold_wr_credits is 1 the controller keeps every write in its
+queues, so no write credit comes back, and while hold_returns is 1 it returns
+no read data. The local pseudo-channel is taken from sector bits 1 and 0, as with
 SHIFT 0. A request waits behind earlier ones if the slice does not accept it
 in its cycle. After the last event both holds are released, and the file ends
 with the memory comparison. A line that cannot be read, an unknown event, a
@@ -87,74 +91,94 @@ Slice testbench runs
 
 .. table:: Runs of amo_slice_tb
 
-   ================ =================================================================
-   run              what it covers
-   ================ =================================================================
-   test=ops         every operation, size, element width and aligned offset; CAS
-                    with a matching and a failing compare at every size and offset;
-                    every kind of illegal request; err_event counted against the
-                    illegal requests
-   test=pairs       same-sector pairs 1, 2, 3 and 4 cycles apart on a sector whose
-                    read is pending, that was just staged, and that is closed
-                    without a write credit, each with and without a stream of read
-                    returns over the same cycles; bursts of 16 and 64 atomics on one
-                    sector
-   test=workload    3,000 requests over hot and cold sectors with 2% illegal ones,
-                    then round-robin over 4 and over 8 staged sectors while read
-                    returns of other sectors arrive; prints
-                    slice_accepts_per_cycle
-   test=hotspot     a backlog of 24 to 36 atomics on one sector while single
-                    atomics run on four staged sectors; prints
-                    staged_latency_cycles
-   test=credits     write credits held at zero around a closed entry, with a
-                    request at each offset from 3 cycles before to 8 cycles after
-                    a single credit is returned; read credits held at zero on one
-                    pool and then on all four
-   test=reset       rst_n alone in traffic five times, with writes or returns held
-                    in some rounds, random values on the controller outputs during
-                    reset, and two requests offered in the first cycle after release
-   test=backpressure rsp_ready low at random and for stretches of 100 cycles
-   test=seal        a sector hit every cycle for 900 requests, and one hit on every
-                    third request among others; its first write must follow its
-                    first atomic within 484 cycles
-   test=cases       replay of the stimulus files in tests/cases/slice_cases.list
-   test=random      random mix with random holds, latencies and backpressure
-                    (seeds 2 and 3)
-   ================ =================================================================
+   ================== =================================================================
+   run                what it covers
+   ================== =================================================================
+   test=ops           every operation, size, element width and aligned offset; CAS
+                      with a matching and a failing compare at every size and offset;
+                      every kind of illegal request; err_event counted against the
+                      illegal requests
+   test=pairs         same-sector pairs 1, 2, 3 and 4 cycles apart on a sector whose
+                      read is pending, that was just staged, and that is closed
+                      without a write credit, each with and without a stream of read
+                      returns over the same cycles, where a reopened closed entry
+                      must be written exactly once; bursts of 16 and 64 atomics on one
+                      sector; 80 atomics on six sectors while read returns are held,
+                      so that every operand slot is taken
+   test=workload      3,000 requests over hot and cold sectors with 2% illegal ones,
+                      then round-robin over 4 and over 8 staged sectors while read
+                      returns of other sectors arrive; prints
+                      slice_accepts_per_cycle
+   test=hotspot       a backlog of 24 to 36 atomics on one sector while single
+                      atomics run on four staged sectors; prints
+                      staged_latency_cycles; then a backlog of 20 that must be
+                      answered at least twice while six staged sectors take one
+                      atomic each cycle
+   test=credits       write credits held at zero around a closed entry, with a
+                      request at each offset from 3 cycles before to 8 cycles after
+                      a single credit is returned; read credits held at zero on one
+                      pool while atomics on the other three pools must all be
+                      answered, then on all four pools
+   test=reset         rst_n alone in traffic five times, with writes or returns held
+                      in some rounds, random values on the controller outputs during
+                      reset, and two requests offered in the first cycle after release
+   test=backpressure  rsp_ready low at random and for stretches of 100 cycles;
+                      60 requests, mostly illegal, against a full response queue;
+                      slice_idle must stay low while executed atomics wait at the
+                      response port
+   test=seal          a sector hit every cycle for 900 requests, and one hit on every
+                      third request among others; its first write must follow its
+                      first atomic within 484 cycles
+   test=cases         replay of the stimulus files in tests/cases/slice_cases.list
+   test=random        random mix with random holds, latencies and backpressure
+                      (seeds 2 and 3)
+   ================== =================================================================
 
 Top testbench runs
 ------------------
 
 .. table:: Runs of hibbing_amo_tb
 
-   ================ =================================================================
-   run              what it covers
-   ================ =================================================================
-   test=workload    3,200 requests on each port, the two ports offering every cycle
-                    to neighbouring slices, half of them to 12 hot sectors per
-                    slice; prints fabric_atomics_per_cycle
-   test=disable     slices 2 and 5 disabled, then all but slice 0: DISABLED
-                    responses, no memory access by a disabled slice, ERROR bits
-                    and their partial and full clear
-   test=remap       eight updates in traffic (INTERLEAVE, SLICE_EN and
-                    CONTROL.DRAIN); STATUS.BUSY right after the write; every
-                    atomic accepted before the write answered when BUSY falls
-   test=order       slice 3 stalled behind held returns while port 0 holds a
-                    request for it and port 1 sends one to the same sector;
-                    both ports on one sector in one cycle
-   test=backpressure rsp_ready of both ports low at random and for stretches
-   test=core_reset  core_rst_n alone in traffic three times (one reset long enough
-                    to read STATUS.READY as 0 during it), requests offered in the
-                    first cycle after release, INTERLEAVE kept
-   test=reg_reset   reg_rst_n alone in traffic three times with a non-default
-                    setting, a register read in the first reg_clk cycle after
-                    release, reset values applied by an update
-   test=reset_min   core reset, register reset and both together at their minimum
-                    lengths, landing 0 to 35 core_clk cycles into a settings write
-                    and its update; then both together in traffic
-   test=registers   reset values, access rights, unused bits, unmapped and unaligned
-                    addresses, writes while BUSY, ERROR set and clear
-   ================ =================================================================
+   ================== =================================================================
+   run                what it covers
+   ================== =================================================================
+   test=workload      3,200 requests on each port, the two ports offering every cycle
+                      to neighbouring slices, half of them to 12 hot sectors per
+                      slice; prints fabric_atomics_per_cycle
+   test=stress        all eight slices at once: read credits of one pool held at
+                      zero while the other pools must be answered; full tables
+                      with a backlog of 20 on one sector while returns are held;
+                      then four slices at a time: write credits used up, twelve
+                      sectors closed without a credit, ten more activations than
+                      merge registers allow, and a hit on each of the twelve, each
+                      of which must then be written exactly once; one sector per
+                      slice hit every cycle from its own port, which must be
+                      written within 484 cycles
+   test=disable       slices 2 and 5 disabled, then all but slice 0: DISABLED
+                      responses, no memory access by a disabled slice, ERROR bits
+                      and their partial and full clear
+   test=remap         eight updates in traffic (INTERLEAVE, SLICE_EN and
+                      CONTROL.DRAIN); STATUS.BUSY right after the write; every
+                      atomic accepted before the write answered when BUSY falls
+   test=order         a slice stalled behind held returns while one port holds a
+                      request for it and the other port sends one to the same
+                      sector, 16 rounds over every slice and both ports as the
+                      older one; both ports on one sector in one cycle
+   test=backpressure  rsp_ready of both ports low at random and for stretches
+   test=core_reset    core_rst_n alone in traffic three times (one reset long enough
+                      to read STATUS.READY as 0 during it), requests offered in the
+                      first cycle after release, INTERLEAVE kept
+   test=reg_reset     reg_rst_n alone in traffic three times with a non-default
+                      setting, a register read in the first reg_clk cycle after
+                      release, reset values applied by an update
+   test=reset_min     core reset, register reset and both together at their minimum
+                      lengths, each landing in every core_clk cycle from 0 to 44
+                      cycles after a write to INTERLEAVE is raised, which spans the
+                      access and the update's crossing; then both together in
+                      traffic
+   test=registers     reset values, access rights, unused bits, unmapped and unaligned
+                      addresses, writes while BUSY, ERROR set and clear
+   ================== =================================================================
 
 Every top run starts with both resets asserted together for exactly their
 minimum lengths (16 core_clk and 8 reg_clk cycles).
@@ -262,5 +286,9 @@ Not covered
   The controller model then takes the write as later than the read.
 - OPEN_LIMIT with write credits held at zero, where a sealed entry blocks the
   slice input until credits return.
+- The scheduler's age bound (every entry with a pending operation picked at
+  least once in 2 x TABLE_DEPTH cycles) is checked only loosely. Staged
+  sectors that take one atomic each cycle build small backlogs of their own,
+  so the hot-spot run cannot starve a backlog completely.
 - Timing of ERROR bits within 8 reg_clk cycles of an event. The registers and
   disable runs read ERROR only after a quiet spell of 12 reg_clk cycles.

@@ -58,9 +58,6 @@ module amo_mem_model (
   int      write_depth[4];
   longint  cycle = 0;
 
-  int      read_count = 0;
-  int      write_count = 0;
-  int      return_count = 0;
 
   logic [3:0] rd_credit_next = '0;
   logic [3:0] wr_credit_next = '0;
@@ -148,7 +145,6 @@ module amo_mem_model (
         read_depth[r.pool]++;
         reads.push_back(r);
         write_stamp.push_back(writes.size());
-        read_count++;
       end
       if (wr_valid) begin
         w.addr = wr_addr;
@@ -164,7 +160,6 @@ module amo_mem_model (
           fail($sformatf("%m: write request with unknown address or mask"));
         write_depth[w.pool]++;
         writes.push_back(w);
-        write_count++;
       end
 
       // queues leave in order, reads and writes each, one of each per pool and cycle
@@ -227,7 +222,6 @@ module amo_mem_model (
         ret_valid_q <= 1'b1;
         ret_id_q <= t.id;
         ret_data_q <= t.data;
-        return_count++;
       end else begin
         ret_valid_q <= 1'b0;
         ret_id_q <= '0;

@@ -148,7 +148,8 @@ module amo_slice_tb;
   bit       reset_acted = 0;
   bit       rst_n_last = 0;
   longint   last_accept = 0;
-  int       accepted_total = 0;
+  int       memory_reads = 0;
+  int       memory_writes = 0;
   int       illegal_accepted = 0;
   int       err_events = 0;
   int       idle_run = 0;
@@ -207,7 +208,6 @@ module amo_slice_tb;
         if (drive_queue.size() > 0) drive_queue.delete(0);
         head_on_port = 0;
         last_accept = cycle;
-        accepted_total++;
         if (accept_window_open) begin
           if (accept_window_first < 0) accept_window_first = cycle;
           accept_window_last = cycle;
@@ -245,11 +245,13 @@ module amo_slice_tb;
 
       // memory port
       if (rd_valid) begin
+        memory_reads++;
         id_sector[rd_id] = rd_addr;
         staged[rd_addr] = 0;
       end
       if (ret_valid) staged[id_sector[ret_id]] = 1;
       if (wr_valid) begin
+        memory_writes++;
         model.check_write(wr_addr, wr_mask);
         staged[wr_addr] = 0;
         if (!writes_of_sector.exists(wr_addr)) begin
@@ -554,6 +556,14 @@ module amo_slice_tb;
     wait_drained(4000);
     hold_writes = '0;
     wait_idle(4000);
+
+    // a closed entry that is hit again is written once with every change
+    if (variant == 2) begin
+      check_count++;
+      if (!writes_of_sector.exists(sector) || writes_of_sector[sector] != 1)
+        fail($sformatf("sector 0x%0h reopened before its write was written %0d times",
+                       sector, writes_of_sector.exists(sector) ? writes_of_sector[sector] : 0));
+    end
   endtask
 
   task automatic test_pairs();
@@ -577,6 +587,15 @@ module amo_slice_tb;
     end
     for (int i = 0; i < 64; i++) push(random_legal(sector_of(620 + $urandom % 2, 1)));
     wait_drained(4000);
+
+    // every operand slot taken while the reads are held
+    for (int round = 0; round < 2; round++) begin
+      hold_returns = 1'b1;
+      for (int i = 0; i < 80; i++) push(random_legal(sector_of(640 + 8 * round + $urandom % 6, $urandom % 4)));
+      cycles(200);
+      hold_returns = 1'b0;
+      wait_drained(4000);
+    end
   endtask
 
   // staged sectors kept open behind starved write credits of pool 1
@@ -807,6 +826,18 @@ module amo_slice_tb;
       end
     join
     rsp_ready = 1'b1;
+
+    // illegal requests while the response queue is full
+    for (int round = 0; round < 2; round++) begin
+      rsp_ready = 1'b0;
+      for (int i = 0; i < 60; i++) begin
+        if (i % 3 == round) push(random_legal(sector_of(3900 + i % 8, i % 4)));
+        else push(random_illegal(sector_of(3900 + i % 8, i % 4)));
+      end
+      cycles(250);
+      rsp_ready = 1'b1;
+      wait_drained(4000);
+    end
 
     // responses waiting at the port keep slice_idle low
     wait_idle(4000);
@@ -1051,6 +1082,8 @@ module amo_slice_tb;
     endcase
 
     final_check(test);
+    $display("%0d requests (%0d illegal), %0d responses, %0d memory reads, %0d memory writes",
+             model.accepted_count, model.illegal_count, model.answered_count, memory_reads, memory_writes);
     $display("FIGURE cycles %0d", cycle);
     pass_or_fail("amo_slice_tb");
     $finish;

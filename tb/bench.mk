@@ -12,7 +12,7 @@ TOP_BENCH_FILES = $(TOP_RTL) $(filter-out $(TOP_RTL),$(RTL_MODELS)) tb/amo_ref_p
 
 # runs as test:seed
 SLICE_RUNS = ops:1 pairs:1 workload:1 hotspot:1 credits:1 reset:1 backpressure:1 seal:1 cases:1 random:2 random:3
-TOP_RUNS = workload:1 disable:1 remap:1 order:1 backpressure:1 core_reset:1 reg_reset:1 reset_min:1 registers:1
+TOP_RUNS = workload:1 stress:1 disable:1 remap:1 order:1 backpressure:1 core_reset:1 reg_reset:1 reset_min:1 registers:1
 
 VERILATOR_FLAGS = --binary --timing -j $(BENCH_THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style
 
@@ -40,11 +40,15 @@ define bench_runs
 	  test=$${run%%:*}; seed=$${run##*:}; name=$$test.$$seed; \
 	  start=$$(date +%s.%N); \
 	  $(BENCH_DIR)/$(1)/V$(2) +test=$$test +seed=$$seed +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/$(1)/verilator.$$name.log 2>&1; \
-	  took=$$(echo "$$(date +%s.%N) - $$start" | bc); \
-	  if [ "$$(grep -v '^- ' $(BENCH_DIR)/$(1)/verilator.$$name.log | tail -n 1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $(BENCH_DIR)/$(1)/verilator.$$name.log; \
+	  status=$$?; \
+	  took=$$(printf '%.2f' $$(echo "$$(date +%s.%N) - $$start" | bc)); \
+	  if [ $$status -eq 0 ] && [ "$$(grep -v '^- ' $(BENCH_DIR)/$(1)/verilator.$$name.log | tail -n 1)" = "BENCH PASS" ] \
+	     && ! grep -q -e "BENCH FAIL" -e "%Error" -e "Assertion failed" $(BENCH_DIR)/$(1)/verilator.$$name.log; \
 	  then echo "pass  verilator  $$name  $${took}s"; else echo "FAIL  verilator  $$name"; failed=1; fi; \
 	  $(call bench_sim,$(BENCH_DIR)/$(1)/files.f,$(2),$$seed,+test=$$test +seed=$$seed +period_ns=$(BENCH_PERIOD_NS)) > $(BENCH_DIR)/$(1)/simulator.$$name.log 2>&1; \
-	  if grep -q "^BENCH PASS" $(BENCH_DIR)/$(1)/simulator.$$name.log && ! grep -q "BENCH FAIL" $(BENCH_DIR)/$(1)/simulator.$$name.log; \
+	  status=$$?; \
+	  if [ $$status -eq 0 ] && grep -q "^BENCH PASS" $(BENCH_DIR)/$(1)/simulator.$$name.log \
+	     && ! grep -q -e "BENCH FAIL" -e "ERROR" $(BENCH_DIR)/$(1)/simulator.$$name.log; \
 	  then echo "pass  simulator  $$name"; else echo "FAIL  simulator  $$name"; failed=1; fi; \
 	  grep -h "^FIGURE" $(BENCH_DIR)/$(1)/verilator.$$name.log | sed "s/^/      $$name  /"; \
 	done; \

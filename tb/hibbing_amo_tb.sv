@@ -84,6 +84,7 @@ module hibbing_amo_tb;
   logic [3:0] hold_writes[8];
   logic       hold_returns[8];
   logic       noise_in_reset = 1'b0;
+  logic       noise_now = 1'b0;
   int         latency_min = 8;
   int         latency_max = 30;
   int         return_spread = 8;
@@ -237,7 +238,7 @@ module hibbing_amo_tb;
       .hold_reads     (hold_reads[k]),
       .hold_writes    (hold_writes[k]),
       .hold_returns   (hold_returns[k]),
-      .noise_in_reset (noise_in_reset),
+      .noise_in_reset (noise_now),
       .latency_min    (latency_min),
       .latency_max    (latency_max),
       .return_spread  (return_spread),
@@ -288,7 +289,6 @@ module hibbing_amo_tb;
   request_t presented[2];
   bit       tag_used[2][1024];
   int       tag_cursor = 0;
-  bit       drive_enable = 1;
 
   // monitor state
   bit       core_reset_acted = 0;
@@ -298,12 +298,13 @@ module hibbing_amo_tb;
   logic [9:0]   rsp_tag_last[2];
   logic [1:0]   rsp_status_last[2];
   logic [255:0] rsp_data_last[2];
-  longint   accept_count = 0;
+  int       memory_reads = 0;
+  int       memory_writes = 0;
+  int       writes_of_sector[logic [30:0]];
   longint   window_start = -1;
   longint   window_end = -1;
   longint   window_accepts = 0;
   logic [9:0] error_expected = '0;
-  int       disabled_memory_hits = 0;
 
   function automatic int slice_of(logic [30:0] sector, logic [3:0] shift);
     logic [30:0] shifted;
@@ -354,6 +355,9 @@ module hibbing_amo_tb;
           fail($sformatf("core reset: fab%0d req_ready %b rsp_valid %b, both must be low", p, fab_req_ready[p], fab_rsp_valid[p]));
       end
     end
+    // the controller drives random values once the reset has reached the slices
+    noise_now <= noise_in_reset && !core_rst_n && core_low_age >= 6;
+
     if (core_reset_acted && core_low_age >= 7 && (!core_rst_n || core_high_age <= 5)) begin
       for (int k = 0; k < 8; k++) begin
         check_count++;
@@ -380,7 +384,6 @@ module hibbing_amo_tb;
           tag_slice[tag_key(p, int'(fab_req_tag[p]))] = slice;
           if (drive_queue[p].size() > 0) drive_queue[p].delete(0);
           head_on_port[p] = 0;
-          accept_count++;
           if (window_start >= 0 && cycle >= window_start && cycle < window_end) window_accepts++;
         end
       end
@@ -409,8 +412,14 @@ module hibbing_amo_tb;
 
       // memory ports: each sector belongs to exactly one slice under the applied setting
       for (int k = 0; k < 8; k++) begin
-        if (mem_rd_valid[k]) memory_access(k, mem_rd_addr[k], "read");
+        if (mem_rd_valid[k]) begin
+          memory_reads++;
+          memory_access(k, mem_rd_addr[k], "read");
+        end
         if (mem_wr_valid[k]) begin
+          memory_writes++;
+          if (!writes_of_sector.exists(mem_wr_addr[k])) writes_of_sector[mem_wr_addr[k]] = 0;
+          writes_of_sector[mem_wr_addr[k]] = writes_of_sector[mem_wr_addr[k]] + 1;
           memory_access(k, mem_wr_addr[k], "write");
           model.check_write(mem_wr_addr[k], mem_wr_mask[k]);
         end
@@ -450,7 +459,6 @@ module hibbing_amo_tb;
       fail($sformatf("mem%0d %s of sector 0x%0h, which slice %0d serves under SHIFT %0d", k, kind, sector, owner, hub_shift));
     if (!hub_enable[k]) begin
       fail($sformatf("mem%0d %s of sector 0x%0h while slice %0d is disabled", k, kind, sector, k));
-      disabled_memory_hits++;
     end
     if (sector_era.exists(sector) && sector_era[sector] == era && sector_slice[sector] != k)
       fail($sformatf("sector 0x%0h served by slice %0d and slice %0d under one setting", sector, sector_slice[sector], k));
@@ -465,7 +473,7 @@ module hibbing_amo_tb;
     for (int p = 0; p < 2; p++) begin
       if (!core_rst_n) begin
         head_on_port[p] = 0;
-      end else if (!head_on_port[p] && drive_enable && drive_queue[p].size() > 0 && cycle >= drive_queue[p][0].not_before) begin
+      end else if (!head_on_port[p] && drive_queue[p].size() > 0 && cycle >= drive_queue[p][0].not_before) begin
         head = drive_queue[p][0];
         head.tag = new_tag(p);
         if (head.op == OP_CAS && head.cas_match) begin
@@ -822,6 +830,127 @@ module hibbing_amo_tb;
     $display("FIGURE fabric_atomics_per_cycle %0.3f", rate);
   endtask
 
+  // every slice at once: read credits out, full tables, long backlogs, spills and reopened entries
+  task automatic test_stress();
+    int waiting;
+    latency_min = 6;
+    latency_max = 20;
+
+    for (int k = 0; k < 8; k++) hold_reads[k] = 4'b0010;
+    for (int k = 0; k < 8; k++) begin
+      for (int j = 0; j < 12; j++) push(j % 2, random_legal(sector_for(k, 4 * (300 + j) + 1)));
+      for (int j = 0; j < 6; j++) push(j % 2, random_legal(sector_for(k, 4 * (320 + j) + ((j % 3 == 0) ? 0 : (j % 3) + 1))));
+    end
+    core_cycles(400);
+    waiting = model.outstanding();
+    check_count++;
+    if (waiting != 8 * 12) fail($sformatf("%0d atomics unanswered with only the 96 of pool 1 waiting for read credits", waiting));
+    for (int k = 0; k < 8; k++) hold_reads[k] = '0;
+    wait_drained(8000);
+
+    for (int k = 0; k < 8; k++) hold_returns[k] = 1'b1;
+    for (int k = 0; k < 8; k++) begin
+      for (int j = 0; j < 20; j++) push(j % 2, random_legal(sector_for(k, 400)));
+      for (int j = 1; j < 34; j++) push(j % 2, random_legal(sector_for(k, 400 + j)));
+    end
+    core_cycles(300);
+    for (int k = 0; k < 8; k++) hold_returns[k] = 1'b0;
+    wait_drained(8000);
+    wait_quiet(4000);
+
+    // write credits run out, then twelve sectors per slice close and keep or spill their merge registers
+    for (int group = 0; group < 2; group++) begin
+      for (int k = 4 * group; k < 4 * group + 4; k++) hold_writes[k] = 4'hf;
+      for (int j = 0; j < 32; j++)
+        for (int k = 4 * group; k < 4 * group + 4; k++) push(j % 2, make(OP_ADD, 0, 0, sector_for(k, 600 + j), 0));
+      wait_drained(4000);
+      core_cycles(20);
+      for (int j = 0; j < 12; j++)
+        for (int k = 4 * group; k < 4 * group + 4; k++)
+          push(j % 2, make(OP_ADD, 0, 0, sector_for(k, 4 * (500 + j) + j % 4), 4 * (j % 8)));
+      wait_drained(4000);
+      for (int k = 4 * group; k < 4 * group + 4; k++) hold_returns[k] = 1'b1;
+      for (int j = 0; j < 10; j++)
+        for (int k = 4 * group; k < 4 * group + 4; k++) push(j % 2, random_legal(sector_for(k, 660 + j)));
+      core_cycles(30);
+      for (int k = 4 * group; k < 4 * group + 4; k++) hold_returns[k] = 1'b0;
+      core_cycles(4);
+      for (int j = 0; j < 12; j++)
+        for (int k = 4 * group; k < 4 * group + 4; k++)
+          push(j % 2, make(OP_ADD, 1, 1, sector_for(k, 4 * (500 + j) + j % 4), 8 * (j % 4)));
+      core_cycles(40);
+      for (int k = 4 * group; k < 4 * group + 4; k++) hold_writes[k] = '0;
+      wait_drained(8000);
+      wait_quiet(4000);
+      for (int k = 4 * group; k < 4 * group + 4; k++)
+        for (int j = 0; j < 12; j++) begin
+          check_count++;
+          // closed without a credit and hit again: one write with both changes
+          if (!writes_of_sector.exists(sector_for(k, 4 * (500 + j) + j % 4))
+              || writes_of_sector[sector_for(k, 4 * (500 + j) + j % 4)] != 1)
+            fail($sformatf("slice %0d sector 0x%0h, closed and hit again, written %0d times", k,
+                           sector_for(k, 4 * (500 + j) + j % 4),
+                           writes_of_sector.exists(sector_for(k, 4 * (500 + j) + j % 4))
+                             ? writes_of_sector[sector_for(k, 4 * (500 + j) + j % 4)] : 0));
+        end
+    end
+
+    // held reads keep the lowest entries live while other pools come and go above them
+    for (int k = 0; k < 8; k++) hold_reads[k] = 4'b0001;
+    for (int j = 0; j < 20; j++)
+      for (int k = 0; k < 8; k++) push(j % 2, random_legal(sector_for(k, 4 * (800 + j))));
+    for (int j = 0; j < 60; j++)
+      for (int k = 0; k < 8; k++) push(j % 2, random_legal(sector_for(k, 4 * (830 + j % 16) + 1 + j % 3)));
+    core_cycles(500);
+    for (int k = 0; k < 8; k++) hold_reads[k] = '0;
+    wait_drained(8000);
+    wait_quiet(4000);
+
+    // a hit on a closed sector at every offset around the return of one write credit
+    for (int round = 0; round < 2; round++) begin
+      longint credit_cycle;
+      for (int k = 0; k < 8; k++) hold_writes[k] = 4'b0001;
+      for (int j = 0; j < 8; j++)
+        for (int k = 0; k < 8; k++) push(j % 2, make(OP_ADD, 0, 0, sector_for(k, 4 * (900 + 20 * round + j)), 0));
+      wait_drained(4000);
+      for (int k = 0; k < 8; k++) push(k % 2, make(OP_ADD, 0, 0, sector_for(k, 4 * (910 + 20 * round)), 4));
+      wait_drained(4000);
+      core_cycles(20);
+      credit_cycle = cycle + 10;
+      for (int k = 0; k < 8; k++) begin
+        request_t r;
+        r = make(OP_ADD, 1, 1, sector_for(k, 4 * (910 + 20 * round)), 8);
+        r.not_before = credit_cycle - 4 + k + 8 * round;
+        push(k % 2, r);
+      end
+      while (cycle < credit_cycle) core_cycles(1);
+      for (int k = 0; k < 8; k++) hold_writes[k] = '0;
+      core_cycles(1);
+      for (int k = 0; k < 8; k++) hold_writes[k] = 4'b0001;
+      core_cycles(40);
+      for (int k = 0; k < 8; k++) hold_writes[k] = '0;
+      wait_drained(4000);
+      wait_quiet(4000);
+    end
+
+    // one sector per slice hit every cycle, each port on its own slice, must still reach memory
+    for (int group = 0; group < 4; group++) begin
+      longint first_hit;
+      first_hit = cycle;
+      for (int i = 0; i < 520; i++)
+        for (int k = 2 * group; k < 2 * group + 2; k++) push(k % 2, make(OP_ADD, 0, 0, sector_for(k, 700), 4 * (i % 8)));
+      while (cycle - first_hit < OPEN_LIMIT_MAX + 100) core_cycles(1);
+      for (int k = 2 * group; k < 2 * group + 2; k++) begin
+        check_count++;
+        if (!writes_of_sector.exists(sector_for(k, 700)))
+          fail($sformatf("slice %0d: sector 0x%0h hit without pause not written within %0d cycles",
+                         k, sector_for(k, 700), OPEN_LIMIT_MAX + 100));
+      end
+      wait_drained(8000);
+    end
+    traffic(200, 40, 2);
+  endtask
+
   task automatic test_disable();
     logic [31:0] value;
     csr_write_expect(ADDR_SLICE_EN, 32'h000000db, 0, "disable slices 2 and 5");
@@ -893,19 +1022,23 @@ module hibbing_amo_tb;
     latency_max = 12;
     // a fill of about the slice's table leaves the last port-0 request waiting at the port,
     // held in the hub, or inside the slice, depending on the round
-    for (int round = 0; round < 8; round++) begin
-      hold_returns[3] = 1'b1;
-      for (int i = 0; i < 31 + round; i++) push(0, random_legal(sector_for(3, 200 + 60 * round + i)));
-      sector = sector_for(3, 199 + 60 * round);
+    for (int round = 0; round < 16; round++) begin
+      int older;
+      int stalled;
+      older = round % 2;
+      stalled = (3 + 5 * round) % 8;
+      hold_returns[stalled] = 1'b1;
+      for (int i = 0; i < 31 + round / 2; i++) push(older, random_legal(sector_for(stalled, 200 + 60 * round + i)));
+      sector = sector_for(stalled, 199 + 60 * round);
       r = make(OP_ADD, 0, 0, sector, 0);
-      push(0, r);
-      core_cycles(60 + 10 * round);
+      push(older, r);
+      core_cycles(60 + 5 * round);
       r = make(OP_SWAP, 0, 0, sector, 0);
-      push(1, r);
-      push(1, random_legal(sector_for(3, 198 + 60 * round)));
-      push(1, random_legal(sector_for(4, 198 + 60 * round)));
+      push(1 - older, r);
+      push(1 - older, random_legal(sector_for(stalled, 198 + 60 * round)));
+      push(1 - older, random_legal(sector_for((stalled + 1) % 8, 198 + 60 * round)));
       core_cycles(40);
-      hold_returns[3] = 1'b0;
+      hold_returns[stalled] = 1'b0;
       wait_drained(8000);
     end
 
@@ -1183,6 +1316,7 @@ module hibbing_amo_tb;
 
     case (test)
       "workload":     test_workload();
+      "stress":       test_stress();
       "disable":      test_disable();
       "remap":        test_remap();
       "order":        test_order();
@@ -1195,6 +1329,9 @@ module hibbing_amo_tb;
     endcase
 
     final_check(test);
+    $display("%0d requests (%0d illegal, %0d disabled), %0d responses, %0d memory reads, %0d memory writes",
+             model.accepted_count, model.illegal_count, model.disabled_count, model.answered_count,
+             memory_reads, memory_writes);
     $display("FIGURE cycles %0d", cycle);
     pass_or_fail("hibbing_amo_tb");
     $finish;
