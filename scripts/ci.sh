@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# continuous integration: functional sign-off groups, the slice flow through
+# continuous integration: function sign-off groups, the slice flow through
 # global placement with its equivalence proof, early sign-off of both levels
 # and the floorplan check
 set -uo pipefail
@@ -36,30 +36,31 @@ signoff_partial() {
     [ "$status" -eq 0 ] && tail -1 "$log" | grep -Eq 'SIGNOFF (PASS|PARTIAL|OPEN)'
 }
 
-# packages
-step packages bash .ci/install
+# tools
+step tools make --no-print-directory tools-check
 
 mkdir -p build/ci
 
-# function groups
+# function groups of the sign-off, coverage included from the RTL freeze on
 step slice-function signoff_partial build/ci/slice_function.log \
-    signoff/amo_slice.toml --only lock,design,bench,mutants --out build/ci/slice_function
+    signoff/amo_slice.toml --only lock,design,bench,coverage,mutants --out build/ci/slice_function
 step top-function signoff_partial build/ci/top_function.log \
-    signoff/hibbing_amo.toml --only lock,design,bench,mutants --out build/ci/top_function
+    signoff/hibbing_amo.toml --only lock,design,bench,coverage,mutants --out build/ci/top_function
 
 # own checks against their bad inputs
 step own-checks make --no-print-directory check-scripts
 
-# slice flow through global placement
-step slice-place make --no-print-directory THREADS=$THREADS place-slice
+# the slice, the main partition, through global placement
+step slice-place make --no-print-directory THREADS=$THREADS place-slice check-slice
+step slice-check-cases make --no-print-directory THREADS=$THREADS check-slice-cases
 step slice-equivalence make --no-print-directory THREADS=$THREADS equiv-slice
-step floorplan make --no-print-directory check-floorplan
+step slice-early make --no-print-directory THREADS=$THREADS early-slice
 
-# early sign-off of both levels
-step slice-early signoff_partial build/ci/slice_early.log \
-    signoff/amo_slice.toml --early build/amo_slice/results/asap7/amo_slice/base/3_place.def --out build/ci/slice_early
+# the top placed on the slice's views, held to the floorplan targets
+step top-place make --no-print-directory THREADS=$THREADS place-top
+step floorplan make --no-print-directory THREADS=$THREADS check-floorplan-top
 step top-early signoff_partial build/ci/top_early.log \
-    signoff/hibbing_amo.toml --early build/synth/hibbing_amo/hibbing_amo.v --out build/ci/top_early
+    signoff/hibbing_amo.toml --early build/hibbing_amo/results/asap7/hibbing_amo/base/3_place.def --out build/ci/top_early
 
 for name in "${failures[@]}"; do
     echo "failed: $name"

@@ -197,3 +197,7 @@ check-top-script-cases: $(TOP_SLICE_ARRIVALS)
 	! FLAT_TOP_NETLIST=$(TOP_RESULTS)/6_final.v FLAT_TOP_SPEF=tests/cases/flat_timing/missing.spef \
 		FLAT_SLICE_NETLIST=$(SLICE_FINAL)/6_final.v FLAT_SLICE_SPEF=$(SLICE_FINAL)/6_final.spef \
 		FLAT_SDC=constraints/hibbing_amo_func.sdc FLAT_MODE=func $(LAYOUT_CMD) scripts/flat_timing.tcl
+
+# the slice's views come from its final database
+$(TOP_SLICE_LIB):
+	$(MAKE) --no-print-directory views-slice

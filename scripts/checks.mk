@@ -1,0 +1,20 @@
+# every own check must fail on its bad input
+.PHONY: check-scripts check-slice-cases tools-check
+
+check-scripts: xcheck xcheck-bad check-floorplan-cases
+	! python3 scripts/vt_share.py tests/cases/vt_share_over.def
+	! python3 scripts/hold_share.py tests/cases/hold_share_over.def \
+		$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef --limit 8
+	! python3 scripts/scan_shift.py tests/cases/scan_shift_stopped_clock.v --top scan_case \
+		--work $(BUILD)/checks/scan_case --simulator "$(SIM_RUN)"
+	@echo "check-scripts: every bad input failed as it should"
+
+# the placement checks against their bad constraints and edits
+SLICE_CHECK_PLACE = LAYOUT_DB=$(SLICE_RESULTS)/3_place.odb $(LAYOUT_CMD) flow/amo_slice/check_place.tcl
+check-slice-cases: $(SLICE_RESULTS)/3_place.odb
+	! LAYOUT_CONSTRAINTS=tests/cases/amo_slice_unmatched.sdc $(SLICE_CHECK_PLACE)
+	! LAYOUT_CONSTRAINTS=tests/cases/amo_slice_unconstrained.sdc $(SLICE_CHECK_PLACE)
+	! LAYOUT_CONSTRAINTS=constraints/amo_slice_flow.sdc LAYOUT_EDIT=tests/cases/amo_slice_macro_outside.tcl $(SLICE_CHECK_PLACE)
+	! LAYOUT_CONSTRAINTS=constraints/amo_slice_flow.sdc LAYOUT_EDIT=tests/cases/amo_slice_supply_open.tcl $(SLICE_CHECK_PLACE)
+	! LAYOUT_CONSTRAINTS=constraints/amo_slice_flow.sdc LAYOUT_EDIT=tests/cases/amo_slice_chain_broken.tcl $(SLICE_CHECK_PLACE)
+	@echo "check-slice-cases: every bad input failed as it should"
