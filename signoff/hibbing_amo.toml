@@ -49,47 +49,3 @@ reason = "test_mode bypasses the reset synchronizers, and the tester holds both 
 [[mutants.keep]]
 module = "amo_slice"
 reason = "a hardened block whose own bench catches its mutants in its own sign-off run"
-
-[[mutants.keep]]
-module = "amo_ingress"
-reason = "a unit of the hardened slice, mutated and caught by the slice's own bench"
-
-[[mutants.keep]]
-module = "amo_conflict_table"
-reason = "a unit of the hardened slice, mutated and caught by the slice's own bench"
-
-[[mutants.keep]]
-module = "amo_operand_queue"
-reason = "a unit of the hardened slice, mutated and caught by the slice's own bench"
-
-[[mutants.keep]]
-module = "amo_mem_read"
-reason = "a unit of the hardened slice, mutated and caught by the slice's own bench"
-
-[[mutants.keep]]
-module = "amo_staging_buffer"
-reason = "a unit of the hardened slice, mutated and caught by the slice's own bench"
-
-[[mutants.keep]]
-module = "amo_scheduler"
-reason = "a unit of the hardened slice, mutated and caught by the slice's own bench"
-
-[[mutants.keep]]
-module = "amo_merge_regs"
-reason = "a unit of the hardened slice, mutated and caught by the slice's own bench"
-
-[[mutants.keep]]
-module = "amo_alu"
-reason = "a unit of the hardened slice, mutated and caught by the slice's own bench"
-
-[[mutants.keep]]
-module = "amo_writeback"
-reason = "a unit of the hardened slice, mutated and caught by the slice's own bench"
-
-[[mutants.keep]]
-module = "amo_response"
-reason = "a unit of the hardened slice, mutated and caught by the slice's own bench"
-
-[[mutants.keep]]
-module = "amo_sram_64x64"
-reason = "a wrapper of the hardened slice's memories, mutated and caught by the slice's own bench"
