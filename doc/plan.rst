@@ -8,6 +8,10 @@ and ordering rules that a user sees are given in the Interface document. This
 page gives the structure behind them, the pipeline, the floorplan and the
 clocking, and derives the main sizes and margins.
 
+The RTL was frozen at commit 6b9723a, once both testbenches passed with
+coverage above 90% at both levels. A later change to the RTL names the report,
+review or failing test that calls for it.
+
 Levels and clocks
 -----------------
 

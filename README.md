@@ -13,30 +13,43 @@ that places eight copies of one hardened slice, `amo_slice`.
 
 ## Status
 
-The figures below come from commit `5d50891` unless the table says otherwise.
-Each names the run record in `runs/` that made it.
+The design is not signed off. The slice passes its whole sign-off; the top
+stops at global route. Figures come from commit `6b9723a` (the RTL freeze)
+for the top and from commit `95f166a` for the slice, whose sign-off ran on the
+same slice RTL. Each figure names the run record in `runs/` that made it.
 
 | target | specification | slice | top |
 |---|---|---|---|
-| whole sign-off | SIGNOFF PASS | **PASS** (run 014) | not run (placed only, run 107) |
-| core_clk setup at SS, 5% OCV, 35 ps uncertainty | WNS >= 0 | +40.2 ps (run 014) | -124.5 ps placed, ideal clocks (run 107) |
-| hold at SS and FF, 5 ps uncertainty | WNS >= 0 | +6.2 ps (run 014) | +21.9 ps placed (run 107) |
-| static IR drop | slice 1.0%, top 2.0% | 0.78% (run 014) | not run |
-| skew within core_clk across the hierarchy | 100 ps or less | 37.6 ps in the slice (run 014) | not run |
-| SLVT share of cells | 28% or less | 3.9% (run 013) | 0% (run 107) |
-| hold buffers, share of cell area | budget 4% (specification) | 2.34% (run 013) | not run |
-| cells | about 26,000 a slice, 14,000 top | 33,086 synthesized (run 014) | about 36,000 synthesized (trial) |
+| whole sign-off | SIGNOFF PASS | **PASS**, 28 checks (run 014) | not run: no routed database (run 118) |
+| core_clk setup at SS, 5% OCV, 35 ps uncertainty | WNS >= 0 | +40.2 ps (run 014) | -12.6 ps after the clock tree, estimated (run 118) |
+| hold at SS and FF, 5 ps uncertainty | WNS >= 0 | +6.2 ps (run 014) | +6.3 ps after the clock tree, estimated (run 118) |
+| global-route overflow | none | 6 edges of one track (run 012) | 326,092 tracks, 91% in the hub (run 118) |
+| router DRC markers | none | 0 (run 014) | not routed |
+| static IR drop | 1.0% slice, 2.0% top | 0.78% (run 014) | not run |
+| skew within core_clk across the hierarchy | 100 ps or less | 37.6 ps in the slice (run 014) | 59.4 ps after the clock tree (run 118) |
+| SLVT share of cells | 28% or less | 3.9% (run 013) | 0.8% (run 118) |
+| hold buffers, share of cell area | 4% budget of the specification | 2.34% (run 013) | 3.19% after the clock tree (run 118) |
+| cells (synthesized) | about 26,000 a slice, 14,000 top | 33,086 (run 014) | 41,479 without the slices |
 | fabric_atomics_per_cycle | 2.0 or more | | 2.000 (top bench, workload run) |
 | slice_accepts_per_cycle | 1.0 or more | 1.000 (run 014) | |
 | staged_latency_cycles | 7 or less | 7 (run 014) | |
-| coverage, lines and branches | 90% | 100% and 100% (run 014) | not run |
-| mutants caught | 85%, control 70% | 86.7%, 85% (run 014) | not run |
+| coverage, lines and branches | 90% | 100% and 100% (run 014) | passes in CI |
+| mutants caught | 85%, control 70% | 86.7%, 85% (run 014) | 83.3% in the hub's draw, open |
+
+The macro's timing, power and IR figures rest on the typical-only model of
+fakeregfile_64x64 and are estimates.
 
 Closed: the specification and interface, both Murphi models, the RTL of both
-levels, both testbenches, and the slice from RTL to GDS with a whole sign-off
-that passes. Open: the top's layout past placement and its sign-off, the
-second stepping's ECO at both levels, RTL freeze, and the items listed in
-`signoff/pending`.
+levels (frozen at commit `6b9723a`), both testbenches, and the slice from RTL
+to GDS with a whole sign-off that passes. Open: the top's routing, whose hub
+cut overflows and needs fewer request and response wires through the hub, so
+an RTL change after the freeze; the top's sign-off; the top's mutant draw;
+the second stepping's ECO at both levels. `signoff/pending` lists each open
+item with its figure and run.
+
+The locked cell counts of the sign-off limits (52,000 for the slice, 28,000
+for the top) are twice the customer's first estimates. Both levels synthesize
+within them.
 
 ## Layout of the repository
 
