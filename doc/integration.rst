@@ -56,6 +56,8 @@ shift mode scan_en and test_mode are held at 1 and both clocks run at
 Views
 -----
 
-``make handoff`` writes the hand-off views of both levels into
-build/handoff/: GDS, LEF, Liberty for the slow, typical and fast corners, the
-final netlist, SPEF for each corner and the SDC of each mode.
+``make handoff`` copies the hand-off views of both levels into
+build/handoff/: GDS, the final netlist, SPEF and the SDC of each mode, and for
+the slice also its LEF and its Liberty for the slow, typical and fast corners.
+The top's part needs a routed top, which does not exist yet, so only
+``make handoff-slice`` runs today.
