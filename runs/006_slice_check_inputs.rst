@@ -8,15 +8,15 @@ or edits made to the database in the session before the checks::
 
   R=build/amo_slice/results/asap7/amo_slice/base
   LAYOUT_DB=$R/3_place.odb LAYOUT_CONSTRAINTS=tests/cases/amo_slice_unmatched.sdc \
-      laypnr -exit -no_init flow/amo_slice/check_place.tcl
+      $LAYOUT_CMD flow/amo_slice/check_place.tcl
   LAYOUT_DB=$R/3_place.odb LAYOUT_CONSTRAINTS=tests/cases/amo_slice_unconstrained.sdc \
-      laypnr -exit -no_init flow/amo_slice/check_place.tcl
+      $LAYOUT_CMD flow/amo_slice/check_place.tcl
   LAYOUT_DB=$R/3_place.odb LAYOUT_CONSTRAINTS=constraints/amo_slice_flow.sdc \
-      LAYOUT_EDIT=tests/cases/amo_slice_macro_outside.tcl laypnr -exit -no_init flow/amo_slice/check_place.tcl
+      LAYOUT_EDIT=tests/cases/amo_slice_macro_outside.tcl $LAYOUT_CMD flow/amo_slice/check_place.tcl
   LAYOUT_DB=$R/3_place.odb LAYOUT_CONSTRAINTS=constraints/amo_slice_flow.sdc \
-      LAYOUT_EDIT=tests/cases/amo_slice_supply_open.tcl laypnr -exit -no_init flow/amo_slice/check_place.tcl
+      LAYOUT_EDIT=tests/cases/amo_slice_supply_open.tcl $LAYOUT_CMD flow/amo_slice/check_place.tcl
   LAYOUT_DB=$R/3_place.odb LAYOUT_CONSTRAINTS=constraints/amo_slice_flow.sdc \
-      LAYOUT_EDIT=tests/cases/amo_slice_chain_broken.tcl laypnr -exit -no_init flow/amo_slice/check_place.tcl
+      LAYOUT_EDIT=tests/cases/amo_slice_chain_broken.tcl $LAYOUT_CMD flow/amo_slice/check_place.tcl
   python3 scripts/vt_share.py tests/cases/vt_share_over.def
   python3 scripts/hold_share.py tests/cases/hold_share_over.def \
       $FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef --limit 8
