@@ -305,6 +305,9 @@ module hibbing_amo_tb;
   longint   window_end = -1;
   longint   window_accepts = 0;
   logic [9:0] error_expected = '0;
+  bit       resume_watch = 0;
+  longint   resume_cycle = -1;
+  int       resume_stall[2];
 
   function automatic int slice_of(logic [30:0] sector, logic [3:0] shift);
     logic [30:0] shifted;
@@ -320,6 +323,8 @@ module hibbing_amo_tb;
     model_shift = reg_shift;
     update_pending = 0;
     era++;
+    resume_cycle = cycle;
+    resume_stall = '{0, 0};
   endtask
 
   always @(posedge core_clk) begin
@@ -385,6 +390,16 @@ module hibbing_amo_tb;
           if (drive_queue[p].size() > 0) drive_queue[p].delete(0);
           head_on_port[p] = 0;
           if (window_start >= 0 && cycle >= window_start && cycle < window_end) window_accepts++;
+        end
+      end
+
+      // accepted again from the cycle after the update is applied
+      if (resume_watch && resume_cycle >= 0 && cycle > resume_cycle && cycle <= resume_cycle + 8) begin
+        for (int p = 0; p < 2; p++) begin
+          if (fab_req_valid[p] && !fab_req_ready[p]) resume_stall[p]++;
+          check_count++;
+          if (resume_stall[p] == 3)
+            fail($sformatf("fab%0d held off again within 8 cycles of the update being applied", p));
         end
       end
 
@@ -1000,9 +1015,28 @@ module hibbing_amo_tb;
     wait_drained(20000);
   endtask
 
+  // both ports wait at a drain held open by one slice, then go to idle slices
+  task automatic resume_step();
+    wait_quiet(4000);
+    hold_returns[0] = 1'b1;
+    push(0, random_legal(sector_for(0, 60)));
+    core_cycles(20);
+    csr_write_expect(ADDR_CONTROL, 32'd1, 0, "drain with both ports waiting");
+    core_cycles(20);
+    for (int i = 0; i < 12; i++)
+      for (int p = 0; p < 2; p++) push(p, random_legal(sector_for((2 * i + p + 1) % 8, 61 + i)));
+    resume_watch = 1;
+    core_cycles(30);
+    hold_returns[0] = 1'b0;
+    wait_settled(400, "drain with both ports waiting");
+    wait_drained(8000);
+    resume_watch = 0;
+  endtask
+
   task automatic test_remap();
     latency_min = 10;
     latency_max = 40;
+    resume_step();
     remap_step(ADDR_INTERLEAVE, 32'd3);
     remap_step(ADDR_SLICE_EN, 32'h0000007e);
     remap_step(ADDR_INTERLEAVE, 32'd9);
@@ -1037,6 +1071,24 @@ module hibbing_amo_tb;
       push(1 - older, r);
       push(1 - older, random_legal(sector_for(stalled, 198 + 60 * round)));
       push(1 - older, random_legal(sector_for((stalled + 1) % 8, 198 + 60 * round)));
+      core_cycles(40);
+      hold_returns[stalled] = 1'b0;
+      wait_drained(8000);
+    end
+
+    // port 0 holds a request for a stalled slice with one for another slice behind it,
+    // and a later port-1 request on that second sector must wait for both
+    for (int fill = 24; fill < 36; fill++) begin
+      int stalled;
+      stalled = fill % 8;
+      hold_returns[stalled] = 1'b1;
+      for (int i = 0; i < fill; i++) push(0, random_legal(sector_for(stalled, 540 + 40 * (fill - 24) + i)));
+      sector = sector_for((stalled + 3) % 8, 539 + 40 * (fill - 24));
+      r = make(OP_ADD, 0, 0, sector, 0);
+      r.data[31:0] = $urandom | 32'h1;
+      push(0, r);
+      core_cycles(60);
+      push(1, make(OP_SWAP, 0, 0, sector, 0));
       core_cycles(40);
       hold_returns[stalled] = 1'b0;
       wait_drained(8000);
