@@ -29,3 +29,4 @@ run,date,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,no
 117,2026-12-23,hibbing_amo,6b9723a-dirty,global route,-27.7,-95.7,6.7,780121,,134360,17274.2,SLVT buffers for the tree and repair; 17.3% SLVT; route demand up a fifth; timing after the tree
 118,2026-12-23,hibbing_amo,6b9723a-dirty,global route,-12.6,-25.9,6.3,326092,,121081,16089.1,SLVT buffers for the tree alone; hold buffers 3.19%; skew 59.4 ps; hub 91% of listed overflow; timing after the tree
 119,2026-12-23,hibbing_amo,6b9723a-dirty,global route,-7.8,,,240789,,,,trial of run 118 settings with a 55 um hub (widest under the notch); hub vertical overflow down by 29%; not adopted
+015,2026-12-23,amo_slice,c9484d7,equivalence,,,,,,,,placed netlist at TABLE_DEPTH 24 undecided (exit 2) in three job settings; sign-off's rtl check proves the final netlist

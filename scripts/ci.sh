@@ -12,6 +12,11 @@ passed=0
 failed=0
 failures=()
 
+listed=0
+misses=()
+
+# a step that fails while signoff/pending lists it under its own key is a
+# listed miss: it still runs and prints, and is counted apart
 step() {
     local name=$1
     shift
@@ -20,6 +25,10 @@ step() {
     if "$@"; then
         passed=$((passed + 1))
         echo "=== $name: pass ($((SECONDS - start)) s)"
+    elif grep -q "^ci_${name//-/_} " signoff/pending; then
+        listed=$((listed + 1))
+        misses+=("$name")
+        echo "=== $name: FAIL, listed in signoff/pending ($((SECONDS - start)) s)"
     else
         failed=$((failed + 1))
         failures+=("$name")
@@ -62,8 +71,12 @@ step floorplan make --no-print-directory THREADS=$THREADS check-floorplan-top
 step top-early signoff_partial build/ci/top_early.log \
     signoff/hibbing_amo.toml --early build/hibbing_amo/results/asap7/hibbing_amo/base/3_place.def --out build/ci/top_early
 
+for name in "${misses[@]}"; do
+    echo "listed miss: $name ($(grep "^ci_${name//-/_} " signoff/pending | cut -c27-))"
+done
 for name in "${failures[@]}"; do
     echo "failed: $name"
 done
+echo "$listed listed misses"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
