@@ -234,7 +234,9 @@ An update therefore also serves as a drain: when BUSY reads 0 again, every
 atomic accepted before the write has been executed, its response has been
 sent, and every sector that it changed has been written to memory and left
 the controller's queue. A write to INTERLEAVE, SLICE_EN or CONTROL while BUSY
-is 1 is acknowledged with csr_error and changes nothing.
+is 1 is acknowledged with csr_error and changes nothing. A request accepted
+between the acknowledge of the write and the hub's stop still uses the old
+setting and is part of the drain.
 
 STATUS.READY is 1 once the core side holds the register values after a reset
 of either domain, and 0 while core_rst_n is asserted or an update after a
@@ -279,7 +281,8 @@ requests, may leave in any order.
    atomic on a sector whose entry has    as for WRITING: it waits for the
    been open for OPEN_LIMIT cycles       write, then reads again
    request to a disabled slice           DISABLED response from the hub,
-                                         memory untouched, order free
+                                         memory untouched, order free; this
+                                         holds for an illegal request too
    illegal request                       ILLEGAL response from the slice,
                                          memory untouched, order free
    change of INTERLEAVE or SLICE_EN      applied only after a full drain, so
@@ -294,6 +297,10 @@ writes CONTROL.DRAIN and waits until STATUS.BUSY reads 0. An entry that stays
 open because its sector is hit without pause is sealed after OPEN_LIMIT = 256
 to 384 cycles (see the table above), so every change reaches memory within a
 bounded time even without a drain.
+
+A request that meets a sealed or WRITING entry holds the slice's input, and
+so every later request to that slice, until the entry's write has been sent.
+With no write credit in its pool that lasts until the controller returns one.
 
 An entry whose byte mask is empty when it is written back (every operation
 on it was a CAS that failed) frees its entry without a write.

@@ -33,8 +33,8 @@ same slice RTL. Each figure names the run record in `runs/` that made it.
 | fabric_atomics_per_cycle | 2.0 or more | | 2.000 (top bench, workload run) |
 | slice_accepts_per_cycle | 1.0 or more | 1.000 (run 014) | |
 | staged_latency_cycles | 7 or less | 7 (run 014) | |
-| coverage, lines and branches | 90% | 100% and 100% (run 014) | passes in CI |
-| mutants caught | 85%, control 70% | 86.7%, 85% (run 014) | 83.3% in the hub's draw, open |
+| coverage, lines and branches | 90% | 100% and 100% (run 014) | 100% and 99.7% (CI at commit `bcfb965`) |
+| mutants caught | 85%, control 70% | 86.7%, 85% (run 014) | 90%, 95% in the hub's draw (bench at commit `c9484d7`) |
 
 The macro's timing, power and IR figures rest on the typical-only model of
 fakeregfile_64x64 and are estimates.
@@ -44,8 +44,10 @@ levels (frozen at commit `6b9723a`), both testbenches, and the slice from RTL
 to GDS with a whole sign-off that passes. Open: the top's routing, whose hub
 cut overflows and needs fewer request and response wires through the hub, so
 an RTL change after the freeze; the top's sign-off; the top's mutant draw;
-the second stepping's ECO at both levels. `signoff/pending` lists each open
-item with its figure and run.
+the second stepping's ECO at both levels; the CI equivalence proof of the
+placed slice, which ends undecided at TABLE_DEPTH 24 and runs as a listed
+miss (run 015), while sign-off's own rtl check proves the slice's final
+netlist. `signoff/pending` lists each open item with its figure and run.
 
 The locked cell counts of the sign-off limits (52,000 for the slice, 28,000
 for the top) are twice the customer's first estimates. Both levels synthesize
@@ -74,11 +76,14 @@ The project needs the machine's EDA installation: the sign-off command
 KLayout, and the synthesis, layout, simulation and equivalence tools named in
 `tools/README.rst`. `make model` also needs Debian's `rumur`.
 
-The test command is `make ci`. It runs the function groups of the sign-off
+The test command is `make ci`, which `.ci/run` calls. It runs the function groups of the sign-off
 (lock, design, bench and mutants) at both levels, the project's own checks
 against their bad inputs, the slice's flow through global placement with an
-equivalence proof of its netlist, the floorplan check, and the early sign-off
-of both levels.
+equivalence proof of its netlist, the top placed on the slice's views with the
+floorplan check, and the early sign-off of both levels. It ends with a line
+of passed and failed steps. A failing step that signoff/pending lists under
+its own key (`ci_` and the step's name) is printed as a listed miss and not
+counted as failed. A clean run takes about 25 minutes on 4 threads.
 
 | target | does |
 |---|---|
