@@ -44,6 +44,15 @@ module amo_mem_read
   logic [ENTRY_BITS-1:0]                  rd_entry;
   logic                                   return_clk;
 
+  // Reads by entry index see zero past the last entry, so that a table
+  // depth below a power of two leaves no undefined read.
+  localparam int INDEX_RANGE = 1 << ENTRY_BITS;
+  logic [INDEX_RANGE-1:0][ENTRY_BITS-1:0]  next_by_index;
+  logic [INDEX_RANGE-1:0][SECTOR_BITS-1:0] sector_by_index;
+
+  assign next_by_index = (INDEX_RANGE * ENTRY_BITS)'(next_entry);
+  assign sector_by_index = (INDEX_RANGE * SECTOR_BITS)'(entry_sector);
+
   // pool choice, round robin from turn
   always_comb begin
     send = '0;
@@ -104,7 +113,7 @@ module amo_mem_read
         if (alloc_valid && alloc_pchan == 2'(p) && (!pool_busy[p] || (send[p] && pool_head[p] == pool_tail[p]))) begin
           pool_head[p] <= alloc_entry;
         end else if (send[p]) begin
-          pool_head[p] <= next_entry[pool_head[p]];
+          pool_head[p] <= next_by_index[pool_head[p]];
         end
       end
       for (int i = 0; i < TABLE_DEPTH; i++) begin
@@ -152,7 +161,7 @@ module amo_mem_read
     end else begin
       rd_valid <= send_any;
       if (send_any) begin
-        rd_addr <= entry_sector[send_entry];
+        rd_addr <= sector_by_index[send_entry];
         rd_entry <= send_entry;
       end
     end

@@ -65,6 +65,21 @@ module amo_merge_regs
   logic                                   release_valid;
   logic                                   spill_clk;
 
+  // Reads by entry index see zero past the last entry, so that a table
+  // depth below a power of two leaves no undefined read.
+  localparam int INDEX_RANGE = 1 << ENTRY_BITS;
+  logic [INDEX_RANGE-1:0]                 inflight_by_index;
+  logic [INDEX_RANGE-1:0]                 writing_by_index;
+  logic [INDEX_RANGE-1:0]                 closed_by_index;
+  logic [INDEX_RANGE-1:0]                 merge_by_index;
+  logic [INDEX_RANGE-1:0][MERGE_BITS-1:0] slot_by_index;
+
+  assign inflight_by_index = INDEX_RANGE'(inflight);
+  assign writing_by_index = INDEX_RANGE'(writing);
+  assign closed_by_index = INDEX_RANGE'(closed);
+  assign merge_by_index = INDEX_RANGE'(has_merge);
+  assign slot_by_index = (INDEX_RANGE * MERGE_BITS)'(entry_slot);
+
   // free slot
   always_comb begin
     free_slot = '0;
@@ -82,10 +97,10 @@ module amo_merge_regs
   // victim, a closed owner first
   for (genvar k = 0; k < MERGE_SLOTS; k++) begin : g_victim
     assign victim_ok[k] = slot_valid[k]
-                        & ~inflight[slot_owner[k]]
-                        & ~writing[slot_owner[k]]
+                        & ~inflight_by_index[slot_owner[k]]
+                        & ~writing_by_index[slot_owner[k]]
                         & ~(candidate_valid & candidate_entry == slot_owner[k]);
-    assign victim_closed[k] = victim_ok[k] & closed[slot_owner[k]];
+    assign victim_closed[k] = victim_ok[k] & closed_by_index[slot_owner[k]];
   end
 
   assign victim_pool = |victim_closed ? victim_closed : victim_ok;
@@ -113,8 +128,8 @@ module amo_merge_regs
   assign victim_entry = slot_owner[victim_slot];
 
   // slot bookkeeping
-  assign release_slot = entry_slot[commit_entry];
-  assign release_valid = commit_valid & has_merge[commit_entry];
+  assign release_slot = slot_by_index[commit_entry];
+  assign release_valid = commit_valid & merge_by_index[commit_entry];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -64,6 +64,25 @@ module amo_writeback
   logic [ENTRY_BITS-1:0]             write_entry;
   logic                              data_clk;
 
+  // Reads by entry index see zero past the last entry, so that a table
+  // depth below a power of two leaves no undefined read.
+  localparam int INDEX_RANGE = 1 << ENTRY_BITS;
+  logic [INDEX_RANGE-1:0]                  eligible_by_index;
+  logic [INDEX_RANGE-1:0]                  linked_by_index;
+  logic [INDEX_RANGE-1:0]                  zero_by_index;
+  logic [INDEX_RANGE-1:0]                  merge_by_index;
+  logic [INDEX_RANGE-1:0][1:0]             pchan_by_index;
+  logic [INDEX_RANGE-1:0][SECTOR_BITS-1:0] sector_by_index;
+  logic [INDEX_RANGE-1:0][MASK_BITS-1:0]   mask_by_index;
+
+  assign eligible_by_index = INDEX_RANGE'(eligible);
+  assign linked_by_index = INDEX_RANGE'(linked);
+  assign zero_by_index = INDEX_RANGE'(mask_zero);
+  assign merge_by_index = INDEX_RANGE'(has_merge);
+  assign pchan_by_index = (INDEX_RANGE * 2)'(entry_pchan);
+  assign sector_by_index = (INDEX_RANGE * SECTOR_BITS)'(entry_sector);
+  assign mask_by_index = (INDEX_RANGE * MASK_BITS)'(entry_mask);
+
   // A credit taken by a commit is subtracted one cycle later, and counts as
   // gone in the meantime, which keeps the match off the counters.
   for (genvar p = 0; p < POOLS; p++) begin : g_credit_ok
@@ -128,15 +147,15 @@ module amo_writeback
   // entry also waits while an activation holds the staging read port, and
   // an entry with a merge register while a spilled one is being sent.
   assign commit_valid = candidate_valid
-                      & eligible[candidate_entry]
-                      & ~linked[candidate_entry]
-                      & (mask_zero[candidate_entry] | (has_merge[candidate_entry] ? ~send_valid : ~staging_busy));
+                      & eligible_by_index[candidate_entry]
+                      & ~linked_by_index[candidate_entry]
+                      & (zero_by_index[candidate_entry] | (merge_by_index[candidate_entry] ? ~send_valid : ~staging_busy));
   assign commit_entry = candidate_entry;
-  assign commit_free = mask_zero[candidate_entry];
+  assign commit_free = zero_by_index[candidate_entry];
   assign commit_write = commit_valid & ~commit_free;
-  assign commit_pchan = entry_pchan[candidate_entry];
-  assign direct_write = commit_write & has_merge[candidate_entry];
-  assign staging_read = commit_write & ~has_merge[candidate_entry];
+  assign commit_pchan = pchan_by_index[candidate_entry];
+  assign direct_write = commit_write & merge_by_index[candidate_entry];
+  assign staging_read = commit_write & ~merge_by_index[candidate_entry];
   assign port_claim = |(candidate_onehot & has_merge);
   assign staging_wanted = candidate_valid & ~port_claim;
 
@@ -194,8 +213,8 @@ module amo_writeback
     end else begin
       wr_valid <= direct_write | send_valid;
       if (direct_write || send_valid) begin
-        wr_addr <= entry_sector[write_entry];
-        wr_mask <= entry_mask[write_entry];
+        wr_addr <= sector_by_index[write_entry];
+        wr_mask <= mask_by_index[write_entry];
       end
     end
   end
