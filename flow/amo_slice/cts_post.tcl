@@ -11,6 +11,13 @@ proc pin_location {iterm} {
     return [list $x $y]
 }
 
+proc driver_of_net {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return ""
+}
+
 # true if the net reaches the clock port through buffers and an even number of inverters
 proc ungated_clock_net {net} {
     set inversions 0
@@ -62,12 +69,13 @@ foreach net [$block getNets] {
     if {$driver eq "" || ![ungated_clock_net $net]} continue
     set arrival [rise_arrival "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
     if {$arrival eq ""} continue
-    set points {}
-    foreach iterm [$net getITerms] { lappend points [pin_location $iterm] }
-    lappend candidates [list $net $arrival $points]
+    lappend candidates [list $net $arrival [list [pin_location $driver]]]
 }
 
 # one buffer a macro clock pin, fed from a tree net that arrives early enough
+# A feed is judged by its driver's distance, not by its nearest sink, because
+# a trunk net that passes near the macro row can still have its driver far
+# away, and the added wire then breaks the clock slew limit.
 # Each pin loads 25 fF, so a pin gets its own buffer at the top row, under
 # the pin, to keep its slew under the clock limit. The feed is picked so that
 # the macro is clocked about 20 ps before the register mean, which keeps hold
@@ -120,6 +128,37 @@ dict for {pin_name feed} $feeds {
     $input disconnect
     $input connect [lindex $feed 0]
 }
+estimate_parasitics -placement
+
+# repeaters on long feeds
+# An early feed is often a trunk net whose driver stands far from the macro
+# row. Where the wire to a macro buffer breaks a 90 ps slew at SS, one
+# repeater halfway along drives all of that feed's macro buffers. It delays
+# them by about 15 ps, which the early target leaves room for.
+set slow_feeds {}
+dict for {pin_name feed} $feeds {
+    set buffer_name [lindex $feed 0]
+    set input [get_pins $buffer_name/A]
+    if {[get_property $input slew_max] <= 90.0} continue
+    set net [[[$block findInst $buffer_name] findITerm A] getNet]
+    dict lappend slow_feeds [$net getName] $input
+}
+dict for {net_name inputs} $slow_feeds {
+    set net [$block findNet $net_name]
+    lassign [pin_location [driver_of_net $net]] driver_x driver_y
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach input $inputs {
+        lassign [pin_location [$block findITerm [get_full_name $input]]] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    set count [llength $inputs]
+    set location [list [expr {($driver_x + $sum_x / $count) / 2.0 / $dbu}] [expr {($driver_y + $sum_y / $count) / 2.0 / $dbu}]]
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -load_pins $inputs -location $location \
+        -buffer_name macro_feed -net_name macro_feed
+}
+puts "macro clock feeds given a repeater: [dict size $slow_feeds]"
 detailed_placement
 estimate_parasitics -placement
 foreach pin_name [dict keys $feeds] {

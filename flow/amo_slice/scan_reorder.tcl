@@ -135,10 +135,17 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         }
         puts $report "$chain [$inst getName]"
     }
+    # The walk back from scan_out stops at the first net that also feeds
+    # logic, so that a buffer shared with a functional load keeps its input.
     if {$previous ne $last_net} {
         set hook [$block findBTerm "scan_out\[$chain\]"]
         set net [$hook getNet]
         while {$net ne $last_net} {
+            set loads [llength [$net getBTerms]]
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal]} { incr loads }
+            }
+            if {$loads > 1} break
             set driver [driver_of $net]
             if {$driver eq "" || ![regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]]} {
                 utl::error FLW 951 "scan_out\[$chain\] is not reached from the end of chain $chain"
