@@ -1,0 +1,24 @@
+SCAN_TOP_NETLIST ?= $(TOP_RESULTS)/6_final.v
+SCAN_SLICE_NETLIST ?= $(BUILD)/amo_slice/results/asap7/amo_slice/base/6_final.v
+SCAN_TOP_BUILD = $(BUILD)/hibbing_amo/scan_shift
+SCAN_TOP = python3 scripts/scan_shift.py $(1) --top hibbing_amo --block amo_slice=$(SCAN_SLICE_NETLIST) \
+	--work $(2) --simulator "$(SIM_RUN)"
+
+.PHONY: scan-shift-top scan-shift-top-bad
+
+# every chain through the hub and the slices, in shift mode
+scan-shift-top:
+	$(call SCAN_TOP,$(SCAN_TOP_NETLIST),$(SCAN_TOP_BUILD)/top)
+
+# a block whose scan enable is tied low, a slice with its scan_in[0] tied
+# low, and the top without the slice's netlist
+scan-shift-top-bad:
+	! python3 scripts/scan_shift.py tests/cases/scan_top/scan_top_case.v --top scan_top_case \
+		--block scan_block_case=tests/cases/scan_top/scan_block_case.v \
+		--work $(SCAN_TOP_BUILD)/block_scan_en --simulator "$(SIM_RUN)"
+	mkdir -p $(SCAN_TOP_BUILD)
+	python3 tests/cases/scan_top/unhook_slice.py $(SCAN_TOP_NETLIST) $(SCAN_TOP_BUILD)/unhooked.v
+	! $(call SCAN_TOP,$(SCAN_TOP_BUILD)/unhooked.v,$(SCAN_TOP_BUILD)/unhooked)
+	! python3 scripts/scan_shift.py $(SCAN_TOP_NETLIST) --top hibbing_amo \
+		--work $(SCAN_TOP_BUILD)/no_slice --simulator "$(SIM_RUN)"
+	@echo "scan-shift-top-bad: every bad input failed as it should"
