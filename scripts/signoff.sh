@@ -45,26 +45,21 @@ step slice-layout run_make gds-slice views-slice
 step slice-final-checks run_make final-slice
 step top-layout run_make gds-top
 step top-final-checks run_make final-top
-if grep -q '^eco-slice:' flow/amo_slice/eco.mk 2>/dev/null; then
-    step slice-eco run_make eco-slice gds-eco-slice
-fi
-if grep -q '^eco-top:' flow/hibbing_amo/eco.mk 2>/dev/null; then
-    step top-eco run_make eco-top gds-eco-top
-fi
+
+# second stepping, as scripted stages on the routed databases
+step slice-eco run_make eco-slice gds-eco-slice views-eco-slice check-eco-targets
+step top-eco run_make eco-top gds-eco-top
 
 # sign-off, one whole run at a time
 step signoff-slice signoff_whole signoff/amo_slice.toml build/signoff/amo_slice
 step signoff-top signoff_whole signoff/hibbing_amo.toml build/signoff/hibbing_amo
-for config in signoff/amo_slice_eco.toml signoff/hibbing_amo_eco.toml; do
-    if [ -f "$config" ]; then
-        name=$(basename "$config" .toml)
-        step "signoff-$name" signoff_whole "$config" "build/signoff/$name"
-    fi
-done
+step signoff-slice-eco signoff_whole signoff/amo_slice_eco.toml build/signoff/amo_slice_eco
+step signoff-top-eco signoff_whole signoff/hibbing_amo_eco.toml build/signoff/hibbing_amo_eco
 
 # own checks beside the sign-off
 step xcheck run_make xcheck
 step flat-timing run_make flat-timing-top TOP_FLAT_STAGE=final
+step flat-timing-eco run_make flat-timing-eco-top
 step skew run_make skew-top TOP_SKEW_STAGE=final
 step floorplan run_make check-floorplan-top
 step scan-shift-top run_make scan-shift-top

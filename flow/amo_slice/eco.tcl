@@ -1,0 +1,188 @@
+set platform $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform/lib/NLDM
+set script_dir [file dirname [info script]]
+set reports $::env(ECO_REPORTS)
+
+# libraries, both repair corners
+define_corners slow fast
+foreach {corner tag} {slow SS fast FF} {
+    foreach vt {LVT RVT SLVT} {
+        foreach {group release} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
+            read_liberty -corner $corner $lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_$release.lib.gz
+        }
+        read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+    }
+    read_liberty -corner $corner $lib_dir/fakeregfile_64x64.lib
+}
+
+# base database with its extracted parasitics
+read_db $::env(LAYOUT_DB)
+set block [ord::get_db_block]
+source $script_dir/rc.tcl
+set_dont_use $::env(ECO_DONT_USE)
+foreach corner {slow fast} { read_spef -corner $corner $::env(LAYOUT_SPEF) }
+
+# scan_en and test_mode are left free, as in the base flow, so that the
+# shift paths are repaired in the same session as the functional ones
+set ::clock_tree_built 1
+read_sdc $::env(LAYOUT_SDC)
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+set_propagated_clock [all_clocks]
+
+proc report_state {label} {
+    foreach corner {slow fast} {
+        puts [format "eco %s %s: setup wns %.1f tns %.1f, hold wns %.1f tns %.1f" $label $corner \
+            [worst_slack -corner $corner -max] [total_negative_slack -corner $corner -max] \
+            [worst_slack -corner $corner -min] [total_negative_slack -corner $corner -min]]
+    }
+    puts [format "eco %s: %d slew, %d capacitance, %d fanout violations" $label \
+        [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
+}
+
+proc cell_state {block} {
+    set state {}
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(TAPCELL|FILLER|DECAP)} $master]} continue
+        dict set state [$inst getName] [list $master [$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
+    }
+    return $state
+}
+
+# One round repairs slew and hold on the parasitics in hand, legalizes the
+# new and resized cells around the others, which are locked for that step,
+# and routes again every net whose pins were added, resized or moved.
+proc repair_round {label repair_hold} {
+    global block reports script_dir
+    set before [cell_state $block]
+
+    remove_fillers
+    source $script_dir/fastroute.tcl
+    global_route -start_incremental
+    repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
+    report_state "$label transition"
+    if {$repair_hold} {
+        repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+        report_state "$label hold"
+        # the new hold buffers drive nets of their own
+        repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
+        report_state "$label repaired"
+    }
+
+    dict for {name state} $before {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || [lindex $state 0] ne [[$inst getMaster] getName]} continue
+        if {[lindex $state 3] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+    }
+    detailed_placement
+    dict for {name state} $before {
+        set inst [$block findInst $name]
+        if {$inst ne "NULL" && [$inst getPlacementStatus] eq "LOCKED" && [lindex $state 3] eq "PLACED"} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+    check_placement -verbose
+
+    set rewired {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name]} {
+            lassign [dict get $before $name] master location orient
+            if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation] \
+                && $orient eq [$inst getOrient]} continue
+        } elseif {[regexp {^(TAPCELL|FILLER|DECAP)} [[$inst getMaster] getName]]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} { dict set rewired [$net getName] $net }
+        }
+    }
+    dict for {name net} $rewired {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    puts "eco $label: [dict size $rewired] nets rewired"
+
+    global_route -end_incremental
+    set drc_report $reports/eco_${label}_drc.rpt
+    detailed_route -output_drc $drc_report -verbose 1
+    if {[file exists $drc_report] && [file size $drc_report] > 0} {
+        utl::error FLW 962 "detailed routing of $label left violations, see $drc_report"
+    }
+    filler_placement $::env(ECO_FILL)
+    check_placement
+    return [dict keys $rewired]
+}
+
+report_state start
+report_check_types -max_slew -violators
+set start [cell_state $block]
+
+# clock tree, its sinks and the macros are held
+set clock_nets [sta::find_all_clk_nets]
+set_dont_touch $clock_nets
+set clock_cells [get_cells -quiet -of_objects [get_pins -quiet -of_objects $clock_nets]]
+set_dont_touch $clock_cells
+set clock_names [lmap net $clock_nets {get_full_name $net}]
+puts "eco: [llength $clock_nets] clock nets and [llength $clock_cells] cells on them held"
+
+# The first round sees the base parasitics and only estimates of the nets it
+# changes, which left hold buffers into the macro pins at up to 90 ps once
+# extracted. A second round repairs on the extracted wires of the first. It
+# repairs hold only where hold fails, because a padding round adds buffers
+# whose own nets are then only estimated again.
+set rewired [repair_round round1 1]
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $reports/eco_round1.spef
+foreach corner {slow fast} { read_spef -corner $corner $reports/eco_round1.spef }
+report_state extracted
+report_check_types -max_slew -violators
+set hold_fails [expr {[worst_slack -corner slow -min] < 0 || [worst_slack -corner fast -min] < 0}]
+lappend rewired {*}[repair_round round2 $hold_fails]
+
+check_antennas -report_file $reports/eco_antennas.log
+global_connect
+
+# changes against the base
+set counts {added 0 resized 0 moved 0 removed 0}
+set changes [open $reports/eco_changes.tsv w]
+puts $changes [join {cell change base_master master} \t]
+dict for {name state} [cell_state $block] {
+    set master [lindex $state 0]
+    if {[dict exists $start $name]} {
+        lassign [dict get $start $name] base_master location orient
+        set kinds {}
+        if {$base_master ne $master} { lappend kinds resized }
+        if {$location ne [lindex $state 1] || $orient ne [lindex $state 2]} { lappend kinds moved }
+    } else {
+        set base_master ""
+        set kinds added
+    }
+    foreach kind $kinds {
+        dict incr counts $kind
+        puts $changes [join [list $name $kind $base_master $master] \t]
+    }
+}
+dict for {name state} $start {
+    if {[$block findInst $name] eq "NULL"} {
+        dict incr counts removed
+        puts $changes [join [list $name removed [lindex $state 0] ""] \t]
+    }
+}
+close $changes
+
+set rewired [lsort -unique $rewired]
+set clock_rewired [llength [lmap name $rewired {if {$name in $clock_names} {set name} else continue}]]
+set moved_share [expr {100.0 * [dict get $counts moved] / [dict size $start]}]
+puts [format "eco cells: %d added, %d resized, %d moved (%.2f%% of %d), %d removed; %d nets rewired, %d of them clock nets" \
+    [dict get $counts added] [dict get $counts resized] [dict get $counts moved] $moved_share [dict size $start] \
+    [dict get $counts removed] [llength $rewired] $clock_rewired]
+if {$moved_share > $::env(ECO_MOVED_LIMIT)} {
+    utl::error FLW 961 [format "%.2f%% of the base cells moved, over the %s%% budget" $moved_share $::env(ECO_MOVED_LIMIT)]
+}
+
+write_db $::env(ECO_DB)
+write_sdc $::env(ECO_DB_SDC)

@@ -1,0 +1,63 @@
+include = "signoff/hibbing_amo.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+# the layout starts from the synthesized netlist itself, and the flow writes no 1_synth.v
+synth = "build/hibbing_amo/synth/hibbing_amo.v"
+def = "build/hibbing_amo/results/asap7/hibbing_amo/eco/6_final.def"
+gds = "build/hibbing_amo/results/asap7/hibbing_amo/eco/6_final.gds"
+
+# The second stepping's hold uncertainty of 10 ps and signal transition of
+# 80 ps are set in these constraints, and electrical judges the transition.
+# Sign-off's own bars stay those of the locked limits (5 ps, 120 ps), because
+# the locked clock entries bind first and an included max_slew_ns cannot be
+# set again, so a clock entry of 10 ps here would bind nothing.
+[[mode]]
+name = "func"
+sdc = ["constraints/hibbing_amo_eco_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/hibbing_amo_eco_shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/models/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "amo_slice"
+lef = "build/amo_slice/views_eco/amo_slice.lef"
+gds = "build/amo_slice/results/asap7/amo_slice/eco/6_final.gds"
+lib = { slow = "build/amo_slice/views_eco/amo_slice_slow.lib", fast = "build/amo_slice/views_eco/amo_slice_fast.lib", typical = "build/amo_slice/views_eco/amo_slice_typical.lib" }
+report = "build/signoff/amo_slice_eco/report.json"
+
+# The clock trees, slice placements, pins, scan chains and outline are those
+# of the base. No base cell may move. The ECO's own budget of 3% moved cells
+# is held by the ECO script, which stops above it.
+[frozen]
+start = "build/hibbing_amo/results/asap7/hibbing_amo/base/6_final.def"
+keep = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in and the hub's chains stitched after placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "each raw reset enters only its two-stage synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "reg_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, and the tester holds both resets still while shifting"
+
+# the slice's units have their own bench, coverage and mutant run at the slice level
+[[mutants.keep]]
+module = "amo_slice"
+reason = "a hardened block whose own bench catches its mutants in its own sign-off run"
