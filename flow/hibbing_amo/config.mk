@@ -57,6 +57,10 @@ export SKIP_REPORT_METRICS = 1
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(HIBBING_FLOW)/fastroute.tcl
+# The global route goes on with the few thousand tracks of overflow left in
+# the row channels, which the stage report records, so that detailed routing
+# can settle them.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 
 # final database and GDS
 export PRE_FINAL_REPORT_TCL = $(HIBBING_FLOW)/final_pre.tcl

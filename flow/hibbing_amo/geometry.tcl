@@ -16,12 +16,14 @@ set ::fp(slice_w) [expr { double([$slice_master getWidth]) / $dbu }]
 set ::fp(slice_h) [expr { double([$slice_master getHeight]) / $dbu }]
 
 # targets
-set ::fp(hub_w) 50.0
+set ::fp(hub_w) 100.0
 set ::fp(channel) 12.0
 set ::fp(margin) 10.0
+set ::fp(south_margin) 24.0
 set ::fp(notch_w_share) 0.30
 set ::fp(notch_h_share) 0.40
 set ::fp(notch_clearance) 6.0
+set ::fp(notch_gap) 8.0
 set ::fp(north_min) 30.0
 
 # Slice origins snap to 0.432 um in x (site and M5 pitch) and 2.16 um in y
@@ -33,12 +35,17 @@ set ::fp(step_y) 2.16
 set ::fp(col0) [snap_up $::fp(hub_w) $::fp(step_x)]
 set ::fp(col1) [snap_down [expr { $::fp(col0) + $::fp(slice_w) + $::fp(channel) }] $::fp(step_x)]
 set ::fp(col2) [snap_down [expr { $::fp(col1) + $::fp(slice_w) + $::fp(channel) }] $::fp(step_x)]
-set ::fp(row0) [snap_up $::fp(margin) $::fp(step_y)]
+set ::fp(row0) [snap_up $::fp(south_margin) $::fp(step_y)]
 set ::fp(row1) [snap_down [expr { $::fp(row0) + $::fp(slice_h) + $::fp(channel) }] $::fp(step_y)]
 set ::fp(row2) [snap_down [expr { $::fp(row1) + $::fp(slice_h) + $::fp(channel) }] $::fp(step_y)]
 
 # die and notch
-set ::fp(die_w) [snap_up [expr { $::fp(col2) + $::fp(slice_w) + $::fp(margin) }] $::fp(step_x)]
+# The notch takes 30% of the die width and must stay notch_gap east of
+# column c1, so a hub wider than about 55 um needs a wider east margin.
+set c1_east [expr { $::fp(col1) + $::fp(slice_w) }]
+set width_for_margin [expr { $::fp(col2) + $::fp(slice_w) + $::fp(margin) }]
+set width_for_notch [expr { ($c1_east + $::fp(notch_gap)) / (1.0 - $::fp(notch_w_share)) }]
+set ::fp(die_w) [snap_up [expr { max($width_for_margin, $width_for_notch) }] $::fp(step_x)]
 set r1_top [expr { $::fp(row1) + $::fp(slice_h) }]
 set r2_top [expr { $::fp(row2) + $::fp(slice_h) }]
 set height_for_notch [expr { ($r1_top + $::fp(notch_clearance)) / (1.0 - $::fp(notch_h_share)) }]
