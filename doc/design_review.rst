@@ -55,13 +55,15 @@ it.
    * - R8
      - serious
      - 1,749 wires to row r0 turned south in a 40 um hub with about 1,730 free tracks
-     - a 50 um hub with a section per row and fabric pins beside rows r0 and r1
-     - top global route with per-cut demand (first full layout pass)
+     - a 50 um hub with a section per row and fabric pins beside rows r0 and r1; the first
+       full layout still overflowed there, so the hub is 100 um with its units unfenced
+     - top global route, runs 111 to 126 (8,574 tracks over in run 126, open)
    * - R9
      - serious
      - slices on the die edge left no room for the 5,032 memory-port buffers
-     - 10 um margins on the south and east edges       f
-     - loorplan check in CI
+     - 10 um margins on the south and east edges; the south margin is 24 um since
+       its memory wiring overflowed at 10 um
+     - floorplan check in CI; runs 120 to 123
    * - R10
      - serious
      - hold buffers at 1,136 macro inputs per slice used up the second stepping's 8% cap

@@ -505,37 +505,46 @@ Top-level floorplan
 The top is an L-shaped die that holds the eight slices as hard macros in
 three columns and three rows, the hub in a strip along the west edge and the
 register block in a strip north of the slices. Every size below follows from
-the slice's LEF outline, 117.072 x 145.53 um when these figures were taken, by the floorplan script,
+the slice's LEF outline, 117.072 x 135.270 um, by the floorplan script,
 which snaps slice origins to 0.432 um in x and 2.16 um in y so that the slice
-pins lie on the top's M4 and M5 tracks. The figures were taken with a slice
-view that has the slice's port list and outline but no layout behind it, so
-timing and routing figures are estimates until the hardened slice's own
-views are used.
+pins lie on the top's M4 and M5 tracks.
 
 Die and notch
 ~~~~~~~~~~~~~
 
 The width is the hub, three slices, two column channels and the east
-margin. The height is set by the notch, whose 40% must clear row r1 by at
-least 6 um, and the strip north of row r2 takes what is left.
+margin. The notch takes 30% of the width and must start at least 8 um east
+of column c1, so the east margin grows with the hub: a hub of 100 um needs a
+die of at least (346.032 + 8) / 0.7 = 505.8 um. The height is set by the
+notch, whose 40% must clear row r1 by at least 6 um, and the strip north of
+row r2 takes what is left.
 
 .. table:: Outline
 
    ========================= ============ ======================================
    size                      value (um)   derivation
    ========================= ============ ======================================
-   hub strip                 50.112       50 um, snapped up
+   hub strip                 100.224      100 um, snapped up
    column channel            11.664       12 um, snapped down
-   row channel               9.990        12 um, snapped down
-   south margin              10.800       10 um, snapped up
-   east margin               10.368       die width less column c2
-   die width                 435.024      50.112 + 3 x 117.072 + 2 x 11.664 + 10.368
-   die height                531.360      (311.85 + 6) / 0.6, snapped up
-   notch                     130.464 x    30.0% of the width by 39.8% of the height,
-                             211.680      from (304.56, 319.68)
-   notch clearance           8.64, 7.83   east of r2c1, north of r1c2
-   north strip               63.990       die height less the top of row r2
+   row channel               11.610       12 um, snapped down
+   south margin              25.920       24 um, snapped up
+   east margin               31.104       die width less column c2
+   die width                 505.872      (column c1's east edge + 8) / 0.7, snapped up
+   die height                524.880      (r1 top + 6) / 0.6, snapped up
+   notch                     151.632 x    30.0% of the width by 39.9% of the height,
+                             209.520      from (354.24, 315.36)
+   notch clearance           8.208, 7.290 east of r2c1, north of r1c2
+   north strip               69.930       die height less the top of row r2
+   die area                  233,751 um2
    ========================= ============ ======================================
+
+The hub and the south margin were first planned at 50 um and 10 um. At
+those sizes the global route of the top overflowed by 883,000 tracks, in
+the hub where both ports' buses reach every row, and in the south margin
+where each column's three memory buses shift sideways into queue order
+(runs 120 to 125). A 100 um hub and a 24 um south margin, with the hub's
+units left unfenced, brought the overflow to under 9,000 tracks in the row
+channels.
 
 Slice grid
 ~~~~~~~~~~
@@ -543,9 +552,7 @@ Slice grid
 Each column's memory pins lie below it, one span per slice in queue order,
 and the slices of a column are numbered from south to north. The north
 slice's bus runs furthest, so it takes the east span, beside the channel
-east of its column, where its repeaters stand. Repeaters that the repair
-drops over a slice are moved to the nearest rows, and for a west span these
-are the hub's, which puts the bus into the hub's own cut. Every slice is unmirrored,
+east of its column, where its repeaters stand. Every slice is unmirrored,
 so that its fabric pins face west, its memory pins south and its other pins
 east, into the hub, a channel, the notch gap or the east margin.
 
@@ -554,14 +561,14 @@ east, into the hub, a channel, the notch gap or the east margin.
    ========= ====== ===== ========= =========
    instance  column row   x (um)    y (um)
    ========= ====== ===== ========= =========
-   u_slice0  c0     r0    50.112    10.800
-   u_slice1  c0     r1    50.112    166.320
-   u_slice2  c0     r2    50.112    321.840
-   u_slice3  c1     r0    178.848   10.800
-   u_slice4  c1     r1    178.848   166.320
-   u_slice5  c1     r2    178.848   321.840
-   u_slice6  c2     r0    307.584   10.800
-   u_slice7  c2     r1    307.584   166.320
+   u_slice0  c0     r0    100.224   25.920
+   u_slice1  c0     r1    100.224   172.800
+   u_slice2  c0     r2    100.224   319.680
+   u_slice3  c1     r0    228.960   25.920
+   u_slice4  c1     r1    228.960   172.800
+   u_slice5  c1     r2    228.960   319.680
+   u_slice6  c2     r0    357.696   25.920
+   u_slice7  c2     r1    357.696   172.800
    ========= ====== ===== ========= =========
 
 Rows are cut 1.08 um around every slice, so no cell stands in front of a
@@ -570,20 +577,21 @@ slice pin.
 Hub, north strip and margins
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The hub has a section for each row, a fence 20 um wide against column c0
-over the height of that row. A section holds the distribution queues
-(u_distribute.g_slice[k]) and response registers (u_merge.g_slice[k]) of the
-slices in its row: slices 0, 3 and 6 in r0, 1, 4 and 7 in r1, 2 and 5 in r2.
-The west 29 um of the hub are left to the two fabric ingress units beside
-their pins, the per-port arbiters and output registers, and the port buffers.
-Each slice's last reset stage stands in a fence of 6 x 8.1 um in the channel
-beside the slice's rst_n pin, because the slice's own reset distribution
-leaves only about 590 ps of the cycle to the top.
+The hub's units (ingress, distribution queues, response buffers, the row
+and port merge stages) are placed by the timing-driven placer anywhere in
+the 100 um strip. Row sections fenced beside column c0 were tried first.
+They kept each row's queues beside its slices, but packed the buses of the
+ingress and the port merge into the sections' west edge, where most of the
+remaining overflow then lay. Each slice's last reset stage stands in a
+fence of 6 x 8.1 um in the channel beside the slice's rst_n pin, because the
+slice's own reset distribution leaves only about 590 ps of the cycle to the
+top.
 
-The north strip is a fence of 304.56 x 63.99 um that holds u_csr, u_cdc and
-both reset synchronizers. What they leave of it is for decap. The south and
-east margins hold the port buffers and the wiring that brings each memory
-bus into queue order.
+The north strip is a fence that holds u_csr, u_cdc and both reset
+synchronizers. What they leave of it is for decap. The south margin holds
+the port buffers and the wiring that brings each memory bus into queue
+order, and the east margin holds port buffers of column c2 and otherwise
+fill.
 
 Pins
 ~~~~
@@ -616,34 +624,19 @@ Routing demand
 
 Above the slices only M6 (east) and M7 (south) are free, so a cut through a
 row of slices offers M7 over the slices and M3, M5 and M7 in the hub, the
-channels and the margins. Straps take 5% of M7 and 5% of M6 over the
-slices. Demand is the number of placed nets whose pins lie on both sides of
-the cut, repeaters counted as they split a net.
+channels and the margins. Straps take about 6% of M6 and M7 over the
+slices. The router keeps a quarter of M2 and M3 for cell pins and 5% of M4
+to M7, which no cell pin uses.
 
-.. table:: Demand per cut at placement
-
-   ========================== ======== ======== ========================= ======
-   cut                        demand   plan     free tracks               use
-   ========================== ======== ======== ========================= ======
-   rows r0 and r1, full width 6,099    3,150    10,483 through row r0     58%
-   rows r0 and r1, in the hub 2,172    1,160    3,149 in 50 um            69%
-   rows r1 and r2, in the hub 2,210             3,149 in 50 um            70%
-   columns c0 and c1          3,567    2,900    12,467 through column c1  29%
-   ========================== ======== ======== ========================= ======
-
-The tracks through row r0 are 5,211 on M7 over the slices, 3,149 in the hub,
-1,469 in the column channels and 653 in the east margin. The tracks through
-column c1 are 6,458 on M6 over the slices, 1,267 in the row channels, 685 in
-the south margin and 4,057 in the north strip. The router keeps a quarter of
-M2 to M5 in reserve for cell pins, and 5% of M6 and M7, which no cell pin
-uses. That leaves 2,489 tracks in the hub, so its own cut is 87% full at the
-r0 to r1 boundary and 89% at the r1 to r2 boundary.
-
-The hub carries more than the plan's per-port buses because the merge has no
-first stage per row. Each slice's 279-bit response register feeds both ports'
-8-to-1 arbiters, so the response buses of every row run the length of the
-hub. A first merge stage per row and port brings the hub's own cut to about
-1,200 wires.
+Each column's three memory buses (1,887 nets under column c0) shift sideways
+into their queue-order spans. Across the worst vertical line that is about
+860 nets, which a 10 um south margin cannot carry with its 530 horizontal
+tracks and a 24 um margin can. The hub carries both ports' request buses to
+every row (624 wires a row) and each row's two response buses back (534),
+about 3,500 wires along its height, and its units are left to the placer
+over the full 100 um. Global routing of run 126 leaves 8,574 tracks over,
+most on M2 in the row channels, where the north slices' memory buses turn
+into the slice pins.
 
 Timing budgets
 ~~~~~~~~~~~~~~

@@ -30,3 +30,11 @@ run,date,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,no
 118,2026-12-23,hibbing_amo,6b9723a-dirty,global route,-12.6,-25.9,6.3,326092,,121081,16089.1,SLVT buffers for the tree alone; hold buffers 3.19%; skew 59.4 ps; hub 91% of listed overflow; timing after the tree
 119,2026-12-23,hibbing_amo,6b9723a-dirty,global route,-7.8,,,240789,,,,trial of run 118 settings with a 55 um hub (widest under the notch); hub vertical overflow down by 29%; not adopted
 015,2026-12-23,amo_slice,c9484d7,equivalence,,,,,,,,placed netlist at TABLE_DEPTH 24 undecided (exit 2) in three job settings; sign-off's rtl check proves the final netlist
+016,2026-12-23,amo_slice,3884358,sign-off,38.0,0.0,8.4,,0,44079,7257.9,padded entry reads; chain restitch kept functional loads; macro clock feeds repeated; SIGNOFF PASS with 29 checks; 17 min
+120,2026-12-23,hibbing_amo,a828dda,global route,-155.5,-10677.0,6.0,882965,,138745,18036.9,plan floorplan (50 um hub; 10 um south margin) on the slice of run 016; south margin and row channels 59% of listed overflow; timing after the tree
+121,2026-12-23,hibbing_amo,a828dda-dirty,global route,-160.0,-9371.3,5.6,307309,,135026,17694.6,trial: 80 um hub with the east margin set by the notch; 36 um row sections; not adopted alone
+122,2026-12-23,hibbing_amo,a828dda-dirty,global route,-127.8,-939.0,5.3,311901,,127596,17590.2,trial: run 121 with signal wires estimated on M4 to M7; north row memory outputs fail
+123,2026-12-23,hibbing_amo,a828dda-dirty,global route,16.9,0.0,6.8,149520,,121871,16779.2,trial: run 122 with a 24 um south margin; memory overflow gone; hub 87% of listed overflow
+124,2026-12-23,hibbing_amo,a828dda-dirty,global route,16.5,0.0,7.5,72559,,122254,16554.0,trial: 100 um hub; hub overflow at the sections' west edge; 50 um sections at an 80 um hub 322370; 24 um sections 66544
+125,2026-12-23,hibbing_amo,a828dda-dirty,global route,13.1,0.0,6.6,5828,,102843,14605.7,trial: run 124 without hub section fences; residual overflow on M2 in the row channels
+126,2026-12-23,hibbing_amo,ea5af2d,detailed route,-298.5,-144965.1,7.4,8574,72455,128985,16686.0,adopted floorplan; timing and cells at global route after repair; 16014 tracks after repair; detailed route does not close; hold buffers 6.60% at global route

@@ -29,9 +29,9 @@ report = "build/signoff/amo_slice/report.json"
 
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_out*"]
+ports = ["scan_out*", "u_slice*/scan_in*"]
 stage = "layout"
-reason = "scan flip-flops are swapped in and the hub's chains stitched after placement"
+reason = "scan flip-flops are swapped in and the hub's chains stitched after placement, in front of each slice's first chain"
 
 [[crossing]]
 scheme = "reset"
@@ -41,11 +41,26 @@ reason = "each raw reset enters only its two-stage synchronizer"
 
 [[crossing]]
 scheme = "other"
-from = ["core_rst_n", "reg_rst_n"]
+from = ["core_rst_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizers, and the tester holds both resets still while shifting"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc.clear_ack", "u_cdc.clear_req", "u_cdc.core_ready", "u_cdc.error_sticky", "u_cdc.update_ack", "u_cdc.update_req", "u_csr.shift", "u_csr.slice_enable"]
+reason = "request and acknowledge of the settings handshake, error flags and the ready flag each pass a two-stage synchronizer; the interleave and enable settings are held by the register block from the request until the acknowledge returns, so each of their bits is also taken by its own synchronizer while stable"
 
 # the slice's units have their own bench, coverage and mutant run at the slice level
 [[mutants.keep]]
 module = "amo_slice"
 reason = "a hardened block whose own bench catches its mutants in its own sign-off run"
+
+[[allow]]
+what = "constant_output"
+names = ["mem0_rd_id[5]", "mem1_rd_id[5]", "mem2_rd_id[5]", "mem3_rd_id[5]", "mem4_rd_id[5]", "mem5_rd_id[5]", "mem6_rd_id[5]", "mem7_rd_id[5]"]
+reason = "rd_id names a slice's table entry, and at TABLE_DEPTH = 24 no entry reaches bit 5 of the port's fixed width, so the top ties it low"
+
+[[allow]]
+what = "unread_input"
+names = ["csr_wdata[10]", "csr_wdata[11]", "csr_wdata[12]", "csr_wdata[13]", "csr_wdata[14]", "csr_wdata[15]", "csr_wdata[16]", "csr_wdata[17]", "csr_wdata[18]", "csr_wdata[19]", "csr_wdata[20]", "csr_wdata[21]", "csr_wdata[22]", "csr_wdata[23]", "csr_wdata[24]", "csr_wdata[25]", "csr_wdata[26]", "csr_wdata[27]", "csr_wdata[28]", "csr_wdata[29]", "csr_wdata[30]", "csr_wdata[31]"]
+reason = "no register of the register block has a field above bit 9, so csr_wdata[31:10] is ignored on writes"
