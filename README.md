@@ -9,49 +9,56 @@ order, writes the sector back once under a byte mask and returns the old
 value. It is built in ASAP7 at 850 MHz as one L-shaped top, `hibbing_amo`,
 that places eight copies of one hardened slice, `amo_slice`.
 
-![The placed top: eight slices in three columns, the hub along the west edge](doc/images/hibbing_amo_placed.png)
+![The routed top: eight slices in three columns, the hub along the west edge](doc/images/hibbing_amo_routed.png)
 
 ## Status
 
-The design is not signed off. The slice passes its whole sign-off; the top
-stops at global route. Figures come from commit `6b9723a` (the RTL freeze)
-for the top and from commit `95f166a` for the slice, whose sign-off ran on the
-same slice RTL. Each figure names the run record in `runs/` that made it.
+The design is not signed off. The slice passes its whole sign-off. The top
+has a routed database and GDS, but its layout does not close: detailed
+routing leaves 72,455 violations and setup misses by 298 ps at global
+route. Slice figures come from commit `3884358` (run 016), top figures from
+commit `ea5af2d` (runs 126 and 127). Each figure names the run record in
+`runs/` that made it.
 
 | target | specification | slice | top |
 |---|---|---|---|
-| whole sign-off | SIGNOFF PASS | **PASS**, 28 checks (run 014) | not run: no routed database (run 118) |
-| core_clk setup at SS, 5% OCV, 35 ps uncertainty | WNS >= 0 | +40.2 ps (run 014) | -12.6 ps after the clock tree, estimated (run 118) |
-| hold at SS and FF, 5 ps uncertainty | WNS >= 0 | +6.2 ps (run 014) | +6.3 ps after the clock tree, estimated (run 118) |
-| global-route overflow | none | 6 edges of one track (run 012) | 326,092 tracks, 91% in the hub (run 118) |
-| router DRC markers | none | 0 (run 014) | not routed |
-| static IR drop | 1.0% slice, 2.0% top | 0.78% (run 014) | not run |
-| skew within core_clk across the hierarchy | 100 ps or less | 37.6 ps in the slice (run 014) | 59.4 ps after the clock tree (run 118) |
-| SLVT share of cells | 28% or less | 3.9% (run 013) | 0.8% (run 118) |
-| hold buffers, share of cell area | 4% budget of the specification | 2.34% (run 013) | 3.19% after the clock tree (run 118) |
-| cells (synthesized) | about 26,000 a slice, 14,000 top | 33,086 (run 014) | 41,479 without the slices |
+| whole sign-off | SIGNOFF PASS | **PASS**, 29 checks (run 016) | run once, not passed (run 127) |
+| core_clk setup at SS, 5% OCV, 35 ps uncertainty | WNS >= 0 | +38.0 ps (run 016) | -298.5 ps at global route (run 126) |
+| hold at SS and FF, 5 ps uncertainty | WNS >= 0 | +8.4 ps (run 016) | +7.4 ps at FF at global route (run 126) |
+| global-route overflow | none | 6 edges of one track (run 012) | 8,574 tracks, about 16,000 after repair (run 126) |
+| router DRC markers | none | 0 (run 016) | 72,455 (run 126) |
+| static IR drop | 1.0% slice, 2.0% top | 0.78% (run 016) | see run 127 |
+| skew within core_clk across the hierarchy | 100 ps or less | inside the slice, passes sign-off (run 016) | 55.0 ps after the clock tree (run 126) |
+| SLVT share of cells | 28% or less | 3.0% (run 016) | 0.7% (run 126) |
+| hold buffers, share of cell area | 4% budget of the specification | 2.61% (run 016) | 3.56% after the clock tree, 6.60% at global route (run 126) |
+| cells (synthesized) | about 26,000 a slice, 14,000 top | 32,987 (run 016) | 41,488 without the slices (run 120) |
 | fabric_atomics_per_cycle | 2.0 or more | | 2.000 (top bench, workload run) |
-| slice_accepts_per_cycle | 1.0 or more | 1.000 (run 014) | |
-| staged_latency_cycles | 7 or less | 7 (run 014) | |
-| coverage, lines and branches | 90% | 100% and 100% (run 014) | 100% and 99.7% (CI at commit `bcfb965`) |
-| mutants caught | 85%, control 70% | 86.7%, 85% (run 014) | 90%, 95% in the hub's draw (bench at commit `c9484d7`) |
+| slice_accepts_per_cycle | 1.0 or more | 1.000 (run 016) | |
+| staged_latency_cycles | 7 or less | 7 (run 016) | |
+| coverage, lines and branches | 90% | 100% and 100% (run 016) | passes in sign-off (run 127) |
+| mutants caught | 85%, control 70% | 96.7%, 90% (run 016) | passes in sign-off (run 127) |
+| second stepping (hold uncertainty 10 ps, 80 ps transition) | setup and hold met, under 8% hold buffers, 3% moved | ECO: +37.9 ps, +8.5 ps, 3.33%, none moved (partial sign-off) | ECO written, not run |
 
 The macro's timing, power and IR figures rest on the typical-only model of
 fakeregfile_64x64 and are estimates.
 
 Closed: the specification and interface, both Murphi models, the RTL of both
-levels (frozen at commit `6b9723a`), both testbenches, and the slice from RTL
-to GDS with a whole sign-off that passes. Open: the top's routing, whose hub
-cut overflows and needs fewer request and response wires through the hub, so
-an RTL change after the freeze; the top's sign-off; the top's mutant draw;
-the second stepping's ECO at both levels; the CI equivalence proof of the
-placed slice, which ends undecided at TABLE_DEPTH 24 and runs as a listed
-miss (run 015), while sign-off's own rtl check proves the slice's final
-netlist. `signoff/pending` lists each open item with its figure and run.
+levels (frozen at commit `6b9723a`; two changes since, each with its reason),
+both testbenches, the slice from RTL to GDS with a whole sign-off that
+passes, the slice's second-stepping ECO with a partial sign-off, and a first
+routed database and GDS of the top with one whole sign-off run. Open: the
+top's layout, whose global route still overflows in the row channels and
+whose unfenced hub misses setup on routed wires; the top's gate-level
+simulation, where a slice assertion fires before the top's reset pipeline
+has reset the slices; the top's ECO and the sign-off of both ECOs; `make
+signoff` end to end, which has run only step by step; and the listed
+mutant survivors and bench weaknesses. `signoff/pending` lists each open
+item with its figure and run.
 
 The locked cell counts of the sign-off limits (52,000 for the slice, 28,000
 for the top) are twice the customer's first estimates. Both levels synthesize
-within them.
+within them. The floorplan check in CI holds the hub to at least 50 um, the
+plan's first width, and not to the 100 um that the specification now sets.
 
 ## Layout of the repository
 
@@ -92,4 +99,8 @@ counted as failed. A clean run takes about 25 minutes on 4 threads.
 | `make place-slice`, `make final-slice`, `make gds-slice` | the slice to placement, to its final database, to GDS |
 | `make place-top` | the top to placement |
 | `make xcheck` | four-state simulation: no control output unknown after reset |
-| `signoff run signoff/amo_slice.toml` | whole sign-off of the slice (about 21 minutes) |
+| `signoff run signoff/amo_slice.toml` | whole sign-off of the slice (about 17 minutes on 8 cores) |
+| `make gds-top`, `make final-top` | the top to GDS, and its shares and skew |
+| `make eco-slice`, `make eco-top` | the second stepping's ECO of each level, with `gds-eco-*` |
+| `make scan-shift-top` | the scan shift simulation through all nine chains of the top |
+| `make signoff` | every level and ECO to GDS, the whole sign-off of each, and the own checks, with time and memory |
