@@ -23,6 +23,9 @@ package amo_ref_pkg;
   localparam int RD_CREDITS = 8;
   localparam int WR_CREDITS = 8;
   localparam int OPEN_LIMIT_MAX = 384;
+  localparam int TABLE_DEPTH = 24;
+  localparam int OPERAND_SLOTS = 64;
+  localparam int RESPONSE_PLACES = 6;
 
   int error_count = 0;
   int check_count = 0;

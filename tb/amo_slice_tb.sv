@@ -163,6 +163,7 @@ module amo_slice_tb;
   logic [30:0] id_sector[64];
   bit       staged[logic [30:0]];
   int       writes_of_sector[logic [30:0]];
+  int       reads_of_sector[logic [30:0]];
   int       answers_of_sector[logic [30:0]];
   longint   first_write_of_sector[logic [30:0]];
   longint   accept_window_first = -1;
@@ -248,6 +249,8 @@ module amo_slice_tb;
         memory_reads++;
         id_sector[rd_id] = rd_addr;
         staged[rd_addr] = 0;
+        if (!reads_of_sector.exists(rd_addr)) reads_of_sector[rd_addr] = 0;
+        reads_of_sector[rd_addr] = reads_of_sector[rd_addr] + 1;
       end
       if (ret_valid) staged[id_sector[ret_id]] = 1;
       if (wr_valid) begin
@@ -568,6 +571,8 @@ module amo_slice_tb;
 
   task automatic test_pairs();
     int index;
+    longint start;
+    request_t r;
     latency_min = 2;
     latency_max = 6;
     return_spread = 0;
@@ -596,6 +601,23 @@ module amo_slice_tb;
       hold_returns = 1'b0;
       wait_drained(4000);
     end
+
+    // one operand every other cycle, so the free-slot search also runs without a take
+    wait_idle(4000);
+    hold_returns = 1'b1;
+    start = cycle + 4;
+    for (int i = 0; i < OPERAND_SLOTS; i++) begin
+      r = random_legal(sector_of(660 + i % 6, (i % 6) % 4));
+      r.not_before = start + 2 * i;
+      push(r);
+    end
+    while (drive_queue.size() > 0 && cycle - start < 4 * OPERAND_SLOTS) cycles(1);
+    check_count++;
+    if (drive_queue.size() > 0)
+      fail($sformatf("%0d of %0d requests not accepted with free operand slots", drive_queue.size(), OPERAND_SLOTS));
+    cycles(10);
+    hold_returns = 1'b0;
+    wait_drained(4000);
   endtask
 
   // staged sectors kept open behind starved write credits of pool 1
@@ -721,9 +743,95 @@ module amo_slice_tb;
       wait_idle(4000);
     end
 
+    // each entry below 15 beside 15, 23 and one entry between them, so every entry meets the turn on both sides of 16
+    for (int round = 0; round < 8; round++)
+      shared_backlogs('{2 * round, (2 * round + 1) % 15, 15, 16 + round % 7, 23}, round);
+
     $display("staged latency over %0d atomics", latency_samples);
     if (latency_samples == 0) fail("no staged latency was measured");
     $display("FIGURE staged_latency_cycles %0d", latency_max_seen);
+  endtask
+
+  // backlogs on five chosen entries share the issue cycles in turn while the other entries wait for their reads.
+  // a miss takes the lowest free entry, so the order of the first requests places them
+  task automatic shared_backlogs(int entries[5], int round);
+    logic [30:0] backlog[5];
+    logic [30:0] sector;
+    int answered[5];
+    int unanswered_for[5];
+    int longest[5];
+    bit started;
+    int length;
+    int fillers;
+    int waited;
+    int pool;
+    length = 8;
+    latency_min = 3;
+    latency_max = 3;
+    return_spread = 0;
+    wait_idle(4000);
+    hold_reads = 4'hf;
+    fillers = 0;
+    for (int e = 0; e < TABLE_DEPTH; e++) begin
+      pool = (e % 3 == 0) ? 0 : (e % 3) + 1;
+      sector = sector_of(6000 + 40 * round + e, pool);
+      for (int k = 0; k < 5; k++) begin
+        if (e == entries[k]) begin
+          sector = sector_of(6000 + 40 * round + e, 1);
+          backlog[k] = sector;
+        end
+      end
+      if (sector[1:0] != 2'd1) fillers++;
+      push(make(OP_OR, 0, 0, sector, 4 * (e % 8)));
+    end
+    for (int i = 1; i < length; i++)
+      for (int k = 0; k < 5; k++) push(random_legal(backlog[k]));
+    waited = 0;
+    while (drive_queue.size() > 0 && waited < 200) begin
+      cycles(1);
+      waited++;
+    end
+    cycles(4);
+    for (int k = 0; k < 5; k++) begin
+      if (!answers_of_sector.exists(backlog[k])) answers_of_sector[backlog[k]] = 0;
+      answered[k] = 0;
+      unanswered_for[k] = 0;
+      longest[k] = 0;
+    end
+    started = 0;
+    hold_reads[1] = 1'b0;
+
+    // cycles without a response for each backlog, from the first response of any of them
+    waited = 0;
+    while (model.outstanding() > fillers && waited < 1000) begin
+      cycles(1);
+      waited++;
+      for (int k = 0; k < 5; k++) started |= answers_of_sector[backlog[k]] > 0;
+      for (int k = 0; k < 5; k++) begin
+        if (answers_of_sector[backlog[k]] != answered[k]) begin
+          answered[k] = answers_of_sector[backlog[k]];
+          unanswered_for[k] = 0;
+        end else if (started && answered[k] < length) begin
+          unanswered_for[k]++;
+          if (unanswered_for[k] > longest[k]) longest[k] = unanswered_for[k];
+        end
+      end
+    end
+
+    // taking turns, each backlog waits four cycles between responses, and the limit allows for reads returning apart
+    for (int k = 0; k < 5; k++) begin
+      check_count++;
+      if (answered[k] != length || longest[k] > 12)
+        fail($sformatf("backlog on entry %0d: %0d of %0d answered, longest wait %0d cycles among five backlogs",
+                       entries[k], answered[k], length, longest[k]));
+    end
+    $display("backlogs of %0d on entries %0d, %0d, %0d, %0d, %0d: longest waits %0d, %0d, %0d, %0d, %0d cycles", length,
+             entries[0], entries[1], entries[2], entries[3], entries[4],
+             longest[0], longest[1], longest[2], longest[3], longest[4]);
+    hold_reads = '0;
+    wait_idle(4000);
+    latency_min = 4;
+    latency_max = 10;
   endtask
 
   // write credits starved around a closing entry, a request at each offset to the commit
@@ -839,6 +947,20 @@ module amo_slice_tb;
       wait_drained(4000);
     end
 
+    // a full response queue with its oldest response in each of the six places in turn
+    for (int round = 0; round < RESPONSE_PLACES; round++) begin
+      push(random_legal(sector_of(3950 + round, round % 4)));
+      wait_drained(2000);
+      rsp_ready = 1'b0;
+      for (int i = 0; i < RESPONSE_PLACES - 1; i++)
+        push(make($urandom % 9, 3, $urandom % 2, sector_of(3960 + 8 * round + i, i % 4), 0));
+      cycles(100);
+      push(random_illegal(sector_of(3960 + 8 * round, 0)));
+      cycles(20);
+      rsp_ready = 1'b1;
+      wait_drained(2000);
+    end
+
     // responses waiting at the port keep slice_idle low
     wait_idle(4000);
     rsp_ready = 1'b0;
@@ -853,6 +975,7 @@ module amo_slice_tb;
   task automatic test_seal();
     logic [30:0] sector;
     longint start;
+    int waited;
     latency_min = 4;
     latency_max = 12;
     for (int round = 0; round < 2; round++) begin
@@ -873,6 +996,32 @@ module amo_slice_tb;
         $display("open sector first written %0d cycles after its first atomic, %0d writes",
                  first_write_of_sector[sector] - start, writes_of_sector[sector]);
       wait_idle(4000);
+    end
+
+    // every entry takes a hit while its read is out, and none of them is sealed yet
+    latency_max = 6;
+    hold_returns = 1'b1;
+    for (int i = 0; i < TABLE_DEPTH; i++) push(make(OP_ADD, 0, 0, sector_of(5200 + i, i % 4), 4 * (i % 8)));
+    for (int i = 0; i < TABLE_DEPTH; i++) push(make(OP_XOR, 1, 1, sector_of(5200 + i, i % 4), 8 * (i % 4)));
+    waited = 0;
+    while (drive_queue.size() > 0 && waited < 4 * TABLE_DEPTH) begin
+      cycles(1);
+      waited++;
+    end
+    check_count++;
+    if (drive_queue.size() > 0)
+      fail($sformatf("%0d hits on entries whose reads are out not accepted", drive_queue.size()));
+    cycles(8);
+    hold_returns = 1'b0;
+    wait_idle(4000);
+    for (int i = 0; i < TABLE_DEPTH; i++) begin
+      sector = sector_of(5200 + i, i % 4);
+      check_count++;
+      if (!reads_of_sector.exists(sector) || reads_of_sector[sector] != 1
+          || !writes_of_sector.exists(sector) || writes_of_sector[sector] != 1)
+        fail($sformatf("sector 0x%0h of entry %0d, hit while its read was out, read %0d and written %0d times",
+                       sector, i, reads_of_sector.exists(sector) ? reads_of_sector[sector] : 0,
+                       writes_of_sector.exists(sector) ? writes_of_sector[sector] : 0));
     end
   endtask
 

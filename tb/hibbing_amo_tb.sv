@@ -308,6 +308,8 @@ module hibbing_amo_tb;
   bit       resume_watch = 0;
   longint   resume_cycle = -1;
   int       resume_stall[2];
+  bit       record_answers = 0;
+  int       answer_slices[2][$];
 
   function automatic int slice_of(logic [30:0] sector, logic [3:0] shift);
     logic [30:0] shifted;
@@ -421,6 +423,8 @@ module hibbing_amo_tb;
           if (fab_rsp_status[p] == 2'(STATUS_ILLEGAL) && tag_slice.exists(tag_key(p, int'(fab_rsp_tag[p]))))
             error_expected[tag_slice[tag_key(p, int'(fab_rsp_tag[p]))]] = 1'b1;
           if (fab_rsp_status[p] == 2'(STATUS_DISABLED)) error_expected[8 + p] = 1'b1;
+          if (record_answers && tag_slice.exists(tag_key(p, int'(fab_rsp_tag[p]))))
+            answer_slices[p].push_back(tag_slice[tag_key(p, int'(fab_rsp_tag[p]))]);
           tag_slice.delete(tag_key(p, int'(fab_rsp_tag[p])));
         end
       end
@@ -1033,10 +1037,35 @@ module hibbing_amo_tb;
     resume_watch = 0;
   endtask
 
+  // a drain must wait for a response that a stalled port has not taken
+  task automatic drain_stalled_port(int port);
+    logic [31:0] status;
+    longint ack_cycle;
+    wait_quiet(4000);
+    fab_rsp_ready[port] = 1'b0;
+    push(port, random_legal(sector_for(3 * port + 2, 70)));
+    core_cycles(200);
+    csr_write_expect(ADDR_CONTROL, 32'd1, 0, "drain with a response at a stalled port");
+    ack_cycle = cycle;
+    for (int i = 0; i < 4; i++) begin
+      reg_cycles(10);
+      csr_read(ADDR_STATUS, status);
+      check_count++;
+      if (!status[0] && model.outstanding_before(ack_cycle) > 0)
+        fail($sformatf("fab%0d: STATUS.BUSY is 0 while the response of an atomic accepted before the drain waits at the port",
+                       port));
+    end
+    fab_rsp_ready[port] = 1'b1;
+    wait_settled(400, "drain with a response at a stalled port");
+    wait_drained(4000);
+  endtask
+
   task automatic test_remap();
     latency_min = 10;
     latency_max = 40;
     resume_step();
+    drain_stalled_port(0);
+    drain_stalled_port(1);
     remap_step(ADDR_INTERLEAVE, 32'd3);
     remap_step(ADDR_SLICE_EN, 32'h0000007e);
     remap_step(ADDR_INTERLEAVE, 32'd9);
@@ -1122,6 +1151,63 @@ module hibbing_amo_tb;
       end
     join
     for (int p = 0; p < 2; p++) fab_rsp_ready[p] = 1'b1;
+
+    for (int p = 0; p < 2; p++)
+      for (int row = 0; row < 3; row++) row_turns(p, row);
+  endtask
+
+  // the slices of a row, each with responses queued for a stalled port, take that port in turn once it runs.
+  // row r holds slices r, r + 3 and r + 6
+  task automatic row_turns(int port, int row);
+    int members[$];
+    int due[8];
+    int others[8];
+    int longest[8];
+    int slice;
+    for (int k = row; k < 8; k += 3) members.push_back(k);
+    wait_quiet(4000);
+    fab_rsp_ready[port] = 1'b0;
+    for (int i = 0; i < 16; i++)
+      foreach (members[m]) push(port, random_legal(sector_for(members[m], 40 + 4 * port + row + 8 * (i % 4))));
+    core_cycles(200);
+    answer_slices[port].delete();
+    record_answers = 1;
+    fab_rsp_ready[port] = 1'b1;
+    wait_drained(4000);
+    record_answers = 0;
+    foreach (members[m]) begin
+      due[members[m]] = 0;
+      others[members[m]] = 0;
+      longest[members[m]] = 0;
+    end
+    foreach (answer_slices[port][i]) due[answer_slices[port][i]]++;
+    foreach (answer_slices[port][i]) begin
+      slice = answer_slices[port][i];
+      foreach (members[m]) begin
+        if (members[m] == slice) begin
+          others[slice] = 0;
+          due[slice]--;
+        end else if (due[members[m]] > 0) begin
+          others[members[m]]++;
+          if (others[members[m]] > longest[members[m]]) longest[members[m]] = others[members[m]];
+        end
+      end
+    end
+    // in turn a slice waits for one response of each other member, and the limit allows for a
+    // slice whose next response has not yet reached the hub
+    foreach (members[m]) begin
+      check_count++;
+      if (longest[members[m]] > 3 * members.size())
+        fail($sformatf("fab%0d: slice %0d waited for %0d responses of the other slices of row %0d", port, members[m],
+                       longest[members[m]], row));
+    end
+    $display("row %0d on fab%0d: %0d responses, longest wait of a slice %0d, %0d, %0d responses", row, port,
+             answer_slices[port].size(), longest[members[0]], longest[members[1]],
+             members.size() > 2 ? longest[members[2]] : 0);
+    check_count++;
+    if (answer_slices[port].size() != 16 * members.size())
+      fail($sformatf("fab%0d: %0d responses of row %0d recorded, expected %0d", port, answer_slices[port].size(), row,
+                     16 * members.size()));
   endtask
 
   task automatic test_core_reset();
