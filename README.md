@@ -27,7 +27,7 @@ commit `ea5af2d` (runs 126 and 127). Each figure names the run record in
 | hold at SS and FF, 5 ps uncertainty | WNS >= 0 | +8.4 ps (run 016) | +7.4 ps at FF at global route (run 126) |
 | global-route overflow | none | 6 edges of one track (run 012) | 8,574 tracks, about 16,000 after repair (run 126) |
 | router DRC markers | none | 0 (run 016) | 72,455 (run 126) |
-| static IR drop | 1.0% slice, 2.0% top | 0.78% (run 016) | see run 127 |
+| static IR drop | 1.0% slice, 2.0% top | 0.78% (run 016) | not recorded: the check had not reported (run 127) |
 | skew within core_clk across the hierarchy | 100 ps or less | inside the slice, passes sign-off (run 016) | 55.0 ps after the clock tree (run 126) |
 | SLVT share of cells | 28% or less | 3.0% (run 016) | 0.7% (run 126) |
 | hold buffers, share of cell area | 4% budget of the specification | 2.61% (run 016) | 3.56% after the clock tree, 6.60% at global route (run 126) |
