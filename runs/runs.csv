@@ -38,4 +38,4 @@ run,date,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,no
 124,2026-12-23,hibbing_amo,a828dda-dirty,global route,16.5,0.0,7.5,72559,,122254,16554.0,trial: 100 um hub; hub overflow at the sections' west edge; 50 um sections at an 80 um hub 322370; 24 um sections 66544
 125,2026-12-23,hibbing_amo,a828dda-dirty,global route,13.1,0.0,6.6,5828,,102843,14605.7,trial: run 124 without hub section fences; residual overflow on M2 in the row channels
 126,2026-12-23,hibbing_amo,ea5af2d,detailed route,-298.5,-144965.1,7.4,8574,72455,128985,16686.0,adopted floorplan; timing and cells at global route after repair; 16014 tracks after repair; detailed route does not close; hold buffers 6.60% at global route
-127,2026-12-23,hibbing_amo,ea5af2d,sign-off,-251.1,,0.0,,877,,,first whole sign-off of the routed top; hold met; 1087 slew pins over; 877 LVS shorts; DRC 9 of 12 rule groups fail; gatesim fails from random starts; power IR clocks routing not recorded
+127,2026-12-23,hibbing_amo,ea5af2d,sign-off,-251.1,,,,877,,,first whole sign-off of the routed top; hold met; 1087 slew pins over; 877 LVS shorts; DRC 9 of 12 rule groups fail; gatesim fails from random starts; power IR clocks routing not recorded
