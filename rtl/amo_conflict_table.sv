@@ -93,9 +93,19 @@ module amo_conflict_table
 
   assign empty = ~|live;
 
+`ifndef SYNTHESIS
+  // the checks wait for the first reset, because a slice runs from its
+  // power-up state for the cycles that the top's reset pipeline takes
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) reset_seen <= 1'b1;
+  end
+
   // checks
-  one_entry_per_sector: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !in_valid || (hit & (hit - 1'b1)) == '0);
-  return_for_reading_entry: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !staged_valid || state[staged_entry] == ENTRY_READING);
+  one_entry_per_sector: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !in_valid || (hit & (hit - 1'b1)) == '0);
+  return_for_reading_entry: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !staged_valid || state[staged_entry] == ENTRY_READING);
+`endif
 
   // match
   always_comb begin

@@ -176,9 +176,19 @@ module amo_writeback
     end
   end
 
-  for (genvar p = 0; p < POOLS; p++) begin : g_check
-    write_credit_in_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(credit_pulse[p] && !credit_used[p] && credit[p] == CREDIT_BITS'(WR_CREDITS)));
+`ifndef SYNTHESIS
+  // the checks wait for the first reset, because a slice runs from its
+  // power-up state for the cycles that the top's reset pipeline takes
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) reset_seen <= 1'b1;
   end
+
+  for (genvar p = 0; p < POOLS; p++) begin : g_check
+    write_credit_in_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !(credit_pulse[p] && !credit_used[p] && credit[p] == CREDIT_BITS'(WR_CREDITS)));
+  end
+`endif
 
   always_comb begin
     credits_home = 1'b1;
