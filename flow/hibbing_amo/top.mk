@@ -106,16 +106,17 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
 
 route-top: $(TOP_RESULTS)/5_route.odb
 
-# final database, its DEF, netlist and reports on extracted parasitics
+# final database, its DEF, netlist and parasitics
 # A routed database that still has shorts stops the flow's extraction
 # (RCX-0577) after the final database is written. The stage then says so and
-# goes on, so that the GDS and sign-off show the dirty layout.
+# goes on, so that the GDS and sign-off show the dirty layout, and the
+# reports of final-top fail for want of parasitics.
 $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb flow/hibbing_amo/final_pre.tcl
 	$(TOP_FLOW) do-finish || { echo "final report failed, see the log of 6_report; the final database stands"; \
 		test -f $(TOP_RESULTS)/6_final.def; }
-	$(call TOP_STAGE_REPORT,$@,final,$(TOP_RESULTS)/6_final.spef)
 
 final-top: $(TOP_RESULTS)/6_final.odb
+	$(call TOP_STAGE_REPORT,$<,final,$(TOP_RESULTS)/6_final.spef)
 	$(call TOP_SHARES,$(TOP_RESULTS)/6_final.def)
 	$(call TOP_SKEW,final)
 
