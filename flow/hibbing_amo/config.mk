@@ -38,7 +38,7 @@ export REMOVE_ABC_BUFFERS = 1
 
 # placement
 export PRE_GLOBAL_PLACE_TCL = $(HIBBING_FLOW)/sections.tcl
-export POST_GLOBAL_PLACE_TCL = $(HIBBING_FLOW)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(HIBBING_FLOW)/place_post.tcl
 export PLACE_DENSITY = 0.55
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(HIBBING_FLOW)/buffer_chains.tcl
 

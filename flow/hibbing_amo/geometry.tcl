@@ -19,7 +19,7 @@ set ::fp(slice_h) [expr { double([$slice_master getHeight]) / $dbu }]
 set ::fp(hub_w) 100.0
 set ::fp(channel) 12.0
 set ::fp(margin) 10.0
-set ::fp(south_margin) 24.0
+set ::fp(south_margin) 36.0
 set ::fp(notch_w_share) 0.30
 set ::fp(notch_h_share) 0.40
 set ::fp(notch_clearance) 6.0

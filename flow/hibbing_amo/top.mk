@@ -51,7 +51,7 @@ $(TOP_RESULTS)/2_floorplan.odb: $(TOP_NETLIST) $(TOP_FLOORPLAN_SCRIPTS) \
 floorplan-top: $(TOP_RESULTS)/2_floorplan.odb
 
 # placement, with a first setup repair
-TOP_PLACE_SCRIPTS := $(addprefix flow/hibbing_amo/,sections.tcl scan_stitch.tcl buffer_chains.tcl) tools/top_place_repair.tcl
+TOP_PLACE_SCRIPTS := $(addprefix flow/hibbing_amo/,sections.tcl place_post.tcl scan_stitch.tcl bus_repeaters.tcl buffer_chains.tcl) tools/top_place_repair.tcl
 $(TOP_RESULTS)/3_6_place_repair_timing.odb: $(TOP_RESULTS)/2_floorplan.odb $(TOP_PLACE_SCRIPTS)
 	$(TOP_FLOW) clean_place
 	$(TOP_FLOW) place do-3_6_place_repair_timing

@@ -1,0 +1,390 @@
+# The buses of the north slices' memory ports and of the fabric ports of
+# columns c1 and c2 cross other slices, where only M6 and M7 are open and no
+# cell can stand. Repair moved the buffers that it wanted over a slice to the
+# nearest free rows, mostly the hub's edge or a column channel, and drew the
+# buses into the channels. Each such net gets a chain of repeaters on its
+# straight path instead, in every channel that it crosses and at the end of
+# the crossing. The chains are fixed and kept from repair; the net from the
+# last repeater on stays free.
+source [file join [file dirname [info script]] geometry.tcl]
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set ::rep_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+if { $::rep_master == "NULL" } {
+  utl::error FLW 50 "the repeater cell BUFx8_ASAP7_75t_L is not loaded"
+}
+set ::rep_w [$::rep_master getWidth]
+
+proc um { value } {
+  return [expr { round($value * [[ord::get_db_block] getDbUnitsPerMicron]) }]
+}
+
+# row segments, indexed by their y, and what is taken in each
+set ::row_h 0
+set ::row_y0 1e12
+set segments {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  lappend segments [list [$box yMin] [$box xMin] [$box xMax] [$row getOrient] [[$row getSite] getWidth]]
+  set ::row_h [expr { [$box yMax] - [$box yMin] }]
+  set ::row_y0 [expr { min($::row_y0, [$box yMin]) }]
+}
+set ::seg_count 0
+foreach segment $segments {
+  lassign $segment y x0 x1 orient site_w
+  set id $::seg_count
+  incr ::seg_count
+  set ::seg($id) $segment
+  set ::busy($id) {}
+  dict lappend ::rows_at [expr { ($y - $::row_y0) / $::row_h }] $id
+}
+
+proc mark_busy { x0 y0 x1 y1 } {
+  set first [expr { int(floor(double($y0 - $::row_y0) / $::row_h)) }]
+  set last [expr { int(ceil(double($y1 - $::row_y0) / $::row_h)) - 1 }]
+  for { set index $first } { $index <= $last } { incr index } {
+    if { ![dict exists $::rows_at $index] } {
+      continue
+    }
+    foreach id [dict get $::rows_at $index] {
+      lassign $::seg($id) y sx0 sx1
+      if { $x1 > $sx0 && $x0 < $sx1 } {
+        lappend ::busy($id) [list $x0 $x1]
+        set ::busy($id) [lsort -integer -index 0 $::busy($id)]
+      }
+    }
+  }
+}
+
+# fixed cells and fences are taken
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] || ![$inst isFixed] } {
+    continue
+  }
+  set box [$inst getBBox]
+  mark_busy [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
+foreach region [$block getRegions] {
+  foreach box [$region getBoundaries] {
+    mark_busy [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }
+}
+
+# nearest free place in one row segment to tx, inside lo to hi, or {}
+proc place_in_row { id tx lo hi } {
+  lassign $::seg($id) y sx0 sx1 orient site_w
+  set lo [expr { max($lo, $sx0) }]
+  set hi [expr { min($hi, $sx1) }]
+  set best {}
+  set best_d 1e12
+  set cursor $lo
+  foreach interval [concat $::busy($id) [list [list $hi $hi]]] {
+    lassign $interval start end
+    set gap_lo [expr { $sx0 + int(ceil(double($cursor - $sx0) / $site_w)) * $site_w }]
+    set gap_hi [expr { min($start, $hi) - $::rep_w }]
+    if { $gap_hi >= $gap_lo } {
+      set p [expr { min(max($tx, $gap_lo), $gap_hi) }]
+      set p [expr { $sx0 + ((($p - $sx0) / $site_w) * $site_w) }]
+      if { $p < $gap_lo } {
+        set p $gap_lo
+      }
+      set d [expr { abs($p - $tx) }]
+      if { $d < $best_d } {
+        set best $p
+        set best_d $d
+      }
+    }
+    if { $start > $tx + $best_d } {
+      break
+    }
+    set cursor [expr { max($cursor, $end) }]
+    if { $cursor >= $hi } {
+      break
+    }
+  }
+  return $best
+}
+
+# nearest free place to (tx, ty) inside a box in um, as {x y orient} in dbu
+proc take_place { tx ty x_lo y_lo x_hi y_hi } {
+  set tx [um $tx]
+  set ty [um $ty]
+  set x_lo [um $x_lo]
+  set x_hi [um $x_hi]
+  set first [expr { int(ceil(double([um $y_lo] - $::row_y0) / $::row_h)) }]
+  set last [expr { int(floor(double([um $y_hi] - $::row_y0) / $::row_h)) - 1 }]
+  set centre [expr { int(round(double($ty - $::row_y0) / $::row_h)) }]
+  set centre [expr { min(max($centre, $first), $last) }]
+  set best {}
+  set best_cost 1e12
+  for { set offset 0 } { $offset <= $last - $first } { incr offset } {
+    set indices [list [expr { $centre - $offset }]]
+    if { $offset > 0 } {
+      lappend indices [expr { $centre + $offset }]
+    }
+    set done 1
+    foreach index $indices {
+      if { $index < $first || $index > $last } {
+        continue
+      }
+      set dy [expr { abs($::row_y0 + $index * $::row_h - $ty) }]
+      if { $dy >= $best_cost } {
+        continue
+      }
+      set done 0
+      if { ![dict exists $::rows_at $index] } {
+        continue
+      }
+      foreach id [dict get $::rows_at $index] {
+        set p [place_in_row $id $tx $x_lo $x_hi]
+        if { $p != {} && abs($p - $tx) + $dy < $best_cost } {
+          set best_cost [expr { abs($p - $tx) + $dy }]
+          set best [list $id $p]
+        }
+      }
+    }
+    if { $done } {
+      break
+    }
+  }
+  if { $best == {} } {
+    utl::error FLW 51 "no free place for a repeater near ($tx, $ty)"
+  }
+  lassign $best id p
+  lassign $::seg($id) y sx0 sx1 orient
+  lappend ::busy($id) [list $p [expr { $p + $::rep_w }]]
+  set ::busy($id) [lsort -integer -index 0 $::busy($id)]
+  return [list $p $y $orient]
+}
+
+set ::repeaters 0
+proc add_repeater { name place } {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block $::rep_master $name]
+  lassign $place x y orient
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+  incr ::repeaters
+  return $inst
+}
+
+proc new_net { name } {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  if { $net == "NULL" } {
+    utl::error FLW 52 "net $name exists already"
+  }
+  return $net
+}
+
+# chain between a slice pin and its net, places listed from the driver
+proc splice { iterm places } {
+  set net [$iterm getNet]
+  set base "bus_[regsub -all {[][/.]} "[[$iterm getInst] getName]_[[$iterm getMTerm] getName]" _]"
+  set kept {}
+  $iterm disconnect
+  if { [$iterm isOutputSignal] } {
+    set previous [new_net "${base}_n0"]
+    $iterm connect $previous
+    lappend kept $previous
+    set count [llength $places]
+    for { set k 0 } { $k < $count } { incr k } {
+      set inst [add_repeater "${base}_r$k" [lindex $places $k]]
+      lappend kept $inst
+      [$inst findITerm A] connect $previous
+      if { $k == $count - 1 } {
+        set previous $net
+      } else {
+        set previous [new_net "${base}_n[expr { $k + 1 }]"]
+        lappend kept $previous
+      }
+      [$inst findITerm Y] connect $previous
+    }
+  } else {
+    set previous $net
+    set k 0
+    foreach place $places {
+      set inst [add_repeater "${base}_r$k" $place]
+      lappend kept $inst
+      [$inst findITerm A] connect $previous
+      set previous [new_net "${base}_n[incr k]"]
+      lappend kept $previous
+      [$inst findITerm Y] connect $previous
+    }
+    $iterm connect $previous
+  }
+  foreach object $kept {
+    $object setDoNotTouch 1
+  }
+}
+
+# whether a slice pin's net is one to repeat
+proc repeatable { iterm } {
+  set mterm [$iterm getMTerm]
+  if { [$mterm getSigType] != "SIGNAL" || [regexp {^(scan_|test_mode|core_clk|rst_n)} [$mterm getName]] } {
+    return 0
+  }
+  set net [$iterm getNet]
+  if { $net == "NULL" || [$net isDoNotTouch] || [$net isSpecial] } {
+    return 0
+  }
+  set others 0
+  set driven [llength [$net getBTerms]]
+  foreach other [$net getITerms] {
+    if { $other == $iterm } {
+      continue
+    }
+    incr others
+    if { [$other isOutputSignal] } {
+      if { [string match TIE* [[[$other getInst] getMaster] getName]] } {
+        return 0
+      }
+      set driven 1
+    }
+  }
+  if { [$iterm isOutputSignal] } {
+    return [expr { $others + [llength [$net getBTerms]] > 0 }]
+  }
+  return $driven
+}
+
+# the edge of the slice that a pin stands on
+proc pin_edge { iterm } {
+  set inst [$iterm getInst]
+  set slice [$inst getBBox]
+  set pin [$iterm getBBox]
+  set near [um 0.1]
+  if { [$pin yMin] - [$slice yMin] < $near } {
+    return south
+  }
+  if { [$pin xMin] - [$slice xMin] < $near } {
+    return west
+  }
+  return other
+}
+
+# channels and bands, in um
+set halo 1.08
+set slice_w $::fp(slice_w)
+set slice_h $::fp(slice_h)
+set row_tops [list [expr { $::fp(row0) + $slice_h }] [expr { $::fp(row1) + $slice_h }]]
+# row channel below row r (1 or 2): {bottom top} of its rows
+proc row_channel { r } {
+  set bottom [expr { [lindex [list $::fp(row0) $::fp(row1)] [expr { $r - 1 }]] + $::fp(slice_h) + 1.08 }]
+  set top [expr { [lindex [list $::fp(row0) $::fp(row1) $::fp(row2)] $r] - 1.08 }]
+  return [list $bottom $top]
+}
+# column channel west of column c (1 or 2): {west east} of its rows
+proc column_channel { c } {
+  set west [expr { [lindex [list $::fp(col0) $::fp(col1)] [expr { $c - 1 }]] + $::fp(slice_w) + 1.08 }]
+  set east [expr { [lindex [list $::fp(col0) $::fp(col1) $::fp(col2)] $c] - 1.08 }]
+  return [list $west $east]
+}
+# south band, clear of the port buffers and the row r0 pins
+set ::bus(south_lo) 8.0
+set ::bus(south_hi) [expr { $::fp(row0) - 6.0 }]
+set ::bus(south_y) [expr { ($::bus(south_lo) + $::bus(south_hi)) / 2.0 }]
+# east band of the hub
+set ::bus(hub_hi) [expr { $::fp(col0) - $halo }]
+set ::bus(hub_lo) [expr { $::bus(hub_hi) - 12.0 }]
+set ::bus(reach) 12.0
+
+proc south_places { r x direction } {
+  set places {}
+  lassign [row_channel $r] bottom top
+  if { $direction == "output" } {
+    lappend places [take_place $x $top [expr { $x - $::bus(reach) }] [expr { $top - 4.0 }] [expr { $x + $::bus(reach) }] $top]
+  }
+  if { $r == 2 } {
+    lassign [row_channel 1] bottom1 top1
+    lappend places [take_place $x $bottom1 [expr { $x - $::bus(reach) }] $bottom1 [expr { $x + $::bus(reach) }] [expr { $bottom1 + 5.0 }]]
+  }
+  lappend places [take_place $x $::bus(south_y) [expr { $x - $::bus(reach) }] $::bus(south_lo) [expr { $x + $::bus(reach) }] $::bus(south_hi)]
+  if { $direction == "input" } {
+    set places [lreverse $places]
+  }
+  return $places
+}
+
+# The fabric pins take the middle of the slice's west edge, so their buses
+# would cross column c0 in a band under half the slice's height, more wires
+# than M6 has tracks there. Past the channel west of column c1 each bus is
+# spread over the whole height: spread_y maps a pin's height to its track.
+proc spread_y { row y } {
+  set row_y [lindex [list $::fp(row0) $::fp(row1) $::fp(row2)] $row]
+  set fraction [expr { ($y - $row_y - $::bus(west_lo)) / ($::bus(west_hi) - $::bus(west_lo)) }]
+  return [expr { $row_y + 2.0 + $fraction * ($::fp(slice_h) - 4.0) }]
+}
+
+proc west_places { c row y direction } {
+  set spread [spread_y $row $y]
+  set places {}
+  lassign [column_channel $c] west east
+  if { $direction == "output" } {
+    set track [expr { $c == 1 ? $spread : $y }]
+    lappend places [take_place $east $track [expr { $east - 5.0 }] [expr { $track - $::bus(reach) }] $east [expr { $track + $::bus(reach) }]]
+  }
+  if { $c == 2 } {
+    lassign [column_channel 1] west1 east1
+    lappend places [take_place $west1 $spread $west1 [expr { $spread - $::bus(reach) }] [expr { $west1 + 5.0 }] [expr { $spread + $::bus(reach) }]]
+  }
+  lappend places [take_place $::bus(hub_hi) $spread $::bus(hub_lo) [expr { $spread - $::bus(reach) }] $::bus(hub_hi) [expr { $spread + $::bus(reach) }]]
+  if { $direction == "input" } {
+    set places [lreverse $places]
+  }
+  return $places
+}
+
+# height range of the fabric pins on the west edge, from the slice's view
+set ::bus(west_lo) 1e9
+set ::bus(west_hi) -1e9
+foreach mterm [[[ord::get_db] findMaster amo_slice] getMTerms] {
+  set box [$mterm getBBox]
+  if { [$box xMin] < [um 0.1] && [$mterm getSigType] == "SIGNAL" } {
+    set y [expr { ([$box yMin] + [$box yMax]) / 2.0 / $dbu }]
+    set ::bus(west_lo) [expr { min($::bus(west_lo), $y) }]
+    set ::bus(west_hi) [expr { max($::bus(west_hi), $y) }]
+  }
+}
+
+set skipped 0
+set spliced 0
+foreach { name column row } $::fp(slices) {
+  set inst [$block findInst $name]
+  set south {}
+  set west {}
+  foreach iterm [$inst getITerms] {
+    set edge [pin_edge $iterm]
+    if { $edge == "other" || ($edge == "south" && $row == 0) || ($edge == "west" && $column == 0) } {
+      continue
+    }
+    if { ![repeatable $iterm] } {
+      incr skipped
+      continue
+    }
+    set box [$iterm getBBox]
+    set x [expr { ([$box xMin] + [$box xMax]) / 2.0 / $dbu }]
+    set y [expr { ([$box yMin] + [$box yMax]) / 2.0 / $dbu }]
+    if { $edge == "south" } {
+      lappend south [list $x $iterm]
+    } else {
+      lappend west [list $y $iterm]
+    }
+  }
+  foreach pair [lsort -real -index 0 $south] {
+    lassign $pair x iterm
+    set direction [expr { [$iterm isOutputSignal] ? "output" : "input" }]
+    splice $iterm [south_places $row $x $direction]
+    incr spliced
+  }
+  foreach pair [lsort -real -index 0 $west] {
+    lassign $pair y iterm
+    set direction [expr { [$iterm isOutputSignal] ? "output" : "input" }]
+    splice $iterm [west_places $column $row $y $direction]
+    incr spliced
+  }
+}
+global_connect
+utl::info FLW 53 "bus repeaters: $spliced slice pins, $::repeaters repeaters, $skipped pins left without"
+estimate_parasitics -placement
