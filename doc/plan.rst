@@ -527,15 +527,15 @@ row r2 takes what is left.
    hub strip                 100.224      100 um, snapped up
    column channel            11.664       12 um, snapped down
    row channel               11.610       12 um, snapped down
-   south margin              25.920       24 um, snapped up
+   south margin              36.720       36 um, snapped up
    east margin               31.104       die width less column c2
    die width                 505.872      (column c1's east edge + 8) / 0.7, snapped up
-   die height                524.880      (r1 top + 6) / 0.6, snapped up
-   notch                     151.632 x    30.0% of the width by 39.9% of the height,
-                             209.520      from (354.24, 315.36)
+   die height                542.160      (r1 top + 6) / 0.6, snapped up
+   notch                     151.632 x    30.0% of the width by 39.8% of the height,
+                             216.000      from (354.24, 326.16)
    notch clearance           8.208, 7.290 east of r2c1, north of r1c2
-   north strip               69.930       die height less the top of row r2
-   die area                  233,751 um2
+   north strip               76.410       die height less the top of row r2
+   die area                  241,511 um2
    ========================= ============ ======================================
 
 The hub and the south margin were first planned at 50 um and 10 um. At
@@ -544,7 +544,10 @@ the hub where both ports' buses reach every row, and in the south margin
 where each column's three memory buses shift sideways into queue order
 (runs 120 to 125). A 100 um hub and a 24 um south margin, with the hub's
 units left unfenced, brought the overflow to under 9,000 tracks in the row
-channels.
+channels (run 126). Once the buses crossing the slices had repeaters on
+their straight paths and the hub's logic was kept in the hub, the south
+margin alone overflowed, by 25,000 tracks at 24 um and 254 at 36 um
+(run 128).
 
 Slice grid
 ~~~~~~~~~~
@@ -561,14 +564,14 @@ east, into the hub, a channel, the notch gap or the east margin.
    ========= ====== ===== ========= =========
    instance  column row   x (um)    y (um)
    ========= ====== ===== ========= =========
-   u_slice0  c0     r0    100.224   25.920
-   u_slice1  c0     r1    100.224   172.800
-   u_slice2  c0     r2    100.224   319.680
-   u_slice3  c1     r0    228.960   25.920
-   u_slice4  c1     r1    228.960   172.800
-   u_slice5  c1     r2    228.960   319.680
-   u_slice6  c2     r0    357.696   25.920
-   u_slice7  c2     r1    357.696   172.800
+   u_slice0  c0     r0    100.224   36.720
+   u_slice1  c0     r1    100.224   183.600
+   u_slice2  c0     r2    100.224   330.480
+   u_slice3  c1     r0    228.960   36.720
+   u_slice4  c1     r1    228.960   183.600
+   u_slice5  c1     r2    228.960   330.480
+   u_slice6  c2     r0    357.696   36.720
+   u_slice7  c2     r1    357.696   183.600
    ========= ====== ===== ========= =========
 
 Rows are cut 1.08 um around every slice, so no cell stands in front of a
@@ -586,6 +589,13 @@ remaining overflow then lay. Each slice's last reset stage stands in a
 fence of 6 x 8.1 um in the channel beside the slice's rst_n pin, because the
 slice's own reset distribution leaves only about 590 ps of the cycle to the
 top.
+
+Soft blockages cover the channels, the east margin and the south margin
+above its lowest 6 um, so that global placement keeps the hub's logic in
+the hub. Left free, it drew the queues and buffers of the slices in columns
+c1 and c2 into the channels next to them, and with the channels closed into
+the south margin, so that their buses crossed the slices twice. Clock,
+repair and hold buffers may still be placed there.
 
 The north strip is a fence that holds u_csr, u_cdc and both reset
 synchronizers. What they leave of it is for decap. The south margin holds
@@ -634,9 +644,19 @@ into their queue-order spans. Across the worst vertical line that is about
 tracks and a 24 um margin can. The hub carries both ports' request buses to
 every row (624 wires a row) and each row's two response buses back (534),
 about 3,500 wires along its height, and its units are left to the placer
-over the full 100 um. Global routing of run 126 leaves 8,574 tracks over,
-most on M2 in the row channels, where the north slices' memory buses turn
-into the slice pins.
+over the full 100 um.
+
+Repair puts a buffer that it wants over a slice at the nearest free rows,
+which drew the crossing buses into the hub's edge and the column channels
+(run 126). So every memory net of rows r1 and r2 and every fabric net of
+columns c1 and c2 gets a fixed chain of BUFx8 repeaters on its straight
+path after global placement: one beside the slice pin, one in each channel
+that it crosses, and one in the south band (8 um up to 6 um below row r0)
+or at the hub's east edge. The fabric pins fill the middle 64 um of a
+slice's west edge, where M6 has about 1,000 tracks for the 1,170 wires of
+two slices, so past the channel west of column c1 each fabric bus is spread
+over the full slice height. Global routing of run 128 leaves 254 tracks
+over before repair and 90 after, in the south margin.
 
 Timing budgets
 ~~~~~~~~~~~~~~
