@@ -41,3 +41,4 @@ run,date,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,no
 127,2026-12-23,hibbing_amo,ea5af2d,sign-off,-251.1,,,,877,,,first whole sign-off of the routed top; hold met; 1087 slew pins over; 877 LVS shorts; DRC 9 of 12 rule groups fail; gatesim fails from random starts; power IR clocks routing not recorded
 128,2026-12-23,hibbing_amo,ffe7c13,final,23.6,0.0,7.9,254,0,103077,14294.8,bus repeaters and soft blockages over the channels; 36 um south margin; 90 tracks over after repair; hold buffers 5.50%; 4619 pins over the transition limit
 130,2026-12-23,hibbing_amo,ffe7c13-dirty,final,24.9,0.0,7.9,,0,,14000.1,trial: HB delay cells for the tree stage's hold repair and no hold margin at global route; hold buffers 4.13%; not adopted
+129,2026-12-23,hibbing_amo,ffe7c13,sign-off,21.4,0.0,7.6,254,0,103077,14294.8,make signoff from a clean clone; top sign-off fails on 5063 slew pins and static drop; routing drc lvs slack clocks power structure pass their items; top ECO sign-off not ended when recorded

@@ -13,31 +13,36 @@ that places eight copies of one hardened slice, `amo_slice`.
 
 ## Status
 
-The design is not signed off. The slice passes its whole sign-off. The top
-has a routed database and GDS, but its layout does not close: detailed
-routing leaves 72,455 violations and setup misses by 298 ps at global
-route. Slice figures come from commit `3884358` (run 016), top figures from
-commit `ea5af2d` (runs 126 and 127). Each figure names the run record in
-`runs/` that made it.
+The design is not signed off. The slice passes its whole sign-off, and so
+does its second-stepping ECO but for the record of its figures. The top now
+routes clean: detailed routing leaves no violation, setup and hold are met
+at every corner, and sign-off finds no DRC marker, short or open. Its whole
+sign-off still fails on transitions along the bus repeater chains, on the
+static drop and on three configuration items. Slice figures come from
+commit `3884358` (run 016), top figures from commit `ffe7c13` (runs 128 and
+129). Each figure names the run record in `runs/` that made it.
 
 | target | specification | slice | top |
 |---|---|---|---|
-| whole sign-off | SIGNOFF PASS | **PASS**, 29 checks (run 016) | run once, not passed (run 127) |
-| core_clk setup at SS, 5% OCV, 35 ps uncertainty | WNS >= 0 | +38.0 ps (run 016) | -298.5 ps at global route (run 126) |
-| hold at SS and FF, 5 ps uncertainty | WNS >= 0 | +8.4 ps (run 016) | +7.4 ps at FF at global route (run 126) |
-| global-route overflow | none | 6 edges of one track (run 012) | 8,574 tracks, about 16,000 after repair (run 126) |
-| router DRC markers | none | 0 (run 016) | 72,455 (run 126) |
-| static IR drop | 1.0% slice, 2.0% top | 0.78% (run 016) | not recorded: the check had not reported (run 127) |
-| skew within core_clk across the hierarchy | 100 ps or less | inside the slice, passes sign-off (run 016) | 55.0 ps after the clock tree (run 126) |
-| SLVT share of cells | 28% or less | 3.0% (run 016) | 0.7% (run 126) |
-| hold buffers, share of cell area | 4% budget of the specification | 2.61% (run 016) | 3.56% after the clock tree, 6.60% at global route (run 126) |
+| whole sign-off | SIGNOFF PASS | **PASS**, 29 checks (run 016) | not passed: 17 checks pass, 7 pass all items but their old pending rows, 6 open (run 129) |
+| core_clk setup at SS, 5% OCV, 35 ps uncertainty | WNS >= 0 | +38.0 ps (run 016) | +21.4 ps (run 129) |
+| hold at SS and FF, 5 ps uncertainty | WNS >= 0 | +8.4 ps (run 016) | +7.6 ps at FF (run 129) |
+| global-route overflow | none | 6 edges of one track (run 012) | 254 tracks, 90 after repair (run 128) |
+| router DRC markers and sign-off DRC | none | 0 (run 016) | 0 and 0 of 258 rules (run 129) |
+| LVS | clean | clean (run 016) | clean (run 129) |
+| transition at SS | 120 ps | met (run 016) | 5,063 pins over, worst 447 ps (run 129) |
+| static IR drop | 1.0% slice, 2.0% top | 0.78% (run 016) | 12.3% VDD, 78.8% VSS, not traced (run 129) |
+| skew within core_clk across the hierarchy | 100 ps or less | inside the slice, passes sign-off (run 016) | 69.0 ps at SS (run 128) |
+| SLVT share of cells | 28% or less | 3.0% (run 016) | 0.6% (run 128) |
+| hold buffers, share of cell area | 4% budget of the specification | 2.61% (run 016) | 5.50% (run 128), best trial 4.13% (run 130) |
 | cells (synthesized) | about 26,000 a slice, 14,000 top | 32,987 (run 016) | 41,488 without the slices (run 120) |
 | fabric_atomics_per_cycle | 2.0 or more | | 2.000 (top bench, workload run) |
 | slice_accepts_per_cycle | 1.0 or more | 1.000 (run 016) | |
 | staged_latency_cycles | 7 or less | 7 (run 016) | |
-| coverage, lines and branches | 90% | 100% and 100% (run 016) | passes in sign-off (run 127) |
-| mutants caught | 85%, control 70% | 96.7%, 90% (run 016) | passes in sign-off (run 127) |
-| second stepping (hold uncertainty 10 ps, 80 ps transition) | setup and hold met, under 8% hold buffers, 3% moved | ECO: +37.9 ps, +8.5 ps, 3.33%, none moved (partial sign-off) | ECO written, not run |
+| coverage, lines and branches | 90% | 100% and 100% (run 016) | passes in sign-off (run 129) |
+| mutants caught | 85%, control 70% | 96.7%, 90% (run 016) | passes in sign-off (run 129) |
+| gate-level simulation | passes | passes (run 016) | 20 of 20 (run 129) |
+| second stepping (hold uncertainty 10 ps, 80 ps transition) | setup and hold met, under 8% hold buffers, 3% moved | whole sign-off passes but record (run 129) | ECO routed, sign-off not ended (run 129) |
 
 The macro's timing, power and IR figures rest on the typical-only model of
 fakeregfile_64x64 and are estimates.
@@ -45,15 +50,14 @@ fakeregfile_64x64 and are estimates.
 Closed: the specification and interface, both Murphi models, the RTL of both
 levels (frozen at commit `6b9723a`; two changes since, each with its reason),
 both testbenches, the slice from RTL to GDS with a whole sign-off that
-passes, the slice's second-stepping ECO with a partial sign-off, and a first
-routed database and GDS of the top with one whole sign-off run. Open: the
-top's layout, whose global route still overflows in the row channels and
-whose unfenced hub misses setup on routed wires; the top's gate-level
-simulation, where a slice assertion fires before the top's reset pipeline
-has reset the slices; the top's ECO and the sign-off of both ECOs; `make
-signoff` end to end, which has run only step by step; and the listed
-mutant survivors and bench weaknesses. `signoff/pending` lists each open
-item with its figure and run.
+passes, the slice's ECO, and the top's routing, timing, DRC and LVS. Open:
+the top's transitions on the bus repeater chains, which global routing bends
+around crowded M7 over column c0; its static drop; the reset check's reading
+of clock-gate enables and an [[inserted]] entry that matches no port; the
+top's hold-buffer share; the top ECO's sign-off and the end of `make
+signoff` (run 129 had not finished when these figures were written); and
+the listed mutant survivors and bench weaknesses. `signoff/pending` lists
+each open item with its figure and run.
 
 The locked cell counts of the sign-off limits (52,000 for the slice, 28,000
 for the top) are twice the customer's first estimates. Both levels synthesize
