@@ -47,7 +47,7 @@ step top-layout run_make gds-top
 step top-final-checks run_make final-top
 
 # second stepping, as scripted stages on the routed databases
-step slice-eco run_make eco-slice gds-eco-slice views-eco-slice check-eco-targets
+step slice-eco run_make eco-slice gds-eco-slice views-eco-slice
 step top-eco run_make eco-top gds-eco-top
 
 # sign-off, one whole run at a time

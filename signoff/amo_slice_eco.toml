@@ -1,4 +1,4 @@
-include = "signoff/amo_slice.limits.toml"
+include = "signoff/amo_slice_eco.limits.toml"
 design = "designs/amo_slice.json"
 
 # the ECO changes no logic, so the synthesized netlist of the base stays the reference
@@ -7,11 +7,8 @@ synth = "build/synth/amo_slice/amo_slice.v"
 def = "build/amo_slice/results/asap7/amo_slice/eco/6_final.def"
 gds = "build/amo_slice/results/asap7/amo_slice/eco/6_final.gds"
 
-# The second stepping's hold uncertainty of 10 ps and signal transition of
-# 80 ps are set in these constraints, and electrical judges the transition.
-# Sign-off's own bars stay those of the locked limits (5 ps, 120 ps), because
-# the locked clock entries bind first and an included max_slew_ns cannot be
-# set again, so a clock entry of 10 ps here would bind nothing.
+# The second stepping's limits (hold uncertainty 10 ps, signal transition
+# 80 ps) are the included limits, generated from the level's locked limits.
 [[mode]]
 name = "func"
 sdc = ["constraints/amo_slice_eco_func.sdc"]

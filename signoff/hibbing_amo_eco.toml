@@ -1,4 +1,4 @@
-include = "signoff/hibbing_amo.limits.toml"
+include = "signoff/hibbing_amo_eco.limits.toml"
 design = "design.json"
 patience = 4
 
@@ -8,11 +8,8 @@ synth = "build/hibbing_amo/synth/hibbing_amo.v"
 def = "build/hibbing_amo/results/asap7/hibbing_amo/eco/6_final.def"
 gds = "build/hibbing_amo/results/asap7/hibbing_amo/eco/6_final.gds"
 
-# The second stepping's hold uncertainty of 10 ps and signal transition of
-# 80 ps are set in these constraints, and electrical judges the transition.
-# Sign-off's own bars stay those of the locked limits (5 ps, 120 ps), because
-# the locked clock entries bind first and an included max_slew_ns cannot be
-# set again, so a clock entry of 10 ps here would bind nothing.
+# The second stepping's limits (hold uncertainty 10 ps, signal transition
+# 80 ps) are the included limits, generated from the level's locked limits.
 [[mode]]
 name = "func"
 sdc = ["constraints/hibbing_amo_eco_func.sdc"]

@@ -68,19 +68,3 @@ $(ECO_SLICE_VIEWS)/amo_slice_slow.lib: $(ECO_SLICE_RESULTS)/6_final.odb constrai
 	LAYOUT_DB=$< VIEW_LEF=$(ECO_SLICE_VIEWS)/amo_slice.lef $(LAYOUT_CMD) flow/amo_slice/abstract.tcl \
 		> $(ECO_SLICE_VIEWS)/lef.log 2>&1 || (tail -20 $(ECO_SLICE_VIEWS)/lef.log; exit 1)
 	ls $(addprefix $(ECO_SLICE_VIEWS)/amo_slice,.lef _slow.lib _typical.lib _fast.lib)
-
-# The sign-off limits hold the base targets, so the ECO's own targets are
-# held here: every ECO constraint file must set a 10 ps hold uncertainty and
-# an 80 ps transition limit, and a base file must fail the same test.
-ECO_TARGETS = python3 -c "import re, sys; text = open(sys.argv[1]).read(); \
-	holds = re.findall(r'^set_clock_uncertainty -hold (\S+)', text, re.M); \
-	data = re.findall(r'^set_max_transition (\d\S*) ', text, re.M); \
-	clock = re.findall(r'^set_max_transition -clock_path (\S+)', text, re.M); \
-	sys.exit(not (holds and set(holds) == {'10'} and data == ['80'] and clock and set(clock) == {'60'}))" $(1)
-.PHONY: check-eco-targets
-check-eco-targets:
-	for sdc in constraints/amo_slice_eco_func.sdc constraints/amo_slice_eco_shift.sdc \
-			constraints/hibbing_amo_eco_func.sdc constraints/hibbing_amo_eco_shift.sdc; do \
-		$(call ECO_TARGETS,$$sdc) || { echo "$$sdc misses the ECO's targets"; exit 1; }; done
-	! { $(call ECO_TARGETS,constraints/amo_slice_func.sdc); }
-	@echo "check-eco-targets: ECO constraints hold 10 ps and 80 ps, and a base file fails"
