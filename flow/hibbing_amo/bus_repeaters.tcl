@@ -284,67 +284,68 @@ proc column_channel { c } {
 # south band, clear of the port buffers and the row r0 pins
 set ::bus(south_lo) 8.0
 set ::bus(south_hi) [expr { $::fp(row0) - 6.0 }]
-set ::bus(south_y) [expr { ($::bus(south_lo) + $::bus(south_hi)) / 2.0 }]
 # east band of the hub
 set ::bus(hub_hi) [expr { $::fp(col0) - $halo }]
 set ::bus(hub_lo) [expr { $::bus(hub_hi) - 12.0 }]
 set ::bus(reach) 12.0
 
+# Every chain has a repeater in the channel next to its slice pin, in both
+# directions, so that the jog to the track stays on a short net and each
+# crossing runs straight from channel to channel. The south band's
+# repeaters stand at its top, next to row r0.
 proc south_places { r x direction } {
   set places {}
   lassign [row_channel $r] bottom top
-  if { $direction == "output" } {
-    lappend places [take_place $x $top [expr { $x - $::bus(reach) }] [expr { $top - 4.0 }] [expr { $x + $::bus(reach) }] $top]
-  }
+  lappend places [take_place $x $top [expr { $x - $::bus(reach) }] [expr { $top - 4.0 }] [expr { $x + $::bus(reach) }] $top]
   if { $r == 2 } {
     lassign [row_channel 1] bottom1 top1
     lappend places [take_place $x $bottom1 [expr { $x - $::bus(reach) }] $bottom1 [expr { $x + $::bus(reach) }] [expr { $bottom1 + 5.0 }]]
   }
-  lappend places [take_place $x $::bus(south_y) [expr { $x - $::bus(reach) }] $::bus(south_lo) [expr { $x + $::bus(reach) }] $::bus(south_hi)]
+  lappend places [take_place $x $::bus(south_hi) [expr { $x - $::bus(reach) }] $::bus(south_lo) [expr { $x + $::bus(reach) }] $::bus(south_hi)]
   if { $direction == "input" } {
     set places [lreverse $places]
   }
   return $places
 }
 
-# The fabric pins take the middle of the slice's west edge, so their buses
-# would cross column c0 in a band under half the slice's height, more wires
-# than M6 has tracks there. Past the channel west of column c1 each bus is
-# spread over the whole height: spread_y maps a pin's height to its track.
-proc spread_y { row y } {
-  set row_y [lindex [list $::fp(row0) $::fp(row1) $::fp(row2)] $row]
-  set fraction [expr { ($y - $row_y - $::bus(west_lo)) / ($::bus(west_hi) - $::bus(west_lo)) }]
-  return [expr { $row_y + 2.0 + $fraction * ($::fp(slice_h) - 4.0) }]
-}
-
-proc west_places { c row y direction } {
-  set spread [spread_y $row $y]
+# The fabric pins take the lower three quarters of the slice's west edge,
+# and the buses of columns c1 and c2 cross column c0 in the same rows. Each
+# bus takes evenly spaced tracks over the slice's height, its order kept,
+# the two buses over column c0 interleaved, and every repeater of a chain
+# stands on its track. The jog from the pin to the track is made in the
+# column channel west of the slice.
+proc west_places { c track direction } {
   set places {}
   lassign [column_channel $c] west east
-  if { $direction == "output" } {
-    set track [expr { $c == 1 ? $spread : $y }]
-    lappend places [take_place $east $track [expr { $east - 5.0 }] [expr { $track - $::bus(reach) }] $east [expr { $track + $::bus(reach) }]]
-  }
+  lappend places [take_place $east $track [expr { $east - 5.0 }] [expr { $track - $::bus(reach) }] $east [expr { $track + $::bus(reach) }]]
   if { $c == 2 } {
     lassign [column_channel 1] west1 east1
-    lappend places [take_place $west1 $spread $west1 [expr { $spread - $::bus(reach) }] [expr { $west1 + 5.0 }] [expr { $spread + $::bus(reach) }]]
+    lappend places [take_place $west1 $track $west1 [expr { $track - $::bus(reach) }] [expr { $west1 + 5.0 }] [expr { $track + $::bus(reach) }]]
   }
-  lappend places [take_place $::bus(hub_hi) $spread $::bus(hub_lo) [expr { $spread - $::bus(reach) }] $::bus(hub_hi) [expr { $spread + $::bus(reach) }]]
+  lappend places [take_place $::bus(hub_hi) $track $::bus(hub_lo) [expr { $track - $::bus(reach) }] $::bus(hub_hi) [expr { $track + $::bus(reach) }]]
   if { $direction == "input" } {
     set places [lreverse $places]
   }
   return $places
 }
 
-# height range of the fabric pins on the west edge, from the slice's view
-set ::bus(west_lo) 1e9
-set ::bus(west_hi) -1e9
-foreach mterm [[[ord::get_db] findMaster amo_slice] getMTerms] {
-  set box [$mterm getBBox]
-  if { [$box xMin] < [um 0.1] && [$mterm getSigType] == "SIGNAL" } {
-    set y [expr { ([$box yMin] + [$box yMax]) / 2.0 / $dbu }]
-    set ::bus(west_lo) [expr { min($::bus(west_lo), $y) }]
-    set ::bus(west_hi) [expr { max($::bus(west_hi), $y) }]
+# buses that share the slice of row r0
+# The bus with the east span takes its eastmost bits down the column channel
+# east of the column, which carries no other memory bus, so that M7 over the
+# slice of row r0 stays near two thirds full.
+set ::bus(channel_tracks) 160
+set ::crossing_span {}
+for { set column 0 } { $column < 3 } { incr column } {
+  set crossing {}
+  foreach { name slice_column row } $::fp(slices) {
+    if { $slice_column == $column && $row > 0 } {
+      lappend crossing [string range $name [string length u_slice] end]
+    }
+  }
+  if { [llength $crossing] == 2 } {
+    set crossing [lsort -integer $crossing]
+    dict set ::crossing_span [lindex $crossing 0] west
+    dict set ::crossing_span [lindex $crossing 1] east
   }
 }
 
@@ -372,16 +373,53 @@ foreach { name column row } $::fp(slices) {
       lappend west [list $y $iterm]
     }
   }
-  foreach pair [lsort -real -index 0 $south] {
+  # Stacked slices have the same pin pattern, which crowds up to 14 pins an
+  # um at the east end of the south edge, so two buses over the slice of row
+  # r0 wanted twice the M7 tracks there and global routing bent them around.
+  # Each bus instead takes evenly spaced tracks over the column's width, its
+  # order kept, and the two buses over row r0 interleave. The jog to the
+  # track is made in the row channel below the slice.
+  set south [lsort -real -index 0 $south]
+  set count [llength $south]
+  set track_x0 [expr { [lindex [list $::fp(col0) $::fp(col1) $::fp(col2)] $column] + 1.0 }]
+  set over_slice $count
+  set phase 0.5
+  set slice [string range $name [string length u_slice] end]
+  if { [dict exists $::crossing_span $slice] } {
+    set phase 0.25
+    if { [dict get $::crossing_span $slice] == "east" } {
+      set phase 0.75
+      set over_slice [expr { $count - $::bus(channel_tracks) }]
+    }
+  }
+  set track_step [expr { $count > 0 ? ($slice_w - 2.0) / $over_slice : 0.0 }]
+  set channel_x0 [expr { $track_x0 + $slice_w + 0.5 }]
+  set channel_step [expr { 9.0 / $::bus(channel_tracks) }]
+  set index 0
+  foreach pair $south {
     lassign $pair x iterm
+    if { $index < $over_slice } {
+      set track [expr { $track_x0 + ($index + $phase) * $track_step }]
+    } else {
+      set track [expr { $channel_x0 + ($index - $over_slice + 0.5) * $channel_step }]
+    }
+    incr index
     set direction [expr { [$iterm isOutputSignal] ? "output" : "input" }]
-    splice $iterm [south_places $row $x $direction]
+    splice $iterm [south_places $row $track $direction]
     incr spliced
   }
-  foreach pair [lsort -real -index 0 $west] {
+  set west [lsort -real -index 0 $west]
+  set count [llength $west]
+  set phase [expr { $column == 1 ? 0.25 : 0.75 }]
+  set track_y0 [expr { [lindex [list $::fp(row0) $::fp(row1) $::fp(row2)] $row] + 1.0 }]
+  set track_step [expr { $count > 0 ? ($slice_h - 2.0) / $count : 0.0 }]
+  set index 0
+  foreach pair $west {
     lassign $pair y iterm
+    set track [expr { $track_y0 + ($index + $phase) * $track_step }]
+    incr index
     set direction [expr { [$iterm isOutputSignal] ? "output" : "input" }]
-    splice $iterm [west_places $column $row $y $direction]
+    splice $iterm [west_places $column $track $direction]
     incr spliced
   }
 }

@@ -42,6 +42,8 @@ report_checks -corner slow -path_delay max -fields {fanout cap slew} -digits 1
 report_checks -corner fast -path_delay min -group_path_count 10 -format end
 report_checks -corner slow -path_delay min -group_path_count 5 -format end
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+puts [format "transition: %d pins over the limit, %d capacitance, %d fanout violations" \
+  [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
 report_clock_skew -corner slow
 report_clock_skew -corner fast
 

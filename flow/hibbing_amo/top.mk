@@ -66,13 +66,18 @@ TOP_STAGE_REPORT = mkdir -p $(TOP_REPORTS) && for mode in func shift; do \
 	SLICE_VIEWS=$(TOP_SLICE_VIEWS) LAYOUT_ARRIVALS=$(TOP_REPORTS)/$(2)_arrivals.tsv LAYOUT_ESTIMATE=$(TOP_REPORTS)/$(2) \
 	$(LAYOUT_CMD) flow/hibbing_amo/report_stage.tcl > $(TOP_REPORTS)/$(2)_$$mode.rpt 2>&1 \
 	|| { tail -20 $(TOP_REPORTS)/$(2)_$$mode.rpt; exit 1; }; \
-	grep -E '^(corner|clock|placement)' $(TOP_REPORTS)/$(2)_$$mode.rpt; done
+	grep -E '^(corner|clock|placement|transition)' $(TOP_REPORTS)/$(2)_$$mode.rpt; done
 TOP_CELL_LEFS = $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 TOP_HOLD_LIMIT = 4
 TOP_SHARES = python3 scripts/vt_share.py $(1) && \
 	python3 scripts/hold_share.py $(1) $(TOP_CELL_LEFS) --limit $(TOP_HOLD_LIMIT)
 TOP_SLICE_ARRIVALS := $(TOP_BUILD)/slice_arrivals.tsv
 TOP_SKEW = python3 scripts/skew.py --top $(TOP_REPORTS)/$(1)_arrivals.tsv --slice $(TOP_SLICE_ARRIVALS) --limit 100
+
+# bus repeater segments: global route length against the pins' half perimeter
+TOP_BUS_REPORT = LAYOUT_DB=$(1) BUS_REPORT=$(TOP_REPORTS)/$(2)_bus.tsv $(LAYOUT_CMD) flow/hibbing_amo/bus_report.tcl \
+	> $(TOP_REPORTS)/$(2)_bus.log 2>&1 || { tail -20 $(TOP_REPORTS)/$(2)_bus.log; exit 1; }; \
+	grep '^bus segments' $(TOP_REPORTS)/$(2)_bus.log
 
 # clock tree, from the repaired placement
 # The shares and the skew are printed here and judged at the final stage, so
@@ -95,6 +100,7 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb flow/hibbing_amo/fastroute.
 	$(TOP_FLOW) do-5_1_grt
 	LAYOUT_DB=$@ LAYOUT_DEF=$(TOP_RESULTS)/5_1_grt.def $(LAYOUT_CMD) flow/hibbing_amo/write_def.tcl
 	$(call TOP_STAGE_REPORT,$@,grt,)
+	$(call TOP_BUS_REPORT,$@,grt)
 	-$(call TOP_SHARES,$(TOP_RESULTS)/5_1_grt.def)
 
 grt-top: $(TOP_RESULTS)/5_1_grt.odb
