@@ -8,21 +8,20 @@ export TMPDIR=/tmp
 THREADS=${THREADS:-8}
 LOG=build/signoff_run
 mkdir -p "$LOG"
-passed=0
-failed=0
-failures=()
+rm -f "$LOG"/*.status
 
+# Each step writes its status file, so that steps that run side by side can
+# be counted at the end.
 step() {
     local name=$1
     shift
-    echo "=== $name"
+    echo "=== $name: start $(date -u +%H:%M:%S)"
     local start=$SECONDS
     if "$@" > "$LOG/$name.log" 2>&1; then
-        passed=$((passed + 1))
+        echo "pass $((SECONDS - start))" > "$LOG/$name.status"
         echo "=== $name: pass ($((SECONDS - start)) s)"
     else
-        failed=$((failed + 1))
-        failures+=("$name")
+        echo "FAIL $((SECONDS - start))" > "$LOG/$name.status"
         echo "=== $name: FAIL ($((SECONDS - start)) s), see $LOG/$name.log"
     fi
     tail -3 "$LOG/$name.log"
@@ -32,40 +31,64 @@ step() {
 signoff_whole() {
     local config=$1
     local out=$2
-    signoff run "$config" --out "$out"
+    local cores=$3
+    signoff run "$config" --out "$out" -j "$cores"
     python3 -c "import json, sys; sys.exit(json.load(open('$out/report.json'))['verdict'] != 'PASS')"
 }
 
 run_make() {
-    make --no-print-directory THREADS="$THREADS" "$@"
+    local threads=$1
+    shift
+    make --no-print-directory THREADS="$threads" "$@"
 }
 
-# layouts
-step slice-layout run_make gds-slice views-slice
-step slice-final-checks run_make final-slice
-step top-layout run_make gds-top
-step top-final-checks run_make final-top
+passed() {
+    grep -q '^pass' "$LOG/$1.status" 2>/dev/null
+}
 
-# second stepping, as scripted stages on the routed databases
-step slice-eco run_make eco-slice gds-eco-slice views-eco-slice
-step top-eco run_make eco-top gds-eco-top
+# The slice comes first, since the top places its views. The slice's two
+# sign-offs then run beside the top's layout, and the top's own checks beside
+# its sign-off. Only one whole sign-off runs at a time, because the top's
+# takes most of the machine's memory at its peak.
+step slice-layout run_make "$THREADS" gds-slice views-slice
+step slice-eco run_make "$THREADS" eco-slice gds-eco-slice views-eco-slice
 
-# sign-off, one whole run at a time
-step signoff-slice signoff_whole signoff/amo_slice.toml build/signoff/amo_slice
-step signoff-top signoff_whole signoff/hibbing_amo.toml build/signoff/hibbing_amo
-step signoff-slice-eco signoff_whole signoff/amo_slice_eco.toml build/signoff/amo_slice_eco
-step signoff-top-eco signoff_whole signoff/hibbing_amo_eco.toml build/signoff/hibbing_amo_eco
+(
+    step slice-final-checks run_make 2 final-slice
+    step signoff-slice signoff_whole signoff/amo_slice.toml build/signoff/amo_slice 4
+    step signoff-slice-eco signoff_whole signoff/amo_slice_eco.toml build/signoff/amo_slice_eco 4
+) &
+slice_jobs=$!
 
-# own checks beside the sign-off
-step xcheck run_make xcheck
-step flat-timing run_make flat-timing-top TOP_FLAT_STAGE=final
-step flat-timing-eco run_make flat-timing-eco-top
-step skew run_make skew-top TOP_SKEW_STAGE=final
-step floorplan run_make check-floorplan-top
-step scan-shift-top run_make scan-shift-top
+step top-layout run_make "$THREADS" gds-top
+step top-final-checks run_make "$THREADS" final-top
+step top-eco run_make "$THREADS" eco-top gds-eco-top
 
-for name in "${failures[@]}"; do
-    echo "failed: $name"
+(
+    step xcheck run_make 1 xcheck
+    step flat-timing run_make 1 flat-timing-top TOP_FLAT_STAGE=final
+    step flat-timing-eco run_make 1 flat-timing-eco-top
+    step skew run_make 1 skew-top TOP_SKEW_STAGE=final
+    step floorplan run_make 1 check-floorplan-top
+    step scan-shift-top run_make 1 scan-shift-top
+) &
+own_jobs=$!
+
+wait "$slice_jobs"
+step signoff-top signoff_whole signoff/hibbing_amo.toml build/signoff/hibbing_amo 12
+step signoff-top-eco signoff_whole signoff/hibbing_amo_eco.toml build/signoff/hibbing_amo_eco 12
+wait "$own_jobs"
+
+passes=0
+fails=0
+for status in "$LOG"/*.status; do
+    name=$(basename "$status" .status)
+    if passed "$name"; then
+        passes=$((passes + 1))
+    else
+        fails=$((fails + 1))
+        echo "failed: $name"
+    fi
 done
-echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+echo "$passes passed, $fails failed"
+[ "$fails" -eq 0 ]
