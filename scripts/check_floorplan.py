@@ -4,7 +4,7 @@ import os
 import re
 import sys
 
-HUB_WIDTH = 50.0
+HUB_WIDTH = 100.0
 MAX_CHANNEL = 12.0
 MARGIN = 10.0
 NOTCH_WIDTH_SHARE = 0.30
@@ -180,7 +180,7 @@ else:
             if not 0 < gap <= MAX_CHANNEL + 1e-6:
                 fail("channels", f"{what} channel of {gap:.3f} um")
     if column_x[0] < HUB_WIDTH - 1e-6:
-        fail("channels", f"hub strip is {column_x[0]:.3f} um wide")
+        fail("hub", f"hub strip is {column_x[0]:.3f} um wide")
     if row_y[0] < MARGIN - 1e-6:
         fail("channels", f"south margin is {row_y[0]:.3f} um")
     if die_w - (column_x[2] + slice_w) < MARGIN - 1e-6:

@@ -3,16 +3,16 @@ DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
 DESIGN hibbing_amo ;
 UNITS DISTANCE MICRONS 1000 ;
-DIEAREA ( 0 0 ) ( 0 421200 ) ( 300672 421200 ) ( 300672 252720 ) ( 429408 252720 ) ( 429408 0 ) ;
+DIEAREA ( 0 0 ) ( 0 421200 ) ( 350784 421200 ) ( 350784 252720 ) ( 500688 252720 ) ( 500688 0 ) ;
 COMPONENTS 18 ;
-    - u_slice0 amo_slice + FIXED ( 50112 257040 ) N ;
-    - u_slice1 amo_slice + FIXED ( 50112 10800 ) N ;
-    - u_slice2 amo_slice + FIXED ( 50112 133920 ) N ;
-    - u_slice3 amo_slice + FIXED ( 177120 257040 ) N ;
-    - u_slice4 amo_slice + FIXED ( 177120 10800 ) N ;
-    - u_slice5 amo_slice + FIXED ( 177120 133920 ) N ;
-    - u_slice6 amo_slice + FIXED ( 304128 133920 ) N ;
-    - u_slice7 amo_slice + FIXED ( 304128 10800 ) N ;
+    - u_slice0 amo_slice + FIXED ( 100224 257040 ) N ;
+    - u_slice1 amo_slice + FIXED ( 100224 10800 ) N ;
+    - u_slice2 amo_slice + FIXED ( 100224 133920 ) N ;
+    - u_slice3 amo_slice + FIXED ( 227232 257040 ) N ;
+    - u_slice4 amo_slice + FIXED ( 227232 10800 ) N ;
+    - u_slice5 amo_slice + FIXED ( 227232 133920 ) N ;
+    - u_slice6 amo_slice + FIXED ( 354240 133920 ) N ;
+    - u_slice7 amo_slice + FIXED ( 354240 10800 ) N ;
     - hub_flop_0 SDFHx1_ASAP7_75t_L + PLACED ( 10000 20000 ) N ;
     - hub_flop_1 SDFHx1_ASAP7_75t_L + PLACED ( 10000 60000 ) N ;
     - hub_flop_2 SDFHx1_ASAP7_75t_L + PLACED ( 10000 100000 ) N ;
@@ -44,75 +44,75 @@ PINS 40 ;
     - mem0_rd_valid + NET mem0_rd_valid + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -200 ) ( 12 200 )
-        + PLACED ( 52000 200 ) N ;
+        + PLACED ( 102112 200 ) N ;
     - mem0_wr_valid + NET mem0_wr_valid + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -16 -200 ) ( 16 200 )
-        + PLACED ( 56000 200 ) N ;
+        + PLACED ( 106112 200 ) N ;
     - mem1_rd_valid + NET mem1_rd_valid + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -200 ) ( 12 200 )
-        + PLACED ( 97000 200 ) N ;
+        + PLACED ( 147112 200 ) N ;
     - mem1_wr_valid + NET mem1_wr_valid + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -16 -200 ) ( 16 200 )
-        + PLACED ( 101000 200 ) N ;
+        + PLACED ( 151112 200 ) N ;
     - mem2_rd_valid + NET mem2_rd_valid + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -200 ) ( 12 200 )
-        + PLACED ( 142000 200 ) N ;
+        + PLACED ( 192112 200 ) N ;
     - mem2_wr_valid + NET mem2_wr_valid + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -16 -200 ) ( 16 200 )
-        + PLACED ( 146000 200 ) N ;
+        + PLACED ( 196112 200 ) N ;
     - mem3_rd_valid + NET mem3_rd_valid + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -200 ) ( 12 200 )
-        + PLACED ( 187000 200 ) N ;
+        + PLACED ( 237112 200 ) N ;
     - mem3_wr_valid + NET mem3_wr_valid + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -16 -200 ) ( 16 200 )
-        + PLACED ( 191000 200 ) N ;
+        + PLACED ( 241112 200 ) N ;
     - mem4_rd_valid + NET mem4_rd_valid + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -200 ) ( 12 200 )
-        + PLACED ( 232000 200 ) N ;
+        + PLACED ( 282112 200 ) N ;
     - mem4_wr_valid + NET mem4_wr_valid + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -16 -200 ) ( 16 200 )
-        + PLACED ( 236000 200 ) N ;
+        + PLACED ( 286112 200 ) N ;
     - mem5_rd_valid + NET mem5_rd_valid + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -200 ) ( 12 200 )
-        + PLACED ( 277000 200 ) N ;
+        + PLACED ( 327112 200 ) N ;
     - mem5_wr_valid + NET mem5_wr_valid + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -16 -200 ) ( 16 200 )
-        + PLACED ( 281000 200 ) N ;
+        + PLACED ( 331112 200 ) N ;
     - mem6_rd_valid + NET mem6_rd_valid + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -200 ) ( 12 200 )
-        + PLACED ( 322000 200 ) N ;
+        + PLACED ( 372112 200 ) N ;
     - mem6_wr_valid + NET mem6_wr_valid + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -16 -200 ) ( 16 200 )
-        + PLACED ( 326000 200 ) N ;
+        + PLACED ( 376112 200 ) N ;
     - mem7_rd_valid + NET mem7_rd_valid + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -200 ) ( 12 200 )
-        + PLACED ( 367000 200 ) N ;
+        + PLACED ( 417112 200 ) N ;
     - mem7_wr_valid + NET mem7_wr_valid + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -16 -200 ) ( 16 200 )
-        + PLACED ( 371000 200 ) N ;
+        + PLACED ( 421112 200 ) N ;
     - csr_req + NET csr_req + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -200 ) ( 12 200 )
-        + PLACED ( 100000 421000 ) N ;
+        + PLACED ( 150112 421000 ) N ;
     - reg_clk + NET reg_clk + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -200 ) ( 12 200 )
-        + PLACED ( 120000 421000 ) N ;
+        + PLACED ( 170112 421000 ) N ;
     - scan_in[0] + NET scan_in[0] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -200 ) ( 12 200 )
@@ -120,7 +120,7 @@ PINS 40 ;
     - scan_out[0] + NET scan_out[0] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -200 ) ( 12 200 )
-        + PLACED ( 170000 421000 ) N ;
+        + PLACED ( 220112 421000 ) N ;
     - scan_in[1] + NET scan_in[1] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -200 ) ( 12 200 )
@@ -128,7 +128,7 @@ PINS 40 ;
     - scan_out[1] + NET scan_out[1] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -200 ) ( 12 200 )
-        + PLACED ( 171000 421000 ) N ;
+        + PLACED ( 221112 421000 ) N ;
     - scan_in[2] + NET scan_in[2] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -200 ) ( 12 200 )
@@ -136,7 +136,7 @@ PINS 40 ;
     - scan_out[2] + NET scan_out[2] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -200 ) ( 12 200 )
-        + PLACED ( 172000 421000 ) N ;
+        + PLACED ( 222112 421000 ) N ;
     - scan_in[3] + NET scan_in[3] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -200 ) ( 12 200 )
@@ -144,7 +144,7 @@ PINS 40 ;
     - scan_out[3] + NET scan_out[3] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -200 ) ( 12 200 )
-        + PLACED ( 173000 421000 ) N ;
+        + PLACED ( 223112 421000 ) N ;
     - scan_in[4] + NET scan_in[4] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -200 ) ( 12 200 )
@@ -152,7 +152,7 @@ PINS 40 ;
     - scan_out[4] + NET scan_out[4] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -200 ) ( 12 200 )
-        + PLACED ( 174000 421000 ) N ;
+        + PLACED ( 224112 421000 ) N ;
     - scan_in[5] + NET scan_in[5] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -200 ) ( 12 200 )
@@ -160,7 +160,7 @@ PINS 40 ;
     - scan_out[5] + NET scan_out[5] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -200 ) ( 12 200 )
-        + PLACED ( 175000 421000 ) N ;
+        + PLACED ( 225112 421000 ) N ;
     - scan_in[6] + NET scan_in[6] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -200 ) ( 12 200 )
@@ -168,7 +168,7 @@ PINS 40 ;
     - scan_out[6] + NET scan_out[6] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -200 ) ( 12 200 )
-        + PLACED ( 176000 421000 ) N ;
+        + PLACED ( 226112 421000 ) N ;
     - scan_in[7] + NET scan_in[7] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -200 ) ( 12 200 )
@@ -176,7 +176,7 @@ PINS 40 ;
     - scan_out[7] + NET scan_out[7] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -200 ) ( 12 200 )
-        + PLACED ( 177000 421000 ) N ;
+        + PLACED ( 227112 421000 ) N ;
     - scan_in[8] + NET scan_in[8] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -200 ) ( 12 200 )
@@ -184,11 +184,11 @@ PINS 40 ;
     - scan_out[8] + NET scan_out[8] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -200 ) ( 12 200 )
-        + PLACED ( 178000 421000 ) N ;
+        + PLACED ( 228112 421000 ) N ;
 END PINS
 SPECIALNETS 1 ;
     - VDD ( PIN VDD ) ( * VDD ) + USE POWER
-      + ROUTED M1 18 + SHAPE FOLLOWPIN ( 0 270 ) ( 429408 270 )
+      + ROUTED M1 18 + SHAPE FOLLOWPIN ( 0 270 ) ( 500688 270 )
       NEW M9 1600 + SHAPE STRIPE ( 6000 0 ) ( 6000 421200 ) ;
 END SPECIALNETS
 NETS 51 ;

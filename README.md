@@ -61,8 +61,8 @@ each open item with its figure and run.
 
 The locked cell counts of the sign-off limits (52,000 for the slice, 28,000
 for the top) are twice the customer's first estimates. Both levels synthesize
-within them. The floorplan check in CI holds the hub to at least 50 um, the
-plan's first width, and not to the 100 um that the specification now sets.
+within them. The floorplan check in CI holds the hub to the specification's
+100 um.
 
 ## Layout of the repository
 
