@@ -1,5 +1,6 @@
 #!/bin/bash
 # usage: tools/equiv.sh LEVEL SOURCES.f NETLIST.v WORK_DIR [HINTS_DIR]
+# EQUIV_BOXES, EQUIV_LIBS and EQUIV_CLOCKS add black boxes, their Liberty and clocks
 set -euo pipefail
 level=$1
 sources=$(realpath "$2")
@@ -21,12 +22,17 @@ for vt in LVT RVT SLVT; do
     libs+=("$lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib")
 done
 libs+=("$lib_dir/fakeregfile_64x64.lib")
+for lib in ${EQUIV_LIBS:-}; do libs+=("$(realpath "$lib")"); done
 lib_args=()
 for lib in "${libs[@]}"; do lib_args+=(--lib "$lib"); done
+box_args=(--blackbox fakeregfile_64x64)
+for box in ${EQUIV_BOXES:-}; do box_args+=(--blackbox "$box"); done
+clocks=(${EQUIV_CLOCKS:-core_clk})
+clock_list=$(printf "'%s', " "${clocks[@]}")
 
 # reference from the rtl, without the scan outputs that layout rewires
 cd "$root"
-gatesyn ref --top "$level" "${lib_args[@]}" --blackbox fakeregfile_64x64 \
+gatesyn ref --top "$level" "${lib_args[@]}" "${box_args[@]}" \
     --remove-port scan_out -o "$work/in/ref.v" --findings "$work/in/ref.found" $(cat "$sources")
 
 # netlist copy with the scan outputs as inner wires
@@ -51,13 +57,15 @@ lib_list=$(printf "'%s', " "${libs[@]}")
     echo "mode: replace"
     echo "golden_x: free"
     echo "coarse_cells: true"
-    echo "clock: ['core_clk']"
+    echo "clock: [${clock_list%, }]"
+    # the clocks are checked apart, so glitches and crossings between them are not
+    if [ ${#clocks[@]} -gt 1 ]; then echo "control_rule: off"; fi
     echo "constants: {scan_en: 0, test_mode: 0}"
     echo "ignored_cells: ['TAPCELL_ASAP7_75t_L', 'TAPCELL_ASAP7_75t_R', 'TAPCELL_ASAP7_75t_SL']"
     echo "report_json: 'report.json'"
     echo "log_file: 'eqcheck.log'"
     echo "budget_wall_s: 1200"
-    echo "threads: 4"
+    echo "threads: ${EQUIV_THREADS:-4}"
     if [ -n "$hints" ]; then echo "hints: ['in/hints']"; fi
 } > "$work/job.yaml"
 if [ -n "$hints" ]; then cp -r "$hints" "$work/in/hints"; fi
