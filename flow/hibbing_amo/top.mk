@@ -35,6 +35,12 @@ $(TOP_NETLIST): $(TOP_SYNTH)/sources.f $(shell cat rtl/top.f 2>/dev/null) constr
 
 synth-top: $(TOP_NETLIST)
 
+# equivalence of the synthesized netlist with the rtl, the slices as black boxes
+.PHONY: equiv-top
+equiv-top: $(TOP_NETLIST)
+	EQUIV_BOXES=amo_slice EQUIV_LIBS=$(TOP_SLICE_LIB) EQUIV_CLOCKS="core_clk reg_clk" EQUIV_THREADS=$(THREADS) \
+		$(EQUIV_CMD) hibbing_amo $(TOP_SYNTH)/sources.f $(TOP_NETLIST) $(TOP_BUILD)/equiv $(TOP_SYNTH)/stages
+
 # floorplan
 TOP_FLOORPLAN_SCRIPTS := $(addprefix flow/hibbing_amo/,config.mk floorplan_pre.tcl floorplan.tcl geometry.tcl \
 	slices.tcl pins.tcl scan_swap.tcl taps.tcl pdn.tcl fastroute.tcl write_def.tcl)
