@@ -330,7 +330,10 @@ functional register is a scan flip-flop with a synchronous reset. ASAP7 has no
 scan flip-flop with an asynchronous reset. The top passes the synchronized
 core reset through two more register stages to each slice's rst_n. The
 synchronized reset is ORed into every clock-gate enable, so gated registers
-see it.
+see it. The bypass is an instantiated AO22 with an inverter on test_mode,
+both kept by synthesis, so that test_mode = 0 blocks the raw reset at one
+cell. Left to synthesis, the mux was merged with a redundant term of the raw
+reset that case analysis cannot block.
 
 Wide registers (operand and response data, merge registers, input registers)
 are behind amo_clock_gate, whose test enable is scan_en. Memories are behind

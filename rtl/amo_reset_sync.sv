@@ -16,6 +16,24 @@ module amo_reset_sync (
   end
 
   // test bypass
-  assign rst_out_n = test_mode ? rst_in_n : stable;
+  // The mux is built from kept cells, so that synthesis cannot merge it into
+  // the enables behind it. Merged, it kept a redundant term of rst_in_n that
+  // the test_mode = 0 case analysis does not block.
+  logic test_mode_n;
+
+  (* dont_touch = "true" *)
+  INVx1_ASAP7_75t_L u_bypass_invert (
+    .A (test_mode),
+    .Y (test_mode_n)
+  );
+
+  (* dont_touch = "true" *)
+  AO22x2_ASAP7_75t_L u_bypass (
+    .A1 (test_mode),
+    .A2 (rst_in_n),
+    .B1 (test_mode_n),
+    .B2 (stable),
+    .Y  (rst_out_n)
+  );
 
 endmodule

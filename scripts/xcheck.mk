@@ -1,5 +1,5 @@
 XCHECK_DIR := $(BUILD)/xcheck
-XCHECK_RTL := $(shell cat rtl/slice.f rtl/top.f 2>/dev/null) rtl/models/fakeregfile_64x64.sv rtl/models/ICGx1_ASAP7_75t_R.sv
+XCHECK_RTL := $(shell cat rtl/slice.f rtl/top.f 2>/dev/null) $(wildcard rtl/models/*.sv)
 
 .PHONY: xcheck xcheck-bad
 

@@ -48,16 +48,15 @@ The macro's timing, power and IR figures rest on the typical-only model of
 fakeregfile_64x64 and are estimates.
 
 Closed: the specification and interface, both Murphi models, the RTL of both
-levels (frozen at commit `6b9723a`; two changes since, each with its reason),
+levels (frozen at commit `6b9723a`; three changes since, each with its reason),
 both testbenches, the slice from RTL to GDS with a whole sign-off that
 passes, the slice's ECO, and the top's routing, timing, DRC and LVS. Open:
 the top's transitions on the bus repeater chains, which global routing bends
-around crowded M7 over column c0; its static drop; the reset check's reading
-of clock-gate enables and an [[inserted]] entry that matches no port; the
-top's hold-buffer share; the top ECO's sign-off and the end of `make
-signoff` (run 129 had not finished when these figures were written); and
-the listed mutant survivors and bench weaknesses. `signoff/pending` lists
-each open item with its figure and run.
+around crowded M7 over column c0; its static drop; an [[inserted]] entry
+that matches no port; the top's hold-buffer share; the top ECO's sign-off
+and the end of `make signoff` (run 129 had not finished when these figures
+were written); and the listed mutant survivors and bench weaknesses.
+`signoff/pending` lists each open item with its figure and run.
 
 The locked cell counts of the sign-off limits (52,000 for the slice, 28,000
 for the top) are twice the customer's first estimates. Both levels synthesize
