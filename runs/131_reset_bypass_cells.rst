@@ -56,6 +56,6 @@ Checks run on this change, at two threads: `make gds-top` from the new
 netlist, `signoff run signoff/hibbing_amo.toml --only crossings` on its final
 DEF (pass), `--only design,bench` (14 of 14 items each), `make equiv-top`
 (equivalent in functional mode; a copy whose bypass takes core_rst_n in place
-of the synchronizer's output fails it) and `make xcheck` (pass). The slice is
-unchanged. Timing, electrical, DRC and LVS of the new top layout were not
-run.
+of the synchronizer's output fails it), `make xcheck` (pass) and `--only
+structure,gatesim` (7 of 7 and 20 of 20 items). The slice is unchanged.
+Timing, electrical, DRC and LVS of the new top layout were not run.
