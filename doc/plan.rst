@@ -555,27 +555,34 @@ margin alone overflowed, by 25,000 tracks at 24 um and 254 at 36 um
 Slice grid
 ~~~~~~~~~~
 
-Each column's memory pins lie below it, one span per slice in queue order,
-and the slices of a column are numbered from south to north. The north
-slice's bus runs furthest, so it takes the east span, beside the channel
-east of its column, where its repeaters stand. Every slice is unmirrored,
-so that its fabric pins face west, its memory pins south and its other pins
-east, into the hub, a channel, the notch gap or the east margin.
+Each column's memory pins lie below it, one span per slice in queue order
+(mem0 at the west end to mem7 at the east end). The slice of row r0 takes
+the middle span of its column, and the east span in column c2, because its
+own south pins crowd the east end of its edge (up to 14 pins per um between
+60 and 117 um) and its bus runs straight down into the south margin. The
+buses that cross it then shift outwards to the outer spans. Every slice is
+unmirrored, so that its fabric pins face west, its memory pins south and its
+other pins east, into the hub, a channel, the notch gap or the east margin.
 
 .. table:: Slice placement (origin of the R0 outline)
 
    ========= ====== ===== ========= =========
    instance  column row   x (um)    y (um)
    ========= ====== ===== ========= =========
-   u_slice0  c0     r0    100.224   36.720
-   u_slice1  c0     r1    100.224   183.600
+   u_slice1  c0     r0    100.224   36.720
+   u_slice0  c0     r1    100.224   183.600
    u_slice2  c0     r2    100.224   330.480
-   u_slice3  c1     r0    228.960   36.720
-   u_slice4  c1     r1    228.960   183.600
+   u_slice4  c1     r0    228.960   36.720
+   u_slice3  c1     r1    228.960   183.600
    u_slice5  c1     r2    228.960   330.480
-   u_slice6  c2     r0    357.696   36.720
-   u_slice7  c2     r1    357.696   183.600
+   u_slice7  c2     r0    357.696   36.720
+   u_slice6  c2     r1    357.696   183.600
    ========= ====== ===== ========= =========
+
+The wiring into queue order is counted across vertical cuts through the
+south margin under column c0, from the slice pins and the crossing buses'
+tracks to the port spans. With the slices numbered from south to north the
+worst cut carried 949 wires. With the middle span on row r0 it carries 572.
 
 Rows are cut 1.08 um around every slice, so no cell stands in front of a
 slice pin.
@@ -652,14 +659,40 @@ over the full 100 um.
 Repair puts a buffer that it wants over a slice at the nearest free rows,
 which drew the crossing buses into the hub's edge and the column channels
 (run 126). So every memory net of rows r1 and r2 and every fabric net of
-columns c1 and c2 gets a fixed chain of BUFx8 repeaters on its straight
-path after global placement: one beside the slice pin, one in each channel
+columns c1 and c2 gets a fixed chain of BUFx8 repeaters after global
+placement: one in the channel next to the slice pin, one in each channel
 that it crosses, and one in the south band (8 um up to 6 um below row r0)
-or at the hub's east edge. The fabric pins fill the middle 64 um of a
-slice's west edge, where M6 has about 1,000 tracks for the 1,170 wires of
-two slices, so past the channel west of column c1 each fabric bus is spread
-over the full slice height. Global routing of run 128 leaves 254 tracks
-over before repair and 90 after, in the south margin.
+or at the hub's east edge.
+
+Each chain runs on a planned track. A bus takes evenly spaced tracks over
+the width (memory) or height (fabric) of the slices that it crosses, in the
+order of its pins, and every repeater of the chain stands on the track, so
+that each crossing runs straight from channel to channel and the jog from
+the pin to the track stays on the short net in the channel next to the
+slice. Where two buses cross one slice they interleave: the memory buses of
+rows r1 and r2 over the slice of row r0, and the fabric buses of columns c1
+and c2 over column c0. The memory bus with the east span also takes its
+160 eastmost bits down the column channel east of its column, as the plan
+of the channels intends, so that M7 over the slice of row r0 carries 1,098
+of the column's wires, about 66% of its free tracks.
+
+.. table:: Crossing demand over one slice
+
+   ======================= ======= ====== =========================
+   crossing                wires   layer  share of the free tracks
+   ======================= ======= ====== =========================
+   memory, row r0, c0/c1   1,098   M7     about 66%
+   memory, row r1, c0/c1   629     M7     about 38%
+   memory, row r0, c2      629     M7     about 38%
+   fabric, column c0       1,160   M6     about 61%
+   fabric, column c1       580     M6     about 30%
+   ======================= ======= ====== =========================
+
+A straight crossing of up to 150 um stays under the 120 ps transition limit
+at SS with a BUFx8 driver (run 132), and a crossing that global routing
+bends around a crowded stretch is what misses it. Global routing of run
+132 ends with no overflow. Which crossing lengths a sized-up driver can
+carry at the second stepping's 80 ps is given in run 132.
 
 Timing budgets
 ~~~~~~~~~~~~~~

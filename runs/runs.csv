@@ -43,3 +43,4 @@ run,date,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,no
 130,2026-12-23,hibbing_amo,ffe7c13-dirty,final,24.9,0.0,7.9,,0,,14000.1,trial: HB delay cells for the tree stage's hold repair and no hold margin at global route; hold buffers 4.13%; not adopted
 129,2026-12-23,hibbing_amo,ffe7c13,sign-off,21.4,0.0,7.6,254,0,103077,14294.8,make signoff from a clean clone; top sign-off fails on 5063 slew pins and static drop; routing drc lvs slack clocks power structure pass their items; top ECO sign-off not ended when recorded
 131,2026-12-24,hibbing_amo,ef84785,crossings,,,,,,41670,,reset bypass as kept AO22 and inverter; crossings pass on the routed top; core_rst_n reaches only its synchronizer; layout timing not reported
+132,2026-12-24,hibbing_amo,b43c8dd,grt,20.3,0.0,22.4,0,,,,bus crossings on planned tracks; row r0 slices on the middle port span; 27.6% of long chain segments over 1.1x; 2038 estimated transition misses (5509 before)
