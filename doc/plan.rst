@@ -739,17 +739,21 @@ Scan chains
    ========== ========= ================================================
    chain      clock     contents
    ========== ========= ================================================
-   0 to 7     core_clk  about 1,200 hub flops, then the four chains of
-                        slice k in series
+   0 to 7     core_clk  the four chains of slice k in series, then
+                        about 1,900 hub flops
    8          reg_clk   the register block and the register side of the
                         crossings, 126 flops
    ========== ========= ================================================
 
-The hub's core_clk flops are cut into eight bands from north to south, and
-each band goes to a slice of the row beside it (chains 2 and 5 north, 1, 4
-and 7 in the middle, 0, 3 and 6 south). Inside a band the chain always takes
-the nearest flop next, starting at its scan_in pin, and it ends with the
-slice's two reset stages, the last of which stands beside the slice. A flop
-whose output feeds one flop alone, such as a synchronizer's first stage,
-stays right before that flop in its chain, so no chain taps a synchronizer's
-first stage.
+Chain k enters slice k straight from scan_in[k], as the RTL connects it, and
+the hub's segment is stitched between the slice's last scan_out and the port
+scan_out[k]. The layout therefore rewires only the scan_out ports, and the
+slice's scan inputs match the RTL in the equivalence checks. The hub's
+core_clk flops are cut into eight bands from north to south, and each band
+goes to a slice of the row beside it (chains 2 and 5 north, 1, 4 and 7 in the
+middle, 0, 3 and 6 south). The segment starts with the slice's two reset
+stages, which stand beside the slice's pins, and then runs through its band
+in the reverse of a nearest-neighbour walk from the scan_out[k] pin, so it
+ends next to that pin. A flop whose output feeds one flop alone, such as a
+synchronizer's first stage, stays right before that flop in its chain, so no
+chain ends on or taps a synchronizer's first stage.
