@@ -1,0 +1,2 @@
+export SLICE_UTILIZATION = 53
+export MAX_ROUTING_LAYER = M5
