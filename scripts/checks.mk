@@ -13,6 +13,8 @@ check-scripts: xcheck xcheck-bad check-floorplan-cases check-eco-limits
 	! python3 scripts/vt_share.py tests/cases/vt_share_over.def
 	! python3 scripts/hold_share.py tests/cases/hold_share_over.def \
 		$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef --limit 8
+	! python3 scripts/hold_classes.py tests/cases/hold_classes_open.def \
+		$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef
 	! python3 scripts/scan_shift.py tests/cases/scan_shift_stopped_clock.v --top scan_case \
 		--work $(BUILD)/checks/scan_case --simulator "$(SIM_RUN)"
 	@echo "check-scripts: every bad input failed as it should"

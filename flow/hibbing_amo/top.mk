@@ -69,7 +69,7 @@ TOP_STAGE_REPORT = mkdir -p $(TOP_REPORTS) && for mode in func shift; do \
 	grep -E '^(corner|clock|placement)' $(TOP_REPORTS)/$(2)_$$mode.rpt; done
 TOP_CELL_LEFS = $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 TOP_HOLD_LIMIT = 4
-TOP_SHARES = python3 scripts/vt_share.py $(1) && \
+TOP_SHARES = python3 scripts/vt_share.py $(1) && python3 scripts/hold_classes.py $(1) $(TOP_CELL_LEFS) && \
 	python3 scripts/hold_share.py $(1) $(TOP_CELL_LEFS) --limit $(TOP_HOLD_LIMIT)
 TOP_SLICE_ARRIVALS := $(TOP_BUILD)/slice_arrivals.tsv
 TOP_SKEW = python3 scripts/skew.py --top $(TOP_REPORTS)/$(1)_arrivals.tsv --slice $(TOP_SLICE_ARRIVALS) --limit 100
