@@ -15,6 +15,8 @@ check-scripts: xcheck xcheck-bad check-floorplan-cases check-eco-limits
 		$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef --limit 8
 	! python3 scripts/hold_classes.py tests/cases/hold_classes_open.def \
 		$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef
+	! python3 scripts/timing_compare.py tests/cases/timing_compare/no_hold.tsv tests/cases/timing_compare/no_hold.tsv
+	! python3 scripts/rc_fit.py tests/cases/rc_fit/short.spef tests/cases/rc_fit/wires.txt
 	! python3 scripts/scan_shift.py tests/cases/scan_shift_stopped_clock.v --top scan_case \
 		--work $(BUILD)/checks/scan_case --simulator "$(SIM_RUN)"
 	@echo "check-scripts: every bad input failed as it should"

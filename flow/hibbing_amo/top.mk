@@ -21,7 +21,7 @@ TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	-o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 
 .PHONY: synth-top floorplan-top place-top cts-top grt-top route-top final-top gds-top image-top routed-image-top
-.PHONY: check-floorplan-top check-floorplan-cases skew-top flat-timing-top check-top-script-cases
+.PHONY: check-floorplan-top check-floorplan-cases skew-top flat-timing-top check-top-script-cases rc-top
 
 # synthesis
 $(TOP_SYNTH)/sources.f: rtl/top.f
@@ -51,7 +51,8 @@ $(TOP_RESULTS)/2_floorplan.odb: $(TOP_NETLIST) $(TOP_FLOORPLAN_SCRIPTS) \
 floorplan-top: $(TOP_RESULTS)/2_floorplan.odb
 
 # placement, with a first setup repair
-TOP_PLACE_SCRIPTS := $(addprefix flow/hibbing_amo/,sections.tcl place_post.tcl scan_stitch.tcl bus_repeaters.tcl buffer_chains.tcl) tools/top_place_repair.tcl
+TOP_PLACE_SCRIPTS := $(addprefix flow/hibbing_amo/,rc.tcl sections.tcl place_post.tcl scan_stitch.tcl bus_repeaters.tcl buffer_chains.tcl) \
+	tools/top_place_repair.tcl
 $(TOP_RESULTS)/3_6_place_repair_timing.odb: $(TOP_RESULTS)/2_floorplan.odb $(TOP_PLACE_SCRIPTS)
 	$(TOP_FLOW) clean_place
 	$(TOP_FLOW) place do-3_6_place_repair_timing
@@ -141,6 +142,22 @@ $(TOP_SLICE_ARRIVALS): $(BUILD)/amo_slice/results/asap7/amo_slice/base/6_final.o
 TOP_SKEW_STAGE ?= cts
 skew-top: $(TOP_SLICE_ARRIVALS)
 	$(call TOP_SKEW,$(TOP_SKEW_STAGE))
+
+# global-route estimate against extraction on the final database: wire values
+# per layer, and clock arrivals and slacks at SS and FF
+TOP_RC := $(TOP_BUILD)/rc
+TOP_RC_TABLE = LAYOUT_CORNER=$(1) LAYOUT_DB=$(TOP_RESULTS)/6_final.odb LAYOUT_PARASITICS=$(2) \
+	LAYOUT_SDC=constraints/hibbing_amo_func.sdc SLICE_VIEWS=$(TOP_SLICE_VIEWS) LAYOUT_TABLE=$(TOP_RC)/$(3)_$(1).tsv \
+	$(LAYOUT_CMD) flow/hibbing_amo/timing_table.tcl > $(TOP_RC)/$(3)_$(1).log 2>&1 || { tail -5 $(TOP_RC)/$(3)_$(1).log; exit 1; }
+rc-top: $(TOP_RESULTS)/6_final.odb
+	mkdir -p $(TOP_RC)
+	LAYOUT_WIRES=$(TOP_RC)/wires.txt $(call TOP_RC_TABLE,fast,grt,estimate)
+	$(call TOP_RC_TABLE,slow,grt,estimate)
+	$(call TOP_RC_TABLE,fast,$(TOP_RESULTS)/6_final.spef,extracted)
+	$(call TOP_RC_TABLE,slow,$(TOP_RESULTS)/6_final.spef,extracted)
+	python3 scripts/rc_fit.py $(TOP_RESULTS)/6_final.spef $(TOP_RC)/wires.txt
+	for corner in slow fast; do echo "$$corner:"; \
+		python3 scripts/timing_compare.py $(TOP_RC)/estimate_$$corner.tsv $(TOP_RC)/extracted_$$corner.tsv || exit 1; done
 
 # picture and floorplan check
 # The layout is drawn at 0.15 um a pixel, so that single cells show, and then
