@@ -21,7 +21,7 @@ TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	-o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 
 .PHONY: synth-top floorplan-top place-top cts-top grt-top route-top final-top gds-top image-top routed-image-top
-.PHONY: check-floorplan-top check-floorplan-cases skew-top flat-timing-top check-top-script-cases
+.PHONY: check-floorplan-top check-floorplan-cases skew-top flat-timing-top check-top-script-cases rc-top
 
 # synthesis
 $(TOP_SYNTH)/sources.f: rtl/top.f
@@ -57,7 +57,8 @@ $(TOP_RESULTS)/2_floorplan.odb: $(TOP_NETLIST) $(TOP_FLOORPLAN_SCRIPTS) \
 floorplan-top: $(TOP_RESULTS)/2_floorplan.odb
 
 # placement, with a first setup repair
-TOP_PLACE_SCRIPTS := $(addprefix flow/hibbing_amo/,sections.tcl place_post.tcl scan_stitch.tcl bus_repeaters.tcl buffer_chains.tcl) tools/top_place_repair.tcl
+TOP_PLACE_SCRIPTS := $(addprefix flow/hibbing_amo/,rc.tcl sections.tcl place_post.tcl scan_stitch.tcl bus_repeaters.tcl buffer_chains.tcl) \
+	tools/top_place_repair.tcl
 $(TOP_RESULTS)/3_6_place_repair_timing.odb: $(TOP_RESULTS)/2_floorplan.odb $(TOP_PLACE_SCRIPTS)
 	$(TOP_FLOW) clean_place
 	$(TOP_FLOW) place do-3_6_place_repair_timing
@@ -75,7 +76,7 @@ TOP_STAGE_REPORT = mkdir -p $(TOP_REPORTS) && for mode in func shift; do \
 	grep -E '^(corner|clock|placement|transition)' $(TOP_REPORTS)/$(2)_$$mode.rpt; done
 TOP_CELL_LEFS = $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 TOP_HOLD_LIMIT = 4
-TOP_SHARES = python3 scripts/vt_share.py $(1) && \
+TOP_SHARES = python3 scripts/vt_share.py $(1) && python3 scripts/hold_classes.py $(1) $(TOP_CELL_LEFS) && \
 	python3 scripts/hold_share.py $(1) $(TOP_CELL_LEFS) --limit $(TOP_HOLD_LIMIT)
 TOP_SLICE_ARRIVALS := $(TOP_BUILD)/slice_arrivals.tsv
 TOP_SKEW = python3 scripts/skew.py --top $(TOP_REPORTS)/$(1)_arrivals.tsv --slice $(TOP_SLICE_ARRIVALS) --limit 100
@@ -101,9 +102,14 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_CTS_S
 cts-top: $(TOP_RESULTS)/4_cts.odb
 
 # global route, which stops on overflow
+# Hold repair here aims just under zero, so that it pads only the ends that
+# miss. With a margin of zero or more it also pads ends that already meet
+# hold, about 3,800 buffers for some 150 ends under 5 ps. The tree stage
+# keeps its margin of 5 ps.
+TOP_GRT_HOLD_MARGIN = -0.1
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb flow/hibbing_amo/fastroute.tcl
 	$(TOP_FLOW) clean_route
-	$(TOP_FLOW) do-5_1_grt
+	$(TOP_FLOW) HOLD_SLACK_MARGIN=$(TOP_GRT_HOLD_MARGIN) do-5_1_grt
 	LAYOUT_DB=$@ LAYOUT_DEF=$(TOP_RESULTS)/5_1_grt.def $(LAYOUT_CMD) flow/hibbing_amo/write_def.tcl
 	$(call TOP_STAGE_REPORT,$@,grt,)
 	$(call TOP_BUS_REPORT,$@,grt)
@@ -148,6 +154,22 @@ $(TOP_SLICE_ARRIVALS): $(BUILD)/amo_slice/results/asap7/amo_slice/base/6_final.o
 TOP_SKEW_STAGE ?= cts
 skew-top: $(TOP_SLICE_ARRIVALS)
 	$(call TOP_SKEW,$(TOP_SKEW_STAGE))
+
+# global-route estimate against extraction on the final database: wire values
+# per layer, and clock arrivals and slacks at SS and FF
+TOP_RC := $(TOP_BUILD)/rc
+TOP_RC_TABLE = LAYOUT_CORNER=$(1) LAYOUT_DB=$(TOP_RESULTS)/6_final.odb LAYOUT_PARASITICS=$(2) \
+	LAYOUT_SDC=constraints/hibbing_amo_func.sdc SLICE_VIEWS=$(TOP_SLICE_VIEWS) LAYOUT_TABLE=$(TOP_RC)/$(3)_$(1).tsv \
+	$(LAYOUT_CMD) flow/hibbing_amo/timing_table.tcl > $(TOP_RC)/$(3)_$(1).log 2>&1 || { tail -5 $(TOP_RC)/$(3)_$(1).log; exit 1; }
+rc-top: $(TOP_RESULTS)/6_final.odb
+	mkdir -p $(TOP_RC)
+	LAYOUT_WIRES=$(TOP_RC)/wires.txt $(call TOP_RC_TABLE,fast,grt,estimate)
+	$(call TOP_RC_TABLE,slow,grt,estimate)
+	$(call TOP_RC_TABLE,fast,$(TOP_RESULTS)/6_final.spef,extracted)
+	$(call TOP_RC_TABLE,slow,$(TOP_RESULTS)/6_final.spef,extracted)
+	python3 scripts/rc_fit.py $(TOP_RESULTS)/6_final.spef $(TOP_RC)/wires.txt
+	for corner in slow fast; do echo "$$corner:"; \
+		python3 scripts/timing_compare.py $(TOP_RC)/estimate_$$corner.tsv $(TOP_RC)/extracted_$$corner.tsv || exit 1; done
 
 # picture and floorplan check
 # The layout is drawn at 0.15 um a pixel, so that single cells show, and then
