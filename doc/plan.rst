@@ -626,18 +626,19 @@ Pins
    west   fab0\_                                 581    M4 and M6  beside row r0
    west   fab1\_                                 581    M4 and M6  beside row r1
    west   core_clk, core_rst_n                   2      M6         in the r0 to r1 channel
-   north  scan_in, scan_en, test_mode,           12     M5         above the hub
-          scan_out[8]
+   north  scan_out, scan_en, test_mode,          12     M5         above the hub
+          scan_in[8]
    north  csr\_, reg_clk, reg_rst_n              78     M5         from 60 um to 163 um
-   north  scan_out[0] to scan_out[2]             3      M5         above the east side of c0
-   north  scan_out[3] to scan_out[7]             5      M5         at the notch corner
+   north  scan_in[0] to scan_in[2]               3      M5         above the east side of c0
+   north  scan_in[3] to scan_in[7]               5      M5         at the notch corner
    ====== ====================================== ====== ========== =============================
 
 Inside a memory port the pins follow the slice's own south pins from west to
 east. The densest stretch is column c0, 1,887 pins over 122.9 um or 15.4 pins
 per um, against 18.2 pins per um that M5 and M7 give with every pin two
-tracks from the next on its layer. A scan_out sits above its slice's column
-because the path from the slice's last scan flop has only the port budget.
+tracks from the next on its layer. A scan_in sits above its slice's column,
+because each chain enters its slice first and the path to the slice's first
+scan flop has only the port budget.
 
 Routing demand
 ~~~~~~~~~~~~~~
