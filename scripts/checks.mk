@@ -9,7 +9,7 @@ check-eco-limits:
 		python3 scripts/eco_limits.py signoff/$$level.limits.toml signoff/$${level}_eco.limits.toml --check || exit 1; done
 	! python3 scripts/eco_limits.py signoff/amo_slice.limits.toml tests/cases/eco_limits/amo_slice_eco_edited.limits.toml --check
 
-check-scripts: xcheck xcheck-bad check-floorplan-cases check-eco-limits
+check-scripts: xcheck xcheck-bad check-floorplan-cases check-eco-limits check-views-cases
 	! python3 scripts/vt_share.py tests/cases/vt_share_over.def
 	! python3 scripts/hold_share.py tests/cases/hold_share_over.def \
 		$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef --limit 8

@@ -108,3 +108,4 @@ counted as failed. A clean run takes about 25 minutes on 4 threads.
 | `make eco-slice`, `make eco-top` | the second stepping's ECO of each level, with `gds-eco-*` |
 | `make scan-shift-top` | the scan shift simulation through all nine chains of the top |
 | `make signoff` | every level and ECO to GDS, the whole sign-off of each, and the own checks, with time and memory |
+| `make handoff` | the views of both steppings of both levels in `build/handoff/` (GDS, LEF, Liberty and SPEF at each corner, netlist, SDC of each mode), each checked against its layout |
