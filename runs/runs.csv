@@ -42,3 +42,5 @@ run,date,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,no
 128,2026-12-23,hibbing_amo,ffe7c13,final,23.6,0.0,7.9,254,0,103077,14294.8,bus repeaters and soft blockages over the channels; 36 um south margin; 90 tracks over after repair; hold buffers 5.50%; 4619 pins over the transition limit
 130,2026-12-23,hibbing_amo,ffe7c13-dirty,final,24.9,0.0,7.9,,0,,14000.1,trial: HB delay cells for the tree stage's hold repair and no hold margin at global route; hold buffers 4.13%; not adopted
 129,2026-12-23,hibbing_amo,ffe7c13,sign-off,21.4,0.0,7.6,254,0,103077,14294.8,make signoff from a clean clone; top sign-off fails on 5063 slew pins and static drop; routing drc lvs slack clocks power structure pass their items; top ECO sign-off not ended when recorded
+131,2026-12-24,amo_slice,61718ec,eco final,30.4,0.0,9.0,,0,44839,7318.6,second stepping ECO; 760 cells added and 367 resized; 4 pins over 80 ps; hold buffers 3.33%; hand-off views pass the view check; slow model within -7.6 to +28.7 ps of sign-off at the ports
+131,2026-12-24,hibbing_amo,61718ec,eco final,-0.4,-0.4,6.9,,0,106146,14539.9,second stepping ECO; 3069 cells added; 1024 resized; 426 moved (0.41%); 8099 pins over 80 ps; hold buffers 6.65%; hand-off views pass the view check; slow model up to 102.7 ps optimistic at memory and register outputs

@@ -86,3 +86,16 @@ check-views-cases:
 		--signoff-timing $(VIEW_CASES)/missing
 	! $(VIEW_CHECK) --lef $(VIEW_CASES)/missing.lef --lib $(VIEW_CASES)/view_case.lib
 	@echo "check-views-cases: the good views pass and every bad input failed"
+
+# the top's slow model against the port slack of a sign-off run of the same
+# stepping, for example signoff run signoff/hibbing_amo.toml --only slack --out build/so_slack
+.PHONY: check-views-timing
+VIEWS_REVISION ?= base
+VIEWS_SIGNOFF ?= $(BUILD)/so_slack
+check-views-timing: $(HANDOFF)/$(VIEWS_REVISION)/hibbing_amo/check_views.txt
+	python3 scripts/check_views.py --name hibbing_amo \
+		--def $(if $(filter eco,$(VIEWS_REVISION)),$(ECO_TOP_RESULTS),$(TOP_RESULTS))/6_final.def \
+		--lef $(HANDOFF)/$(VIEWS_REVISION)/hibbing_amo/hibbing_amo.lef \
+		--netlist $(HANDOFF)/$(VIEWS_REVISION)/hibbing_amo/hibbing_amo.v \
+		--lib $(HANDOFF)/$(VIEWS_REVISION)/hibbing_amo/hibbing_amo_slow.lib \
+		--signoff-timing $(VIEWS_SIGNOFF)/timing/func/SS
