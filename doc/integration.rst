@@ -51,9 +51,9 @@ identical, as sign-off's are.
 The SDC files set port delays against the mean clock arrival at the
 registers, through the procedure ``at_mean_arrival`` of the sign-off
 installation (``/opt/signoff/sdc.tcl``), which the SDC sources. An
-integration flow without it must set the same delays relative to
-``core_clk`` or ``reg_clk`` and add the block's mean register latency, which
-the Liberty models' clock arcs contain.
+integration flow without it must set the same delays on ``core_clk`` or
+``reg_clk`` and add the block's mean register latency, which at SS in the
+first stepping is 543 ps for core_clk and 123 ps for reg_clk (run 131).
 
 View check
 ~~~~~~~~~~
@@ -123,10 +123,9 @@ Supply
 The block has one supply, VDD at 0.7 V nominal, and its ground, VSS. Both
 are pins on the M9 straps of the top's grid, which run north over the whole
 L in pairs of a VDD and a VSS strap, each 1.6 um wide and 1.6 um apart, one
-pair every 21.6 um. The
-grid reaches the cell rows through M8, M7, M6 and M5 straps, and the slices
-through their own M5 straps. The chip's grid must connect to the M9 straps
-from above.
+pair every 21.6 um. The grid reaches the cell rows through M8, M7, M6 and M5
+straps, and the slices through their own M5 straps. The chip's grid must
+connect to the M9 straps from above.
 
 The sign-off configuration of the top names no feed points, so its static
 IR drop is taken with each net fed over all its M9 pins. Each slice counts
