@@ -38,7 +38,8 @@ Port timing against sign-off
 ``signoff run signoff/amo_slice.toml --only slack -j 1`` passed 36 of 36
 items (setup +38.0 ps, hold +8.4 ps, as in run 016) in 20 minutes.
 ``signoff run signoff/hibbing_amo.toml --only slack -j 2 --out build/so_slack``
-gave the top's figures. The view check then compared the setup slack that
+passed 36 of 36 items (setup +21.4 ps at SS, hold +7.6 ps at FF, as in
+run 129) in 72 minutes. The view check then compared the setup slack that
 each slow model implies at its ports with sign-off's at SS in the
 functional mode.
 
