@@ -108,7 +108,13 @@ run here.
 Not run
 -------
 
+``make THREADS=2 handoff`` on a clean clone of fb43ae3 built every level
+and ECO and wrote the same 48 files in 1 h 4 min, with a peak of 6.1 GB.
+Every folder passed its check, the ECOs changed the same cells, and the
+netlists, abstracts and models compared equal byte for byte with those
+above.
+
 No whole sign-off, no equivalence proof of either ECO and no scan shift or
-flat timing of the second stepping were run. ``make handoff`` was started
-from a clean clone of fb43ae3 as well; its outcome is in the commit that
-follows this record, or else it did not end in this session.
+flat timing of the second stepping were run. Hold at the ports was not
+compared with sign-off, and the second stepping's models were compared with
+no sign-off run.
