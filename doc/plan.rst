@@ -720,8 +720,19 @@ M6 straps where these pass over them.
    M9      north       1.600      21.6       mesh, the bump feed points
    ======= =========== ========== ========== ================================
 
-Vias above M6 have set cut pitches (0.078 um for V6 and V7, 0.114 um for V8),
-because the default arrays break the cut spacing.
+Vias above M6 have set cut pitches (0.34 by 0.08 um for V6, 0.078 um for V7,
+0.114 um for V8), because the default arrays break the cut spacing.
+
+The supply is assumed to enter through bumps spread evenly over the M9 mesh.
+The sign-off configuration names no feed points, so the static drop analysis
+feeds each net over the whole length of its M9 straps, which are the top's
+supply pins. The chip's bump pitch must keep the drop across the M9 mesh
+itself small beside the top's share.
+
+The south pins on M5 fill a 0.4 um band along the south edge, which keeps the
+M5 straps off the rail at the core's south edge. The row along that edge is
+removed, so the lowest rail lies 0.54 um above the core edge, where every
+strap reaches it.
 
 Hold buffers
 ~~~~~~~~~~~~
