@@ -42,3 +42,4 @@ run,date,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,no
 128,2026-12-23,hibbing_amo,ffe7c13,final,23.6,0.0,7.9,254,0,103077,14294.8,bus repeaters and soft blockages over the channels; 36 um south margin; 90 tracks over after repair; hold buffers 5.50%; 4619 pins over the transition limit
 130,2026-12-23,hibbing_amo,ffe7c13-dirty,final,24.9,0.0,7.9,,0,,14000.1,trial: HB delay cells for the tree stage's hold repair and no hold margin at global route; hold buffers 4.13%; not adopted
 129,2026-12-23,hibbing_amo,ffe7c13,sign-off,21.4,0.0,7.6,254,0,103077,14294.8,make signoff from a clean clone; top sign-off fails on 5063 slew pins and static drop; routing drc lvs slack clocks power structure pass their items; top ECO sign-off not ended when recorded
+131,2026-12-24,hibbing_amo,93dedf4,route,,,,62,0,,,lowest south row removed so every rail has a via stack within 16.2 um (407.8 um before); static drop not measured; a trial with M8 at 5.4 um raised the overflow to 517 and was not adopted
