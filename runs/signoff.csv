@@ -2,15 +2,15 @@ name,figure,value
 amo_slice,bench_cycles,4601
 amo_slice,bench_slice_accepts_per_cycle,1
 amo_slice,bench_staged_latency_cycles,7
-amo_slice,cell_area_um2,7194.06
+amo_slice,cell_area_um2,7257.92
 amo_slice,core_area_um2,11821
 amo_slice,die_area_um2,15836.3
 amo_slice,excepted_endpoints,0
 amo_slice,exceptions,4
-amo_slice,hold_slack_ns,0.006193
+amo_slice,hold_slack_ns,0.008435
 amo_slice,period_ns,1.176
-amo_slice,power_mw,63.2645
-amo_slice,setup_slack_ns,0.040153
-amo_slice,synth_cells,33086
+amo_slice,power_mw,63.4238
+amo_slice,setup_slack_ns,0.038018
+amo_slice,synth_cells,32987
 amo_slice,timed_endpoints,44096
-amo_slice,wire_length_um,377635
+amo_slice,wire_length_um,383443
