@@ -52,8 +52,6 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 40 \
 	-buf_list {$(foreach size,4 6f 8 10 12f 16f 24,BUFx$(size)_ASAP7_75t_SL)}
 export HOLD_SLACK_MARGIN = 5
-# delay cells for the tree stage's hold repair alone
-export HOLD_DELAY_CELLS = HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R
 export TNS_END_PERCENT = 100
 export SKIP_REPORT_METRICS = 1
 

@@ -102,14 +102,9 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_CTS_S
 cts-top: $(TOP_RESULTS)/4_cts.odb
 
 # global route, which stops on overflow
-# Hold repair here aims just under zero, so that it pads only the ends that
-# miss. With a margin of zero or more it also pads ends that already meet
-# hold, about 3,800 buffers for some 150 ends under 5 ps. The tree stage
-# keeps its margin of 5 ps.
-TOP_GRT_HOLD_MARGIN = -0.1
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb flow/hibbing_amo/fastroute.tcl
 	$(TOP_FLOW) clean_route
-	$(TOP_FLOW) HOLD_SLACK_MARGIN=$(TOP_GRT_HOLD_MARGIN) do-5_1_grt
+	$(TOP_FLOW) do-5_1_grt
 	LAYOUT_DB=$@ LAYOUT_DEF=$(TOP_RESULTS)/5_1_grt.def $(LAYOUT_CMD) flow/hibbing_amo/write_def.tcl
 	$(call TOP_STAGE_REPORT,$@,grt,)
 	$(call TOP_BUS_REPORT,$@,grt)
