@@ -22,16 +22,6 @@ foreach row [$block getRows] {
   }
 }
 
-# The south pins on M5 keep the M5 straps off the lowest rail, which would
-# then be fed only from the hub's straps, 400 um west of the east corner. The
-# lowest row is removed, so that the lowest rail is one that the straps reach.
-set lowest [lindex [lsort -integer [lmap row [$block getRows] { [$row getBBox] yMin }]] 0]
-foreach row [$block getRows] {
-  if { [[$row getBBox] yMin] == $lowest } {
-    odb::dbRow_destroy $row
-  }
-}
-
 # Rows are cut 1.08 um around every slice so that cells keep off the slice
 # pins on M4 and M5.
 tapcell \
