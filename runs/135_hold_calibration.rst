@@ -34,6 +34,10 @@ extraction:
    setup at slice pins              -17.4                     -27.4
    ================================ ========================= ========================
 
+`make THREADS=2 rc-top` on the database of commit b47b944 gave the same
+picture: the clock at the registers +53.1 ps at FF and +68.8 at SS, hold at
+scan SI pins -0.2 ps (sd 2.5) at FF. It took 24 minutes.
+
 The late clock comes from the tree's nets. Over its 649 nets the estimate has
 18% more capacitance and resistance than extraction. Global routing lays the
 trunks on M4 and M5, where detailed routing takes them to M6 and M7 under the
@@ -49,7 +53,7 @@ average. The estimate's spread comes from the skew between branches. At the
 ends that repair acts on it is small, and it is slightly optimistic rather
 than pessimistic. The estimate therefore does not explain the extra buffers.
 
-The fitted layer values put into `rc.tcl` brought the clock offset from
+In place of the platform's, the fitted layer values brought the clock offset from
 +53 to +40 ps at FF and +70 to +56 at SS on the same database, the spread at
 register D pins from 9.0 to 7.3 ps and the setup bias from -10.1 to -4.5 ps,
 but they did not change the hold error at the ends under 15 ps (+1.4, sd
@@ -59,8 +63,9 @@ the signal nets on M4 to M7.
 Cause
 -----
 
-In the database of commit 61718ec the 5,230 padded endpoints have 20 to 40
-ps of extracted hold slack at FF, where the margin asks for 5, and both
+In the database of commit 61718ec, 3,883 of the 5,230 padded endpoints have
+20 to 40 ps of extracted hold slack at FF, where the margin asks for 5, and
+only 81 have less than 15. Both
 estimates agree with extraction there (placement -0.6 ps, sd 1.8; global
 route -2.8 ps, sd 5.9). The repair itself pads too far. Before global
 routing's hold repair, its worst hold at FF was -2.3 ps with 148 endpoints
@@ -131,8 +136,10 @@ Sign-off's own extraction and timing (`signoff run signoff/hibbing_amo.toml
 --only parasitics,slack -j 3 --out build/so_slack`) misses setup at SS on two
 memory return inputs into slice 5, so timing is not met on this database::
 
-  func SS: setup -8.8 ps (mem5_ret_data[24] to u_slice5), hold +17.2 ps
-  func FF: setup +274.0 ps, hold +4.7 ps
+  PASS  parasitics   3 of 3 items passed, 4339 s
+  FAIL  slack        35 of 36 items passed, 4341 s
+          fail setup/func/SS: -0.008806 ns (at least 0), mem5_ret_data[24] to u_slice5/ret_data[24]; 2 of 35182 endpoints miss, by 0.01491 ns in all
+  figures: period_ns=1.176 setup_slack_ns=-0.008806 hold_slack_ns=0.004681
 
 The path runs from the port through six slew buffers that global routing's
 repair put in, then the fixed repeater chain, and the last repeater drives
