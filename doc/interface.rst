@@ -200,7 +200,7 @@ csr_rdata is zero for a write and with csr_error.
    ============== ===== ===== ===========================================
 
 Chains 0 to 7 are clocked by core_clk and chain 8 by reg_clk. Chain k (k up
-to 7) runs through the four chains of slice k and then through hub registers.
+to 7) runs through hub registers and then through the four chains of slice k.
 In functional operation scan_en and test_mode are held at 0.
 
 Registers

@@ -626,19 +626,18 @@ Pins
    west   fab0\_                                 581    M4 and M6  beside row r0
    west   fab1\_                                 581    M4 and M6  beside row r1
    west   core_clk, core_rst_n                   2      M6         in the r0 to r1 channel
-   north  scan_out, scan_en, test_mode,          12     M5         above the hub
-          scan_in[8]
+   north  scan_in, scan_en, test_mode,           12     M5         above the hub
+          scan_out[8]
    north  csr\_, reg_clk, reg_rst_n              78     M5         from 60 um to 163 um
-   north  scan_in[0] to scan_in[2]               3      M5         above the east side of c0
-   north  scan_in[3] to scan_in[7]               5      M5         at the notch corner
+   north  scan_out[0] to scan_out[2]             3      M5         above the east side of c0
+   north  scan_out[3] to scan_out[7]             5      M5         at the notch corner
    ====== ====================================== ====== ========== =============================
 
 Inside a memory port the pins follow the slice's own south pins from west to
 east. The densest stretch is column c0, 1,887 pins over 122.9 um or 15.4 pins
 per um, against 18.2 pins per um that M5 and M7 give with every pin two
-tracks from the next on its layer. A scan_in sits above its slice's column,
-because each chain enters its slice first and the path to the slice's first
-scan flop has only the port budget.
+tracks from the next on its layer. A scan_out sits above its slice's column
+because the path from the slice's last scan flop has only the port budget.
 
 Routing demand
 ~~~~~~~~~~~~~~
@@ -787,21 +786,17 @@ Scan chains
    ========== ========= ================================================
    chain      clock     contents
    ========== ========= ================================================
-   0 to 7     core_clk  the four chains of slice k in series, then
-                        about 1,900 hub flops
+   0 to 7     core_clk  about 1,200 hub flops, then the four chains of
+                        slice k in series
    8          reg_clk   the register block and the register side of the
                         crossings, 126 flops
    ========== ========= ================================================
 
-Chain k enters slice k straight from scan_in[k], as the RTL connects it, and
-the hub's segment is stitched between the slice's last scan_out and the port
-scan_out[k]. The layout therefore rewires only the scan_out ports, and the
-slice's scan inputs match the RTL in the equivalence checks. The hub's
-core_clk flops are cut into eight bands from north to south, and each band
-goes to a slice of the row beside it (chains 2 and 5 north, 1, 4 and 7 in the
-middle, 0, 3 and 6 south). The segment starts with the slice's two reset
-stages, which stand beside the slice's pins, and then runs through its band
-in the reverse of a nearest-neighbour walk from the scan_out[k] pin, so it
-ends next to that pin. A flop whose output feeds one flop alone, such as a
-synchronizer's first stage, stays right before that flop in its chain, so no
-chain ends on or taps a synchronizer's first stage.
+The hub's core_clk flops are cut into eight bands from north to south, and
+each band goes to a slice of the row beside it (chains 2 and 5 north, 1, 4
+and 7 in the middle, 0, 3 and 6 south). Inside a band the chain always takes
+the nearest flop next, starting at its scan_in pin, and it ends with the
+slice's two reset stages, the last of which stands beside the slice. A flop
+whose output feeds one flop alone, such as a synchronizer's first stage,
+stays right before that flop in its chain, so no chain taps a synchronizer's
+first stage.

@@ -345,7 +345,7 @@ for chain in range(CHAINS):
     if start is None:
         fail("chains", f"scan_in[{chain}] drives nothing")
         continue
-    visited, net, slice_hops, ending, ahead = [], start, [], None, None
+    visited, net, slice_hops, ending = [], start, [], None
     while net is not None:
         sinks = scan_sinks(net)
         if len(sinks) != 1:
@@ -356,8 +356,6 @@ for chain in range(CHAINS):
             ending = pin
             break
         if components[owner][0] == "amo_slice":
-            if ahead is None:
-                ahead = len(visited)
             slice_hops.append(f"{owner}/{pin}")
             index = int(re.search(r"\[(\d+)\]", pin).group(1))
             net = net_of.get((owner, f"scan_out[{index}]"))
@@ -375,9 +373,6 @@ for chain in range(CHAINS):
         fail("chains", f"chain {chain} passes {slice_hops}, not {expected}")
     if chain < 8 and not visited:
         fail("chains", f"chain {chain} holds no hub flop")
-    # the rtl feeds each slice's scan_in[0] from its port, so hub flops follow the slice
-    if ahead:
-        fail("chain order", f"chain {chain} passes {ahead} hub flops before u_slice{chain}")
 missing = scan_flops - chained
 if missing:
     fail("chains", f"{len(missing)} scan flops are on no chain, such as {sorted(missing)[0]}")

@@ -29,9 +29,9 @@ report = "build/signoff/amo_slice/report.json"
 
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_out*"]
+ports = ["scan_out*", "u_slice*/scan_in*"]
 stage = "layout"
-reason = "scan flip-flops are swapped in and the hub's chains stitched after placement, behind each slice's last chain, so the layout rewires only the scan_out ports"
+reason = "scan flip-flops are swapped in and the hub's chains stitched after placement, in front of each slice's first chain"
 
 [[crossing]]
 scheme = "reset"

@@ -33,33 +33,6 @@ proc driver { net } {
   return "NULL"
 }
 
-# input pin of the buffer that drives a net, if any
-proc buffer_input { net } {
-  if { $net == "NULL" } {
-    return "NULL"
-  }
-  set source [driver $net]
-  if { $source == "NULL" || ![regexp {^BUF} [[[$source getInst] getMaster] getName]] } {
-    return "NULL"
-  }
-  foreach iterm [[$source getInst] getITerms] {
-    if { [$iterm isInputSignal] } {
-      return $iterm
-    }
-  }
-  return "NULL"
-}
-
-# net before the buffers that drive a net, and the first buffer's input pin
-proc behind_buffers { net } {
-  set first "NULL"
-  while { [set input [buffer_input $net]] != "NULL" } {
-    set first $input
-    set net [$input getNet]
-  }
-  return [list $net $first]
-}
-
 # Follows a flop's clock back through clock gates to the clock port.
 proc clock_port { inst } {
   set net [[$inst findITerm CLK] getNet]
@@ -159,7 +132,7 @@ proc units { flops } {
 }
 
 # Orders units by always taking the nearest one left, starting from a point,
-# so that no scan hop crosses the die. Each unit keeps its own flop order.
+# so that no scan hop crosses the die.
 proc nearest_order { units x y } {
   set ordered {}
   while { [llength $units] > 0 } {
@@ -175,18 +148,10 @@ proc nearest_order { units x y } {
       incr index
     }
     lassign [lindex $units $best] flops x y
-    lappend ordered $flops
+    lappend ordered {*}$flops
     set units [lreplace $units $best $best]
   }
   return $ordered
-}
-
-proc flatten { units } {
-  set flops {}
-  foreach unit $units {
-    lappend flops {*}$unit
-  }
-  return $flops
 }
 
 proc port_location { name } {
@@ -218,17 +183,15 @@ proc stitch { chain flops entry_net exit_iterm exit_bterm report } {
 set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
 
 # chains 0 to 7
-# Each chain enters slice k's four chains straight from scan_in[k], as in the
-# rtl, and the hub's segment follows the slice's last scan_out. The hub flops
-# are cut into eight bands from north to south, and each band goes to a slice
-# of the row beside it. The segment starts with the slice's reset stages,
-# which stand beside its pins, and then takes its band in the reverse of a
-# nearest-neighbour walk from the scan_out port, so that it ends near the port.
+# The hub flops are cut into eight bands from north to south, and each band
+# goes to a slice of the row beside it, so that a chain ends close to its row.
+# The reset stages beside each slice close that slice's chain, so that the
+# last hub flop of a chain sits next to the slice's scan_in[0].
 set core_units {}
 set reset_units {}
 foreach unit [units $core_flops] {
   if { [regexp {^slice_reset_stage\\?\[(\d)} [[lindex $unit 0 0] getName] -> k] } {
-    dict lappend reset_units $k [lindex $unit 0]
+    dict lappend reset_units $k {*}[lindex $unit 0]
   } else {
     lappend core_units $unit
   }
@@ -247,32 +210,32 @@ for { set band 0 } { $band < 8 } { incr band } {
   set chain [lindex $slice_order $band]
   set first [expr { $band * $total / 8 }]
   set last [expr { ($band + 1) * $total / 8 - 1 }]
-  set walk [nearest_order [lrange $core_units $first $last] {*}[port_location "scan_out\[$chain\]"]]
-  set flops {}
+  set flops [nearest_order [lrange $core_units $first $last] {*}[port_location "scan_in\[$chain\]"]]
   if { [dict exists $reset_units $chain] } {
-    set flops [flatten [dict get $reset_units $chain]]
+    lappend flops {*}[dict get $reset_units $chain]
   }
-  lappend flops {*}[flatten [lreverse $walk]]
-
-  # port and repair buffers may stand on both ends
-  set slice [$block findInst u_slice$chain]
-  set entry_net [lindex [behind_buffers [[$slice findITerm "scan_in\[0\]"] getNet]] 0]
-  if { $entry_net == "NULL" || "scan_in\[$chain\]" ni [lmap bterm [$entry_net getBTerms] { $bterm getName }] } {
-    utl::error FLW 32 "u_slice$chain/scan_in\[0\] is not on scan_in\[$chain\]"
+  set slice_pin [[$block findInst u_slice$chain] findITerm "scan_in\[0\]"]
+  set entry_net [$slice_pin getNet]
+  if { $entry_net == "NULL" } {
+    utl::error FLW 32 "u_slice$chain/scan_in\[0\] is not connected"
   }
-  set slice_net [[$slice findITerm "scan_out\[3\]"] getNet]
-  set exit_bterm [$block findBTerm "scan_out\[$chain\]"]
-  lassign [behind_buffers [$exit_bterm getNet]] exit_net exit_iterm
-  if { $slice_net == "NULL" || $exit_net == "NULL" || [$exit_net getName] ne [$slice_net getName] } {
-    utl::error FLW 33 "scan_out\[$chain\] is not on u_slice$chain/scan_out\[3\]"
-  }
-  stitch $chain $flops $slice_net $exit_iterm $exit_bterm $report
+  stitch $chain $flops $entry_net $slice_pin "NULL" $report
 }
 
 # chain 8, on reg_clk, to the port that the rtl ties low
 set exit_bterm [$block findBTerm "scan_out\[8\]"]
-lassign [behind_buffers [$exit_bterm getNet]] tied exit_iterm
-stitch 8 [flatten [nearest_order [units $reg_flops] {*}[port_location "scan_in\[8\]"]]] [port_net "scan_in\[8\]"] \
+set tied [$exit_bterm getNet]
+set exit_iterm "NULL"
+set tie_source [driver $tied]
+if { $tie_source != "NULL" && [regexp {^BUF} [[[$tie_source getInst] getMaster] getName]] } {
+  foreach iterm [[$tie_source getInst] getITerms] {
+    if { [$iterm isInputSignal] } {
+      set exit_iterm $iterm
+    }
+  }
+  set tied [$exit_iterm getNet]
+}
+stitch 8 [nearest_order [units $reg_flops] {*}[port_location "scan_in\[8\]"]] [port_net "scan_in\[8\]"] \
   $exit_iterm $exit_bterm $report
 if { $tied != "NULL" && [llength [$tied getBTerms]] == 0 } {
   foreach iterm [$tied getITerms] {

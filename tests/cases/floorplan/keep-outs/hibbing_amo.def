@@ -193,54 +193,54 @@ SPECIALNETS 1 ;
 END SPECIALNETS
 NETS 51 ;
     - scan_in[0] ( PIN scan_in[0] ) ( scan_buffer A ) + USE SIGNAL ;
-    - scan_buffered ( scan_buffer Y ) ( u_slice0 scan_in[0] ) + USE SIGNAL ;
-    - chain_0_hub ( u_slice0 scan_out[3] ) ( hub_flop_0 SI ) + USE SIGNAL ;
+    - scan_buffered ( scan_buffer Y ) ( hub_flop_0 SI ) + USE SIGNAL ;
+    - chain_0_hub ( hub_flop_0 QN ) ( u_slice0 scan_in[0] ) + USE SIGNAL ;
     - chain_0_0 ( u_slice0 scan_out[0] ) ( u_slice0 scan_in[1] ) + USE SIGNAL ;
     - chain_0_1 ( u_slice0 scan_out[1] ) ( u_slice0 scan_in[2] ) + USE SIGNAL ;
     - chain_0_2 ( u_slice0 scan_out[2] ) ( u_slice0 scan_in[3] ) + USE SIGNAL ;
-    - chain_0_out ( hub_flop_0 QN ) ( PIN scan_out[0] ) + USE SIGNAL ;
-    - scan_in[1] ( PIN scan_in[1] ) ( u_slice1 scan_in[0] ) + USE SIGNAL ;
-    - chain_1_hub ( u_slice1 scan_out[3] ) ( hub_flop_1 SI ) + USE SIGNAL ;
+    - chain_0_out ( u_slice0 scan_out[3] ) ( PIN scan_out[0] ) + USE SIGNAL ;
+    - scan_in[1] ( PIN scan_in[1] ) ( hub_flop_1 SI ) + USE SIGNAL ;
+    - chain_1_hub ( hub_flop_1 QN ) ( u_slice1 scan_in[0] ) + USE SIGNAL ;
     - chain_1_0 ( u_slice1 scan_out[0] ) ( u_slice1 scan_in[1] ) + USE SIGNAL ;
     - chain_1_1 ( u_slice1 scan_out[1] ) ( u_slice1 scan_in[2] ) + USE SIGNAL ;
     - chain_1_2 ( u_slice1 scan_out[2] ) ( u_slice1 scan_in[3] ) + USE SIGNAL ;
-    - chain_1_out ( hub_flop_1 QN ) ( PIN scan_out[1] ) + USE SIGNAL ;
-    - scan_in[2] ( PIN scan_in[2] ) ( u_slice2 scan_in[0] ) + USE SIGNAL ;
-    - chain_2_hub ( u_slice2 scan_out[3] ) ( hub_flop_2 SI ) + USE SIGNAL ;
+    - chain_1_out ( u_slice1 scan_out[3] ) ( PIN scan_out[1] ) + USE SIGNAL ;
+    - scan_in[2] ( PIN scan_in[2] ) ( hub_flop_2 SI ) + USE SIGNAL ;
+    - chain_2_hub ( hub_flop_2 QN ) ( u_slice2 scan_in[0] ) + USE SIGNAL ;
     - chain_2_0 ( u_slice2 scan_out[0] ) ( u_slice2 scan_in[1] ) + USE SIGNAL ;
     - chain_2_1 ( u_slice2 scan_out[1] ) ( u_slice2 scan_in[2] ) + USE SIGNAL ;
     - chain_2_2 ( u_slice2 scan_out[2] ) ( u_slice2 scan_in[3] ) + USE SIGNAL ;
-    - chain_2_out ( hub_flop_2 QN ) ( PIN scan_out[2] ) + USE SIGNAL ;
-    - scan_in[3] ( PIN scan_in[3] ) ( u_slice3 scan_in[0] ) + USE SIGNAL ;
-    - chain_3_hub ( u_slice3 scan_out[3] ) ( hub_flop_3 SI ) + USE SIGNAL ;
+    - chain_2_out ( u_slice2 scan_out[3] ) ( PIN scan_out[2] ) + USE SIGNAL ;
+    - scan_in[3] ( PIN scan_in[3] ) ( hub_flop_3 SI ) + USE SIGNAL ;
+    - chain_3_hub ( hub_flop_3 QN ) ( u_slice3 scan_in[0] ) + USE SIGNAL ;
     - chain_3_0 ( u_slice3 scan_out[0] ) ( u_slice3 scan_in[1] ) + USE SIGNAL ;
     - chain_3_1 ( u_slice3 scan_out[1] ) ( u_slice3 scan_in[2] ) + USE SIGNAL ;
     - chain_3_2 ( u_slice3 scan_out[2] ) ( u_slice3 scan_in[3] ) + USE SIGNAL ;
-    - chain_3_out ( hub_flop_3 QN ) ( PIN scan_out[3] ) + USE SIGNAL ;
-    - scan_in[4] ( PIN scan_in[4] ) ( u_slice4 scan_in[0] ) + USE SIGNAL ;
-    - chain_4_hub ( u_slice4 scan_out[3] ) ( hub_flop_4 SI ) + USE SIGNAL ;
+    - chain_3_out ( u_slice3 scan_out[3] ) ( PIN scan_out[3] ) + USE SIGNAL ;
+    - scan_in[4] ( PIN scan_in[4] ) ( hub_flop_4 SI ) + USE SIGNAL ;
+    - chain_4_hub ( hub_flop_4 QN ) ( u_slice4 scan_in[0] ) + USE SIGNAL ;
     - chain_4_0 ( u_slice4 scan_out[0] ) ( u_slice4 scan_in[1] ) + USE SIGNAL ;
     - chain_4_1 ( u_slice4 scan_out[1] ) ( u_slice4 scan_in[2] ) + USE SIGNAL ;
     - chain_4_2 ( u_slice4 scan_out[2] ) ( u_slice4 scan_in[3] ) + USE SIGNAL ;
-    - chain_4_out ( hub_flop_4 QN ) ( PIN scan_out[4] ) + USE SIGNAL ;
-    - scan_in[5] ( PIN scan_in[5] ) ( u_slice5 scan_in[0] ) + USE SIGNAL ;
-    - chain_5_hub ( u_slice5 scan_out[3] ) ( hub_flop_5 SI ) + USE SIGNAL ;
+    - chain_4_out ( u_slice4 scan_out[3] ) ( PIN scan_out[4] ) + USE SIGNAL ;
+    - scan_in[5] ( PIN scan_in[5] ) ( hub_flop_5 SI ) + USE SIGNAL ;
+    - chain_5_hub ( hub_flop_5 QN ) ( u_slice5 scan_in[0] ) + USE SIGNAL ;
     - chain_5_0 ( u_slice5 scan_out[0] ) ( u_slice5 scan_in[1] ) + USE SIGNAL ;
     - chain_5_1 ( u_slice5 scan_out[1] ) ( u_slice5 scan_in[2] ) + USE SIGNAL ;
     - chain_5_2 ( u_slice5 scan_out[2] ) ( u_slice5 scan_in[3] ) + USE SIGNAL ;
-    - chain_5_out ( hub_flop_5 QN ) ( PIN scan_out[5] ) + USE SIGNAL ;
-    - scan_in[6] ( PIN scan_in[6] ) ( u_slice6 scan_in[0] ) + USE SIGNAL ;
-    - chain_6_hub ( u_slice6 scan_out[3] ) ( hub_flop_6 SI ) + USE SIGNAL ;
+    - chain_5_out ( u_slice5 scan_out[3] ) ( PIN scan_out[5] ) + USE SIGNAL ;
+    - scan_in[6] ( PIN scan_in[6] ) ( hub_flop_6 SI ) + USE SIGNAL ;
+    - chain_6_hub ( hub_flop_6 QN ) ( u_slice6 scan_in[0] ) + USE SIGNAL ;
     - chain_6_0 ( u_slice6 scan_out[0] ) ( u_slice6 scan_in[1] ) + USE SIGNAL ;
     - chain_6_1 ( u_slice6 scan_out[1] ) ( u_slice6 scan_in[2] ) + USE SIGNAL ;
     - chain_6_2 ( u_slice6 scan_out[2] ) ( u_slice6 scan_in[3] ) + USE SIGNAL ;
-    - chain_6_out ( hub_flop_6 QN ) ( PIN scan_out[6] ) + USE SIGNAL ;
-    - scan_in[7] ( PIN scan_in[7] ) ( u_slice7 scan_in[0] ) + USE SIGNAL ;
-    - chain_7_hub ( u_slice7 scan_out[3] ) ( hub_flop_7 SI ) + USE SIGNAL ;
+    - chain_6_out ( u_slice6 scan_out[3] ) ( PIN scan_out[6] ) + USE SIGNAL ;
+    - scan_in[7] ( PIN scan_in[7] ) ( hub_flop_7 SI ) + USE SIGNAL ;
+    - chain_7_hub ( hub_flop_7 QN ) ( u_slice7 scan_in[0] ) + USE SIGNAL ;
     - chain_7_0 ( u_slice7 scan_out[0] ) ( u_slice7 scan_in[1] ) + USE SIGNAL ;
     - chain_7_1 ( u_slice7 scan_out[1] ) ( u_slice7 scan_in[2] ) + USE SIGNAL ;
     - chain_7_2 ( u_slice7 scan_out[2] ) ( u_slice7 scan_in[3] ) + USE SIGNAL ;
-    - chain_7_out ( hub_flop_7 QN ) ( PIN scan_out[7] ) + USE SIGNAL ;
+    - chain_7_out ( u_slice7 scan_out[3] ) ( PIN scan_out[7] ) + USE SIGNAL ;
     - scan_in[8] ( PIN scan_in[8] ) ( hub_flop_8 SI ) + USE SIGNAL ;
     - chain_8_out ( hub_flop_8 QN ) ( PIN scan_out[8] ) + USE SIGNAL ;
 END NETS

@@ -1,2 +1,0 @@
-export SLICE_UTILIZATION = 53
-export MAX_ROUTING_LAYER = M5

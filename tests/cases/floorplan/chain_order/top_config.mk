@@ -1,2 +1,0 @@
-export MIN_ROUTING_LAYER = M2
-export MAX_ROUTING_LAYER = M7
