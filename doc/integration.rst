@@ -215,8 +215,8 @@ Test
 
 The block has nine scan chains with one scan_in and one scan_out pin each.
 Chain k (k from 0 to 7) is clocked by core_clk. It runs from scan_in[k]
-through the four chains of slice k in series, then through a segment of the
-hub's core_clk registers, and ends at scan_out[k]. Chain 8 is clocked by
+through a segment of the hub's core_clk registers, then through the four
+chains of slice k in series, and ends at scan_out[k]. Chain 8 is clocked by
 reg_clk and holds the register block and the register side of the clock
 crossings. No chain mixes the clocks.
 
