@@ -56,12 +56,14 @@ order on the south edge is unchanged.
    row r0 on the middle span, interleave   0         -74.2    28.8%      2.47       1,936
    and 160 bits down the column channel    0         +20.3    27.6%      2.45       2,038
    (adopted)
+   and hub repeaters 18 um inside the hub  4         -24.6    not read   not read   2,615
    ======================================= ========= ======== ========== ========== ============
 
 Keeping the room of a BUFx16f beside every repeater, for the second
 stepping, spread the south band over most of the margin's rows, and its
 chains and the port buffers of the row r0 slices then overflowed. It was
-dropped. The misses that remain are chains that global routing still bends,
+dropped. Moving the hub's repeaters 18 um into the hub, away from the fabric pins of
+column c0, did not help. The misses that remain are chains that global routing still bends,
 mostly the fabric buses of columns c1 and c2 where they leave the hub's
 east edge beside the fabric pins of column c0 (up to 2.35 times their
 length), and the memory buses of row r1 over the slice of row r0.
