@@ -13,49 +13,58 @@ that places eight copies of one hardened slice, `amo_slice`.
 
 ## Status
 
-The design is not signed off. The slice passes its whole sign-off, and so
-does its second-stepping ECO but for the record of its figures. The top now
-routes clean: detailed routing leaves no violation, setup and hold are met
-at every corner, and sign-off finds no DRC marker, short or open. Its whole
-sign-off still fails on transitions along the bus repeater chains, on the
-static drop and on three configuration items. Slice figures come from
-commit `3884358` (run 016), top figures from commit `ffe7c13` (runs 128 and
-129). Each figure names the run record in `runs/` that made it.
+The design is not signed off. The slice passes its whole sign-off (run
+137). The top routes clean with the bus crossings on planned tracks: global
+routing leaves 37 tracks over before repair (254 in run 128), detailed
+routing leaves no violation, and the flow's own extraction reads setup and
+hold met at every corner (run 136). Its whole sign-off of this layout had
+not ended when these figures were written; run 129 (the layout before the
+bus tracks) failed on transitions, static drop, the reset check and the scan
+entry. The reset check now passes on a routed top (run 131). Slice figures
+come from commit `7dba5fe` (run 137), top figures from commit `109ae92`,
+whose layout this commit rebuilds unchanged (run 136), and from commit
+`ffe7c13` where run 129 is named. Each figure names the run record in
+`runs/` that made it.
 
 | target | specification | slice | top |
 |---|---|---|---|
-| whole sign-off | SIGNOFF PASS | **PASS**, 29 checks (run 016) | not passed: 17 checks pass, 7 pass all items but their old pending rows, 6 open (run 129) |
-| core_clk setup at SS, 5% OCV, 35 ps uncertainty | WNS >= 0 | +38.0 ps (run 016) | +21.4 ps (run 129) |
-| hold at SS and FF, 5 ps uncertainty | WNS >= 0 | +8.4 ps (run 016) | +7.6 ps at FF (run 129) |
-| global-route overflow | none | 6 edges of one track (run 012) | 254 tracks, 90 after repair (run 128) |
-| router DRC markers and sign-off DRC | none | 0 (run 016) | 0 and 0 of 258 rules (run 129) |
-| LVS | clean | clean (run 016) | clean (run 129) |
-| transition at SS | 120 ps | met (run 016) | 5,063 pins over, worst 447 ps (run 129) |
-| static IR drop | 1.0% slice, 2.0% top | 0.78% (run 016) | 12.3% VDD, 78.8% VSS, not traced (run 129) |
-| skew within core_clk across the hierarchy | 100 ps or less | inside the slice, passes sign-off (run 016) | 69.0 ps at SS (run 128) |
-| SLVT share of cells | 28% or less | 3.0% (run 016) | 0.6% (run 128) |
-| hold buffers, share of cell area | 4% budget of the specification | 2.61% (run 016) | 5.50% (run 128), best trial 4.13% (run 130) |
-| cells (synthesized) | about 26,000 a slice, 14,000 top | 32,987 (run 016) | 41,488 without the slices (run 120) |
+| whole sign-off | SIGNOFF PASS | **PASS**, 28 checks (run 137) | not ended for this layout; run 129 failed |
+| core_clk setup at SS, 5% OCV, 35 ps uncertainty | WNS >= 0 | +38.0 ps (run 137) | +19.6 ps, flow's extraction (run 136); +21.4 ps sign-off (run 129) |
+| hold at SS and FF, 5 ps uncertainty | WNS >= 0 | +8.4 ps (run 137) | +6.1 ps at FF, flow's extraction (run 136) |
+| global-route overflow | none | 6 edges of one track (run 012) | 37 tracks (run 136); 0 in the plan's trial (run 132) |
+| router DRC markers | none | 0 (run 137) | 0 (run 136) |
+| sign-off DRC and LVS | clean | clean (run 137) | clean in run 129; not yet read for run 136 |
+| transition at SS | 120 ps | met (run 137) | 1,585 pins over, flow's count (run 136); 5,063 in sign-off (run 129) |
+| static IR drop | 1.0% slice, 2.0% top | 0.78% (run 137) | 12.3% VDD, 78.8% VSS (run 129); VSS cause traced (run 134) |
+| skew within core_clk across the hierarchy | 100 ps or less | inside the slice, passes sign-off (run 137) | 69.0 ps at SS (run 128) |
+| SLVT share of cells | 28% or less | 3.0% (run 016) | 0.7% (run 136) |
+| hold buffers, share of cell area | 4% budget of the specification | 2.61% (run 016) | 6.75% (run 136); 2.58% at a setup miss (run 135) |
+| die area (bounding box) | 15,900 um2 slice, 274,300 um2 top | 15,836 um2 (run 137) | 274,263 um2 (505.872 x 542.160 um) |
+| cells (synthesized) | about 26,000 a slice, 14,000 top | 32,987 (run 137) | 41,670 without the slices (run 131) |
 | fabric_atomics_per_cycle | 2.0 or more | | 2.000 (top bench, workload run) |
-| slice_accepts_per_cycle | 1.0 or more | 1.000 (run 016) | |
-| staged_latency_cycles | 7 or less | 7 (run 016) | |
-| coverage, lines and branches | 90% | 100% and 100% (run 016) | passes in sign-off (run 129) |
-| mutants caught | 85%, control 70% | 96.7%, 90% (run 016) | passes in sign-off (run 129) |
-| gate-level simulation | passes | passes (run 016) | 20 of 20 (run 129) |
-| second stepping (hold uncertainty 10 ps, 80 ps transition) | setup and hold met, under 8% hold buffers, 3% moved | whole sign-off passes but record (run 129) | ECO routed, sign-off not ended (run 129) |
+| slice_accepts_per_cycle | 1.0 or more | 1.000 (run 137) | |
+| staged_latency_cycles | 7 or less | 7 (run 137) | |
+| coverage, lines and branches | 90% | 100% and 100% (run 137) | passes in sign-off (run 129) |
+| mutants caught | 85%, control 70% | 100%, 90% (run 137) | passes in sign-off (run 129) |
+| gate-level simulation | passes | 22 of 22 (run 137) | 20 of 20 (run 129) |
+| second stepping (hold uncertainty 10 ps, 80 ps transition) | setup and hold met, under 8% hold buffers, 3% moved | built on run 016's slice (run 133); not signed off with its own limits | built on run 128's top, setup -0.4 ps (run 133); not signed off |
 
 The macro's timing, power and IR figures rest on the typical-only model of
 fakeregfile_64x64 and are estimates.
 
 Closed: the specification and interface, both Murphi models, the RTL of both
-levels (frozen at commit `6b9723a`; three changes since, each with its reason),
-both testbenches, the slice from RTL to GDS with a whole sign-off that
-passes, the slice's ECO, and the top's routing, timing, DRC and LVS. Open:
-the top's transitions on the bus repeater chains, which global routing bends
-around crowded M7 over column c0; its static drop; an [[inserted]] entry
-that matches no port; the top's hold-buffer share; the top ECO's sign-off
-and the end of `make signoff` (run 129 had not finished when these figures
-were written); and the listed mutant survivors and bench weaknesses.
+levels (frozen at commit `6b9723a`; three changes since, each with its
+reason), both testbenches, the slice from RTL to GDS with a whole sign-off
+that passes, the top's routing with planned bus tracks, the reset check at
+the top, the hand-off views of both steppings (`make handoff`, run 133), and
+the second stepping's limits, which the sign-off command now judges from
+`signoff/*_eco.limits.toml` (generated from the locked limits by
+`scripts/eco_limits.py`). Open: the top's whole sign-off of this layout;
+the transitions on bus chains that global routing still bends; the static
+drop; the [[inserted]] entry that names slice pins, since the scan order
+that removes it cost the layout 300 tracks and 260 ps (run 136); the top's
+hold-buffer share; both ECOs on the new base and their sign-offs; the end
+of `make signoff`; and the listed mutant survivors and bench weaknesses.
 `signoff/pending` lists each open item with its figure and run.
 
 The locked cell counts of the sign-off limits (52,000 for the slice, 28,000
@@ -81,8 +90,9 @@ within them. The floorplan check in CI holds the hub to the specification's
 
 ## Building and testing
 
-The project needs the machine's EDA installation: the sign-off command
-`signoff`, OpenROAD-flow-scripts with the ASAP7 platform, Verilator, Yosys,
+The project's sign-off is the machine's sign-off command `signoff`, and only
+its SIGNOFF PASS counts as signed off. The project needs the machine's EDA
+installation: that command, OpenROAD-flow-scripts with the ASAP7 platform, Verilator, Yosys,
 KLayout, and the synthesis, layout, simulation and equivalence tools named in
 `tools/README.rst`. `make model` also needs Debian's `rumur`.
 
@@ -102,9 +112,11 @@ counted as failed. A clean run takes about 25 minutes on 4 threads.
 | `make place-slice`, `make final-slice`, `make gds-slice` | the slice to placement, to its final database, to GDS |
 | `make place-top` | the top to placement |
 | `make xcheck` | four-state simulation: no control output unknown after reset |
-| `signoff run signoff/amo_slice.toml` | whole sign-off of the slice (about 17 minutes on 8 cores) |
+| `signoff run signoff/amo_slice.toml` | whole sign-off of the slice (about 17 minutes on 8 free cores, 54 on 4 shared ones in run 137) |
 | `make gds-top`, `make final-top` | the top to GDS, and its shares and skew |
 | `make eco-slice`, `make eco-top` | the second stepping's ECO of each level, with `gds-eco-*` |
 | `make scan-shift-top` | the scan shift simulation through all nine chains of the top |
 | `make signoff` | every level and ECO to GDS, the whole sign-off of each, and the own checks, with time and memory |
+| `make equiv-top` | the synthesized top proved equal to its RTL, with the slices as black boxes |
+| `make rc-top` | the global-route estimate against extraction on the top's final database |
 | `make handoff` | the views of both steppings of both levels in `build/handoff/` (GDS, LEF, Liberty and SPEF at each corner, netlist, SDC of each mode), each checked against its layout |
