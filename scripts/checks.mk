@@ -11,6 +11,8 @@ check-eco-limits:
 
 check-scripts: xcheck xcheck-bad check-floorplan-cases check-eco-limits check-views-cases
 	! python3 scripts/vt_share.py tests/cases/vt_share_over.def
+	! python3 scripts/cell_breakdown.py tests/cases/cell_breakdown/no_cells.v
+	! python3 scripts/cell_breakdown.py tests/cases/cell_breakdown/cut_short.v
 	! python3 scripts/hold_share.py tests/cases/hold_share_over.def \
 		$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef --limit 8
 	! python3 scripts/hold_classes.py tests/cases/hold_classes_open.def \
