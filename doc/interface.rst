@@ -325,13 +325,53 @@ Throughput and latency
 Latency at the slice is counted from the cycle in which req_valid and
 req_ready are both high to the first cycle in which rsp_valid is high for
 that atomic, with rsp_ready held high. A sector is staged when its read data
-has returned, and merging while it holds a merge register. The 7-cycle bound
-holds when the spill register described in the specification's section on
-merge registers is free, and when the scheduler's bound on a waiting backlog
-has not just taken an issue cycle (see the specification's section on the
-scheduler). An atomic behind its own sector's backlog waits one
-cycle for each operation ahead of it. An atomic on a sector that is not staged
-waits for the memory read.
+has returned, and merging while it holds a merge register. The nominal 6
+cycles are the slice pipeline of the specification, and the bound of 7 leaves
+one cycle that the atomic may lose in the scheduler.
+
+The slice accepts one request per cycle while every request leaves its input
+register in the match cycle. A legal request does so when it hits a READING,
+STAGED or CLOSED entry that is not sealed, or misses while an entry is FREE,
+and an operand slot is free. An illegal request needs one free place in the
+response queue. Each cycle that a request waits in match costs one accept,
+because the skid register behind it takes only one more request.
+
+An atomic on a staged sector returns within 7 cycles when all of these hold:
+
+* the request ahead of it left the input register in its match cycle;
+* its sector is STAGED and not sealed, and no operation of that sector waits
+  for issue (operations already between schedule and execute do not count);
+* its entry holds a merge register, or one is free, or a victim can move into
+  the empty spill register, and the entry's own data is not in the spill
+  register;
+* the scheduler's lag is at most one cycle.
+
+Lone atomics, those on staged sectors with nothing ahead, are issued first,
+one per cycle. Two kinds of operation take an issue cycle from them: a
+backlog head that has waited 31 cycles, and the single pending operation of
+another entry (a newly staged sector's only operation, or a backlog's last)
+once it has lost a cycle. Each such cycle makes the waiting lone atomic and
+every lone atomic behind it one cycle later, and each cycle in which no new
+lone atomic arrives takes one cycle of that lag away. The lag therefore stays
+at one when the stream of lone atomics leaves a free cycle between any two
+taken cycles, and is zero when nothing else is pending.
+
+Two cases fall outside these conditions and are open items of the sign-off:
+
+* the backlog after a 31-cycle override (staged_latency_backlog): lone
+  atomics that arrive in every cycle while a backlog waits fall one more
+  cycle behind at each override, so the bound of 7 is exceeded until the
+  stream leaves gaps;
+* the window that holds a hot sector's seal (slice_accepts_at_seal): a sector
+  hit without pause is sealed 256 to 384 cycles after its entry was
+  allocated, and the next hit waits in match until the entry's list has run,
+  its write has been sent and the entry is FREE. That request then misses and
+  waits for the memory read, the window loses accepts, and every request
+  behind it carries the wait in its latency.
+
+An atomic behind its own sector's backlog waits one cycle for each operation
+ahead of it. An atomic on a sector that is not staged waits for the memory
+read.
 
 Slice ports
 -----------
@@ -361,9 +401,9 @@ prefix, with these differences.
 
 The slice never returns DISABLED. It may hold req_ready low in any cycle
 (for a full operand queue or table, a stall on a WRITING or sealed entry, or a
-full response path), and it holds rsp_valid until rsp_ready. A slice accepts
-one request per cycle while its requests hit staged or merging sectors and
-free operand slots remain.
+full response path), and it holds rsp_valid until rsp_ready. The conditions
+under which it accepts one request per cycle are given under Throughput and
+latency.
 
 Resets
 ------

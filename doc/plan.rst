@@ -184,11 +184,11 @@ backlog. Each class is served round-robin.
 The two bounds conflict when atomics on staged sectors arrive in every cycle
 while a backlog waits. Each time a backlog head reaches its 31-cycle bound it
 takes one issue cycle, and every lone atomic behind it is one cycle late until
-the stream leaves a gap. The 7-cycle latency therefore holds for an atomic on
-a staged sector whose arrival is preceded, within its own latency, by at
-least one cycle without a lone staged atomic, or when no backlog exists. The scheduler issues no
-operation when the response queue could not take every operation already in
-the pipeline plus this one.
+the stream leaves a gap. The conditions under which the 7-cycle latency and
+the accept rate of one request per cycle hold, and the cases outside them,
+are given in the Interface document (Throughput and latency). The scheduler
+issues no operation when the response queue could not take every operation
+already in the pipeline plus this one.
 
 Merge registers and spill
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -210,9 +210,8 @@ the entry being committed in that cycle, and no victim is taken while the
 spill register is full, so the activation waits. A victim with data still in
 the spill register is not reactivated until the spill is written. An
 activation and the commit of a spilled entry both need the staging read port,
-and the activation goes first. The 7-cycle
-latency holds while the spill register is free, and a run of read returns can
-delay one activation at most by the length of that run.
+and the activation goes first. A run of read returns can delay one
+activation at most by the length of that run.
 
 ALU
 ~~~
