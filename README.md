@@ -40,7 +40,7 @@ whose layout this commit rebuilds unchanged (run 136), and from commit
 | SLVT share of cells | 28% or less | 3.0% (run 016) | 0.7% (run 136) |
 | hold buffers, share of cell area | 4% budget of the specification | 2.61% (run 016) | 6.75% (run 136); 2.58% at a setup miss (run 135) |
 | die area (bounding box) | 15,900 um2 slice, 274,300 um2 top | 15,836 um2 (run 137) | 274,263 um2 (505.872 x 542.160 um) |
-| cells (synthesized) | about 26,000 a slice, 14,000 top | 32,987 (run 137) | 41,670 without the slices (run 131) |
+| cells (synthesized) | about 26,000 a slice, 14,000 top | 32,987 (run 137) | 41,662 without the slices (run 131) |
 | fabric_atomics_per_cycle | 2.0 or more | | 2.000 (top bench, workload run) |
 | slice_accepts_per_cycle | 1.0 or more | 1.000 (run 137) | |
 | staged_latency_cycles | 7 or less | 7 (run 137) | |
