@@ -4,9 +4,15 @@ Design review
 The plan was reviewed before any design work by readers who had only the
 requirements and the plan, and who worked concrete cases through it. A
 second reading of the plan against the requirements added cases S1 to S3.
-Each finding below holds for the plan as first written. The fix is in the
-specification, and the last column names the test, model or run that covers
-it.
+These hold for the plan as first written, and their fix is in the
+specification.
+
+The bus track plan of run 132 changed the top's architecture. Every memory
+and fabric bus that crosses a slice runs on planned tracks with a repeater
+beside the slice pin, and the slice of row r0 in each column takes the middle
+port span. Its review added cases B1 to B8, which hold for the layout of
+run 136. A fix marked open has not been made. The last column names the
+test, model or run that covers each case.
 
 .. list-table:: Findings
    :header-rows: 1
@@ -99,3 +105,120 @@ it.
      - an atomic on a spilled, staged sector waited about 40 cycles for a merge register while eight backlogged sectors held all eight
      - any merge register whose entry has nothing in the pipeline can be spilled, through a spill register that frees it at once
      - slice bench hot spot with eight busy sectors; pipeline model
+   * - B1
+     - serious
+     - every memory chain of rows r1 and r2 has a straight segment longer than
+       the 150 um that the specification gives a BUFx8 at 120 ps. The chain of
+       slice 0 (row r1) runs 152.0 um over slice 1, from its channel repeater
+       at y = 182.4 um to the top row of the south band at y = 30.4 um. The
+       chain of slice 2 (row r2) runs 156.1 um over slice 0, from y = 329.3 um
+       to the bottom of the r0 to r1 channel at y = 173.2 um. The 150 um rule
+       does not hold either. Run 132 gives BUFx8 a worst transition of 123 ps
+       at 125 to 140 um and 215 ps at 140 to 150 um, counting only segments
+       routed within 1.05 times their length.
+     - open. With the south band's repeaters in the top row of the margin and
+       the middle repeater of a row r2 chain at the top of the r0 to r1
+       channel, every memory segment would be about 147 um long, and run 132
+       still shows misses at that length. The pending list is therefore wrong
+       to put the remaining misses down to bent chains alone.
+     - run 132 (driver table), run 136 (1,585 pins over 120 ps). No run counts
+       the misses by chain segment.
+   * - B2
+     - serious
+     - at the second stepping's 80 ps, no ECO can repair a memory crossing of
+       row r1 or r2. Each crossing spans a whole slice, at least 135.27 + 2 x
+       1.08 = 137.4 um and 142.8 to 156.1 um as placed. The ECO may only add
+       and resize cells, and no cell can stand over a slice. Run 132 shows
+       BUFx24 at 80 ps on 82% of the segments of 125 to 140 um, 17% of 140 to
+       150 um and 37% of 150 to 160 um.
+     - open. This must be settled in the first stepping, for example by a wider
+       M7 rule on the crossings. Over the slice of row r0, M7 already carries
+       1,098 wires on about 1,630 free tracks, so the buses there cannot all
+       take double-width wires.
+     - run 132, and run 133 (8,099 pins over 80 ps on the layout of run 128).
+       No ECO has been built on the layout of run 136.
+   * - B3
+     - minor
+     - the two memory buses over the slice of row r0 do not interleave. The
+       west-span bus has 629 tracks 0.183 um apart and the east-span bus 469
+       tracks 0.245 um apart, so with the phases of 0.25 and 0.75 their tracks
+       fall together. In column c0, 328 of the 1,097 gaps between neighbouring
+       tracks are under the M7 pitch of 0.064 um, 164 are under 0.032 um and
+       the smallest is 0.2 nm. Column c1 is the same.
+     - open. A single list of 1,098 tracks 0.105 um apart, shared out between
+       the two buses in proportion, with each bus kept in pin order.
+     - nothing separates this case. Run 132 lists the row r1 buses over the
+       slice of row r0 among the chains that global routing still bends.
+   * - B4
+     - minor
+     - the 160 bits that the east-span bus sends down the column channel are
+       planned 0.05625 um apart in a 9 um lane, closer than the M7 pitch. The
+       lane has 140 M7 tracks, and about 20 of them lie under the M7 strap pair
+       near x = 220.3 um (349.9 um in column c1). The whole 11.66 um channel
+       has about 154 M7 tracks after the straps and the 5% reserve, so at least
+       6 bits, and 46 if the lane is kept, run 143 to 156 um on M5 or M3. With
+       the flow's layer values, 156 um of M5 alone has a 10 to 90% time of 0.9
+       RC = 73 ps, and 156 um of M3 has 123 ps.
+     - open. About 110 bits fit on M7 in the lane beside the strap pair, or the
+       lane must cover the whole channel less the straps.
+     - nothing separates these nets. The transition count of run 136 is not
+       broken down by chain.
+   * - B5
+     - minor
+     - in column c1, the 160 channel bits of slice 5 (row r2) are planned from
+       x = 347.5 to 356.5 um, but in the row channel below row r2 the notch
+       starts at x = 354.24 um and y = 326.16 um, and the core ends 0.27 um
+       inside it. There 46 of the tracks lie outside the core, so the first
+       repeaters of these chains cannot stand on their tracks, although the
+       specification says that every repeater of a chain does. In the
+       repeater's search box only the row at y = 325.62 um reaches east of the
+       notch, so most of them are pushed west off their tracks.
+     - open. The lane of column c1 must end inside the core's edge at the
+       notch, with the number of channel bits taken from the width left.
+     - nothing. The floorplan check does not look at repeater positions.
+   * - B6
+     - minor
+     - the worst vertical cut through the south margin under column c0 carries
+       834 wires, not the 572 that the specification, the floorplan script and
+       run 132 give. At x = 182.0 um, the boundary of the mem1 and mem2 spans,
+       the cut is crossed by 329 wires of mem2 from tracks west of it, 187 of
+       mem0 from tracks east of it and 318 of slice 1's own pins east of it.
+       572 is the count for the trial in which each crossing bus took its own
+       half of the slice, which was not adopted. Column c1 carries 857 wires at
+       x = 308.3 um. The row swap lowers the worst cut under column c0 from
+       about 948 to 834, not to 572.
+     - open. The figures must be corrected. The worst cut, 857 wires in column
+       c1, is within the about 860 wires that the specification's routing
+       demand allows a 24 um margin.
+     - run 136. Build A routes the south margin with no violations, and builds
+       B and C stalled in detailed routing there, under column c0.
+   * - B7
+     - serious
+     - the memory wires of slices 2 and 5 are longer than the 320 um that the
+       specification's timing budgets allow (300 um in the slice's port
+       budgets). Their south pins stand 330.5 um above the south edge. The
+       longest, mem2_wr_data[150], runs 414.7 um (pin at x = 105.8 um, track at
+       101.9 um, port at 182.2 um) through three repeaters and the port buffer.
+       At the specification's 70 ps for each 130 um hop that takes 223 ps, plus
+       20 ps for the port buffer. The outside share becomes 723 ps against the
+       700 ps that the slice is signed off to, 23 ps more than the reserve.
+     - open. The slice's memory budget must count about 420 um and four stages
+       for row r2 (725 ps outside), or else the top's flat timing is the only
+       check on these paths.
+     - the top's setup at SS (run 135: sign-off -8.8 ps on mem5_ret_data[24]
+       into slice 5; run 136, build A +19.6 ps in the flow's extraction). The
+       slice's own sign-off does not cover it.
+   * - B8
+     - minor
+     - after the row swap, the specification's hub section still puts slices 0,
+       3 and 6 in row r0 and slices 1, 4 and 7 in row r1. Its scan chain
+       section names chains 1, 4 and 7 as the middle hub bands and chains 0, 3
+       and 6 as the south ones. The comment on the merge's row stages in the
+       RTL says that slices r, r+3 and r+6 stand in row r. The layout has
+       slices 1, 4 and 7 in row r0 and 0, 3 and 6 in row r1. Each row group of
+       the merge and the distribution still lies in one row, so only the text
+       is wrong.
+     - open. The specification's hub and scan chain sections must follow the
+       slice placement table. The RTL comment waits for the next RTL change,
+       because the RTL is frozen.
+     - nothing. The floorplan check counts slices by column.
