@@ -284,7 +284,7 @@ The hub answers a request for a disabled slice itself, with DISABLED, through
 the merge's response path of that fabric port.
 
 The response path is split by row, so that each row's buses stay in its
-section of the hub. Row r0 holds slices 0, 3 and 6, row r1 slices 1, 4 and 7,
+section of the hub. Row r0 holds slices 1, 4 and 7, row r1 slices 0, 3 and 6,
 and row r2 slices 2 and 5. Each slice's response enters a two-entry buffer
 whose ready is a flip-flop, so the slice's rsp_ready never waits for an
 arbiter. Each row has, for each fabric port, a round-robin arbiter over its
@@ -670,7 +670,9 @@ other pins east, into the hub, a channel, the notch gap or the east margin.
 The wiring into queue order is counted across vertical cuts through the
 south margin under column c0, from the slice pins and the crossing buses'
 tracks to the port spans. With the slices numbered from south to north the
-worst cut carried 949 wires. With the middle span on row r0 it carries 572.
+worst cut carried 949 wires. With the middle span on row r0 it carries 834
+with the interleaved tracks that the plan uses (572 if the two crossing
+buses took a half of the column each).
 
 Rows are cut 1.08 um around every slice, so no cell stands in front of a
 slice pin.
@@ -881,8 +883,8 @@ Scan chains
    ========== ========= ================================================
 
 The hub's core_clk flops are cut into eight bands from north to south, and
-each band goes to a slice of the row beside it (chains 2 and 5 north, 1, 4
-and 7 in the middle, 0, 3 and 6 south). Inside a band the chain always takes
+each band goes to a slice of the row beside it (chains 2 and 5 north, 0, 3
+and 6 in the middle, 1, 4 and 7 south). Inside a band the chain always takes
 the nearest flop next, starting at its scan_in pin, and it ends with the
 slice's two reset stages, the last of which stands beside the slice. A flop
 whose output feeds one flop alone, such as a synchronizer's first stage,

@@ -33,11 +33,11 @@ bus with the east span sends its 160 eastmost bits down the column channel.
 
 Spreading the memory buses moved the crowding into the south margin, where
 each column's three buses shift into their port spans. Counted across
-vertical cuts under column c0, the worst cut carried 948 wires. The slice
-of row r0 now takes its column's middle span (the east one in column c2),
-since its own pins lie east and its bus drops straight into the margin,
-and the worst cut carries 572 (column c2: 778 to 481). The memory port
-order on the south edge is unchanged.
+vertical cuts under column c0, the worst cut carried 948 wires. The slice of
+row r0 now takes its column's middle span (the east one in column c2), since
+its own pins lie east and its bus drops straight into the margin, and the
+worst cut carries 834 with the interleaved tracks (572 with halves; column
+c2: 778 to 481). The memory port order on the south edge is unchanged.
 
 .. table:: Trials at global route (SS, estimated)
 

@@ -62,7 +62,7 @@ if { $::fp(notch_x) < $::fp(col1) + $::fp(slice_w) } {
 # one in column c2), because its own south pins crowd the east end of its
 # edge and its bus runs straight down into the margin. The buses that cross
 # it then shift outwards to the outer spans, and the worst cut through the
-# south margin carries 572 wires in column c0 where the queue order by row
+# south margin carries 834 wires in column c0 where the queue order by row
 # needed 949.
 set ::fp(slices) {
   u_slice1 0 0
