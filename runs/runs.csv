@@ -49,3 +49,4 @@ run,date,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,no
 134,2026-12-24,hibbing_amo,93dedf4,route,,,,62,0,,,lowest south row removed so every rail has a via stack within 16.2 um (407.8 um before); static drop not measured; a trial with M8 at 5.4 um raised the overflow to 517 and was not adopted
 135,2026-12-24,hibbing_amo,b47b944,final,11.4,0.0,5.0,,0,98009,13811.4,HB delay cells in the tree stage's hold repair and a hold margin of -0.1 ps at global route; hold buffers 2.58%; sign-off slack check misses setup at SS by 8.8 ps on mem5_ret_data[24] into slice 5 (hold +4.7 ps at FF); a trial with fitted wire values gave 3.06% and setup -8.2 ps and was not adopted
 136,2026-12-24,hibbing_amo,109ae92,final,19.6,0.0,6.1,37,0,109167,15144.9,bus tracks and reset cells routed clean; 1585 pins over 120 ps in the flow count; hold buffers 6.75%; scan order; HB delay cells and south row removal taken back after builds B to D
+138,2026-12-24,hibbing_amo,7dba5fe,own checks,30.5,0.0,0.1,,,,,flat timing across the hierarchy passes (hold 0.1 ps at FF); skew 60.3 ps; floorplan; four-state and scan shift of 9 chains pass; slice ECO passes slack and electrical under its own limits
