@@ -33,3 +33,15 @@ sign-off of the slice ECO.
 
 Times: skew 5 s, floorplan 93 s, four-state simulation 4 s, flat timing
 315 s, scan shift 48 s, on a machine shared with the top's sign-off.
+
+The top's ECO (six threads) was run on the layout of run 136 with the slice
+ECO's views. Its first round took transition misses at 80 ps from 5,263 to
+4,707 with setup at +0.6 ps (SS) and hold at +8.1 ps (FF), and then stopped,
+because detailed routing left 19 violations (7 shorts, 6 end-of-line, 3 cut
+spacing, 3 others), all in the south margin between x = 125 and 150 um
+under the memory port spans of column c0, where the base layout is tightest
+(run 136)::
+
+  eco round1 repaired slow: setup wns 0.6 tns 0.0, hold wns 28.5 tns 0.0
+  eco round1 repaired: 4707 slew, 0 capacitance, 0 fanout violations
+  [ERROR FLW-0962] detailed routing of round1 left violations
