@@ -36,7 +36,7 @@ whose layout this commit rebuilds unchanged (run 136), and from commit
 | sign-off DRC and LVS | clean | clean (run 137) | clean in run 129; not yet read for run 136 |
 | transition at SS | 120 ps | met (run 137) | 1,585 pins over, flow's count (run 136); 5,063 in sign-off (run 129) |
 | static IR drop | 1.0% slice, 2.0% top | 0.78% (run 137) | 12.3% VDD, 78.8% VSS (run 129); VSS cause traced (run 134) |
-| skew within core_clk across the hierarchy | 100 ps or less | inside the slice, passes sign-off (run 137) | 69.0 ps at SS (run 128) |
+| skew within core_clk across the hierarchy | 100 ps or less | inside the slice, passes sign-off (run 137) | 60.3 ps at SS (run 138) |
 | SLVT share of cells | 28% or less | 3.0% (run 016) | 0.7% (run 136) |
 | hold buffers, share of cell area | 4% budget of the specification | 2.61% (run 016) | 6.75% (run 136); 2.58% at a setup miss (run 135) |
 | die area (bounding box) | 15,900 um2 slice, 274,300 um2 top | 15,836 um2 (run 137) | 274,263 um2 (505.872 x 542.160 um) |
@@ -47,7 +47,8 @@ whose layout this commit rebuilds unchanged (run 136), and from commit
 | coverage, lines and branches | 90% | 100% and 100% (run 137) | passes in sign-off (run 129) |
 | mutants caught | 85%, control 70% | 100%, 90% (run 137) | passes in sign-off (run 129) |
 | gate-level simulation | passes | 22 of 22 (run 137) | 20 of 20 (run 129) |
-| second stepping (hold uncertainty 10 ps, 80 ps transition) | setup and hold met, under 8% hold buffers, 3% moved | built on run 016's slice (run 133); not signed off with its own limits | built on run 128's top, setup -0.4 ps (run 133); not signed off |
+| flat timing across the hierarchy, scan shift, four-state reset, floorplan | pass | | pass; hold +0.1 ps at FF flat (run 138) |
+| second stepping (hold uncertainty 10 ps, 80 ps transition) | setup and hold met, under 8% hold buffers, 3% moved | slack and electrical pass under its own limits (run 138); no whole sign-off | on run 136's top: 4,707 pins over 80 ps, 19 router violations (run 138) |
 
 The macro's timing, power and IR figures rest on the typical-only model of
 fakeregfile_64x64 and are estimates.
