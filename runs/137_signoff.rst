@@ -33,4 +33,8 @@ The last checks to end were the timing audits (exceptions, clocks,
 constrained, sdc), at 54 minutes, which run on one core each.
 
 The top's whole sign-off of the layout of run 136 was started after the
-slice's and had not ended when this record was written.
+slice's, with fourteen cores, at 04:59. When this record was written, two
+hours in, these checks had ended: lock, size, structure, design, bench,
+coverage, gatesim, mutants, placement, lvs, grid, crossings, macros and drc
+passed, and equiv and rtl were open on their pending rows (the [[inserted]]
+entry that names slice pins). The rest had not ended.
