@@ -33,8 +33,21 @@ The last checks to end were the timing audits (exceptions, clocks,
 constrained, sdc), at 54 minutes, which run on one core each.
 
 The top's whole sign-off of the layout of run 136 was started after the
-slice's, with fourteen cores, at 04:59. When this record was written, two
-hours in, these checks had ended: lock, size, structure, design, bench,
-coverage, gatesim, mutants, placement, lvs, grid, crossings, macros and drc
-passed, and equiv and rtl were open on their pending rows (the [[inserted]]
-entry that names slice pins). The rest had not ended.
+slice's, with fourteen cores, at 04:59. When this record was written, after
+3 h 26 min, it had not ended (power, ir and the timing audits were still
+running). The checks that had ended::
+
+  PASS  lvs          7 of 7 items passed, 3269 s
+  PASS  crossings    5 of 5 items passed, 4401 s
+  PASS  drc          3 of 3 items passed, 7025 s
+  PASS  parasitics   3 of 3 items passed, 8566 s
+  OPEN  electrical   6 of 13 items passed, 8568 s
+        fail slew/func/SS: 2288 pins over; worst bus_u_slice7_req_addr_5__r1/A 0.3754 ns (at most 0.12)
+  PASS  slack        36 of 36 items passed, 8572 s
+  PASS  corners      11 of 11 items passed, 8573 s
+
+Lock, size, structure, design, bench, coverage, gatesim, mutants,
+placement, grid and macros passed as well, and equiv and rtl were open on
+their pending rows (the [[inserted]] entry that names slice pins). Against
+run 129 the transition misses at SS fell from 5,063 to 2,288 and the worst
+from 447 to 375 ps; setup, hold, DRC, LVS and the reset crossing pass.

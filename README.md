@@ -28,13 +28,13 @@ whose layout this commit rebuilds unchanged (run 136), and from commit
 
 | target | specification | slice | top |
 |---|---|---|---|
-| whole sign-off | SIGNOFF PASS | **PASS**, 28 checks (run 137) | not ended for this layout; lvs, drc, crossings and 11 more passed so far, equiv and rtl open (run 137) |
-| core_clk setup at SS, 5% OCV, 35 ps uncertainty | WNS >= 0 | +38.0 ps (run 137) | +19.6 ps, flow's extraction (run 136); +21.4 ps sign-off (run 129) |
+| whole sign-off | SIGNOFF PASS | **PASS**, 28 checks (run 137) | not ended for this layout; slack, drc, lvs, crossings and 13 more pass, electrical, equiv and rtl open (run 137) |
+| core_clk setup at SS, 5% OCV, 35 ps uncertainty | WNS >= 0 | +38.0 ps (run 137) | slack check passes, 36 of 36 items (run 137); +19.6 ps in the flow's extraction (run 136) |
 | hold at SS and FF, 5 ps uncertainty | WNS >= 0 | +8.4 ps (run 137) | +6.1 ps at FF, flow's extraction (run 136) |
 | global-route overflow | none | 6 edges of one track (run 012) | 37 tracks (run 136); 0 in the plan's trial (run 132) |
 | router DRC markers | none | 0 (run 137) | 0 (run 136) |
 | sign-off DRC and LVS | clean | clean (run 137) | clean (run 137) |
-| transition at SS | 120 ps | met (run 137) | 1,585 pins over, flow's count (run 136); 5,063 in sign-off (run 129) |
+| transition at SS | 120 ps | met (run 137) | 2,288 pins over, worst 375 ps (run 137); 5,063 in run 129 |
 | static IR drop | 1.0% slice, 2.0% top | 0.78% (run 137) | 12.3% VDD, 78.8% VSS (run 129); VSS cause traced (run 134) |
 | skew within core_clk across the hierarchy | 100 ps or less | inside the slice, passes sign-off (run 137) | 60.3 ps at SS (run 138) |
 | SLVT share of cells | 28% or less | 3.0% (run 016) | 0.7% (run 136) |
