@@ -28,9 +28,9 @@ source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
 set reg_outside [at_mean_arrival reg_clk]
 
-# chains 0 to 7 and every functional port of core_clk
-set core_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] fab*_req_valid fab*_req_op* fab*_req_size* fab*_req_wide fab*_req_addr* fab*_req_tag* fab*_req_data* fab*_rsp_ready mem*_rd_credit* mem*_ret_valid mem*_ret_id* mem*_ret_data* mem*_wr_credit*}]
-set core_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] fab*_req_ready fab*_rsp_valid fab*_rsp_tag* fab*_rsp_status* fab*_rsp_data* mem*_rd_valid mem*_rd_addr* mem*_rd_id* mem*_wr_valid mem*_wr_addr* mem*_wr_data* mem*_wr_mask*}]
+# core_clk chains and every functional port of core_clk
+set core_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_in[16] fab*_req_valid fab*_req_op* fab*_req_size* fab*_req_wide fab*_req_addr* fab*_req_tag* fab*_req_data* fab*_rsp_ready mem*_rd_credit* mem*_ret_valid mem*_ret_id* mem*_ret_data* mem*_wr_credit*}]
+set core_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15] scan_out[16] fab*_req_ready fab*_rsp_valid fab*_rsp_tag* fab*_rsp_status* fab*_rsp_data* mem*_rd_valid mem*_rd_addr* mem*_rd_id* mem*_wr_valid mem*_wr_addr* mem*_wr_data* mem*_wr_mask*}]
 set_input_delay {*}$core_outside -max 3000 $core_inputs
 set_input_delay {*}$core_outside -min 0 $core_inputs
 set_output_delay {*}$core_outside -max 3000 $core_outputs

@@ -6,11 +6,11 @@ module hibbing_amo (
 
   input  logic         scan_en,
   input  logic         test_mode,
-  // scan_in[8] starts the register block chain
+  // scan_in[16:8] start the hub's own chains, stitched in layout
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [8:0]   scan_in,
+  input  logic [16:0]  scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic [8:0]   scan_out,
+  output logic [16:0]  scan_out,
 
   input  logic         fab0_req_valid,
   output logic         fab0_req_ready,
@@ -454,9 +454,9 @@ module hibbing_amo (
     assign scan_out[slice] = slice_scan_out[slice][3];
   end
 
-  // chain 8 holds only register block flops, which are stitched in layout,
-  // so its output is tied low here.
-  assign scan_out[8] = 1'b0;
+  // chains 8 to 16 hold only hub flops, which are stitched in layout, so
+  // their outputs are tied low here.
+  assign scan_out[16:8] = '0;
 
   amo_slice u_slice0 (
     .core_clk   (core_clk),

@@ -77,7 +77,7 @@ module hibbing_amo_tb;
   wire          csr_ack;
   wire  [31:0]  csr_rdata;
   wire          csr_error;
-  wire  [8:0]   scan_out;
+  wire  [16:0]  scan_out;
 
   // controller settings, one set per slice
   logic [3:0] hold_reads[8];
@@ -97,7 +97,7 @@ module hibbing_amo_tb;
     .reg_rst_n       (reg_rst_n),
     .scan_en         (1'b0),
     .test_mode       (1'b0),
-    .scan_in         (9'b0),
+    .scan_in         (17'b0),
     .scan_out        (scan_out),
     .fab0_req_valid  (fab_req_valid[0]),
     .fab0_req_ready  (fab_req_ready[0]),

@@ -11,8 +11,8 @@ module hibbing_amo_xcheck_tb;
   always #2.5 reg_clk = !reg_clk;
 
   // inputs held quiet
-  logic [8:0] scan_in = '0;
-  logic [8:0] scan_out;
+  logic [16:0] scan_in = '0;
+  logic [16:0] scan_out;
   logic csr_req = 1'b0;
   logic csr_write = 1'b0;
   logic [7:0] csr_addr = 8'h10;
