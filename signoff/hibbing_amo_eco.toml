@@ -38,9 +38,10 @@ keep = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outli
 
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_out*", "u_slice*/scan_in*"]
+ports = ["scan_in[8]", "scan_in[9]", "scan_in[10]", "scan_in[11]", "scan_in[12]", "scan_in[13]", "scan_in[14]", "scan_in[15]", "scan_in[16]",
+         "scan_out[8]", "scan_out[9]", "scan_out[10]", "scan_out[11]", "scan_out[12]", "scan_out[13]", "scan_out[14]", "scan_out[15]", "scan_out[16]"]
 stage = "layout"
-reason = "scan flip-flops are swapped in and the hub's chains stitched after placement, in front of each slice's first chain"
+reason = "scan flip-flops are swapped in after the floorplan, and the hub's flops are stitched after placement into chains 8 to 16, whose ports the rtl leaves unread or ties low; chains 0 to 7 are the slices' own, wired as in the rtl"
 
 [[crossing]]
 scheme = "reset"

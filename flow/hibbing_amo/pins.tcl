@@ -103,18 +103,26 @@ set channel_middle [expr { ($::fp(row0) + $::fp(slice_h) + $::fp(row1)) / 2.0 }]
 place_edge {core_rst_n core_clk} west {M6} [expr { $channel_middle - 1.0 }] [expr { $channel_middle + 1.0 }]
 
 # test pins above the hub, register port and its clock beside the register block
-# Each scan_out sits above the east side of its slice's column, because the
-# path from the slice's last scan flop to the pin has only the port budget.
-set test_ports [concat {scan_en test_mode} [ports_like "scan_in*"] {scan_out[8]}]
+# The chains of slice k and the hub chain that ends beside it have their pins
+# above the east side of the slice's column, because the paths between the
+# pins and the slice have only the port budget.
+set test_ports {scan_en test_mode scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]
+  scan_in[15] scan_in[16] scan_out[8]}
 place_edge $test_ports north {M5} 2.0 [expr { $::fp(hub_w) - 2.0 }]
 set csr_inputs [concat {csr_req csr_write} [ports_like "csr_addr*"] [ports_like "csr_wdata*"]]
 set csr_outputs [concat {csr_ack csr_error} [ports_like "csr_rdata*"]]
 set north_ports [concat $csr_inputs {reg_rst_n reg_clk} $csr_outputs]
 set c0_east [expr { $::fp(col1) - $::fp(channel) / 2.0 }]
 place_edge $north_ports north {M5} [expr { $::fp(hub_w) + 10.0 }] [expr { $c0_east - 10.0 }]
-place_edge {scan_out[0] scan_out[1] scan_out[2]} north {M5} [expr { $c0_east - 8.0 }] [expr { $c0_east + 8.0 }]
-place_edge {scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]} north {M5} \
-  [expr { $::fp(notch_x) - 18.0 }] [expr { $::fp(notch_x) - 2.0 }]
+proc column_scan_ports { slices } {
+  set ports {}
+  foreach k $slices {
+    lappend ports "scan_in\[$k\]" "scan_out\[$k\]" "scan_out\[[expr { 9 + $k }]\]"
+  }
+  return $ports
+}
+place_edge [column_scan_ports {0 1 2}] north {M5} [expr { $c0_east - 8.0 }] [expr { $c0_east + 8.0 }]
+place_edge [column_scan_ports {3 4 5 6 7}] north {M5} [expr { $::fp(notch_x) - 18.0 }] [expr { $::fp(notch_x) - 2.0 }]
 
 # every port placed, and fixed so that the flow's own pin placer keeps them
 set missing {}

@@ -180,13 +180,88 @@ proc stitch { chain flops entry_net exit_iterm exit_bterm report } {
   utl::info FLW 31 "chain $chain: [llength $flops] top flops"
 }
 
+# input pin of the buffer that drives a net, if any
+proc buffer_input { net } {
+  if { $net == "NULL" } {
+    return "NULL"
+  }
+  set source [driver $net]
+  if { $source == "NULL" || ![regexp {^BUF} [[[$source getInst] getMaster] getName]] } {
+    return "NULL"
+  }
+  foreach iterm [[$source getInst] getITerms] {
+    if { [$iterm isInputSignal] } {
+      return $iterm
+    }
+  }
+  return "NULL"
+}
+
+# net before the buffers that drive a net, and the first buffer's input pin
+proc behind_buffers { net } {
+  set first "NULL"
+  while { [set input [buffer_input $net]] != "NULL" } {
+    set first $input
+    set net [$input getNet]
+  }
+  return [list $net $first]
+}
+
+# Where a chain hands over to an output port that the rtl ties low: the input
+# of the first port or repair buffer, else the port itself, and the tied net.
+proc tied_exit { name } {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  lassign [behind_buffers [$bterm getNet]] tied first
+  if { $first != "NULL" } {
+    return [list $first "NULL" $tied]
+  }
+  return [list "NULL" $bterm $tied]
+}
+
+# Tie cells whose outputs no longer reach a port or a pin go, with their nets.
+proc remove_ties { nets } {
+  foreach net [lsort -unique $nets] {
+    if { $net == "NULL" || [llength [$net getBTerms]] > 0 } {
+      continue
+    }
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if { ![string match TIE* [[[$iterm getInst] getMaster] getName]] } {
+        incr loads
+      }
+    }
+    if { $loads > 0 } {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      odb::dbInst_destroy [$iterm getInst]
+    }
+    odb::dbNet_destroy $net
+  }
+}
+
 set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
+set tied_nets {}
 
 # chains 0 to 7
+# Each slice's four chains stand between scan_in[k] and scan_out[k] as the
+# rtl wires them, and the layout leaves them alone. Placement may already have
+# buffered the port nets.
+for { set chain 0 } { $chain < 8 } { incr chain } {
+  set slice [$block findInst u_slice$chain]
+  set entry_net [lindex [behind_buffers [[$slice findITerm "scan_in\[0\]"] getNet]] 0]
+  if { $entry_net == "NULL" || "scan_in\[$chain\]" ni [lmap bterm [$entry_net getBTerms] { $bterm getName }] } {
+    utl::error FLW 32 "u_slice$chain/scan_in\[0\] is not on scan_in\[$chain\]"
+  }
+}
+
+# chains 9 to 16
 # The hub flops are cut into eight bands from north to south, and each band
-# goes to a slice of the row beside it, so that a chain ends close to its row.
-# The reset stages beside each slice close that slice's chain, so that the
-# last hub flop of a chain sits next to the slice's scan_in[0].
+# goes to a slice of the row beside it. Chain 9 + k starts above the hub,
+# takes its band from the north end, and ends with slice k's two reset stages,
+# the last of which stands beside the slice. Its scan_out pin sits beside
+# scan_out[k] above the slice's column, so the last hop follows the slice's
+# own scan wires up the column channel.
 set core_units {}
 set reset_units {}
 foreach unit [units $core_flops] {
@@ -207,44 +282,24 @@ foreach row { 2 1 0 } {
 }
 set total [llength $core_units]
 for { set band 0 } { $band < 8 } { incr band } {
-  set chain [lindex $slice_order $band]
+  set k [lindex $slice_order $band]
+  set chain [expr { 9 + $k }]
   set first [expr { $band * $total / 8 }]
   set last [expr { ($band + 1) * $total / 8 - 1 }]
   set flops [nearest_order [lrange $core_units $first $last] {*}[port_location "scan_in\[$chain\]"]]
-  if { [dict exists $reset_units $chain] } {
-    lappend flops {*}[dict get $reset_units $chain]
+  if { [dict exists $reset_units $k] } {
+    lappend flops {*}[dict get $reset_units $k]
   }
-  set slice_pin [[$block findInst u_slice$chain] findITerm "scan_in\[0\]"]
-  set entry_net [$slice_pin getNet]
-  if { $entry_net == "NULL" } {
-    utl::error FLW 32 "u_slice$chain/scan_in\[0\] is not connected"
-  }
-  stitch $chain $flops $entry_net $slice_pin "NULL" $report
+  lassign [tied_exit "scan_out\[$chain\]"] exit_iterm exit_bterm tied
+  lappend tied_nets $tied
+  stitch $chain $flops [port_net "scan_in\[$chain\]"] $exit_iterm $exit_bterm $report
 }
 
-# chain 8, on reg_clk, to the port that the rtl ties low
-set exit_bterm [$block findBTerm "scan_out\[8\]"]
-set tied [$exit_bterm getNet]
-set exit_iterm "NULL"
-set tie_source [driver $tied]
-if { $tie_source != "NULL" && [regexp {^BUF} [[[$tie_source getInst] getMaster] getName]] } {
-  foreach iterm [[$tie_source getInst] getITerms] {
-    if { [$iterm isInputSignal] } {
-      set exit_iterm $iterm
-    }
-  }
-  set tied [$exit_iterm getNet]
-}
+# chain 8, on reg_clk
+lassign [tied_exit "scan_out\[8\]"] exit_iterm exit_bterm tied
+lappend tied_nets $tied
 stitch 8 [nearest_order [units $reg_flops] {*}[port_location "scan_in\[8\]"]] [port_net "scan_in\[8\]"] \
   $exit_iterm $exit_bterm $report
-if { $tied != "NULL" && [llength [$tied getBTerms]] == 0 } {
-  foreach iterm [$tied getITerms] {
-    if { [string match TIE* [[[$iterm getInst] getMaster] getName]] } {
-      odb::dbInst_destroy [$iterm getInst]
-    }
-  }
-  if { [llength [$tied getITerms]] == 0 } {
-    odb::dbNet_destroy $tied
-  }
-}
+
+remove_ties $tied_nets
 close $report
