@@ -12,7 +12,8 @@ NOTCH_HEIGHT_SHARE = 0.40
 SHARE_TOLERANCE = 0.02
 SLICE_HALO = 1.0
 SLICE_UTILIZATION = 53
-CHAINS = 9
+CHAINS = 17
+SLICES = 8
 SLICE_CHAINS = 4
 COLUMNS = {0: (0, 1, 2), 1: (3, 4, 5), 2: (6, 7)}
 TOP_LAYERS = ("M2", "M7")
@@ -368,10 +369,13 @@ for chain in range(CHAINS):
     chained.update(visited)
     if ending != f"scan_out[{chain}]":
         fail("chains", f"chain {chain} ends at {ending}")
-    expected = [f"u_slice{chain}/scan_in[{j}]" for j in range(SLICE_CHAINS)] if chain < 8 else []
+    # the rtl wires scan_in[k] and scan_out[k] to slice k's chains, so no hub flop may join them
+    expected = [f"u_slice{chain}/scan_in[{j}]" for j in range(SLICE_CHAINS)] if chain < SLICES else []
     if slice_hops != expected:
         fail("chains", f"chain {chain} passes {slice_hops}, not {expected}")
-    if chain < 8 and not visited:
+    if chain < SLICES and visited:
+        fail("chains", f"chain {chain} holds hub flops as well as u_slice{chain}, such as {visited[0]}")
+    if chain >= SLICES and not visited:
         fail("chains", f"chain {chain} holds no hub flop")
 missing = scan_flops - chained
 if missing:

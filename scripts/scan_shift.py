@@ -477,7 +477,11 @@ def main():
         return 1
     clocks = [clock or running[0] for clock in clocks]
     total = library.all_flops(netlist)
-    print(f'scan shift: {sum(lengths)} of {total} flip-flops on the traced chains')
+    traced = sum(length for chain, length in enumerate(lengths) if chain not in broken)
+    print(f'scan shift: {traced} of {total} flip-flops on the traced chains')
+    if not broken and traced != total:
+        print(f'scan shift: FAIL, {total - traced} flip-flops are on no chain')
+        return 1
 
     # shift in the simulator
     bench = write_bench(args.work, args.top, netlist.ports, chains, lengths, parities, clocks, running)

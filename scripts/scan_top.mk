@@ -6,12 +6,13 @@ SCAN_TOP = python3 scripts/scan_shift.py $(1) --top hibbing_amo --block amo_slic
 
 .PHONY: scan-shift-top scan-shift-top-bad
 
-# every chain through the hub and the slices, in shift mode
+# every chain of the hub and the slices, in shift mode
 scan-shift-top:
 	$(call SCAN_TOP,$(SCAN_TOP_NETLIST),$(SCAN_TOP_BUILD)/top)
 
 # a block whose scan enable is tied low, a slice with its scan_in[0] tied
-# low, and the top without the slice's netlist
+# low, the top without the slice's netlist, and the top with its last chain
+# left out, whose flops are then on no traced chain
 scan-shift-top-bad:
 	! python3 scripts/scan_shift.py tests/cases/scan_top/scan_top_case.v --top scan_top_case \
 		--block scan_block_case=tests/cases/scan_top/scan_block_case.v \
@@ -21,4 +22,6 @@ scan-shift-top-bad:
 	! $(call SCAN_TOP,$(SCAN_TOP_BUILD)/unhooked.v,$(SCAN_TOP_BUILD)/unhooked)
 	! python3 scripts/scan_shift.py $(SCAN_TOP_NETLIST) --top hibbing_amo \
 		--work $(SCAN_TOP_BUILD)/no_slice --simulator "$(SIM_RUN)"
+	! python3 scripts/scan_shift.py $(SCAN_TOP_NETLIST) --top hibbing_amo --block amo_slice=$(SCAN_SLICE_NETLIST) \
+		--chains 16 --work $(SCAN_TOP_BUILD)/chain_left_out --simulator "$(SIM_RUN)"
 	@echo "scan-shift-top-bad: every bad input failed as it should"
