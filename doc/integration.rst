@@ -108,10 +108,13 @@ shape of the GDS lies in the notch.
    west   core_clk, core_rst_n                             M6         in the channel between rows r0 and r1
    south  mem0\_ to mem7\_                                 M5, M7     below each port's slice column, mem0\_
                                                                       at the west end
-   north  scan_in, scan_en, test_mode, scan_out[8]         M5         above the hub
+   north  scan_en, test_mode, scan_in[8] to scan_in[16],   M5         above the hub
+          scan_out[8]
    north  csr\_, reg_clk, reg_rst_n                        M5         60 um to 163 um from the west edge
-   north  scan_out[0] to scan_out[2]                       M5         above the east side of column c0
-   north  scan_out[3] to scan_out[7]                       M5         at the corner of the notch
+   north  scan_in[k], scan_out[k] and scan_out[9 + k]      M5         above the east side of column c0
+          for k from 0 to 2
+   north  scan_in[k], scan_out[k] and scan_out[9 + k]      M5         at the corner of the notch
+          for k from 3 to 7
    ====== ================================================ ========== ========================================
 
 Pins stand on the layers' tracks, at least two tracks apart on their own
@@ -198,7 +201,7 @@ Minimum delays outside the block are 0 in every mode.
    fab0\_, fab1\_                               core_clk  530          530
    mem0\_ to mem7\_                             core_clk  410          410
    csr\_                                        reg_clk   2,500        2,500
-   scan_in[0] to [7], scan_out[0] to [7],       core_clk  353          353
+   scan_in and scan_out except bit 8,           core_clk  353          353
    scan_en, test_mode
    scan_in[8], scan_out[8]                      reg_clk   1,500        1,500
    ============================================ ========= ============ =============
@@ -213,12 +216,22 @@ only in its hold uncertainty (10 ps for 5 ps) and its signal transition limit
 Test
 ----
 
-The block has nine scan chains with one scan_in and one scan_out pin each.
-Chain k (k from 0 to 7) is clocked by core_clk. It runs from scan_in[k]
-through a segment of the hub's core_clk registers, then through the four
-chains of slice k in series, and ends at scan_out[k]. Chain 8 is clocked by
-reg_clk and holds the register block and the register side of the clock
-crossings. No chain mixes the clocks.
+The block has 17 scan chains with one scan_in and one scan_out pin each.
+
+.. table:: Scan chains
+
+   ========== ========= ================================================
+   chain      clock     contents
+   ========== ========= ================================================
+   0 to 7     core_clk  the four chains of slice k in series, from
+                        scan_in[k] to scan_out[k]
+   8          reg_clk   the register block and the register side of the
+                        clock crossings
+   9 to 16    core_clk  a band of the hub's registers, ending with the
+                        two reset stages of slice k = chain - 9
+   ========== ========= ================================================
+
+No chain mixes the clocks.
 
 Every scan flop has only an inverted output, so every stage of a chain
 inverts. In shift mode scan_en and test_mode are held at 1 and both clocks

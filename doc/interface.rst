@@ -195,13 +195,14 @@ csr_rdata is zero for a write and with csr_error.
    reg_rst_n      in    1     asynchronous active-low reset of reg_clk
    scan_en        in    1     shift enable
    test_mode      in    1     1 in every test mode
-   scan_in        in    9     one bit per chain
-   scan_out       out   9     one bit per chain
+   scan_in        in    17    one bit per chain
+   scan_out       out   17    one bit per chain
    ============== ===== ===== ===========================================
 
-Chains 0 to 7 are clocked by core_clk and chain 8 by reg_clk. Chain k (k up
-to 7) runs through hub registers and then through the four chains of slice k.
-In functional operation scan_en and test_mode are held at 0.
+Chain k (k up to 7) runs through the four chains of slice k alone. Chain 8
+holds the register block and is clocked by reg_clk. Chains 9 to 16 hold the
+hub's core_clk registers. Every chain but chain 8 is clocked by core_clk. In
+functional operation scan_en and test_mode are held at 0.
 
 Registers
 ---------

@@ -716,18 +716,22 @@ Pins
    west   fab0\_                                 581    M4 and M6  beside row r0
    west   fab1\_                                 581    M4 and M6  beside row r1
    west   core_clk, core_rst_n                   2      M6         in the r0 to r1 channel
-   north  scan_in, scan_en, test_mode,           12     M5         above the hub
-          scan_out[8]
+   north  scan_en, test_mode, scan_in[8] to      12     M5         above the hub
+          scan_in[16], scan_out[8]
    north  csr\_, reg_clk, reg_rst_n              78     M5         from 60 um to 163 um
-   north  scan_out[0] to scan_out[2]             3      M5         above the east side of c0
-   north  scan_out[3] to scan_out[7]             5      M5         at the notch corner
+   north  scan_in[k], scan_out[k] and            9      M5         above the east side of c0
+          scan_out[9 + k], k from 0 to 2
+   north  scan_in[k], scan_out[k] and            15     M5         at the notch corner
+          scan_out[9 + k], k from 3 to 7
    ====== ====================================== ====== ========== =============================
 
 Inside a memory port the pins follow the slice's own south pins from west to
 east. The densest stretch is column c0, 1,887 pins over 122.9 um or 15.4 pins
 per um, against 18.2 pins per um that M5 and M7 give with every pin two
-tracks from the next on its layer. A scan_out sits above its slice's column
-because the path from the slice's last scan flop has only the port budget.
+tracks from the next on its layer. The scan pins of a slice's chain sit
+above its column, because the paths between them and the slice's pins have
+only the port budget. So does the scan_out of the hub chain that ends at the
+slice's reset stages.
 
 Routing demand
 ~~~~~~~~~~~~~~
@@ -876,17 +880,23 @@ Scan chains
    ========== ========= ================================================
    chain      clock     contents
    ========== ========= ================================================
-   0 to 7     core_clk  about 1,200 hub flops, then the four chains of
-                        slice k in series
+   0 to 7     core_clk  the four chains of slice k in series
    8          reg_clk   the register block and the register side of the
                         crossings, 126 flops
+   9 to 16    core_clk  about 1,900 hub flops, ending with the two reset
+                        stages of slice k = chain - 9
    ========== ========= ================================================
 
-The hub's core_clk flops are cut into eight bands from north to south, and
-each band goes to a slice of the row beside it (chains 2 and 5 north, 0, 3
-and 6 in the middle, 1, 4 and 7 south). Inside a band the chain always takes
-the nearest flop next, starting at its scan_in pin, and it ends with the
-slice's two reset stages, the last of which stands beside the slice. A flop
-whose output feeds one flop alone, such as a synchronizer's first stage,
-stays right before that flop in its chain, so no chain taps a synchronizer's
-first stage.
+Chain k (k up to 7) enters slice k straight from scan_in[k] and leaves it at
+scan_out[k], as the RTL wires them, so the layout adds no hub flop to it and
+the slice's scan pins match the RTL in the equivalence checks. The hub's
+chains have ports of their own, which the RTL leaves unread or ties low. The
+hub's core_clk flops are cut into eight bands from north to south, and each
+band goes to a slice of the row beside it (chains 11 and 14 north, 9, 12 and
+15 in the middle, 10, 13 and 16 south). Inside a band the chain always takes
+the nearest flop next, starting at its scan_in pin above the hub, and it ends
+with the slice's two reset stages, the last of which stands beside the slice.
+From there the chain goes up the column channel to its scan_out pin beside
+the slice's own scan pins. A flop whose output feeds one flop alone, such as
+a synchronizer's first stage, stays right before that flop in its chain, so
+no chain taps a synchronizer's first stage.

@@ -116,7 +116,7 @@ counted as failed. A clean run takes about 25 minutes on 4 threads.
 | `signoff run signoff/amo_slice.toml` | whole sign-off of the slice (about 17 minutes on 8 free cores, 54 on 4 shared ones in run 137) |
 | `make gds-top`, `make final-top` | the top to GDS, and its shares and skew |
 | `make eco-slice`, `make eco-top` | the second stepping's ECO of each level, with `gds-eco-*` |
-| `make scan-shift-top` | the scan shift simulation through all nine chains of the top |
+| `make scan-shift-top` | the scan shift simulation through all 17 chains of the top |
 | `make signoff` | every level and ECO to GDS, the whole sign-off of each, and the own checks, with time and memory |
 | `make equiv-top` | the synthesized top proved equal to its RTL, with the slices as black boxes |
 | `make rc-top` | the global-route estimate against extraction on the top's final database |
