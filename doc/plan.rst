@@ -855,10 +855,13 @@ feeds each net over the whole length of its M9 straps, which are the top's
 supply pins. The chip's bump pitch must keep the drop across the M9 mesh
 itself small beside the top's share.
 
-The south pins on M5 fill a 0.4 um band along the south edge, which keeps the
-M5 straps off the rail at the core's south edge. The row along that edge is
-removed, so the lowest rail lies 0.54 um above the core edge, where every
-strap reaches it.
+The south pins on M5 fill a 0.4 um band along the south edge, and the test
+and register pins one along the north edge, which keeps the M5 straps off
+the VSS rails at the core's south and north edges. Where a rail has no via
+stack within 6 um, a short M3 strap on the nearest track joins it to the
+stack on the next rail of its net, two rows inward. On the floorplan of run
+136 that adds 37 straps to the south rail east of the hub and 3 to the north
+rail, and every rail then has a stack within 10.7 um.
 
 Hold buffers
 ~~~~~~~~~~~~

@@ -31,6 +31,7 @@ export FOOTPRINT_TCL = $(HIBBING_FLOW)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(HIBBING_FLOW)/scan_swap.tcl
 export TAPCELL_TCL = $(HIBBING_FLOW)/taps.tcl
 export PDN_TCL = $(HIBBING_FLOW)/pdn.tcl
+export POST_PDN_TCL = $(HIBBING_FLOW)/pdn_post.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export FASTROUTE_TCL = $(HIBBING_FLOW)/fastroute.tcl

@@ -43,7 +43,7 @@ equiv-top: $(TOP_NETLIST)
 
 # floorplan
 TOP_FLOORPLAN_SCRIPTS := $(addprefix flow/hibbing_amo/,config.mk floorplan_pre.tcl floorplan.tcl geometry.tcl \
-	slices.tcl pins.tcl scan_swap.tcl taps.tcl pdn.tcl fastroute.tcl write_def.tcl)
+	slices.tcl pins.tcl scan_swap.tcl taps.tcl pdn.tcl pdn_post.tcl fastroute.tcl write_def.tcl)
 $(TOP_RESULTS)/2_floorplan.odb: $(TOP_NETLIST) $(TOP_FLOORPLAN_SCRIPTS) \
 		constraints/hibbing_amo_flow.sdc constraints/hibbing_amo_func.sdc $(TOP_SLICE_VIEWS)/amo_slice.lef
 	mkdir -p $(TOP_RESULTS)
