@@ -122,14 +122,17 @@ Supply
 
 The block has one supply, VDD at 0.7 V nominal, and its ground, VSS. Both
 are pins on the M9 straps of the top's grid, which run north over the whole
-L in pairs of a VDD and a VSS strap, each 1.6 um wide and 1.6 um apart, one
-pair every 21.6 um. The grid reaches the cell rows through M8, M7, M6 and M5
-straps, and the slices through their own M5 straps. The chip's grid must
-connect to the M9 straps from above.
+L in pairs of a VDD and a VSS strap, each 1.6 um wide, one pair every
+10.8 um. The grid reaches the cell rows through M8, M7, M6 and M5 straps,
+and the slices through their own M5 straps. The chip's grid must connect to
+the M9 straps from above.
 
-The sign-off configuration of the top names no feed points, so its static
-IR drop is taken with each net fed over all its M9 pins. Each slice counts
-with the power of its own run, and each SRAM macro with 1.5 mW. The
+The top's static IR drop is taken with each net fed over the whole length
+of its M9 pins, because the sign-off configuration names no feed points and
+the analysis then feeds a net at the block pins on their highest layer. The
+drop that the chip's own bumps and M9 mesh add comes on top of the figures
+below. Each slice counts with the power of its own run, drawn from the
+middle of each of its M5 supply pins, and each SRAM macro with 1.5 mW. The
 specification shares the drop as 1.0% of the supply inside a slice and 2.0%
 in the top.
 
@@ -138,15 +141,13 @@ in the top.
    ====================== =============== ========= ======================================
    level                  limit           result    run
    ====================== =============== ========= ======================================
-   amo_slice              1.0%            0.78%     run 016
-   hibbing_amo, VDD       2.0%            12.3%     run 129, worst at u_slice3
-   hibbing_amo, VSS       2.0%            78.8%     run 129, at a port buffer in the
-                                                    south-east corner, not yet traced
+   amo_slice              1.0%            0.78%     run 137
+   hibbing_amo, VDD       2.0%            2.35%     run 140, in the hub at (60.3, 280.8)
+   hibbing_amo, VSS       2.0%            2.46%     run 140, in the hub at (7.0, 226.5)
    ====================== =============== ========= ======================================
 
-The top's figures belong to the grid of run 129 and fail their limit. A
-chip that feeds the M9 straps only at its bumps will see a larger drop than
-this feed assumption gives.
+Both top figures still fail their limit. The slice pins read 11.7 mV and
+11.3 mV, and what remains lies under the hub's densest cells.
 
 Clocks and resets
 -----------------

@@ -840,28 +840,49 @@ M6 straps where these pass over them.
    ======= =========== ========== ========== ================================
    M1, M2  east        0.018      0.54       rails along the cell rows
    M5      north       0.120      10.8       cell areas
-   M6      east        0.288      10.8       everywhere, over the slices too
-   M7      north       0.544      21.6       everywhere
-   M8      east        1.600      21.6       mesh
-   M9      north       1.600      21.6       mesh, the bump feed points
+   M6      east        0.288      10.8       cell areas
+   M7      north       0.288      10.8       everywhere, under the M9 straps
+   M8      east        1.600      21.6       cell areas
+   M9      north       1.600      10.8       everywhere, the top's supply pins
    ======= =========== ========== ========== ================================
+
+Over each slice the grid has a band of its own. Its M6 straps (0.288 um
+every 10.8 um) have one pair centred on the middle of the slice pins and two
+more pairs of straps beside it, 0.768 um apart for each net, and M8 straps
+of the same width lie right above them. Narrow M8 may stand 0.096 um from
+the other net, so the vias from M5 to M9 stack at every M7 strap.
+
+The analysis draws a slice's current from the middle of each of its M5
+pins, and 0.12 um of M5 is 3.9 ohm a micron, so the M6 strap of each net
+lies within 0.2 um of that point. From there the current runs along M6 to
+the nearest M7 strap, at most 0.9 um for one pin in two and 4.5 to 5.4 um
+for the other, drops through V6 as four bar cuts (32 cuts' worth) and
+climbs to M9 in stacked vias.
+
+The M7 and M9 straps of each net stand at the mean x of the nearest slice
+pins of the three columns (VDD at 9.132 um modulo 10.8), the VSS strap
+5.208 um east of the VDD strap. Over the slices the straps take 6.2% of the
+M6 height and 5.3% of the M7 width, against 5.3% and 5.0% in the grid of
+run 136. Counted with the spacing that a wire keeps from a strap, the M7
+straps block about 8.3% of the M7 tracks there, against 6.5%.
 
 Vias above M6 have set cut pitches (0.34 by 0.08 um for V6, 0.078 um for V7,
 0.114 um for V8), because the default arrays break the cut spacing.
 
 The supply is assumed to enter through bumps spread evenly over the M9 mesh.
-The sign-off configuration names no feed points, so the static drop analysis
-feeds each net over the whole length of its M9 straps, which are the top's
-supply pins. The chip's bump pitch must keep the drop across the M9 mesh
-itself small beside the top's share.
+Sign-off feeds each net at the top's supply pins on their highest layer, the
+whole length of the M9 straps, and draws each slice's current from the middle
+of each of its supply pins. The chip's bump pitch must keep the drop across
+the M9 mesh itself small beside the top's share.
 
 The south pins on M5 fill a 0.4 um band along the south edge, and the test
 and register pins one along the north edge, which keeps the M5 straps off
 the VSS rails at the core's south and north edges. Where a rail has no via
 stack within 6 um, a short M3 strap on the nearest track joins it to the
-stack on the next rail of its net, two rows inward. On the floorplan of run
-136 that adds 37 straps to the south rail east of the hub and 3 to the north
-rail, and every rail then has a stack within 10.7 um.
+stack on the next rail of its net, two rows inward, on a track west of
+that stack and with single vias, because M3 takes rectangles only. On the
+floorplan of run 136 that adds 37 straps to the south rail east of the hub
+and 3 to the north rail, and every rail then has a stack within 10.7 um.
 
 Hold buffers
 ~~~~~~~~~~~~
