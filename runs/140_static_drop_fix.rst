@@ -21,8 +21,10 @@ rail, whose stacks stood 16.2 um apart under the test pins.
 
 The first version drew the strap on the stack's own track, where it met the
 stack's wide M3 landing, and the router's final check then reported 88
-Rect Only markers, two at each strap (build 1). The strap now stands on a
-track west of the stack with single vias at both ends (build 2).
+Rect Only markers, two at each of its 44 straps (build 1). The strap now
+stands on a track west of the stack with single vias at both ends, and a
+rail whose track would leave the rail keeps its own stacks (40 straps,
+build 2).
 
 VDD and VSS at the slices
 -------------------------
@@ -95,11 +97,51 @@ M5 straps (10.8 um apart, 0.12 um wide) under the hub's dense cells, for
 example the clock root buffers at (60, 281), and is the next cause to treat,
 for instance with M5 straps every 5.4 um under the hub.
 
+Build 2
+-------
+
+Build 2 (commit 2b26c64, make THREADS=4 gds-top, then make final-top)
+routed with no violation in the router's final check. Every VSS rail has
+a stack within 10.7 um, the south rail within 8.4 um (47 stacks, 667 cells
+in that row, mostly port buffers) and the north rail within 7.8 um. The
+final stage (the flow's own extraction)::
+
+  corner func slow: setup wns 9.5 tns 0.0, hold wns 11.0 tns 0.0
+  corner func fast: setup wns 275.7 tns 0.0, hold wns 7.5 tns 0.0
+  transition: 1683 pins over the limit, 0 capacitance, 0 fanout violations
+  hold share: 15288 buffers, 1247.6 of 15232.8 um2 (8.19%) against 4.00%
+
+.. table:: Build 2 against build A
+
+   ======================================= ============ ============
+   figure                                  build A      build 2
+   ======================================= ============ ============
+   global-route congestion (tracks)        37           46
+   global-route capacity, M6 / M7          5,383,900 /  5,352,775 /
+                                           5,472,218    5,327,096
+   router violations                       0            0
+   setup at SS (flow's extraction)         +19.6 ps     +9.5 ps
+   hold at FF (flow's extraction)          +6.1 ps      +7.5 ps
+   pins over 120 ps at SS (flow's count)   1,585        1,683
+   hold buffers, share of cell area        6.75%        8.19%
+   cells                                   109,167      109,634
+   ======================================= ============ ============
+
+Setup at SS lost 10 ps and the hold share rose by 1.4 points. Neither was
+traced to the grid change, which also moved every placement and route.
+
+The same grid and ir run on build 2 (``--out build/so_ir2``) was ended by a
+SIGTERM during the power step, after the VDD grid check had passed, so
+build 2 has no drop figure of its own. Its grid differs from build 1's only
+in the 40 rail straps, so its drop is expected within a few tenths of a
+millivolt of build 1's, but that is not measured.
+
 Not checked
 -----------
 
-Build 2 (commit 2b26c64) carries the corrected rail straps. RESULT_BUILD2
 Neither build has a whole sign-off. The drop inside a slice (0.78%, run 137)
-is not added to the top's figures. The M7 tracks taken over the slices are
-more than the 6% of the plan once the strap spacing is counted (about 8.3%
-against 6.5%).
+is not added to the top's figures. Over the slices the M7 straps block
+about 8.3% of the M7 tracks once their spacing is counted, against 6.5%
+before, which is more than the plan's 6% and needs agreement. The skew
+across the hierarchy was not printed, because the final stage stops at the
+hold share.

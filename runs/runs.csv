@@ -50,3 +50,4 @@ run,date,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,no
 135,2026-12-24,hibbing_amo,b47b944,final,11.4,0.0,5.0,,0,98009,13811.4,HB delay cells in the tree stage's hold repair and a hold margin of -0.1 ps at global route; hold buffers 2.58%; sign-off slack check misses setup at SS by 8.8 ps on mem5_ret_data[24] into slice 5 (hold +4.7 ps at FF); a trial with fitted wire values gave 3.06% and setup -8.2 ps and was not adopted
 136,2026-12-24,hibbing_amo,109ae92,final,19.6,0.0,6.1,37,0,109167,15144.9,bus tracks and reset cells routed clean; 1585 pins over 120 ps in the flow count; hold buffers 6.75%; scan order; HB delay cells and south row removal taken back after builds B to D
 138,2026-12-24,hibbing_amo,7dba5fe,own checks,30.5,0.0,0.1,,,,,flat timing across the hierarchy passes (hold 0.1 ps at FF); skew 60.3 ps; floorplan; four-state and scan shift of 9 chains pass; slice ECO passes slack and electrical under its own limits
+140,2026-12-24,hibbing_amo,2b26c64,final,9.5,0.0,7.5,46,0,109634,15232.8,grid fed at the slice pins' middle and the outer VSS rails fed by M3 straps; static drop 2.35% VDD and 2.46% VSS in the hub on build 1 (ee4bea7) against 12.33% and 88.78%; hold buffers 8.19%; the sign-off of build 2 was ended before ir
