@@ -18,8 +18,8 @@ add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offs
 # The M7 straps lie under the M9 straps, so that the vias from M6 to M9 stack
 # at every crossing. Both stand at the mean x of the slice pins nearest to
 # them in the three columns (VDD at 9.132 um modulo 10.8, VSS 5.4 um beyond
-# less the 0.192 um between the two pins), which keeps every pin within
-# 0.9 um or 4.5 um of the stack of its net.
+# less the 0.192 um between the two pins). One pin in two then lies within
+# 0.9 um of the stack of its net, the other 4.5 to 5.4 um from it.
 add_pdn_stripe -grid top -layer M7 -width 0.288 -spacing 4.92 -pitch 10.8 -offset 8.862 -starts_with POWER
 
 # mesh
