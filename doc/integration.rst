@@ -108,10 +108,13 @@ shape of the GDS lies in the notch.
    west   core_clk, core_rst_n                             M6         in the channel between rows r0 and r1
    south  mem0\_ to mem7\_                                 M5, M7     below each port's slice column, mem0\_
                                                                       at the west end
-   north  scan_in, scan_en, test_mode, scan_out[8]         M5         above the hub
+   north  scan_en, test_mode, scan_in[8] to scan_in[16],   M5         above the hub
+          scan_out[8]
    north  csr\_, reg_clk, reg_rst_n                        M5         60 um to 163 um from the west edge
-   north  scan_out[0] to scan_out[2]                       M5         above the east side of column c0
-   north  scan_out[3] to scan_out[7]                       M5         at the corner of the notch
+   north  scan_in[k], scan_out[k] and scan_out[9 + k]      M5         above the east side of column c0
+          for k from 0 to 2
+   north  scan_in[k], scan_out[k] and scan_out[9 + k]      M5         at the corner of the notch
+          for k from 3 to 7
    ====== ================================================ ========== ========================================
 
 Pins stand on the layers' tracks, at least two tracks apart on their own
@@ -122,14 +125,17 @@ Supply
 
 The block has one supply, VDD at 0.7 V nominal, and its ground, VSS. Both
 are pins on the M9 straps of the top's grid, which run north over the whole
-L in pairs of a VDD and a VSS strap, each 1.6 um wide and 1.6 um apart, one
-pair every 21.6 um. The grid reaches the cell rows through M8, M7, M6 and M5
-straps, and the slices through their own M5 straps. The chip's grid must
-connect to the M9 straps from above.
+L in pairs of a VDD and a VSS strap, each 1.6 um wide, one pair every
+10.8 um. The grid reaches the cell rows through M8, M7, M6 and M5 straps,
+and the slices through their own M5 straps. The chip's grid must connect to
+the M9 straps from above.
 
-The sign-off configuration of the top names no feed points, so its static
-IR drop is taken with each net fed over all its M9 pins. Each slice counts
-with the power of its own run, and each SRAM macro with 1.5 mW. The
+The top's static IR drop is taken with each net fed over the whole length
+of its M9 pins, because the sign-off configuration names no feed points and
+the analysis then feeds a net at the block pins on their highest layer. The
+drop that the chip's own bumps and M9 mesh add comes on top of the figures
+below. Each slice counts with the power of its own run, drawn from the
+middle of each of its M5 supply pins, and each SRAM macro with 1.5 mW. The
 specification shares the drop as 1.0% of the supply inside a slice and 2.0%
 in the top.
 
@@ -138,15 +144,13 @@ in the top.
    ====================== =============== ========= ======================================
    level                  limit           result    run
    ====================== =============== ========= ======================================
-   amo_slice              1.0%            0.78%     run 016
-   hibbing_amo, VDD       2.0%            12.3%     run 129, worst at u_slice3
-   hibbing_amo, VSS       2.0%            78.8%     run 129, at a port buffer in the
-                                                    south-east corner, not yet traced
+   amo_slice              1.0%            0.78%     run 137
+   hibbing_amo, VDD       2.0%            2.35%     run 140, in the hub at (60.3, 280.8)
+   hibbing_amo, VSS       2.0%            2.46%     run 140, in the hub at (7.0, 226.5)
    ====================== =============== ========= ======================================
 
-The top's figures belong to the grid of run 129 and fail their limit. A
-chip that feeds the M9 straps only at its bumps will see a larger drop than
-this feed assumption gives.
+Both top figures still fail their limit. The slice pins read 11.7 mV and
+11.3 mV, and what remains lies under the hub's densest cells.
 
 Clocks and resets
 -----------------
@@ -198,7 +202,7 @@ Minimum delays outside the block are 0 in every mode.
    fab0\_, fab1\_                               core_clk  530          530
    mem0\_ to mem7\_                             core_clk  410          410
    csr\_                                        reg_clk   2,500        2,500
-   scan_in[0] to [7], scan_out[0] to [7],       core_clk  353          353
+   scan_in and scan_out except bit 8,           core_clk  353          353
    scan_en, test_mode
    scan_in[8], scan_out[8]                      reg_clk   1,500        1,500
    ============================================ ========= ============ =============
@@ -213,12 +217,22 @@ only in its hold uncertainty (10 ps for 5 ps) and its signal transition limit
 Test
 ----
 
-The block has nine scan chains with one scan_in and one scan_out pin each.
-Chain k (k from 0 to 7) is clocked by core_clk. It runs from scan_in[k]
-through a segment of the hub's core_clk registers, then through the four
-chains of slice k in series, and ends at scan_out[k]. Chain 8 is clocked by
-reg_clk and holds the register block and the register side of the clock
-crossings. No chain mixes the clocks.
+The block has 17 scan chains with one scan_in and one scan_out pin each.
+
+.. table:: Scan chains
+
+   ========== ========= ================================================
+   chain      clock     contents
+   ========== ========= ================================================
+   0 to 7     core_clk  the four chains of slice k in series, from
+                        scan_in[k] to scan_out[k]
+   8          reg_clk   the register block and the register side of the
+                        clock crossings
+   9 to 16    core_clk  a band of the hub's registers, ending with the
+                        two reset stages of slice k = chain - 9
+   ========== ========= ================================================
+
+No chain mixes the clocks.
 
 Every scan flop has only an inverted output, so every stage of a chain
 inverts. In shift mode scan_en and test_mode are held at 1 and both clocks

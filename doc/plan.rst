@@ -716,18 +716,22 @@ Pins
    west   fab0\_                                 581    M4 and M6  beside row r0
    west   fab1\_                                 581    M4 and M6  beside row r1
    west   core_clk, core_rst_n                   2      M6         in the r0 to r1 channel
-   north  scan_in, scan_en, test_mode,           12     M5         above the hub
-          scan_out[8]
+   north  scan_en, test_mode, scan_in[8] to      12     M5         above the hub
+          scan_in[16], scan_out[8]
    north  csr\_, reg_clk, reg_rst_n              78     M5         from 60 um to 163 um
-   north  scan_out[0] to scan_out[2]             3      M5         above the east side of c0
-   north  scan_out[3] to scan_out[7]             5      M5         at the notch corner
+   north  scan_in[k], scan_out[k] and            9      M5         above the east side of c0
+          scan_out[9 + k], k from 0 to 2
+   north  scan_in[k], scan_out[k] and            15     M5         at the notch corner
+          scan_out[9 + k], k from 3 to 7
    ====== ====================================== ====== ========== =============================
 
 Inside a memory port the pins follow the slice's own south pins from west to
 east. The densest stretch is column c0, 1,887 pins over 122.9 um or 15.4 pins
 per um, against 18.2 pins per um that M5 and M7 give with every pin two
-tracks from the next on its layer. A scan_out sits above its slice's column
-because the path from the slice's last scan flop has only the port budget.
+tracks from the next on its layer. The scan pins of a slice's chain sit
+above its column, because the paths between them and the slice's pins have
+only the port budget. So does the scan_out of the hub chain that ends at the
+slice's reset stages.
 
 Routing demand
 ~~~~~~~~~~~~~~
@@ -840,25 +844,49 @@ M6 straps where these pass over them.
    ======= =========== ========== ========== ================================
    M1, M2  east        0.018      0.54       rails along the cell rows
    M5      north       0.120      10.8       cell areas
-   M6      east        0.288      10.8       everywhere, over the slices too
-   M7      north       0.544      21.6       everywhere
-   M8      east        1.600      21.6       mesh
-   M9      north       1.600      21.6       mesh, the bump feed points
+   M6      east        0.288      10.8       cell areas
+   M7      north       0.288      10.8       everywhere, under the M9 straps
+   M8      east        1.600      21.6       cell areas
+   M9      north       1.600      10.8       everywhere, the top's supply pins
    ======= =========== ========== ========== ================================
+
+Over each slice the grid has a band of its own. Its M6 straps (0.288 um
+every 10.8 um) have one pair centred on the middle of the slice pins and two
+more pairs of straps beside it, 0.768 um apart for each net, and M8 straps
+of the same width lie right above them. Narrow M8 may stand 0.096 um from
+the other net, so the vias from M5 to M9 stack at every M7 strap.
+
+The analysis draws a slice's current from the middle of each of its M5
+pins, and 0.12 um of M5 is 3.9 ohm a micron, so the M6 strap of each net
+lies within 0.2 um of that point. From there the current runs along M6 to
+the nearest M7 strap, at most 0.9 um for one pin in two and 4.5 to 5.4 um
+for the other, drops through V6 as four bar cuts (32 cuts' worth) and
+climbs to M9 in stacked vias.
+
+The M7 and M9 straps of each net stand at the mean x of the nearest slice
+pins of the three columns (VDD at 9.132 um modulo 10.8), the VSS strap
+5.208 um east of the VDD strap. Over the slices the straps take 6.2% of the
+M6 height and 5.3% of the M7 width, against 5.3% and 5.0% in the grid of
+run 136. Counted with the spacing that a wire keeps from a strap, the M7
+straps block about 8.3% of the M7 tracks there, against 6.5%.
 
 Vias above M6 have set cut pitches (0.34 by 0.08 um for V6, 0.078 um for V7,
 0.114 um for V8), because the default arrays break the cut spacing.
 
 The supply is assumed to enter through bumps spread evenly over the M9 mesh.
-The sign-off configuration names no feed points, so the static drop analysis
-feeds each net over the whole length of its M9 straps, which are the top's
-supply pins. The chip's bump pitch must keep the drop across the M9 mesh
-itself small beside the top's share.
+Sign-off feeds each net at the top's supply pins on their highest layer, the
+whole length of the M9 straps, and draws each slice's current from the middle
+of each of its supply pins. The chip's bump pitch must keep the drop across
+the M9 mesh itself small beside the top's share.
 
-The south pins on M5 fill a 0.4 um band along the south edge, which keeps the
-M5 straps off the rail at the core's south edge. The row along that edge is
-removed, so the lowest rail lies 0.54 um above the core edge, where every
-strap reaches it.
+The south pins on M5 fill a 0.4 um band along the south edge, and the test
+and register pins one along the north edge, which keeps the M5 straps off
+the VSS rails at the core's south and north edges. Where a rail has no via
+stack within 6 um, a short M3 strap on the nearest track joins it to the
+stack on the next rail of its net, two rows inward, on a track west of
+that stack and with single vias, because M3 takes rectangles only. On the
+floorplan of run 136 that adds 37 straps to the south rail east of the hub
+and 3 to the north rail, and every rail then has a stack within 10.7 um.
 
 Hold buffers
 ~~~~~~~~~~~~
@@ -876,17 +904,23 @@ Scan chains
    ========== ========= ================================================
    chain      clock     contents
    ========== ========= ================================================
-   0 to 7     core_clk  about 1,200 hub flops, then the four chains of
-                        slice k in series
+   0 to 7     core_clk  the four chains of slice k in series
    8          reg_clk   the register block and the register side of the
                         crossings, 126 flops
+   9 to 16    core_clk  about 1,900 hub flops, ending with the two reset
+                        stages of slice k = chain - 9
    ========== ========= ================================================
 
-The hub's core_clk flops are cut into eight bands from north to south, and
-each band goes to a slice of the row beside it (chains 2 and 5 north, 0, 3
-and 6 in the middle, 1, 4 and 7 south). Inside a band the chain always takes
-the nearest flop next, starting at its scan_in pin, and it ends with the
-slice's two reset stages, the last of which stands beside the slice. A flop
-whose output feeds one flop alone, such as a synchronizer's first stage,
-stays right before that flop in its chain, so no chain taps a synchronizer's
-first stage.
+Chain k (k up to 7) enters slice k straight from scan_in[k] and leaves it at
+scan_out[k], as the RTL wires them, so the layout adds no hub flop to it and
+the slice's scan pins match the RTL in the equivalence checks. The hub's
+chains have ports of their own, which the RTL leaves unread or ties low. The
+hub's core_clk flops are cut into eight bands from north to south, and each
+band goes to a slice of the row beside it (chains 11 and 14 north, 9, 12 and
+15 in the middle, 10, 13 and 16 south). Inside a band the chain always takes
+the nearest flop next, starting at its scan_in pin above the hub, and it ends
+with the slice's two reset stages, the last of which stands beside the slice.
+From there the chain goes up the column channel to its scan_out pin beside
+the slice's own scan pins. A flop whose output feeds one flop alone, such as
+a synchronizer's first stage, stays right before that flop in its chain, so
+no chain taps a synchronizer's first stage.
