@@ -407,7 +407,8 @@ module hibbing_amo_tb;
 
       // responses
       for (int p = 0; p < 2; p++) begin
-        if (rsp_stalled[p]) begin
+        // a core reset may drop a response that waits for rsp_ready
+        if (rsp_stalled[p] && core_high_age > 5) begin
           check_count++;
           if (!fab_rsp_valid[p] || fab_rsp_tag[p] !== rsp_tag_last[p] || fab_rsp_status[p] !== rsp_status_last[p]
               || fab_rsp_data[p] !== rsp_data_last[p])
@@ -1210,6 +1211,35 @@ module hibbing_amo_tb;
                      16 * members.size()));
   endtask
 
+  // a response held at a core reset, with nothing queued behind it, leaves
+  // the port's payload at zero from the cycle in which rsp_valid falls
+  task automatic held_response_reset(int port);
+    logic [267:0] held;
+    int waited;
+    fab_rsp_ready[port] = 1'b0;
+    push(port, random_legal(sector_for($urandom % 8, 1)));
+    waited = 0;
+    while (!fab_rsp_valid[port] && waited < 400) begin
+      core_cycles(1);
+      waited++;
+    end
+    core_cycles(40);
+    held = {fab_rsp_tag[port], fab_rsp_status[port], fab_rsp_data[port]};
+    check_count++;
+    if (!fab_rsp_valid[port] || held == '0)
+      fail($sformatf("fab%0d: no response with a nonzero payload held before the core reset", port));
+    fork
+      core_reset(CORE_RESET_CYCLES);
+      repeat (CORE_RESET_CYCLES) begin
+        core_cycles(1);
+        check_count++;
+        if (!fab_rsp_valid[port] && {fab_rsp_tag[port], fab_rsp_status[port], fab_rsp_data[port]} != '0)
+          fail($sformatf("fab%0d: payload of the dropped response still on the port with rsp_valid low in reset", port));
+      end
+    join
+    fab_rsp_ready[port] = 1'b1;
+  endtask
+
   task automatic test_core_reset();
     logic [31:0] status;
     noise_in_reset = 1'b1;
@@ -1239,6 +1269,10 @@ module hibbing_amo_tb;
       csr_read(ADDR_STATUS, status);
       check_count++;
       if (status[1:0] !== 2'b10) fail($sformatf("STATUS 0x%08h after a core reset with traffic served", status));
+    end
+    for (int p = 0; p < 2; p++) begin
+      held_response_reset(p);
+      wait_settled(200, "core reset with a held response");
     end
   endtask
 
