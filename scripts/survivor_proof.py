@@ -113,7 +113,8 @@ def prove(work, seconds):
     if re.search(r"Networks are NOT EQUIVALENT|not equivalent|asserted in frame|Counter-example", result.stdout,
                  re.IGNORECASE):
         fail(f"the mutant changes a port, see {work}/prove.log")
-    if not re.search(r"Networks are equivalent|Property proved", result.stdout):
+    # with every flop merged away, dprove ends in a combinational check of the miter
+    if not re.search(r"Networks are equivalent|Property proved|Running CEC\.\s+UNSATISFIABLE", result.stdout):
         fail(f"undecided, see {work}/prove.log")
 
 
