@@ -14,6 +14,10 @@ port span. Its review added cases B1 to B8, which hold for the layout of
 run 136. A fix marked open has not been made. The last column names the
 test, model or run that covers each case.
 
+The scan entry on ports of their own (17 chains) and the grid that feeds the
+slice pins and the outer rails changed the architecture again. Their review,
+on the documents and the global route of run 144, added cases C1 to C5.
+
 .. list-table:: Findings
    :header-rows: 1
    :widths: 5 8 30 30 27
@@ -222,3 +226,52 @@ test, model or run that covers each case.
        slice placement table. The RTL comment waits for the next RTL change,
        because the RTL is frozen.
      - nothing. The floorplan check counts slices by column.
+   * - C1
+     - medium
+     - a tester that takes the chain lengths from the specification gets them
+       wrong: the slice's table gave 2,786 to 2,787 flops a chain (11,145 in
+       all) where the netlist of run 137 has 2,574 and 3 x 2,575 (10,299), and
+       the hub's chains were given as about 1,900 where run 144 has 1,882 to
+       1,906. Every stage inverts, so a chain of odd length comes out inverted,
+       and a wrong length fails every compared bit
+     - fixed. The slice's table gives the lengths of run 137, and the
+       integration notes include a table of every chain's length and scan_out
+       polarity, written from the layout's chain reports by
+       scripts/chain_table.py (make chain-table)
+     - the scan shift simulation of the top, which traces each chain
+   * - C2
+     - medium
+     - the requirements allow 3% of static drop per rail over both levels,
+       shared as 1.0% in the slice and 2.0% in the top. The top's figure is
+       taken with each net fed over the whole length of its M9 pins, so the
+       drop along M9 between the chip's bumps is in neither share, and no bump
+       pitch is stated. The trial of run 141 with the slice's 0.78% already
+       sums to 3.13% on VDD and 3.24% on VSS
+     - open. The bump pitch that the block needs and the M9 drop between
+       bumps must be stated and taken out of the top's 2.0%; the top's own
+       drop must first reach 2.0%
+     - the top's ir check; no run with bump feed points
+   * - C3
+     - low
+     - the specification's routing demand still gave a strap share of about 6%
+       over the slices and 66% and 38% of the free M7 tracks for the crossings.
+       The new grid blocks 8.3% of M7 with spacing counted, so 1,586 of a
+       slice's 1,829 M7 tracks stay free and the crossings use 69% and 40%
+     - fixed in the specification. Global routing of run 144 shows no M7
+       overflow over the slices
+     - run 144, global route
+   * - C4
+     - low
+     - the specification and the integration notes put the register port's
+       pins from 60 um to 163 um, while the pin script places them from 110.2
+       um to 213.1 um (csr_req at 110.652 um in run 144)
+     - fixed in both documents
+     - the hand-off view check of the LEF pins
+   * - C5
+     - low
+     - a chip-level scan simulation on the RTL reads zeros, because the RTL
+       ties every scan_out low and leaves scan_in unread, which neither the
+       interface nor the integration notes said
+     - fixed. Both documents state that the chains exist only in the netlist
+       after layout
+     - nothing; the scan shift simulation runs on the netlist

@@ -110,7 +110,7 @@ shape of the GDS lies in the notch.
                                                                       at the west end
    north  scan_en, test_mode, scan_in[8] to scan_in[16],   M5         above the hub
           scan_out[8]
-   north  csr\_, reg_clk, reg_rst_n                        M5         60 um to 163 um from the west edge
+   north  csr\_, reg_clk, reg_rst_n                        M5         110 um to 213 um from the west edge
    north  scan_in[k], scan_out[k] and scan_out[9 + k]      M5         above the east side of column c0
           for k from 0 to 2
    north  scan_in[k], scan_out[k] and scan_out[9 + k]      M5         at the corner of the notch
@@ -219,24 +219,19 @@ Test
 
 The block has 17 scan chains with one scan_in and one scan_out pin each.
 
-.. table:: Scan chains
-
-   ========== ========= ================================================
-   chain      clock     contents
-   ========== ========= ================================================
-   0 to 7     core_clk  the four chains of slice k in series, from
-                        scan_in[k] to scan_out[k]
-   8          reg_clk   the register block and the register side of the
-                        clock crossings
-   9 to 16    core_clk  a band of the hub's registers, ending with the
-                        two reset stages of slice k = chain - 9
-   ========== ========= ================================================
+.. include:: scan_chains.rst
 
 No chain mixes the clocks.
 
 Every scan flop has only an inverted output, so every stage of a chain
-inverts. In shift mode scan_en and test_mode are held at 1 and both clocks
-run at 100 MHz. The tester must hold both resets released while shifting,
+inverts, and a chain of odd length delivers its pattern inverted at
+scan_out. The lengths follow the layout and are written by
+scripts/chain_table.py (make chain-table). The chains exist only in the
+netlist after layout. In the RTL every scan_out is tied low and scan_in is
+unread, so a scan simulation must use the final netlists.
+
+In shift mode scan_en and test_mode are held at 1 and both clocks run at
+100 MHz. The tester must hold both resets released while shifting,
 because test_mode only bypasses the reset synchronizers.
 
 Registers

@@ -202,7 +202,9 @@ csr_rdata is zero for a write and with csr_error.
 Chain k (k up to 7) runs through the four chains of slice k alone. Chain 8
 holds the register block and is clocked by reg_clk. Chains 9 to 16 hold the
 hub's core_clk registers. Every chain but chain 8 is clocked by core_clk. In
-functional operation scan_en and test_mode are held at 0.
+functional operation scan_en and test_mode are held at 0. The chains are
+stitched by the layout flow, so in the RTL every scan_out is tied low and
+scan_in is unread.
 
 Registers
 ---------

@@ -520,17 +520,18 @@ chain each, from south (chain 0) to north (chain 3). A chain runs through
 its band in lanes about 6 um high, alternately west and east, in an even
 number of lanes, so that both ends lie at the east edge where scan_in and
 scan_out are. The SDFH flop has only an inverted output, so every stage of a
-chain inverts. The macros are not on the chains.
+chain inverts. The macros are not on the chains. The lengths below are
+those of the slice's layout of run 137.
 
 .. table:: Chains
 
    ======= ========== ========================
    chain   flops      clock
    ======= ========== ========================
-   0       2,786      core_clk, south band
-   1       2,786      core_clk
-   2       2,786      core_clk
-   3       2,787      core_clk, north band
+   0       2,574      core_clk, south band
+   1       2,575      core_clk
+   2       2,575      core_clk
+   3       2,575      core_clk, north band
    ======= ========== ========================
 
 Port budgets
@@ -718,7 +719,7 @@ Pins
    west   core_clk, core_rst_n                   2      M6         in the r0 to r1 channel
    north  scan_en, test_mode, scan_in[8] to      12     M5         above the hub
           scan_in[16], scan_out[8]
-   north  csr\_, reg_clk, reg_rst_n              78     M5         from 60 um to 163 um
+   north  csr\_, reg_clk, reg_rst_n              78     M5         from 110 um to 213 um
    north  scan_in[k], scan_out[k] and            9      M5         above the east side of c0
           scan_out[9 + k], k from 0 to 2
    north  scan_in[k], scan_out[k] and            15     M5         at the notch corner
@@ -738,8 +739,9 @@ Routing demand
 
 Above the slices only M6 (east) and M7 (south) are free, so a cut through a
 row of slices offers M7 over the slices and M3, M5 and M7 in the hub, the
-channels and the margins. Straps take about 6% of M6 and M7 over the
-slices. The router keeps a quarter of M2 and M3 for cell pins and 5% of M4
+channels and the margins. With their spacing counted, the straps block
+about 6.2% of M6 and 8.3% of M7 over the slices (1,586 of a slice's 1,829 M7
+tracks stay free after the router's reserve). The router keeps a quarter of M2 and M3 for cell pins and 5% of M4
 to M7, which no cell pin uses.
 
 Each column's three memory buses (1,887 nets under column c0) shift sideways
@@ -768,16 +770,16 @@ rows r1 and r2 over the slice of row r0, and the fabric buses of columns c1
 and c2 over column c0. The memory bus with the east span also takes its
 160 eastmost bits down the column channel east of its column, as the plan
 of the channels intends, so that M7 over the slice of row r0 carries 1,098
-of the column's wires, about 66% of its free tracks.
+of the column's wires, about 69% of its free tracks.
 
 .. table:: Crossing demand over one slice
 
    ======================= ======= ====== =========================
    crossing                wires   layer  share of the free tracks
    ======================= ======= ====== =========================
-   memory, row r0, c0/c1   1,098   M7     about 66%
-   memory, row r1, c0/c1   629     M7     about 38%
-   memory, row r0, c2      629     M7     about 38%
+   memory, row r0, c0/c1   1,098   M7     about 69%
+   memory, row r1, c0/c1   629     M7     about 40%
+   memory, row r0, c2      629     M7     about 40%
    fabric, column c0       1,160   M6     about 61%
    fabric, column c1       580     M6     about 30%
    ======================= ======= ====== =========================
@@ -907,8 +909,8 @@ Scan chains
    0 to 7     core_clk  the four chains of slice k in series
    8          reg_clk   the register block and the register side of the
                         crossings, 126 flops
-   9 to 16    core_clk  about 1,900 hub flops, ending with the two reset
-                        stages of slice k = chain - 9
+   9 to 16    core_clk  1,882 to 1,906 hub flops, ending with the two
+                        reset stages of slice k = chain - 9
    ========== ========= ================================================
 
 Chain k (k up to 7) enters slice k straight from scan_in[k] and leaves it at

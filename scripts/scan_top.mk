@@ -25,3 +25,9 @@ scan-shift-top-bad:
 	! python3 scripts/scan_shift.py $(SCAN_TOP_NETLIST) --top hibbing_amo --block amo_slice=$(SCAN_SLICE_NETLIST) \
 		--chains 16 --work $(SCAN_TOP_BUILD)/chain_left_out --simulator "$(SIM_RUN)"
 	@echo "scan-shift-top-bad: every bad input failed as it should"
+
+# chain lengths and scan_out polarity for the integration notes
+.PHONY: chain-table
+chain-table:
+	python3 scripts/chain_table.py $(BUILD)/amo_slice/reports/asap7/amo_slice/base/scan_chains.txt \
+		$(TOP_REPORTS)/scan_chains.txt --run "$(CHAIN_RUN)" > doc/scan_chains.rst
