@@ -53,8 +53,17 @@ that the reset drops, because the interface drops every atomic in flight.
    ====================== ==========================================================================
 
 All ten runs of the top bench pass on the RTL with the new bench (Verilator
-build with -O0 of the same bench). The runs in the team's simulator and the
-sign-off's own ``--only bench,mutants`` were not run for this record.
+build with -O0 of the same bench). The whole sign-off of the top in run 145
+then ran the committed bench and its own mutant draw::
+
+  PASS  bench        14 of 14 items passed, 592 s
+  PASS  mutants      3 of 3 items passed, 1065 s
+        note: survivor 1 (all): rtl/amo_distribute.sv:162: ...
+        note: survivor 109 (control): rtl/amo_fabric_ingress.sv:137: ...
+
+Mutant 5 is now caught by the core_reset run, so the draw catches 29 of 30
+and 19 of 20, with the equivalent mutants left out (14 caught and 15 hung,
+and 2 caught and 17 hung).
 
 Top mutant 109
 --------------
