@@ -54,8 +54,7 @@ Layout
 ------
 
 The top was built from the floorplan to GDS with four threads (make
-THREADS=4 gds-top, then final-top) on the flow of commit e9a0322, which is
-the flow of this commit. A second build with eight threads gave the same
+THREADS=4 gds-top, then final-top) on the flow scripts of this commit. A second build with eight threads gave the same
 databases through the clock tree (equal checksums of 3_3_place_gp.odb,
 3_6_place_repair_timing.odb and 4_cts.odb).
 
