@@ -54,9 +54,10 @@ Layout
 ------
 
 The top was built from the floorplan to GDS with four threads (make
-THREADS=4 gds-top, then final-top) on the flow scripts of this commit. A second build with eight threads gave the same
-databases through the clock tree (equal checksums of 3_3_place_gp.odb,
-3_6_place_repair_timing.odb and 4_cts.odb).
+THREADS=4 gds-top, then final-top) on the flow scripts of this commit. A
+second build with eight threads gave the same databases through detailed
+routing (equal checksums of 3_3_place_gp.odb, 4_cts.odb, 5_1_grt.odb and
+5_2_route.odb), so the figures hold at both thread counts.
 
 Flow's final report::
 
