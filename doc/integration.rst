@@ -145,8 +145,8 @@ in the top.
    level                  limit           result    run
    ====================== =============== ========= ======================================
    amo_slice              1.0%            0.78%     run 137
-   hibbing_amo, VDD       2.0%            2.35%     run 140, in the hub at (60.3, 280.8)
-   hibbing_amo, VSS       2.0%            2.46%     run 140, in the hub at (7.0, 226.5)
+   hibbing_amo, VDD       2.0%            2.36%     run 141, in the hub at (60.4, 280.3)
+   hibbing_amo, VSS       2.0%            2.49%     run 141, in the hub at (4.5, 226.5)
    ====================== =============== ========= ======================================
 
 Both top figures still fail their limit. The slice pins read 11.7 mV and

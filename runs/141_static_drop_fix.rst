@@ -130,16 +130,22 @@ final stage (the flow's own extraction)::
 Setup at SS lost 10 ps and the hold share rose by 1.4 points. Neither was
 traced to the grid change, which also moved every placement and route.
 
-The same grid and ir run on build 2 (``--out build/so_ir2``) was ended by a
-SIGTERM during the power step, after the VDD grid check had passed, so
-build 2 has no drop figure of its own. Its grid differs from build 1's only
-in the 40 rail straps, so its drop is expected within a few tenths of a
-millivolt of build 1's, but that is not measured.
+The first grid and ir run on build 2 (``--out build/so_ir2``) was ended by
+a SIGTERM during the power step. It was run again (``signoff run
+signoff/hibbing_amo.toml --only grid,ir --out build/so_ir3``, 4,748 s)::
+
+  PASS  grid         7 of 7 items passed, 1965 s
+  OPEN  ir           0 of 2 items passed, 4748 s
+        fail drop/VDD: 2.3559 % (at most 2), 16.5 mV at clkbuf_0__017444_ (60.372, 280.26)
+        fail drop/VSS: 2.492 % (at most 2), 17.4 mV at clkbuf_leaf_2__017432_ (4.482, 226.53)
+
+Build 2 reads within 0.03 points of build 1, again in the hub.
 
 Not checked
 -----------
 
-Neither build has a whole sign-off. The drop inside a slice (0.78%, run 137)
+Neither build has a whole sign-off (the layout of run 144, with this
+grid and the 17-bit scan ports, has one in run 145). The drop inside a slice (0.78%, run 137)
 is not added to the top's figures. Over the slices the M7 straps block
 about 8.3% of the M7 tracks once their spacing is counted, against 6.5%
 before, which is more than the plan's 6% and needs agreement. The skew

@@ -52,5 +52,7 @@ run,date,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,no
 138,2026-12-24,hibbing_amo,7dba5fe,own checks,30.5,0.0,0.1,,,,,flat timing across the hierarchy passes (hold 0.1 ps at FF); skew 60.3 ps; floorplan; four-state and scan shift of 9 chains pass; slice ECO passes slack and electrical under its own limits
 139,2026-12-24,hibbing_amo,38b25f0,signoff partial,,,,,,,,power passes (574.3 mW); ir open at 12.334% VDD and 88.784% VSS; clocks sdc constrained exceptions pass; audits 11357 s
 140,2026-12-24,hibbing_amo,38b25f0-dirty,final,-57.5,-59.9,6.8,306,0,,,trial with the hub's bands on scan ports of their own (chains 9 to 16) at four threads; equiv rtl structure bench gatesim pass; 1654 pins over 120 ps in the flow count; setup miss on mem5_ret_valid; not adopted yet
-141,2026-12-24,hibbing_amo,38b25f0-dirty,route,,,,,88,,,trial with M3 straps to the outer VSS rails and stacked vias onto the slice pins at four threads; sign-off ir 2.347% VDD and 2.462% VSS worst in the hub; 88 router violations; not adopted
+141,2026-12-24,hibbing_amo,38b25f0-dirty,route,,,,,88,,,trial with M3 straps to the outer VSS rails and stacked vias onto the slice pins at four threads; sign-off ir 2.347% VDD and 2.462% VSS worst in the hub; 88 router violations; not adopted; build 2 (2b26c64) routes with no violation, setup +9.5 ps, sign-off ir 2.356% VDD and 2.492% VSS
+142,2026-12-24,hibbing_amo,,mutant proofs,,,,,,,,top survivor 109 proved equivalent by make survivor-proofs (183 s); survivor 5 caught by the core_reset run; top survivor 1 and slice survivors 98 and 108 not settled
 143,2026-12-24,amo_slice_eco,4ca94c7,signoff,37.9,0.0,8.5,,0,,7318.6,whole sign-off of the slice ECO passes with its own limits and record
+144,2026-12-24,hibbing_amo,,final,3.5,0.0,7.9,39,0,110879,15256.3,17-bit scan ports and the grid of run 141 built together at four threads (same databases at eight); 1749 pins over 120 ps in the flow count; hold buffers 8.10%; south-margin trials with fixed port buffers (829 tracks) and split crossing tracks (1988) not adopted
