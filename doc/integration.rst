@@ -145,12 +145,14 @@ in the top.
    level                  limit           result    run
    ====================== =============== ========= ======================================
    amo_slice              1.0%            0.78%     run 137
-   hibbing_amo, VDD       2.0%            2.36%     run 141, in the hub at (60.4, 280.3)
-   hibbing_amo, VSS       2.0%            2.49%     run 141, in the hub at (4.5, 226.5)
+   hibbing_amo, VDD       2.0%            1.68%     run 146, at u_slice6 (416.0, 251.2)
+   hibbing_amo, VSS       2.0%            1.98%     run 146, in the hub at (4.3, 231.4)
    ====================== =============== ========= ======================================
 
-Both top figures still fail their limit. The slice pins read 11.7 mV and
-11.3 mV, and what remains lies under the hub's densest cells.
+Both top figures meet their limit, VSS by 0.17 mV. The worst VSS point
+lies under the hub's clock leaf buffers along the west edge. The drop
+along the M9 mesh between the chip's bumps is in neither figure and must be
+added by chip integration (see the feed assumption above).
 
 Clocks and resets
 -----------------

@@ -845,7 +845,7 @@ M6 straps where these pass over them.
    layer   direction   width (um) pitch (um) where
    ======= =========== ========== ========== ================================
    M1, M2  east        0.018      0.54       rails along the cell rows
-   M5      north       0.120      10.8       cell areas
+   M5      north       0.120      5.4        cell areas
    M6      east        0.288      10.8       cell areas
    M7      north       0.288      10.8       everywhere, under the M9 straps
    M8      east        1.600      21.6       cell areas
@@ -871,6 +871,11 @@ pins of the three columns (VDD at 9.132 um modulo 10.8), the VSS strap
 M6 height and 5.3% of the M7 width, against 5.3% and 5.0% in the grid of
 run 136. Counted with the spacing that a wire keeps from a strap, the M7
 straps block about 8.3% of the M7 tracks there, against 6.5%.
+
+The M5 straps stand every 5.4 um, so that a rail runs at most 2.7 um to a
+via stack. Every 10.8 um the hub's densest cells, such as the clock root
+and leaf buffers, drew their current along up to 5.4 um of 0.018 um rail,
+and the top read 2.36% on VDD and 2.49% on VSS there (run 141).
 
 Vias above M6 have set cut pitches (0.34 by 0.08 um for V6, 0.078 um for V7,
 0.114 um for V8), because the default arrays break the cut spacing.

@@ -88,7 +88,7 @@ on build 1 (commit ee4bea7, 4,366 s)::
    pins over 2.0%               not counted            197 VDD, 8,295 VSS
    ============================ ====================== =======================
 
-The map (doc/images/hibbing_amo_drop.png, scripts/drop_map.py, 2 um a
+The map (scripts/drop_map.py, since replaced by the map of run 146, 2 um a
 pixel, VDD left and VSS right, white over the limit) shows the slices and
 the south edge well inside the limit and the rest of the drop in the hub's
 west half at the height of rows r1 and r2. The hub's drop was already 16 mV

@@ -15,33 +15,36 @@ that places eight copies of one hardened slice, `amo_slice`.
 
 The design is not signed off. The slice passes its whole sign-off (run
 137), and so does the slice's second stepping under its own limits (run
-143). The top now carries the hub's scan bands on scan ports of their own
-(17 chains) and a grid that feeds the slice pins and the outer rails. Its
-layout (run 144) routes with 39 tracks of global-route overflow and no
-router violation, and the flow's own extraction reads setup +3.5 ps at SS
-and hold +7.9 ps at FF. The top's whole sign-off of this layout is run 145;
-its checks that have ended so far pass, equiv and rtl (the scan entry)
-among them. Open at the top: transitions on the bus chains, the static drop
-in the hub (about 2.4% against 2.0% on the same grid in run 141), the
-hold-buffer share, and the top's second stepping on the new base. Slice
-figures come from commit `7dba5fe` (runs 137 and 143). Top figures come
-from this commit's flow (runs 144 and 145), from commit `109ae92` where
-runs 136 to 139 are named, and from commit `ffe7c13` where run 129 is
-named. Each figure names the run record in `runs/` that made it.
+143). The top carries the hub's scan bands on scan ports of their own (17
+chains) and a grid that feeds the slice pins, the outer rails and the hub's
+rails. Its layout (run 146) routes with 58 tracks of global-route overflow
+and no router violation, and the flow's own extraction reads setup +26.8 ps
+at SS and hold +5.3 ps at FF. On this layout the sign-off's grid, ir, equiv
+and rtl checks pass (run 146); the static drop is 1.68% on VDD and 1.98% on
+VSS. The whole sign-off of the previous layout (run 145) was ended by the
+machine's out-of-memory killer after 2 h; every check that had ended passed
+but ir. The whole sign-off of this layout has not been run, so it has no
+sign-off figure for setup, hold, transitions, DRC or LVS. Open at the top:
+transitions on the bus chains, the hold-buffer share, the second stepping on
+the new base, and a whole sign-off that passes. Slice figures come from
+commit `7dba5fe` (runs 137 and 143). Top figures come from this commit's
+flow (run 146), from commit `2744960` (runs 144 and 145), from commit
+`109ae92` (runs 136 to 139) and from commit `ffe7c13` (run 129). Each figure
+names the run record in `runs/` that made it.
 
 | target | specification | slice | top |
 |---|---|---|---|
-| whole sign-off | SIGNOFF PASS | **PASS**, 28 checks (run 137) | run 145 on the layout of run 144 |
-| core_clk setup at SS, 5% OCV, 35 ps uncertainty | WNS >= 0 | +38.0 ps (run 137) | +3.5 ps in the flow's extraction (run 144); run 136's layout passed the slack check (run 137) |
-| hold at SS and FF, 5 ps uncertainty | WNS >= 0 | +8.4 ps (run 137) | +7.9 ps at FF, flow's extraction (run 144) |
-| global-route overflow | none | 6 edges of one track (run 012) | 39 tracks (run 144); 0 in the plan's trial (run 132) |
-| router DRC markers | none | 0 (run 137) | 0 (run 144) |
+| whole sign-off | SIGNOFF PASS | **PASS**, 28 checks (run 137) | not run on this layout; on run 144's layout ended after 2 h with every ended check passing but ir (run 145) |
+| core_clk setup at SS, 5% OCV, 35 ps uncertainty | WNS >= 0 | +38.0 ps (run 137) | +26.8 ps in the flow's extraction (run 146); run 136's layout passed the slack check (run 137) |
+| hold at SS and FF, 5 ps uncertainty | WNS >= 0 | +8.4 ps (run 137) | +5.3 ps at FF, flow's extraction (run 146) |
+| global-route overflow | none | 6 edges of one track (run 012) | 58 tracks (run 146), 39 in run 144; 0 in the plan's trial (run 132) |
+| router DRC markers | none | 0 (run 137) | 0 (run 146) |
 | sign-off DRC and LVS | clean | clean (run 137) | clean (run 137) |
-| transition at SS | 120 ps | met (run 137) | 1,749 pins over in the flow's count (run 144); 2,288 in sign-off on run 136's layout (run 137) |
-| static IR drop | 1.0% slice, 2.0% top | 0.78% (run 137) | 2.36% VDD, 2.49% VSS on the same grid, both in the hub (run 141, build 2); 12.33% and 88.78% with the old grid (run 139) |
+| transition at SS | 120 ps | met (run 137) | 1,746 pins over in the flow's count (run 146); 2,288 in sign-off on run 136's layout (run 137) |
+| static IR drop | 1.0% slice, 2.0% top | 0.78% (run 137) | **passes**: 1.68% VDD, 1.98% VSS (run 146); 12.33% and 88.78% with the old grid (run 139) |
 | skew within core_clk across the hierarchy | 100 ps or less | inside the slice, passes sign-off (run 137) | 60.3 ps at SS (run 138) |
 | SLVT share of cells | 28% or less | 3.0% (run 016) | 0.7% (run 136) |
-| hold buffers, share of cell area | 4% budget of the specification | 2.61% (run 016) | 8.10% (run 144); 2.58% at a setup miss (run 135) |
+| hold buffers, share of cell area | 4% budget of the specification | 2.61% (run 016) | 5.99% (run 146); 2.58% at a setup miss (run 135) |
 | die area (bounding box) | 15,900 um2 slice, 274,300 um2 top | 15,836 um2 (run 137) | 274,263 um2 (505.872 x 542.160 um) |
 | cells (synthesized) | about 26,000 a slice, 14,000 top | 32,987 (run 137) | 41,662 without the slices (run 131) |
 | fabric_atomics_per_cycle | 2.0 or more | | 2.000 (top bench, workload run) |
@@ -49,9 +52,9 @@ named. Each figure names the run record in `runs/` that made it.
 | staged_latency_cycles | 7 or less | 7 (run 137) | |
 | coverage, lines and branches | 90% | 100% and 100% (run 137) | passes in sign-off (run 145) |
 | mutants caught | 85%, control 70% | 100%, 90% (run 137) | 29 of 30, 19 of 20; one survivor proved equivalent (runs 142 and 145) |
-| gate-level simulation | passes | 22 of 22 (run 137) | 20 of 20 (run 145) |
+| gate-level simulation | passes | 22 of 22 (run 137) | 20 of 20 on run 144's netlist (run 145) |
 | flat timing across the hierarchy, scan shift, four-state reset, floorplan | pass | | pass; hold +0.1 ps at FF flat (run 138) |
-| second stepping (hold uncertainty 10 ps, 80 ps transition) | setup and hold met, under 8% hold buffers, 3% moved | **PASS**, whole sign-off, 30 checks; setup +37.9 ps, hold +8.5 ps (run 143) | on run 136's top: 4,707 pins over 80 ps, 19 router violations (run 138) |
+| second stepping (hold uncertainty 10 ps, 80 ps transition) | setup and hold met, under 8% hold buffers, 3% moved | **PASS**, whole sign-off, 30 checks; setup +37.9 ps, hold +8.5 ps (run 143) | on run 144's top: 4,851 pins over 80 ps, setup -1.4 ps, hold buffers 9.17%, 0.02% moved, no router violation (run 146) |
 
 The macro's timing, power and IR figures rest on the typical-only model of
 fakeregfile_64x64 and are estimates.
@@ -61,14 +64,14 @@ levels (frozen at commit `6b9723a`; four changes since, each with its
 reason, the last the 17-bit scan ports that the equiv and rtl reports
 called for), both testbenches, the slice from RTL to GDS with a whole
 sign-off that passes, the top's routing with planned bus tracks, the reset
-check at the top, the scan entry (equiv and rtl pass in run 145), the feed
-of the south rail and the slice pins, the hand-off views of both steppings
+check at the top, the scan entry (equiv and rtl pass in runs 145 and 146), the feed
+of the south rail, the slice pins and the hub's rails, the hand-off views of both steppings
 (`make handoff`, run 133), the second stepping's limits, which the sign-off
 command judges from `signoff/*_eco.limits.toml` (generated from the locked
 limits by `scripts/eco_limits.py`), and the slice's second stepping with a
-whole sign-off that passes (run 143). Open: the top's transitions on bus
-chains that global routing still bends; the static drop in the hub, 0.36
-and 0.49 points over the limit; the top's hold-buffer share; the top's ECO
+whole sign-off that passes (run 143), and the top's static drop (ir passes in run 146).
+Open: the top's transitions on bus chains that global routing still bends;
+the top's hold-buffer share; a whole sign-off of the top's layout; the top's ECO
 on the new base and its sign-off; the end of `make signoff`; and the listed
 mutant survivors and bench weaknesses.
 `signoff/pending` lists each open item with its figure and run.
