@@ -58,6 +58,26 @@ west end of column c0. Setup and the hold share improve, but the layout
 moved as a whole, so that gain is not traced to the grid. The hold buffers
 fall mostly in the class of other paths (2,116 against 8,039).
 
+Timing and transitions were then judged on the same layout, alone on the
+machine (``signoff run signoff/hibbing_amo.toml --only slack,electrical -j 4
+--out build/so_slack``, 3,370 s)::
+
+  OPEN  electrical   6 of 13 items passed, 3368 s
+        fail slew/func/SS: 2526 pins over; worst bus_u_slice3_ret_data_6__r1/A 0.3192 ns (at most 0.12), ...
+        fail slew/func/FF: 1685 pins over; worst bus_u_slice3_ret_data_6__r1/A 0.3026 ns (at most 0.12), ...
+        fail port_buffers: 1 ports meet logic with no buffer or pad between: reg_rst_n
+  PASS  slack        36 of 36 items passed, 3370 s
+  figures: period_ns=1.176 setup_slack_ns=0.022564 hold_slack_ns=0.0058
+
+Setup (+22.6 ps at SS) and hold (+5.8 ps) pass in sign-off. The transition
+misses at SS rise from 2,288 (run 137, layout of run 136) to 2,526, and the
+worst falls from 375 to 319 ps, again on the repeaters of the memory return
+buses of slice 3. The port_buffers item fails because reg_rst_n reaches its
+synchronizer with no buffer: the flow's port buffering leaves out inputs
+under case analysis. The same item failed in run 129 and was hidden under
+the electrical row of the pending list; it is now named there. Its fix is an
+explicit buffer on reg_rst_n in the flow, which needs a new layout.
+
 Second stepping on the base of run 144
 --------------------------------------
 
@@ -76,5 +96,5 @@ ps, setup misses by 1.4 ps and the hold share is over its 8%. It was not
 run on the layout of this run.
 
 Not checked: the whole sign-off of this layout, in particular drc, lvs,
-routing and the timing audits; a build with eight threads (runs 140 and 144
+routing, corners and the timing audits; a build with eight threads (runs 140 and 144
 gave the same databases at four and eight threads).

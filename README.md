@@ -18,14 +18,15 @@ The design is not signed off. The slice passes its whole sign-off (run
 143). The top carries the hub's scan bands on scan ports of their own (17
 chains) and a grid that feeds the slice pins, the outer rails and the hub's
 rails. Its layout (run 146) routes with 58 tracks of global-route overflow
-and no router violation, and the flow's own extraction reads setup +26.8 ps
-at SS and hold +5.3 ps at FF. On this layout the sign-off's grid, ir, equiv
-and rtl checks pass (run 146); the static drop is 1.68% on VDD and 1.98% on
-VSS. The whole sign-off of the previous layout (run 145) was ended by the
+and no router violation. On this layout the sign-off's slack, grid, ir,
+equiv and rtl checks pass (run 146): setup +22.6 ps at SS, hold +5.8 ps,
+static drop 1.68% on VDD and 1.98% on VSS. Its electrical check fails on
+2,526 transitions over 120 ps and on reg_rst_n, which reaches logic with no
+port buffer. The whole sign-off of the previous layout (run 145) was ended by the
 machine's out-of-memory killer after 2 h; every check that had ended passed
-but ir. The whole sign-off of this layout has not been run, so it has no
-sign-off figure for setup, hold, transitions, DRC or LVS. Open at the top:
-transitions on the bus chains, the hold-buffer share, the second stepping on
+but ir. The whole sign-off of this layout has not been run, so it has no sign-off
+figure for DRC, LVS, routing or the timing audits. Open at the top:
+transitions on the bus chains, the reg_rst_n port buffer, the hold-buffer share, the second stepping on
 the new base, and a whole sign-off that passes. Slice figures come from
 commit `7dba5fe` (runs 137 and 143). Top figures come from this commit's
 flow (run 146), from commit `2744960` (runs 144 and 145), from commit
@@ -35,12 +36,12 @@ names the run record in `runs/` that made it.
 | target | specification | slice | top |
 |---|---|---|---|
 | whole sign-off | SIGNOFF PASS | **PASS**, 28 checks (run 137) | not run on this layout; on run 144's layout ended after 2 h with every ended check passing but ir (run 145) |
-| core_clk setup at SS, 5% OCV, 35 ps uncertainty | WNS >= 0 | +38.0 ps (run 137) | +26.8 ps in the flow's extraction (run 146); run 136's layout passed the slack check (run 137) |
-| hold at SS and FF, 5 ps uncertainty | WNS >= 0 | +8.4 ps (run 137) | +5.3 ps at FF, flow's extraction (run 146) |
+| core_clk setup at SS, 5% OCV, 35 ps uncertainty | WNS >= 0 | +38.0 ps (run 137) | **+22.6 ps**, slack check passes, 36 of 36 items (run 146) |
+| hold at SS and FF, 5 ps uncertainty | WNS >= 0 | +8.4 ps (run 137) | **+5.8 ps** (run 146) |
 | global-route overflow | none | 6 edges of one track (run 012) | 58 tracks (run 146), 39 in run 144; 0 in the plan's trial (run 132) |
 | router DRC markers | none | 0 (run 137) | 0 (run 146) |
 | sign-off DRC and LVS | clean | clean (run 137) | clean (run 137) |
-| transition at SS | 120 ps | met (run 137) | 1,746 pins over in the flow's count (run 146); 2,288 in sign-off on run 136's layout (run 137) |
+| transition at SS | 120 ps | met (run 137) | 2,526 pins over, worst 319 ps (run 146); 2,288 and 375 ps on run 136's layout (run 137) |
 | static IR drop | 1.0% slice, 2.0% top | 0.78% (run 137) | **passes**: 1.68% VDD, 1.98% VSS (run 146); 12.33% and 88.78% with the old grid (run 139) |
 | skew within core_clk across the hierarchy | 100 ps or less | inside the slice, passes sign-off (run 137) | 60.3 ps at SS (run 138) |
 | SLVT share of cells | 28% or less | 3.0% (run 016) | 0.7% (run 136) |
