@@ -62,6 +62,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(HIBBING_FLOW)/fastroute.tcl
 # the row channels, which the stage report records, so that detailed routing
 # can settle them.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+export POST_DETAIL_ROUTE_TCL = $(HIBBING_FLOW)/route_post.tcl
 
 # final database and GDS
 export PRE_FINAL_REPORT_TCL = $(HIBBING_FLOW)/final_pre.tcl

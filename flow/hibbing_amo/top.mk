@@ -113,7 +113,7 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb flow/hibbing_amo/fastroute.
 grt-top: $(TOP_RESULTS)/5_1_grt.odb
 
 # detailed route and fill
-$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb flow/hibbing_amo/route_post.tcl
 	$(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	LAYOUT_DB=$@ LAYOUT_DEF=$(TOP_RESULTS)/5_route.def $(LAYOUT_CMD) flow/hibbing_amo/write_def.tcl
 
