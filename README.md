@@ -93,7 +93,7 @@ within them. The floorplan check in CI holds the hub to the specification's
 | `constraints/` | SDC of each level by mode (func, shift) and the flow's own |
 | `flow/` | floorplan, power grid, scan, clock tree and routing scripts of each level |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools, with their versions (`tools/README.rst`) |
-| `scripts/` | own checks: floorplan, Vt share, hold-buffer share, scan shift, four-state reset check, CI |
+| `scripts/` | own checks: floorplan, Vt share, hold-buffer share, scan shift, four-state reset check, CI; `slew_whatif.tcl`, a what-if of transitions and driver sizes on the sign-off's parasitics for judging layout ideas (run 147) |
 | `signoff/` | sign-off configuration of each level, the locked limits and the pending list |
 | `runs/` | table of runs (`runs.csv`), a record of each run that decided something, and the sign-off record |
 | `tests/cases/` | inputs that the project writes: stimulus files and bad inputs of its own checks |
