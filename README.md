@@ -17,35 +17,39 @@ The design is not signed off. The slice passes its whole sign-off (run
 137), and so does the slice's second stepping under its own limits (run
 143). The top carries the hub's scan bands on scan ports of their own (17
 chains) and a grid that feeds the slice pins, the outer rails and the hub's
-rails. Its layout (run 146) routes with 58 tracks of global-route overflow
-and no router violation. On this layout the sign-off's slack, grid, ir,
-equiv and rtl checks pass (run 146): setup +22.6 ps at SS, hold +5.8 ps,
-static drop 1.68% on VDD and 1.98% on VSS. Its electrical check fails on
-2,526 transitions over 120 ps and on reg_rst_n, which reaches logic with no
-port buffer. The whole sign-off of the previous layout (run 145) was ended by the
-machine's out-of-memory killer after 2 h; every check that had ended passed
-but ir. The whole sign-off of this layout has not been run, so it has no sign-off
-figure for DRC, LVS, routing or the timing audits. Open at the top:
-transitions on the bus chains, the reg_rst_n port buffer, the hold-buffer share, the second stepping on
-the new base, and a whole sign-off that passes. Slice figures come from
+rails. Its layout (run 148) buffers reg_rst_n at its pin and routes with 77
+tracks of global-route overflow and no router violation. On this layout the
+sign-off's slack, equiv and rtl checks pass (run 148): setup
++15.1 ps at SS, hold +6.5 ps. Its electrical check passes
+the port-buffer item now and fails only on 2,576 transitions over
+120 ps at SS (worst 361 ps), nearly all of them bus repeater inputs
+after a crossing of one slice. Run 147 tried other layers, larger repeaters
+and wider spacing for them at
+global route and on the sign-off's parasitics; none is taken on. Grid and
+ir passed on the same grid and floorplan in run 146 and were not run again.
+The whole sign-off of this layout has not been run, so it has no sign-off
+figure for DRC, LVS or the timing audits. Open at the top: the transitions
+on the bus chains, the hold-buffer share, the second stepping's
+transitions, and a whole sign-off that passes. Slice figures come from
 commit `7dba5fe` (runs 137 and 143). Top figures come from this commit's
-flow (run 146), from commit `2744960` (runs 144 and 145), from commit
-`109ae92` (runs 136 to 139) and from commit `ffe7c13` (run 129). Each figure
-names the run record in `runs/` that made it.
+flow (run 148; the flow of commit `5e9da8f`), from commit `90acf0a` (run
+146), from commit `2744960` (runs 144 and 145), from commit `109ae92`
+(runs 136 to 139) and from commit `ffe7c13` (run 129). Each figure names
+the run record in `runs/` that made it.
 
 | target | specification | slice | top |
 |---|---|---|---|
 | whole sign-off | SIGNOFF PASS | **PASS**, 28 checks (run 137) | not run on this layout; on run 144's layout ended after 2 h with every ended check passing but ir (run 145) |
-| core_clk setup at SS, 5% OCV, 35 ps uncertainty | WNS >= 0 | +38.0 ps (run 137) | **+22.6 ps**, slack check passes, 36 of 36 items (run 146) |
-| hold at SS and FF, 5 ps uncertainty | WNS >= 0 | +8.4 ps (run 137) | **+5.8 ps** (run 146) |
-| global-route overflow | none | 6 edges of one track (run 012) | 58 tracks (run 146), 39 in run 144; 0 in the plan's trial (run 132) |
-| router DRC markers | none | 0 (run 137) | 0 (run 146) |
+| core_clk setup at SS, 5% OCV, 35 ps uncertainty | WNS >= 0 | +38.0 ps (run 137) | **+15.1 ps**, slack check passes, 36 of 36 items (run 148); +22.6 ps in run 146 |
+| hold at SS and FF, 5 ps uncertainty | WNS >= 0 | +8.4 ps (run 137) | **+6.5 ps** (run 148); +5.8 ps in run 146 |
+| global-route overflow | none | 6 edges of one track (run 012) | 77 tracks (run 148), 58 in run 146; 0 in the plan's trial (run 132) |
+| router DRC markers | none | 0 (run 137) | 0 after a closing route pass (run 148); the sign-off's routing check was not run to its end |
 | sign-off DRC and LVS | clean | clean (run 137) | clean (run 137) |
-| transition at SS | 120 ps | met (run 137) | 2,526 pins over, worst 319 ps (run 146); 2,288 and 375 ps on run 136's layout (run 137) |
+| transition at SS | 120 ps | met (run 137) | 2,576 pins over, worst 361 ps (run 148); 2,526 and 319 ps (run 146); 2,325 with repeaters sized up, at a hold miss (run 147) |
 | static IR drop | 1.0% slice, 2.0% top | 0.78% (run 137) | **passes**: 1.68% VDD, 1.98% VSS (run 146); 12.33% and 88.78% with the old grid (run 139) |
 | skew within core_clk across the hierarchy | 100 ps or less | inside the slice, passes sign-off (run 137) | 60.3 ps at SS (run 138) |
 | SLVT share of cells | 28% or less | 3.0% (run 016) | 0.7% (run 136) |
-| hold buffers, share of cell area | 4% budget of the specification | 2.61% (run 016) | 5.99% (run 146); 2.58% at a setup miss (run 135) |
+| hold buffers, share of cell area | 4% budget of the specification | 2.61% (run 016) | 6.00% (run 148), 5.99% in run 146; 2.58% at a setup miss (run 135) |
 | die area (bounding box) | 15,900 um2 slice, 274,300 um2 top | 15,836 um2 (run 137) | 274,263 um2 (505.872 x 542.160 um) |
 | cells (synthesized) | about 26,000 a slice, 14,000 top | 32,987 (run 137) | 41,662 without the slices (run 131) |
 | fabric_atomics_per_cycle | 2.0 or more | | 2.000 (top bench, workload run) |
@@ -55,7 +59,7 @@ names the run record in `runs/` that made it.
 | mutants caught | 85%, control 70% | 100%, 90% (run 137) | 29 of 30, 19 of 20; one survivor proved equivalent (runs 142 and 145) |
 | gate-level simulation | passes | 22 of 22 (run 137) | 20 of 20 on run 144's netlist (run 145) |
 | flat timing across the hierarchy, scan shift, four-state reset, floorplan | pass | | pass; hold +0.1 ps at FF flat (run 138) |
-| second stepping (hold uncertainty 10 ps, 80 ps transition) | setup and hold met, under 8% hold buffers, 3% moved | **PASS**, whole sign-off, 30 checks; setup +37.9 ps, hold +8.5 ps (run 143) | on run 144's top: 4,851 pins over 80 ps, setup -1.4 ps, hold buffers 9.17%, 0.02% moved, no router violation (run 146) |
+| second stepping (hold uncertainty 10 ps, 80 ps transition) | setup and hold met, under 8% hold buffers, 3% moved | **PASS**, whole sign-off, 30 checks; setup +37.9 ps, hold +8.5 ps (run 143) | on run 148's top, in the flow's extraction: 4,909 pins over 80 ps, setup -7.0 ps, hold +5.8 ps, hold buffers 6.95%, 0.00% moved, no router violation (run 148); sign-off not run |
 
 The macro's timing, power and IR figures rest on the typical-only model of
 fakeregfile_64x64 and are estimates.
@@ -70,8 +74,9 @@ of the south rail, the slice pins and the hub's rails, the hand-off views of bot
 (`make handoff`, run 133), the second stepping's limits, which the sign-off
 command judges from `signoff/*_eco.limits.toml` (generated from the locked
 limits by `scripts/eco_limits.py`), and the slice's second stepping with a
-whole sign-off that passes (run 143), and the top's static drop (ir passes in run 146).
-Open: the top's transitions on bus chains that global routing still bends;
+whole sign-off that passes (run 143), the top's static drop (ir passes in run 146), and the reg_rst_n port buffer (port_buffers passes in run 148).
+Open: the top's transitions on the bus chains, set by crossings of one
+slice at minimum spacing (run 147);
 the top's hold-buffer share; a whole sign-off of the top's layout; the top's ECO
 on the new base and its sign-off; the end of `make signoff`; and the listed
 mutant survivors and bench weaknesses.
