@@ -43,12 +43,13 @@ and the next run)::
   PASS  slack        36 of 36 items passed, 4290 s
   figures: period_ns=1.176 setup_slack_ns=0.0151 hold_slack_ns=0.006508
 
-Equivalence (``--only equiv,rtl,routing,antenna -j 2``)::
+Equivalence and routing (``--only equiv,rtl,routing,antenna -j 2``)::
 
   PASS  equiv        6 of 6 items passed, 265 s
   PASS  rtl          6 of 6 items passed, 283 s
   N/A   antenna      the kit has no antenna rules
-  routing: not ended after about 80 minutes; stopped
+  PASS  routing      6 of 6 items passed, 4476 s
+        note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
 
 Setup (+15.1 ps) and hold (+6.5 ps) pass, and port_buffers passes. The
 transitions stay where run 146 left them (2,526 pins, worst 319 ps): the
@@ -65,6 +66,6 @@ Pictures: doc/images/hibbing_amo_placed.png and hibbing_amo_routed.png are
 of this layout.
 
 Not run on this layout: the whole sign-off, and the sign-off's grid, ir,
-drc, lvs and audit checks; the routing check did not end. The grid, the floorplan
+drc, lvs and audit checks. The grid, the floorplan
 and the netlist are those of run 146, so the static drop map of run 146
 stands for the grid but was not remade.

@@ -19,7 +19,7 @@ The design is not signed off. The slice passes its whole sign-off (run
 chains) and a grid that feeds the slice pins, the outer rails and the hub's
 rails. Its layout (run 148) buffers reg_rst_n at its pin and routes with 77
 tracks of global-route overflow and no router violation. On this layout the
-sign-off's slack, equiv and rtl checks pass (run 148): setup
+sign-off's slack, equiv, rtl and routing checks pass (run 148): setup
 +15.1 ps at SS, hold +6.5 ps. Its electrical check passes
 the port-buffer item now and fails only on 2,576 transitions over
 120 ps at SS (worst 361 ps), nearly all of them bus repeater inputs
@@ -43,7 +43,7 @@ the run record in `runs/` that made it.
 | core_clk setup at SS, 5% OCV, 35 ps uncertainty | WNS >= 0 | +38.0 ps (run 137) | **+15.1 ps**, slack check passes, 36 of 36 items (run 148); +22.6 ps in run 146 |
 | hold at SS and FF, 5 ps uncertainty | WNS >= 0 | +8.4 ps (run 137) | **+6.5 ps** (run 148); +5.8 ps in run 146 |
 | global-route overflow | none | 6 edges of one track (run 012) | 77 tracks (run 148), 58 in run 146; 0 in the plan's trial (run 132) |
-| router DRC markers | none | 0 (run 137) | 0 after a closing route pass (run 148); the sign-off's routing check was not run to its end |
+| router DRC markers | none | 0 (run 137) | 0 after a closing route pass; the sign-off's routing check passes, 6 of 6 items (run 148) |
 | sign-off DRC and LVS | clean | clean (run 137) | clean (run 137) |
 | transition at SS | 120 ps | met (run 137) | 2,576 pins over, worst 361 ps (run 148); 2,526 and 319 ps (run 146); 2,325 with repeaters sized up, at a hold miss (run 147) |
 | static IR drop | 1.0% slice, 2.0% top | 0.78% (run 137) | **passes**: 1.68% VDD, 1.98% VSS (run 146); 12.33% and 88.78% with the old grid (run 139) |
