@@ -24,7 +24,7 @@ report_check_types -max_slew -violators > $::env(WHATIF_OUT)
 set over [sta::max_slew_violation_count]
 puts "whatif: $over pins over their transition limit"
 if { $over == 0 || ![info exists ::env(WHATIF_SIZES)] || $::env(WHATIF_SIZES) == "" } {
-  return
+  exit 0
 }
 
 # repeater inputs over the limit, and the repeater ahead of each
