@@ -25,27 +25,34 @@ the port-buffer item now and fails only on 2,576 transitions over
 120 ps at SS (worst 361 ps), nearly all of them bus repeater inputs
 after a crossing of one slice. Run 147 tried other layers, larger repeaters
 and wider spacing for them at
-global route and on the sign-off's parasitics; none is taken on. Grid and
-ir passed on the same grid and floorplan in run 146 and were not run again.
-The whole sign-off of this layout has not been run, so it has no sign-off
-figure for DRC, LVS or the timing audits. Open at the top: the transitions
-on the bus chains, the hold-buffer share, the second stepping's
-transitions, and a whole sign-off that passes. Slice figures come from
+global route and on the sign-off's parasitics; none is taken on. Run 149
+sent 480 data bits of each row r2 memory bus of columns c0 and c1 down the
+column channel, so that one memory bus, not two, crosses each slice of row
+r0: on that layout the sign-off counts 1,308 transitions over the limit
+(worst 311 ps) and setup passes (+10.4 ps), but one scan-in hold path
+misses by 3.2 ps at FF, so the change is kept as
+`runs/149_channel_plan.patch` and the flow stays at run 148's. The whole
+sign-off of run 148's layout (run 150) passes DRC, LVS, grid, crossings,
+corners and slack, with electrical open as above; the checks that had not
+ended when its record was written are listed there. Open at the top: the
+transitions on the bus chains, the hold-buffer share, the second
+stepping's transitions, and a whole sign-off that passes. Slice figures come from
 commit `7dba5fe` (runs 137 and 143). Top figures come from this commit's
-flow (run 148; the flow of commit `5e9da8f`), from commit `90acf0a` (run
+flow (runs 148 and 150; the flow of commit `5e9da8f`), from this commit's
+flow with `runs/149_channel_plan.patch` applied (run 149), from commit `90acf0a` (run
 146), from commit `2744960` (runs 144 and 145), from commit `109ae92`
 (runs 136 to 139) and from commit `ffe7c13` (run 129). Each figure names
 the run record in `runs/` that made it.
 
 | target | specification | slice | top |
 |---|---|---|---|
-| whole sign-off | SIGNOFF PASS | **PASS**, 28 checks (run 137) | not run on this layout; on run 144's layout ended after 2 h with every ended check passing but ir (run 145) |
+| whole sign-off | SIGNOFF PASS | **PASS**, 28 checks (run 137) | not passed: on this layout every ended check passes but electrical (run 150; see its record for the checks not ended) |
 | core_clk setup at SS, 5% OCV, 35 ps uncertainty | WNS >= 0 | +38.0 ps (run 137) | **+15.1 ps**, slack check passes, 36 of 36 items (run 148); +22.6 ps in run 146 |
 | hold at SS and FF, 5 ps uncertainty | WNS >= 0 | +8.4 ps (run 137) | **+6.5 ps** (run 148); +5.8 ps in run 146 |
 | global-route overflow | none | 6 edges of one track (run 012) | 77 tracks (run 148), 58 in run 146; 0 in the plan's trial (run 132) |
 | router DRC markers | none | 0 (run 137) | 0 after a closing route pass; the sign-off's routing check passes, 6 of 6 items (run 148) |
-| sign-off DRC and LVS | clean | clean (run 137) | clean (run 137) |
-| transition at SS | 120 ps | met (run 137) | 2,576 pins over, worst 361 ps (run 148); 2,526 and 319 ps (run 146); 2,325 with repeaters sized up, at a hold miss (run 147) |
+| sign-off DRC and LVS | clean | clean (run 137) | **clean** on this layout (run 150) |
+| transition at SS | 120 ps | met (run 137) | 2,576 pins over, worst 361 ps (runs 148 and 150); 1,308 and 311 ps with the channel plan, at a hold miss of 3.2 ps (run 149); 2,325 with repeaters sized up, at a hold miss (run 147) |
 | static IR drop | 1.0% slice, 2.0% top | 0.78% (run 137) | **passes**: 1.68% VDD, 1.98% VSS (run 146); 12.33% and 88.78% with the old grid (run 139) |
 | skew within core_clk across the hierarchy | 100 ps or less | inside the slice, passes sign-off (run 137) | 60.3 ps at SS (run 138) |
 | SLVT share of cells | 28% or less | 3.0% (run 016) | 0.7% (run 136) |
@@ -74,10 +81,12 @@ of the south rail, the slice pins and the hub's rails, the hand-off views of bot
 (`make handoff`, run 133), the second stepping's limits, which the sign-off
 command judges from `signoff/*_eco.limits.toml` (generated from the locked
 limits by `scripts/eco_limits.py`), and the slice's second stepping with a
-whole sign-off that passes (run 143), the top's static drop (ir passes in run 146), and the reg_rst_n port buffer (port_buffers passes in run 148).
-Open: the top's transitions on the bus chains, set by crossings of one
-slice at minimum spacing (run 147);
-the top's hold-buffer share; a whole sign-off of the top's layout; the top's ECO
+whole sign-off that passes (run 143), the top's static drop (ir passes in run 146), the reg_rst_n port buffer (port_buffers passes in run 148), and the top's DRC and LVS on its current layout (run 150).
+Open: the top's transitions on the bus chains, set by two buses sharing
+the slices of row r0 (memory, M7) and of column c0 (fabric, M6) at minimum
+spacing (runs 147 and 149), with the channel plan of run 149 halving them
+but waiting on a 3.2 ps hold miss;
+the top's hold-buffer share; a whole sign-off of the top that passes; the top's ECO
 on the new base and its sign-off; the end of `make signoff`; and the listed
 mutant survivors and bench weaknesses.
 `signoff/pending` lists each open item with its figure and run.
