@@ -34,18 +34,23 @@ had ended when this record was written::
   PASS  corners      11 of 11 items passed, 9774 s
   PASS  drc          3 of 3 items passed, 11216 s
         note: the deck ran on 561 of the die's 2805 windows; --seed draws others
+  PASS  exceptions   3 of 3 items passed, 17752 s
+  PASS  clocks       16 of 16 items passed, 17753 s
+  PASS  constrained  19 of 19 items passed, 17755 s
+  PASS  sdc          23 of 23 items passed, 17764 s
+  PASS  ir           2 of 2 items passed, 18734 s
+  PASS  macros       7 of 7 items passed, 18876 s
 
-DRC, LVS, crossings, grid, corners and slack pass on this layout, and the
-electrical check fails only on the transitions of the bus repeater chains,
-with the figures of run 148's own slack and electrical run. The DRC deck
-judged 561 of the die's 2,805 windows, the sign-off's own draw.
+DRC, LVS, crossings, grid, ir, the timing audits, corners and slack pass
+on this layout, and the electrical check fails only on the transitions of
+the bus repeater chains, with the figures of run 148's own slack and
+electrical run. The DRC deck judged 561 of the die's 2,805 windows, the
+sign-off's own draw.
 
-Not ended when this record was written (4 h 25 min into the run): ir,
-macros, routing, the timing audits (clocks, sdc, constrained, exceptions),
-levels, goals, faults and record. ir passed on the same grid and floorplan
-in run 146, and routing passed on this layout in run 148; the audits last
-passed on the layout of run 136 (run 139). The run cannot pass: electrical
-fails, so record cannot be written for the top.
+Not ended when this record was written (5 h 15 min into the run):
+routing, levels, goals, faults and record. Routing passed on this layout
+in run 148. The run cannot pass: electrical fails, so record cannot be
+written for the top.
 
 Slice survivors
 ---------------

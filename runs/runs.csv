@@ -61,4 +61,4 @@ run,date,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,no
 147,2026-12-24,hibbing_amo,c8c6893-dirty,trials,,,,,,,,bus repeater transition trials from run 146's floorplan; sign-off parasitics count at SS: A (reg_rst_n buffer) 2576; B (chain nets on M4-M7) 2786; G (repeaters sized to BUFx16f outside the south band) 2325 with sign-off hold -3.7 ps at FF; sizing in the south band missed setup by 236 to 301 ps at global route; twice the spacing overflowed 7293 tracks; top ECO on G: hold share 7.87% setup -4.0 ps 4801 pins over 80 ps
 148,2026-12-25,hibbing_amo,5e9da8f,final,15.2,0.0,7.7,77,0,105832,14909.0,reg_rst_n port buffer and a closing route pass (0 router violations); sign-off slack passes (setup +15.1 ps, hold +6.5 ps); electrical 2576 pins over 120 ps at SS worst 361 ps, port_buffers passes; equiv rtl pass; flow's extraction setup +15.2 ps hold +7.7 ps 1771 pins over; hold buffers 6.00%; top ECO: 4909 pins over 80 ps, setup -7.0 ps, hold +5.8 ps, hold share 6.95%, 0.00% moved
 149,2026-12-25,hibbing_amo,6c49968-dirty,trials,,,,,,,,memory bus plan trials from run 148's floorplan; sign-off parasitics count at SS: b (track comb) 2820; a (480 bits down the column channels with the comb) stopped at global route with 2049 tracks of overflow and setup -124.0 ps; c (the channels alone) 1164 with setup -10.2 ps in the flow; d (channels on BUFx12f with data bits only) 1308 pins over worst 311 ps and sign-off setup +10.4 ps but hold -3.2 ps at FF on scan_in[8] to u_csr.csr_rdata[29]/SI; d kept as runs/149_channel_plan.patch
-150,2026-12-25,hibbing_amo,6c49968,signoff partial,,,,,,,,whole sign-off of run 148's layout: lock size design structure equiv rtl coverage bench gatesim crossings mutants placement lvs grid power parasitics slack corners drc pass; electrical 2576 pins over at SS; ir macros routing audits levels goals faults record not ended when recorded; slice survivor proofs 98 and 108 undecided after 10800 s each
+150,2026-12-25,hibbing_amo,6c49968,signoff partial,,,,,,,,whole sign-off of run 148's layout: lock size design structure equiv rtl coverage bench gatesim crossings mutants placement lvs grid power parasitics slack corners drc exceptions clocks constrained sdc ir macros pass; electrical 2576 pins over at SS; routing levels goals faults record not ended when recorded; slice survivor proofs 98 and 108 undecided after 10800 s each
