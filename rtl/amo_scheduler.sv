@@ -40,8 +40,8 @@ module amo_scheduler
   output logic [TABLE_DEPTH-1:0]                 inflight
 );
 
-  localparam int WAIT_BITS = $clog2(TABLE_DEPTH);
-  localparam logic [WAIT_BITS-1:0] WAIT_LIMIT = '1;
+  localparam int WAIT_BITS = 5;
+  localparam logic [WAIT_BITS-1:0] WAIT_LIMIT = 5'd31;
 
   logic [TABLE_DEPTH-1:0]                pending;
   logic [TABLE_DEPTH-1:0]                ready;
@@ -76,11 +76,10 @@ module amo_scheduler
   assign backlog = ready & ~fresh & ~single;
   assign late = (first | alone) & waited;
 
-  // A pending entry that has waited TABLE_DEPTH - 1 cycles goes first, which
-  // bounds the wait of a backlog to 2 x TABLE_DEPTH cycles. Then an operation
-  // that has already lost one cycle, one that reached a staged sector with
-  // nothing ahead of it, the last pending operation of an entry and the
-  // backlogs. Within a class the turn goes round.
+  // Entries that have waited 31 cycles go first. Then an operation that has
+  // already lost one cycle, one that reached a staged sector with nothing
+  // ahead of it, the last pending operation of an entry and the backlogs.
+  // Within a class the turn goes round.
   always_comb begin
     if (|starved) begin
       candidates = starved;
