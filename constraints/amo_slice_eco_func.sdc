@@ -21,7 +21,7 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 
 # boundary drive and load
-set fabric_in [get_ports {req_valid req_op* req_size* req_wide req_addr* req_tag* req_pchan* req_data* rsp_ready}]
+set fabric_in [get_ports {req_valid req_op* req_size* req_wide req_addr* req_tag* req_pchan* req_data* rsp_ready*}]
 set fabric_out [get_ports {req_ready rsp_valid rsp_tag* rsp_status* rsp_data*}]
 set memory_in [get_ports {rd_credit* ret_valid ret_id* ret_data* wr_credit*}]
 set memory_out [get_ports {rd_valid rd_addr* rd_id* wr_valid wr_addr* wr_data* wr_mask*}]

@@ -13,6 +13,7 @@ module amo_fabric_ingress (
   input  logic [255:0] req_data,
 
   input  logic         accept_enable_next,
+  input  logic         backlog_full,
   input  logic [3:0]   shift,
   input  logic [7:0]   slice_enable,
 
@@ -76,7 +77,7 @@ module amo_fabric_ingress (
     end else begin
       head_valid   <= head_valid_next;
       second_valid <= second_valid_next;
-      req_ready    <= accept_enable_next && !second_valid_next;
+      req_ready    <= accept_enable_next && !second_valid_next && !backlog_full;
     end
   end
 

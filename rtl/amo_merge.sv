@@ -4,7 +4,7 @@ module amo_merge (
   input  logic         scan_en,
 
   input  logic         slice_rsp_valid   [8],
-  output logic         slice_rsp_ready   [8],
+  output logic [1:0]   slice_rsp_ready   [8],
   input  logic [10:0]  slice_rsp_tag     [8],
   input  logic         slice_rsp_illegal [8],
   input  logic [255:0] slice_rsp_data    [8],
@@ -19,45 +19,41 @@ module amo_merge (
   output logic [1:0]   rsp_status [2],
   output logic [255:0] rsp_data   [2],
 
-  output logic         responses_empty
+  output logic         responses_empty,
+  output logic         backlog_full [2]
 );
 
   // a slice never answers DISABLED, so its responses carry only the ILLEGAL
   // bit of the status
   localparam int ROW_BITS   = 267;
-  localparam int SLICE_BITS = ROW_BITS + 1;
   localparam int PORT_BITS  = ROW_BITS + 1;
   localparam logic [1:0] RSP_DISABLED = 2'd2;
 
-  // response buffer per slice
-  logic [7:0]            slice_held;
-  logic [7:0]            slice_port;
-  logic [7:0]            slice_pop;
-  logic [ROW_BITS-1:0]   slice_entry [8];
+  // response buffers per slice and fabric port, the port given by tag bit 10
+  logic [7:0]          slice_held  [2];
+  logic [7:0]          slice_pop   [2];
+  logic [ROW_BITS-1:0] slice_entry [2][8];
 
   for (genvar slice = 0; slice < 8; slice++) begin : g_slice
-    logic [SLICE_BITS-1:0] entry;
-
-    /* verilator lint_off PINCONNECTEMPTY */
-    amo_response_buffer #(
-      .WIDTH (SLICE_BITS)
-    ) u_buffer (
-      .core_clk       (core_clk),
-      .rst_n          (rst_n),
-      .scan_en        (scan_en),
-      .in_valid       (slice_rsp_valid[slice]),
-      .in_ready       (slice_rsp_ready[slice]),
-      .in_entry       ({slice_rsp_tag[slice], slice_rsp_illegal[slice], slice_rsp_data[slice]}),
-      .out_valid      (slice_held[slice]),
-      .out_pop        (slice_pop[slice]),
-      .out_entry      (entry),
-      .out_valid_next (),
-      .in_ready_next  ()
-    );
-    /* verilator lint_on PINCONNECTEMPTY */
-
-    assign slice_port[slice]  = entry[SLICE_BITS-1];
-    assign slice_entry[slice] = entry[ROW_BITS-1:0];
+    for (genvar port = 0; port < 2; port++) begin : g_port
+      /* verilator lint_off PINCONNECTEMPTY */
+      amo_response_buffer #(
+        .WIDTH (ROW_BITS)
+      ) u_buffer (
+        .core_clk       (core_clk),
+        .rst_n          (rst_n),
+        .scan_en        (scan_en),
+        .in_valid       (slice_rsp_valid[slice] && slice_rsp_tag[slice][10] == 1'(port)),
+        .in_ready       (slice_rsp_ready[slice][port]),
+        .in_entry       ({slice_rsp_tag[slice][9:0], slice_rsp_illegal[slice], slice_rsp_data[slice]}),
+        .out_valid      (slice_held[port][slice]),
+        .out_pop        (slice_pop[port][slice]),
+        .out_entry      (slice_entry[port][slice]),
+        .out_valid_next (),
+        .in_ready_next  ()
+      );
+      /* verilator lint_on PINCONNECTEMPTY */
+    end
   end
 
   // first stage per row
@@ -70,16 +66,16 @@ module amo_merge (
   for (genvar row = 0; row < 3; row++) begin : g_row
     localparam int SLICES = (row + 6 < 8) ? 3 : 2;
 
-    logic [SLICES-1:0]   member_held;
-    logic [SLICES-1:0]   member_port;
-    logic [SLICES-1:0]   member_pop;
-    logic [ROW_BITS-1:0] member_entry [SLICES];
+    logic [SLICES-1:0]   member_held  [2];
+    logic [SLICES-1:0]   member_pop   [2];
+    logic [ROW_BITS-1:0] member_entry [2][SLICES];
 
-    for (genvar member = 0; member < SLICES; member++) begin : g_member
-      assign member_held[member]         = slice_held[row + 3 * member];
-      assign member_port[member]         = slice_port[row + 3 * member];
-      assign member_entry[member]        = slice_entry[row + 3 * member];
-      assign slice_pop[row + 3 * member] = member_pop[member];
+    for (genvar port = 0; port < 2; port++) begin : g_port
+      for (genvar member = 0; member < SLICES; member++) begin : g_member
+        assign member_held[port][member]         = slice_held[port][row + 3 * member];
+        assign member_entry[port][member]        = slice_entry[port][row + 3 * member];
+        assign slice_pop[port][row + 3 * member] = member_pop[port][member];
+      end
     end
 
     amo_merge_row #(
@@ -90,7 +86,6 @@ module amo_merge (
       .rst_n          (rst_n),
       .scan_en        (scan_en),
       .slice_held     (member_held),
-      .slice_port     (member_port),
       .slice_entry    (member_entry),
       .slice_pop      (member_pop),
       .row_valid      (row_valid[row]),
@@ -195,7 +190,31 @@ module amo_merge (
     assign {rsp_tag[port], rsp_status[port], rsp_data[port]} = out_entry;
   end
 
-  assign responses_empty = slice_held == 8'd0
+  // backlog per port
+  // a port takes no request while 8 of its responses wait in the slice
+  // buffers. at two requests a cycle each port returns exactly what it takes,
+  // so a backlog that a response stall leaves would otherwise stay, spill into
+  // the slices' shared response places and cost the other port its accepts.
+  for (genvar port = 0; port < 2; port++) begin : g_backlog
+    logic [4:0] waiting;
+
+    always_comb begin
+      waiting = '0;
+      for (int slice = 0; slice < 8; slice++) begin
+        waiting += 5'(slice_held[port][slice]) + 5'(!slice_rsp_ready[slice][port]);
+      end
+    end
+
+    always_ff @(posedge core_clk) begin
+      if (!rst_n) begin
+        backlog_full[port] <= 1'b0;
+      end else begin
+        backlog_full[port] <= waiting >= 5'd8;
+      end
+    end
+  end
+
+  assign responses_empty = slice_held[0] == 8'd0 && slice_held[1] == 8'd0
                         && !row_valid[0][0] && !row_valid[0][1]
                         && !row_valid[1][0] && !row_valid[1][1]
                         && !row_valid[2][0] && !row_valid[2][1]

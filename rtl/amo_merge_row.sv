@@ -6,10 +6,9 @@ module amo_merge_row #(
   input  logic                  rst_n,
   input  logic                  scan_en,
 
-  input  logic [SLICES-1:0]     slice_held,
-  input  logic [SLICES-1:0]     slice_port,
-  input  logic [ENTRY_BITS-1:0] slice_entry [SLICES],
-  output logic [SLICES-1:0]     slice_pop,
+  input  logic [SLICES-1:0]     slice_held  [2],
+  input  logic [ENTRY_BITS-1:0] slice_entry [2][SLICES],
+  output logic [SLICES-1:0]     slice_pop   [2],
 
   output logic                  row_valid      [2],
   output logic                  row_valid_next [2],
@@ -17,28 +16,27 @@ module amo_merge_row #(
   output logic [ENTRY_BITS-1:0] row_entry      [2]
 );
 
-  logic [SLICES-1:0] grant [2];
-
   for (genvar port = 0; port < 2; port++) begin : g_port
     logic [SLICES-1:0] request;
     logic [SLICES-1:0] above_last;
     logic [SLICES-1:0] masked;
     logic [SLICES-1:0] pick;
+    logic [SLICES-1:0] grant;
     logic              buffer_ready;
     logic              push;
 
-    assign request     = slice_held & (port == 0 ? ~slice_port : slice_port);
+    assign request     = slice_held[port];
     assign masked      = request & above_last;
     assign pick        = (masked != '0) ? (masked & (~masked + 1'b1)) : (request & (~request + 1'b1));
-    assign grant[port] = buffer_ready ? pick : '0;
-    assign push        = grant[port] != '0;
+    assign grant       = buffer_ready ? pick : '0;
+    assign push        = grant != '0;
 
     // round robin from the last grant
     always_ff @(posedge core_clk) begin
       if (!rst_n) begin
         above_last <= '1;
       end else if (push) begin
-        above_last <= ~(grant[port] | (grant[port] - 1'b1));
+        above_last <= ~(grant | (grant - 1'b1));
       end
     end
 
@@ -47,7 +45,7 @@ module amo_merge_row #(
     always_comb begin
       push_entry = '0;
       for (int member = 0; member < SLICES; member++) begin
-        push_entry |= grant[port][member] ? slice_entry[member] : '0;
+        push_entry |= grant[member] ? slice_entry[port][member] : '0;
       end
     end
 
@@ -68,8 +66,8 @@ module amo_merge_row #(
       .in_ready_next  ()
     );
     /* verilator lint_on PINCONNECTEMPTY */
-  end
 
-  assign slice_pop = grant[0] | grant[1];
+    assign slice_pop[port] = grant;
+  end
 
 endmodule

@@ -19,7 +19,7 @@ module amo_response
   output logic                 err_event,
 
   output logic                 rsp_valid,
-  input  logic                 rsp_ready,
+  input  logic [1:0]           rsp_ready,
   output logic [TAG_BITS-1:0]  rsp_tag,
   output logic [1:0]           rsp_status,
   output logic [DATA_BITS-1:0] rsp_data
@@ -30,11 +30,6 @@ module amo_response
 
   logic [COUNT_BITS-1:0]                     reserved;
   logic [COUNT_BITS-1:0]                     held;
-  logic [COUNT_BITS-1:0]                     count;
-  logic [POINTER_BITS-1:0]                   head;
-  logic [POINTER_BITS-1:0]                   tail;
-  logic [POINTER_BITS-1:0]                   tail_next;
-  logic [POINTER_BITS-1:0]                   illegal_slot;
   logic                                      leave;
   logic [RESPONSE_DEPTH-1:0][TAG_BITS-1:0]   entry_tag;
   logic [RESPONSE_DEPTH-1:0]                 entry_illegal;
@@ -45,15 +40,46 @@ module amo_response
   logic [DATA_BITS-1:0]                      respond_data;
   logic                                      respond_clk;
 
-  function automatic logic [POINTER_BITS-1:0] step(input logic [POINTER_BITS-1:0] pointer);
-    return (pointer == POINTER_BITS'(RESPONSE_DEPTH - 1)) ? '0 : pointer + POINTER_BITS'(1);
+  logic [RESPONSE_DEPTH-1:0]                 used;
+  logic [RESPONSE_DEPTH-1:0]                 first_free;
+  logic [RESPONSE_DEPTH-1:0]                 second_free;
+  logic [RESPONSE_DEPTH-1:0]                 respond_write;
+  logic [RESPONSE_DEPTH-1:0]                 illegal_write;
+  logic [RESPONSE_DEPTH-1:0]                 leave_slot;
+  logic [POINTER_BITS-1:0]                   respond_slot;
+  logic [POINTER_BITS-1:0]                   illegal_slot;
+
+  logic [COUNT_BITS-1:0]                       order_count [2];
+  logic [COUNT_BITS-1:0]                       count_stay  [2];
+  logic [COUNT_BITS-1:0]                       count_pop   [2];
+  logic [RESPONSE_DEPTH-1:0][POINTER_BITS-1:0] order       [2];
+  logic [RESPONSE_DEPTH-1:0][POINTER_BITS-1:0] order_stay  [2];
+  logic [RESPONSE_DEPTH-1:0][POINTER_BITS-1:0] order_pop   [2];
+  logic                                        present_port;
+  logic                                        other_port;
+  logic [POINTER_BITS-1:0]                     present_slot;
+  logic                                        ready_present;
+  logic                                        ready_other;
+  logic                                        has_other;
+  logic                                        has_stay;
+  logic                                        has_pop;
+  logic                                        switch_port;
+
+  function automatic logic [POINTER_BITS-1:0] encode(input logic [RESPONSE_DEPTH-1:0] onehot);
+    encode = '0;
+    for (int k = 0; k < RESPONSE_DEPTH; k++) begin
+      encode |= onehot[k] ? POINTER_BITS'(k) : '0;
+    end
   endfunction
 
   // Every operation holds a place from issue to the port, so the pipeline
   // never has to stop. One place is kept back for an illegal request. An
   // operation is counted from the cycle after its issue, when it is in the
   // read stage, to keep the grant off the counter.
-  assign leave = rsp_valid & rsp_ready;
+  assign other_port = ~present_port;
+  assign ready_present = rsp_ready[present_port];
+  assign ready_other = rsp_ready[other_port];
+  assign leave = rsp_valid & ready_present;
   assign held = reserved + COUNT_BITS'(issued);
   assign issue_room = held <= COUNT_BITS'(RESPONSE_DEPTH - 2);
   assign illegal_room = held <= COUNT_BITS'(RESPONSE_DEPTH - 1);
@@ -90,25 +116,32 @@ module amo_response
     respond_data <= old_value;
   end
 
-  // response queue
-  assign tail_next = step(tail);
-  assign illegal_slot = respond_valid ? tail_next : tail;
+  // free slots
+  // the reservation keeps a free slot for every arrival even before the
+  // leaving one is freed, so the choice of slot depends on flops alone.
+  always_comb begin
+    first_free = '0;
+    second_free = '0;
+    for (int k = RESPONSE_DEPTH - 1; k >= 0; k--) begin
+      if (!used[k]) begin
+        second_free = first_free;
+        first_free = '0;
+        first_free[k] = 1'b1;
+      end
+    end
+  end
+
+  assign respond_write = respond_valid ? first_free : '0;
+  assign illegal_write = !illegal_valid ? '0 : respond_valid ? second_free : first_free;
+  assign respond_slot = encode(first_free);
+  assign illegal_slot = encode(illegal_write);
+  assign leave_slot = leave ? RESPONSE_DEPTH'(1) << present_slot : '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      head <= '0;
-      tail <= '0;
-      count <= '0;
+      used <= '0;
     end else begin
-      if (leave) begin
-        head <= step(head);
-      end
-      if (respond_valid && illegal_valid) begin
-        tail <= step(tail_next);
-      end else if (respond_valid || illegal_valid) begin
-        tail <= tail_next;
-      end
-      count <= count + COUNT_BITS'(respond_valid) + COUNT_BITS'(illegal_valid) - COUNT_BITS'(leave);
+      used <= (used & ~leave_slot) | respond_write | illegal_write;
     end
   end
 
@@ -118,10 +151,10 @@ module amo_response
       entry_illegal <= '0;
     end else begin
       for (int k = 0; k < RESPONSE_DEPTH; k++) begin
-        if (respond_valid && tail == POINTER_BITS'(k)) begin
+        if (respond_write[k]) begin
           entry_tag[k] <= respond_tag;
           entry_illegal[k] <= 1'b0;
-        end else if (illegal_valid && illegal_slot == POINTER_BITS'(k)) begin
+        end else if (illegal_write[k]) begin
           entry_tag[k] <= illegal_tag;
           entry_illegal[k] <= 1'b1;
         end
@@ -130,15 +163,12 @@ module amo_response
   end
 
   for (genvar k = 0; k < RESPONSE_DEPTH; k++) begin : g_entry
-    logic                 write_this;
     logic                 entry_clk;
     logic [DATA_BITS-1:0] data;
 
-    assign write_this = respond_valid & (tail == POINTER_BITS'(k));
-
     amo_clock_gate u_entry_gate (
       .clk         (clk),
-      .enable      (write_this | ~rst_n),
+      .enable      (respond_write[k] | ~rst_n),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
@@ -150,20 +180,90 @@ module amo_response
     assign entry_data[k] = data;
   end
 
+  // order of each fabric port
+  // both outcomes of the presented response are prepared, so that rsp_ready,
+  // which arrives late over the top, only selects between them. a respond
+  // entry goes ahead of an illegal one that arrives with it.
+  for (genvar port = 0; port < 2; port++) begin : g_order
+    logic                  pop;
+    logic                  push_respond;
+    logic                  push_illegal;
+    logic [COUNT_BITS-1:0] illegal_place;
+
+    assign pop = leave & (present_port == 1'(port));
+    assign push_respond = respond_valid & (respond_tag[TAG_BITS-1] == 1'(port));
+    assign push_illegal = illegal_valid & (illegal_tag[TAG_BITS-1] == 1'(port));
+    assign illegal_place = order_count[port] + COUNT_BITS'(push_respond);
+    assign count_stay[port] = illegal_place + COUNT_BITS'(push_illegal);
+    assign count_pop[port] = count_stay[port] - COUNT_BITS'(1);
+
+    always_comb begin
+      for (int i = 0; i < RESPONSE_DEPTH; i++) begin
+        if (push_respond && order_count[port] == COUNT_BITS'(i)) begin
+          order_stay[port][i] = respond_slot;
+        end else if (push_illegal && illegal_place == COUNT_BITS'(i)) begin
+          order_stay[port][i] = illegal_slot;
+        end else begin
+          order_stay[port][i] = order[port][i];
+        end
+
+        if (push_respond && order_count[port] == COUNT_BITS'(i + 1)) begin
+          order_pop[port][i] = respond_slot;
+        end else if (push_illegal && illegal_place == COUNT_BITS'(i + 1)) begin
+          order_pop[port][i] = illegal_slot;
+        end else if (i < RESPONSE_DEPTH - 1) begin
+          order_pop[port][i] = order[port][i + 1];
+        end else begin
+          order_pop[port][i] = order[port][i];
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        order_count[port] <= '0;
+        order[port] <= '0;
+      end else begin
+        order_count[port] <= pop ? count_pop[port] : count_stay[port];
+        order[port] <= pop ? order_pop[port] : order_stay[port];
+      end
+    end
+  end
+
   // port
+  // the presented slot and valid are flops, because the outputs cross the
+  // top on long chains. the other port's head goes next when the present
+  // port has nothing left, or when the other port is ready and the present
+  // one was taken or is not ready.
+  assign has_other = count_stay[other_port] != '0;
+  assign has_stay = count_stay[present_port] != '0;
+  assign has_pop = count_pop[present_port] != '0;
+  assign switch_port = has_other & (leave ? (~has_pop | ready_other) : (~has_stay | (ready_other & ~ready_present)));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rsp_valid <= 1'b0;
+      present_port <= 1'b0;
+      present_slot <= '0;
+    end else begin
+      rsp_valid <= switch_port | (leave ? has_pop : has_stay);
+      present_port <= switch_port ? other_port : present_port;
+      present_slot <= switch_port ? order_stay[other_port][0]
+                    : leave ? order_pop[present_port][0] : order_stay[present_port][0];
+    end
+  end
+
   always_comb begin
     rsp_tag = '0;
     rsp_status = RSP_OKAY;
     rsp_data = '0;
     for (int k = 0; k < RESPONSE_DEPTH; k++) begin
-      if (head == POINTER_BITS'(k)) begin
+      if (present_slot == POINTER_BITS'(k)) begin
         rsp_tag = entry_tag[k];
         rsp_status = entry_illegal[k] ? RSP_ILLEGAL : RSP_OKAY;
         rsp_data = entry_illegal[k] ? '0 : entry_data[k];
       end
     end
   end
-
-  assign rsp_valid = count != '0;
 
 endmodule

@@ -22,7 +22,7 @@ module amo_slice
   input  logic [255:0] req_data,
 
   output logic         rsp_valid,
-  input  logic         rsp_ready,
+  input  logic [1:0]   rsp_ready,
   output logic [10:0]  rsp_tag,
   output logic [1:0]   rsp_status,
   output logic [255:0] rsp_data,

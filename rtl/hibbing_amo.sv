@@ -258,6 +258,7 @@ module hibbing_amo (
   assign fab1_req_ready = fab_req_ready[1];
 
   logic         accept        [2];
+  logic         backlog_full  [2];
   logic [1:0]   held          [2];
   logic         head_valid    [2];
   logic [7:0]   head_target   [2];
@@ -288,6 +289,7 @@ module hibbing_amo (
       .req_tag            (fab_req_tag[port]),
       .req_data           (fab_req_data[port]),
       .accept_enable_next (accept_enable_next),
+      .backlog_full       (backlog_full[port]),
       .shift              (shift),
       .slice_enable       (slice_enable),
       .new_ahead          (new_ahead[port]),
@@ -360,7 +362,7 @@ module hibbing_amo (
 
   // response merge
   logic         slice_rsp_valid   [8];
-  logic         slice_rsp_ready   [8];
+  logic [1:0]   slice_rsp_ready   [8];
   logic [10:0]  slice_rsp_tag     [8];
   logic         slice_rsp_illegal [8];
   logic [255:0] slice_rsp_data    [8];
@@ -390,7 +392,8 @@ module hibbing_amo (
     .rsp_tag           (fab_rsp_tag),
     .rsp_status        (fab_rsp_status),
     .rsp_data          (fab_rsp_data),
-    .responses_empty   (responses_empty)
+    .responses_empty   (responses_empty),
+    .backlog_full      (backlog_full)
   );
 
   assign fab0_rsp_valid  = fab_rsp_valid[0];
