@@ -71,7 +71,9 @@
       "+test=core_reset +seed=1",
       "+test=reg_reset +seed=1",
       "+test=reset_min +seed=1",
-      "+test=registers +seed=1"
+      "+test=registers +seed=1",
+      "+test=rsp_stall +seed=1",
+      "+test=latency +seed=1"
     ]
   },
   "spec": "doc/plan.rst",

@@ -49,6 +49,7 @@
       "+test=credits +seed=1",
       "+test=reset +seed=1",
       "+test=backpressure +seed=1",
+      "+test=port_stall +seed=1",
       "+test=seal +seed=1",
       "+test=cases +seed=1",
       "+test=random +seed=2",

@@ -56,6 +56,10 @@ step slice-function signoff_partial build/ci/slice_function.log \
 step top-function signoff_partial build/ci/top_function.log \
     signoff/hibbing_amo.toml --only lock,design,bench,coverage,mutants --out build/ci/top_function
 
+# the scheduler at the slice's deepest table, which the sign-off's bench
+# cannot build
+step slice-deep make --no-print-directory bench-slice-deep-sim BUILD=build/ci
+
 # own checks against their bad inputs
 step own-checks make --no-print-directory check-scripts
 

@@ -58,6 +58,11 @@ module amo_mem_model (
   int      write_depth[4];
   longint  cycle = 0;
 
+  // a testbench may give writes their own latency and returns a least delay,
+  // the defaults keep the shared latency
+  int      write_latency_min = -1;
+  int      write_latency_max = -1;
+  int      return_min = 0;
 
   logic [3:0] rd_credit_next = '0;
   logic [3:0] wr_credit_next = '0;
@@ -83,11 +88,13 @@ module amo_mem_model (
     return int'(shifted[1:0]);
   endfunction
 
-  function automatic longint delay();
+  function automatic longint delay(bit write);
+    int low;
     int span;
-    span = latency_max - latency_min;
-    if (span <= 0) return latency_min;
-    return latency_min + ($urandom % (span + 1));
+    low = (write && write_latency_min >= 0) ? write_latency_min : latency_min;
+    span = ((write && write_latency_min >= 0) ? write_latency_max : latency_max) - low;
+    if (span <= 0) return low;
+    return low + ($urandom % (span + 1));
   endfunction
 
   function automatic bit write_ahead(int pool, logic [30:0] addr, int ahead);
@@ -134,7 +141,7 @@ module amo_mem_model (
         r.addr = rd_addr;
         r.id = rd_id;
         r.pool = pool_of(rd_addr);
-        r.ready = cycle + delay();
+        r.ready = cycle + delay(0);
         if (read_depth[r.pool] >= RD_CREDITS)
           fail($sformatf("%m: read of sector 0x%0h sent without a credit of pool %0d", rd_addr, r.pool));
         if (outstanding[rd_id])
@@ -151,7 +158,7 @@ module amo_mem_model (
         w.data = wr_data;
         w.mask = wr_mask;
         w.pool = pool_of(wr_addr);
-        w.ready = cycle + delay();
+        w.ready = cycle + delay(1);
         if (write_depth[w.pool] >= WR_CREDITS)
           fail($sformatf("%m: write of sector 0x%0h sent without a credit of pool %0d", wr_addr, w.pool));
         if (wr_mask == '0)
@@ -194,7 +201,7 @@ module amo_mem_model (
         if (write_ahead(r.pool, r.addr, write_stamp[i])) continue;
         t.id = r.id;
         t.data = memory().read(r.addr);
-        t.ready = cycle + (return_spread > 0 ? ($urandom % (return_spread + 1)) : 0);
+        t.ready = cycle + return_min + (return_spread > return_min ? ($urandom % (return_spread - return_min + 1)) : 0);
         returns.push_back(t);
         reads.delete(i);
         write_stamp.delete(i);

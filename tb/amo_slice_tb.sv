@@ -17,6 +17,12 @@ module amo_slice_tb;
     longint       not_before;
   } request_t;
 
+`ifdef SLICE_TABLE_DEPTH
+  localparam int DUT_TABLE_DEPTH = `SLICE_TABLE_DEPTH;
+`else
+  localparam int DUT_TABLE_DEPTH = TABLE_DEPTH;
+`endif
+
   real    period_ns = 1.176;
   string  test = "random";
   int     seed = 1;
@@ -37,7 +43,7 @@ module amo_slice_tb;
   logic [1:0]   req_pchan = '0;
   logic [255:0] req_data = '0;
   logic         rsp_valid;
-  logic         rsp_ready = 1'b1;
+  logic [1:0]   rsp_ready = 2'b11;
   logic [10:0]  rsp_tag;
   logic [1:0]   rsp_status;
   logic [255:0] rsp_data;
@@ -67,7 +73,12 @@ module amo_slice_tb;
   int         return_spread = 6;
   logic       mem_quiet;
 
+  // deeper tables only in a build of their own, since the netlist has no parameters
+`ifdef SLICE_TABLE_DEPTH
+  amo_slice #(.TABLE_DEPTH(`SLICE_TABLE_DEPTH)) dut (
+`else
   amo_slice dut (
+`endif
     .core_clk   (core_clk),
     .rst_n      (rst_n),
     .scan_en    (1'b0),
@@ -153,12 +164,18 @@ module amo_slice_tb;
   int       illegal_accepted = 0;
   int       err_events = 0;
   int       idle_run = 0;
-  bit       rsp_stalled = 0;
-  logic [10:0]  rsp_tag_last;
-  logic [1:0]   rsp_status_last;
-  logic [255:0] rsp_data_last;
+  bit       rsp_waiting = 0;
+  bit           held_valid[2] = '{0, 0};
+  logic [10:0]  held_tag[2];
+  logic [1:0]   held_status[2];
+  logic [255:0] held_data[2];
+  int       taken_on_port[2] = '{0, 0};
+  logic [30:0] watched = '1;
+  longint   watched_answers[$];
+  longint   watched_return = -1;
   longint   measure_start[int];
   int       latency_max_seen = 0;
+  longint   latency_worst_accept = 0;
   int       latency_samples = 0;
   logic [30:0] id_sector[64];
   bit       staged[logic [30:0]];
@@ -177,6 +194,7 @@ module amo_slice_tb;
     int port;
     int status;
     int latency;
+    bit taken;
 
     cycle = cycle + 1;
     now = cycle;
@@ -216,27 +234,42 @@ module amo_slice_tb;
         end
       end
 
-      // response port
-      if (rsp_stalled) begin
+      // response port, one readiness per fabric port
+      if (rsp_waiting) begin
         check_count++;
-        if (!rsp_valid || rsp_tag !== rsp_tag_last || rsp_status !== rsp_status_last || rsp_data !== rsp_data_last)
-          fail("rsp_valid dropped or its payload changed before rsp_ready");
+        if (!rsp_valid) fail("rsp_valid fell without a transfer");
       end
-      rsp_stalled = rsp_valid && !rsp_ready;
-      rsp_tag_last = rsp_tag;
-      rsp_status_last = rsp_status;
-      rsp_data_last = rsp_data;
-      if (rsp_valid && rsp_ready) begin
+      taken = 0;
+      if (rsp_valid) begin
         port = int'(rsp_tag[10]);
+        taken = rsp_ready[port];
+        if (held_valid[port]) begin
+          check_count++;
+          if (rsp_tag !== held_tag[port] || rsp_status !== held_status[port] || rsp_data !== held_data[port])
+            fail($sformatf("port %0d: presented response tag 0x%0h changed to tag 0x%0h before it was taken",
+                           port, held_tag[port][9:0], rsp_tag[9:0]));
+        end
+        held_valid[port] = !taken;
+        held_tag[port] = rsp_tag;
+        held_status[port] = rsp_status;
+        held_data[port] = rsp_data;
+      end
+      rsp_waiting = rsp_valid && !taken;
+      if (taken) begin
+        taken_on_port[port]++;
         started = model.respond(port, int'(rsp_tag[9:0]), int'(rsp_status), rsp_data, cycle);
         tag_used[port][rsp_tag[9:0]] = 0;
         if (!answers_of_sector.exists(model.last_sector)) answers_of_sector[model.last_sector] = 0;
         answers_of_sector[model.last_sector] = answers_of_sector[model.last_sector] + 1;
+        if (model.last_sector == watched) watched_answers.push_back(cycle);
         if (measure_start.exists(amo_ref_pkg::tag_key(port, int'(rsp_tag[9:0])))) begin
           latency = int'(cycle - measure_start[amo_ref_pkg::tag_key(port, int'(rsp_tag[9:0]))]);
           measure_start.delete(amo_ref_pkg::tag_key(port, int'(rsp_tag[9:0])));
           latency_samples++;
-          if (latency > latency_max_seen) latency_max_seen = latency;
+          if (latency > latency_max_seen) begin
+            latency_max_seen = latency;
+            latency_worst_accept = cycle - latency;
+          end
         end
       end
 
@@ -252,7 +285,10 @@ module amo_slice_tb;
         if (!reads_of_sector.exists(rd_addr)) reads_of_sector[rd_addr] = 0;
         reads_of_sector[rd_addr] = reads_of_sector[rd_addr] + 1;
       end
-      if (ret_valid) staged[id_sector[ret_id]] = 1;
+      if (ret_valid) begin
+        staged[id_sector[ret_id]] = 1;
+        if (id_sector[ret_id] == watched) watched_return = cycle;
+      end
       if (wr_valid) begin
         memory_writes++;
         model.check_write(wr_addr, wr_mask);
@@ -275,7 +311,11 @@ module amo_slice_tb;
       end
     end
 
-    if (!rst_n) reset_acted = 1;
+    if (!rst_n) begin
+      reset_acted = 1;
+      rsp_waiting = 0;
+      held_valid = '{0, 0};
+    end
     rst_n_last = rst_n;
     drive();
     req_valid <= head_on_port;
@@ -291,6 +331,21 @@ module amo_slice_tb;
       req_op <= 4'($urandom);
       req_addr <= {$urandom, 4'($urandom)};
       req_data <= {8{$urandom}};
+    end
+  end
+
+  // rsp_ready moves at the falling edge, so an output that follows it within the cycle has a path from it
+  logic [630:0] outputs_before;
+  always @(posedge core_clk) begin
+    #(period_ns / 4.0);
+    outputs_before = {req_ready, rsp_valid, rsp_tag, rsp_status, rsp_data, rd_valid, rd_addr, rd_id,
+                      wr_valid, wr_addr, wr_data, wr_mask, slice_idle, err_event};
+    #(period_ns / 2.0);
+    if (rst_n && rst_n_last && reset_acted) begin
+      check_count++;
+      if ({req_ready, rsp_valid, rsp_tag, rsp_status, rsp_data, rd_valid, rd_addr, rd_id,
+           wr_valid, wr_addr, wr_data, wr_mask, slice_idle, err_event} !== outputs_before)
+        fail($sformatf("slice outputs changed within the cycle, after rsp_ready became %b", rsp_ready));
     end
   end
 
@@ -652,6 +707,8 @@ module amo_slice_tb;
   task automatic test_workload();
     real rate4;
     real rate8;
+    real rate_seal;
+    real rate;
     logic [30:0] hot[16];
     for (int i = 0; i < 16; i++) hot[i] = sector_of(i, i % 4);
     latency_min = 8;
@@ -667,11 +724,18 @@ module amo_slice_tb;
     latency_max = 12;
     round_robin(4, 180, rate4);
     round_robin(8, 180, rate8);
-    $display("FIGURE slice_accepts_per_cycle %0.3f", rate4 < rate8 ? rate4 : rate8);
+    seal_window(420, rate_seal);
+    $display("accepts per cycle: %0.3f over 4 staged sectors, %0.3f over 8, %0.3f through a seal", rate4, rate8, rate_seal);
+    rate = rate4 < rate8 ? rate4 : rate8;
+    if (rate_seal < rate) rate = rate_seal;
+    $display("FIGURE slice_accepts_per_cycle %0.3f", rate);
   endtask
 
   // backlog on one sector while single atomics run on other staged sectors
   task automatic test_hotspot();
+    int hotspot_worst;
+    int probe_worst[3];
+    int override_worst;
     logic [30:0] hot;
     logic [30:0] lone[4];
     request_t r;
@@ -747,6 +811,15 @@ module amo_slice_tb;
     for (int round = 0; round < 8; round++)
       shared_backlogs('{2 * round, (2 * round + 1) % 15, 15, 16 + round % 7, 23}, round);
 
+    hotspot_worst = latency_max_seen;
+
+    // lone atomics in every cycle beside a backlog
+    for (int round = 0; round < 3; round++) begin
+      backlog_probe(5 + round, 14 + $urandom % 8, round, probe_worst[round]);
+    end
+    override_bound(1, override_worst);
+    $display("staged latency: %0d with gaps in the stream, %0d, %0d and %0d beside a backlog without gaps, %0d beside the override",
+             hotspot_worst, probe_worst[0], probe_worst[1], probe_worst[2], override_worst);
     $display("staged latency over %0d atomics", latency_samples);
     if (latency_samples == 0) fail("no staged latency was measured");
     $display("FIGURE staged_latency_cycles %0d", latency_max_seen);
@@ -834,6 +907,170 @@ module amo_slice_tb;
     latency_max = 10;
   endtask
 
+  // lone atomics on staged sectors in every cycle while one backlog waits
+  task automatic backlog_probe(int lone_count, int length, int round, output int worst);
+    logic [30:0] lone[7];
+    logic [30:0] hot;
+    request_t r;
+    int saved;
+    longint start;
+    latency_min = 4;
+    latency_max = 10;
+    return_spread = 0;
+    wait_idle(4000);
+    starve_write_credits(1, 8000 + 60 * round);
+    for (int i = 0; i < lone_count; i++) begin
+      lone[i] = sector_of(8020 + 60 * round + i, 1);
+      push(make(OP_OR, 0, 0, lone[i], 0));
+    end
+    wait_drained(4000);
+    hot = sector_of(8040 + 60 * round, 0);
+    hold_reads[0] = 1'b1;
+    for (int i = 0; i < length; i++) push(random_legal(hot));
+    start = cycle;
+    while (drive_queue.size() > 0 && cycle - start < 200) cycles(1);
+    hold_reads[0] = 1'b0;
+    start = cycle;
+    while (!(staged.exists(hot) && staged[hot]) && cycle - start < 200) cycles(1);
+
+    saved = latency_max_seen;
+    latency_max_seen = 0;
+    accept_window_first = -1;
+    accept_window_count = 0;
+    accept_window_open = 1;
+    for (int i = 0; i < 120; i++) begin
+      r = random_legal(lone[i % lone_count]);
+      r.measure = 1;
+      push(r);
+    end
+    wait_drained(4000);
+    accept_window_open = 0;
+    worst = latency_max_seen;
+    if (saved > latency_max_seen) latency_max_seen = saved;
+    $display("backlog of %0d beside %0d lone sectors: 120 lone atomics accepted in %0d cycles, longest staged latency %0d for the atomic accepted %0d cycles into the stream",
+             length, lone_count, accept_window_last - accept_window_first + 1, worst, latency_worst_accept - accept_window_first);
+    hold_writes = '0;
+    wait_idle(4000);
+  endtask
+
+  // a backlog passed over by lone atomics in every cycle is issued at its 31-cycle bound
+  task automatic override_bound(int round, output int worst);
+    logic [30:0] lone[6];
+    request_t r;
+    int writes_before;
+    int saved;
+    longint start;
+    longint released;
+    longint expected;
+    latency_min = 1;
+    latency_max = 1;
+    return_spread = 0;
+    wait_idle(4000);
+
+    // write credits of every pool spent, so each entry stays CLOSED after its operations
+    hold_writes = 4'hf;
+    writes_before = memory_writes;
+    for (int i = 0; i < 4 * WR_CREDITS; i++) push(make(OP_ADD, 0, 0, sector_of(7000 + 80 * round + i, i % 4), 0));
+    wait_drained(4000);
+    start = cycle;
+    while (memory_writes - writes_before < 4 * WR_CREDITS && cycle - start < 400) cycles(1);
+
+    for (int i = 0; i < 6; i++) begin
+      lone[i] = sector_of(7040 + 80 * round + i, i % 4);
+      push(make(OP_ADD, 0, 0, lone[i], 4 * i));
+    end
+    wait_drained(2000);
+
+    // ten atomics linked on the backlog sector while the controller holds its data
+    watched = sector_of(7050 + 80 * round, 0);
+    watched_answers.delete();
+    watched_return = -1;
+    hold_returns = 1'b1;
+    accept_window_first = -1;
+    accept_window_count = 0;
+    accept_window_open = 1;
+    for (int i = 0; i < 10; i++) push(make(OP_ADD, 0, 0, watched, 4 * (i % 8)));
+    start = cycle;
+    while (drive_queue.size() > 0 && cycle - start < 100) cycles(1);
+    accept_window_open = 0;
+    check_count++;
+    if (accept_window_count != 10 || accept_window_last - accept_window_first != 9)
+      fail($sformatf("backlog of 10 accepted in %0d cycles, not back to back", accept_window_last - accept_window_first + 1));
+    cycles(8);
+
+    // data released now reaches the slice two edges later, with the first of 170 lone atomics
+    released = cycle + 2;
+    hold_returns = 1'b0;
+    saved = latency_max_seen;
+    latency_max_seen = 0;
+    accept_window_first = -1;
+    accept_window_count = 0;
+    accept_window_open = 1;
+    for (int i = 0; i < 170; i++) begin
+      r = make(OP_ADD, 0, 0, lone[i % 6], 4 * ((i / 6) % 8));
+      r.not_before = released - 1;
+      r.measure = 1;
+      push(r);
+    end
+    start = cycle;
+    while (drive_queue.size() > 0 && cycle - start < 400) cycles(1);
+    accept_window_open = 0;
+    wait_drained(2000);
+    worst = latency_max_seen;
+    if (saved > latency_max_seen) latency_max_seen = saved;
+
+    check_count++;
+    if (watched_return != released || accept_window_first != released || accept_window_count != 170
+        || accept_window_last != released + 169)
+      fail($sformatf("override setup: data returned at %0d, 170 lone atomics wanted from %0d, %0d accepted from %0d to %0d",
+                     watched_return, released, accept_window_count, accept_window_first, accept_window_last));
+
+    // each head waits 31 cycles, is issued in the next and answered four cycles later
+    for (int k = 0; k < 5; k++) begin
+      expected = released + 37 + 32 * k;
+      check_count++;
+      if (watched_answers.size() <= k)
+        fail($sformatf("backlog response %0d missing, due at cycle %0d", k + 1, expected));
+      else if (watched_answers[k] != expected)
+        fail($sformatf("backlog response %0d at data return + %0d, expected + %0d", k + 1,
+                       watched_answers[k] - released, expected - released));
+    end
+    $display("backlog of 10 behind 170 lone atomics at table depth %0d: responses at data return + %0d, %0d, %0d, %0d, %0d; lone latency up to %0d, for the atomic accepted at + %0d",
+             DUT_TABLE_DEPTH, watched_answers[0] - released, watched_answers[1] - released, watched_answers[2] - released,
+             watched_answers[3] - released, watched_answers[4] - released, worst, latency_worst_accept - released);
+    watched = '1;
+    hold_writes = '0;
+    wait_idle(4000);
+  endtask
+
+  task automatic test_override();
+    int worst;
+    override_bound(0, worst);
+  endtask
+
+  // a sector hit in every request through the seal of its entry
+  task automatic seal_window(int requests, output real rate);
+    logic [30:0] hot;
+    latency_min = 4;
+    latency_max = 12;
+    return_spread = 6;
+    wait_idle(4000);
+    hot = sector_of(9000 + $urandom % 200, $urandom % 4);
+    accept_window_first = -1;
+    accept_window_count = 0;
+    accept_window_open = 1;
+    for (int i = 0; i < requests; i++) push(random_legal(hot));
+    wait_drained(8000);
+    accept_window_open = 0;
+    check_count++;
+    if (!writes_of_sector.exists(hot) || first_write_of_sector[hot] > accept_window_last)
+      fail($sformatf("%0d hits on sector 0x%0h held no seal", requests, hot));
+    rate = real'(accept_window_count) / real'(accept_window_last - accept_window_first + 1);
+    $display("hot sector through its seal: %0d requests in %0d cycles, first write %0d cycles after the first request",
+             accept_window_count, accept_window_last - accept_window_first + 1,
+             writes_of_sector.exists(hot) ? first_write_of_sector[hot] - accept_window_first : -1);
+  endtask
+
   // write credits starved around a closing entry, a request at each offset to the commit
   task automatic test_credits();
     logic [30:0] sector;
@@ -918,32 +1155,40 @@ module amo_slice_tb;
     fork
       wait_drained(40000);
       begin
+        int stretch[2];
+        stretch = '{0, 0};
         while (drive_queue.size() > 0 || model.outstanding() > 0) begin
-          case ($urandom % 4)
-            0: rsp_ready = 1'b0;
-            1: rsp_ready = 1'b1;
-            default: rsp_ready = $urandom % 2;
-          endcase
-          if ($urandom % 200 == 0) begin
-            rsp_ready = 1'b0;
-            cycles(100);
+          // each port on its own, with stretches of 100 cycles on one port or both
+          for (int p = 0; p < 2; p++) begin
+            if (stretch[p] > 0) begin
+              stretch[p]--;
+              rsp_ready[p] = 1'b0;
+            end else begin
+              case ($urandom % 4)
+                0: rsp_ready[p] = 1'b0;
+                1: rsp_ready[p] = 1'b1;
+                default: rsp_ready[p] = $urandom % 2;
+              endcase
+              if ($urandom % 200 == 0) stretch[p] = 100;
+            end
           end
+          if ($urandom % 400 == 0) stretch = '{100, 100};
           cycles(1);
         end
-        rsp_ready = 1'b1;
+        rsp_ready = 2'b11;
       end
     join
-    rsp_ready = 1'b1;
+    rsp_ready = 2'b11;
 
     // illegal requests while the response queue is full
     for (int round = 0; round < 2; round++) begin
-      rsp_ready = 1'b0;
+      rsp_ready = 2'b00;
       for (int i = 0; i < 60; i++) begin
         if (i % 3 == round) push(random_legal(sector_of(3900 + i % 8, i % 4)));
         else push(random_illegal(sector_of(3900 + i % 8, i % 4)));
       end
       cycles(250);
-      rsp_ready = 1'b1;
+      rsp_ready = 2'b11;
       wait_drained(4000);
     end
 
@@ -951,25 +1196,106 @@ module amo_slice_tb;
     for (int round = 0; round < RESPONSE_PLACES; round++) begin
       push(random_legal(sector_of(3950 + round, round % 4)));
       wait_drained(2000);
-      rsp_ready = 1'b0;
+      rsp_ready = 2'b00;
       for (int i = 0; i < RESPONSE_PLACES - 1; i++)
         push(make($urandom % 9, 3, $urandom % 2, sector_of(3960 + 8 * round + i, i % 4), 0));
       cycles(100);
       push(random_illegal(sector_of(3960 + 8 * round, 0)));
       cycles(20);
-      rsp_ready = 1'b1;
+      rsp_ready = 2'b11;
       wait_drained(2000);
     end
 
     // responses waiting at the port keep slice_idle low
     wait_idle(4000);
-    rsp_ready = 1'b0;
+    rsp_ready = 2'b00;
     for (int i = 0; i < 6; i++) push(random_legal(sector_of(4000 + i, i % 4)));
     cycles(300);
     check_count++;
     if (slice_idle !== 1'b0) fail("slice_idle high while responses wait for rsp_ready");
-    rsp_ready = 1'b1;
+    rsp_ready = 2'b11;
     wait_drained(2000);
+  endtask
+
+  // one fabric port held low at the sink while the other port goes on. each
+  // response waiting on the stalled port holds one of the shared response
+  // places, so the other port issues into 5 - waiting places of a five-cycle
+  // loop and its accepts slow to that share.
+  task automatic test_port_stall();
+    logic [30:0] lone[6];
+    request_t r;
+    int stalled;
+    int free;
+    int waiting;
+    int taken_before;
+    int saved;
+    int allowed;
+    longint start;
+    longint stall_start;
+    latency_min = 4;
+    latency_max = 10;
+    return_spread = 0;
+    for (int round = 0; round < 4; round++) begin
+      stalled = round % 2;
+      free = 1 - stalled;
+      waiting = 1 + round / 2;
+      void'($value$plusargs("waiting=%d", waiting));
+      wait_idle(4000);
+      starve_write_credits(1, 4200 + 40 * round);
+
+      // responses of the stalled port wait at the slice
+      rsp_ready[stalled] = 1'b0;
+      stall_start = cycle;
+      for (int i = 0; i < waiting; i++) begin
+        r = random_legal(sector_of(4210 + 40 * round + i, (i % 3 == 0) ? 0 : (i % 3) + 1));
+        r.port = stalled;
+        push(r);
+      end
+      for (int i = 0; i < 6; i++) begin
+        lone[i] = sector_of(4220 + 40 * round + i, 1);
+        r = make(OP_OR, 0, 0, lone[i], 0);
+        r.port = free;
+        push(r);
+      end
+      start = cycle;
+      while ((drive_queue.size() > 0 || model.outstanding() > waiting) && cycle - start < 1000) cycles(1);
+      cycles(20);
+
+      // the other port offers a lone atomic every cycle, round robin over six staged sectors
+      saved = latency_max_seen;
+      taken_before = taken_on_port[free];
+      accept_window_first = -1;
+      accept_window_count = 0;
+      accept_window_open = 1;
+      for (int i = 0; i < 150; i++) begin
+        r = random_legal(lone[i % 6]);
+        r.port = free;
+        push(r);
+      end
+      start = cycle;
+      while (taken_on_port[free] - taken_before < 150 && cycle - start < 1200) cycles(1);
+      accept_window_open = 0;
+      allowed = (150 * 5 + 4 - waiting) / (5 - waiting) + 10;
+      check_count++;
+      if (accept_window_count != 150 || accept_window_last - accept_window_first + 1 > allowed)
+        fail($sformatf("port %0d stalled: %0d of 150 lone atomics of port %0d accepted in %0d cycles, at most %0d allowed",
+                       stalled, accept_window_count, free, accept_window_last - accept_window_first + 1, allowed));
+      check_count++;
+      if (taken_on_port[free] - taken_before != 150 || cycle - start > allowed + 20)
+        fail($sformatf("port %0d stalled: %0d of 150 responses taken on port %0d in %0d cycles, at most %0d allowed",
+                       stalled, taken_on_port[free] - taken_before, free, cycle - start, allowed + 20));
+      check_count++;
+      if (model.outstanding() != waiting)
+        fail($sformatf("port %0d stalled: %0d responses due, expected only its own %0d", stalled,
+                       model.outstanding(), waiting));
+      $display("port %0d held low %0d cycles with %0d responses waiting: port %0d took %0d responses in %0d cycles, accepts in %0d cycles",
+               stalled, cycle - stall_start, waiting, free, taken_on_port[free] - taken_before, cycle - start,
+               accept_window_last - accept_window_first + 1);
+      latency_max_seen = saved;
+      rsp_ready[stalled] = 1'b1;
+      wait_drained(4000);
+      hold_writes = '0;
+    end
   endtask
 
   task automatic test_seal();
@@ -1036,13 +1362,13 @@ module amo_slice_tb;
       if ($urandom % 200 == 0) hold_writes = '0;
       if ($urandom % 150 == 0) hold_returns = ~hold_returns;
       if ($urandom % 150 == 0) hold_reads = ($urandom % 2) ? 4'($urandom) : 4'h0;
-      rsp_ready = ($urandom % 8) != 0;
+      rsp_ready = {($urandom % 8) != 0, ($urandom % 8) != 0};
       if ($urandom % 4 == 0) cycles(1 + $urandom % 3);
     end
     hold_writes = '0;
     hold_returns = 1'b0;
     hold_reads = '0;
-    rsp_ready = 1'b1;
+    rsp_ready = 2'b11;
     wait_drained(30000);
   endtask
 
@@ -1208,7 +1534,7 @@ module amo_slice_tb;
       for (int t = 0; t < 1024; t++) tag_used[p][t] = 0;
     region = {$urandom, 2'b00};
     region[30] = seed[0];
-    $display("amo_slice_tb test %s seed %0d period %0.3f ns", test, seed, period_ns);
+    $display("amo_slice_tb test %s seed %0d period %0.3f ns table depth %0d", test, seed, period_ns, DUT_TABLE_DEPTH);
 
     rst_n = 1'b0;
     cycles(16);
@@ -1225,6 +1551,8 @@ module amo_slice_tb;
       "reset":        test_reset();
       "backpressure": test_backpressure();
       "seal":         test_seal();
+      "port_stall":   test_port_stall();
+      "override":     test_override();
       "random":       test_random();
       "cases":        test_cases();
       default:        fail($sformatf("unknown test %s", test));

@@ -88,6 +88,9 @@ module hibbing_amo_tb;
   int         latency_min = 8;
   int         latency_max = 30;
   int         return_spread = 8;
+  int         write_latency_min = -1;
+  int         write_latency_max = -1;
+  int         return_min = 0;
   logic [3:0] model_shift = '0;
 
   hibbing_amo dut (
@@ -256,6 +259,13 @@ module hibbing_amo_tb;
       .wr_mask        (mem_wr_mask[k]),
       .wr_credit      (mem_wr_credit[k])
     );
+
+    // write latency and least return delay of the latency run
+    always @(write_latency_min, write_latency_max, return_min) begin
+      u_mem.write_latency_min = write_latency_min;
+      u_mem.write_latency_max = write_latency_max;
+      u_mem.return_min = return_min;
+    end
   end
 
   // clocks
@@ -311,6 +321,14 @@ module hibbing_amo_tb;
   bit       record_answers = 0;
   int       answer_slices[2][$];
 
+  // offered load of the rate runs
+  bit       stream_on = 0;
+  int       stream_slices[2][$];
+  int       stream_count = 0;
+  bit       stream_log = 0;
+  longint   log_start = 0;
+  int       accepts_of_cycle[$];
+
   function automatic int slice_of(logic [30:0] sector, logic [3:0] shift);
     logic [30:0] shifted;
     shifted = sector >> shift;
@@ -331,6 +349,7 @@ module hibbing_amo_tb;
 
   always @(posedge core_clk) begin
     bit any_accept;
+    int accepted;
     int port;
     int slice;
     int status;
@@ -383,8 +402,10 @@ module hibbing_amo_tb;
       any_accept = 0;
       for (int p = 0; p < 2; p++) any_accept |= fab_req_valid[p] && fab_req_ready[p];
       if (any_accept && update_pending && quiet_run >= 4) apply_pending();
+      accepted = 0;
       for (int p = 0; p < 2; p++) begin
         if (fab_req_valid[p] && fab_req_ready[p]) begin
+          accepted++;
           slice = slice_of(fab_req_addr[p][35:5], hub_shift);
           status = model.accept(p, int'(fab_req_tag[p]), int'(fab_req_op[p]), int'(fab_req_size[p]), fab_req_wide[p],
                                 fab_req_addr[p], fab_req_data[p], !hub_enable[slice], cycle);
@@ -394,6 +415,7 @@ module hibbing_amo_tb;
           if (window_start >= 0 && cycle >= window_start && cycle < window_end) window_accepts++;
         end
       end
+      if (stream_log) accepts_of_cycle.push_back(accepted);
 
       // accepted again from the cycle after the update is applied
       if (resume_watch && resume_cycle >= 0 && cycle > resume_cycle && cycle <= resume_cycle + 8) begin
@@ -491,6 +513,7 @@ module hibbing_amo_tb;
     request_t head;
     sector_t current;
     for (int p = 0; p < 2; p++) begin
+      if (stream_on && core_rst_n && !head_on_port[p] && drive_queue[p].size() == 0) push(p, stream_request(p));
       if (!core_rst_n) begin
         head_on_port[p] = 0;
       end else if (!head_on_port[p] && drive_queue[p].size() > 0 && cycle >= drive_queue[p][0].not_before) begin
@@ -735,6 +758,76 @@ module hibbing_amo_tb;
   task automatic push(int port, request_t r);
     drive_queue[port].push_back(r);
   endtask
+
+  // a sector never used before, on a slice of the port's set other than the one the other port offers
+  function automatic request_t stream_request(int port);
+    int choices[$];
+    int slice;
+    int size;
+    int ops[6] = '{OP_ADD, OP_XOR, OP_SWAP, OP_AND, OP_OR, OP_UMAX};
+    logic [30:0] sector;
+    foreach (stream_slices[port][i])
+      if (!head_on_port[1 - port] || stream_slices[port][i] != slice_of(presented[1 - port].addr[35:5], hub_shift))
+        choices.push_back(stream_slices[port][i]);
+    slice = choices[$urandom % choices.size()];
+    sector = {26'(region) + 26'(stream_count), 3'(slice), 2'(stream_count)};
+    stream_count++;
+    size = $urandom % 4;
+    return make(ops[$urandom % 6], size, (size == 0) ? 0 : $urandom % 2, sector,
+                ($urandom % (32 / size_bytes(size))) * size_bytes(size));
+  endfunction
+
+  task automatic stream_start(int port0_first, int port0_last, int port1_first, int port1_last);
+    for (int p = 0; p < 2; p++) stream_slices[p].delete();
+    for (int k = port0_first; k <= port0_last; k++) stream_slices[0].push_back(k);
+    for (int k = port1_first; k <= port1_last; k++) stream_slices[1].push_back(k);
+    accepts_of_cycle.delete();
+    log_start = cycle + 1;
+    stream_log = 1;
+    stream_on = 1;
+  endtask
+
+  task automatic stream_stop();
+    stream_on = 0;
+    stream_log = 0;
+  endtask
+
+  // tags in use, counting the request that the port offers
+  function automatic int in_flight(int port);
+    int count;
+    count = 0;
+    for (int t = 0; t < 1024; t++) count += tag_used[port][t];
+    return count;
+  endfunction
+
+  function automatic bit logged(longint first, longint last);
+    if (first >= log_start && last - log_start < accepts_of_cycle.size()) return 1;
+    fail($sformatf("accepts asked for from cycle %0d to %0d, outside the logged cycles", first, last));
+    return 0;
+  endfunction
+
+  // accepts on both ports at the edges from first to last, counted as the cycle counter runs
+  function automatic int accepts_between(longint first, longint last);
+    int total;
+    total = 0;
+    if (!logged(first, last)) return 0;
+    for (longint c = first; c <= last; c++) total += accepts_of_cycle[c - log_start];
+    return total;
+  endfunction
+
+  // fewest accepts in any run of span edges from first to last
+  function automatic int fewest_accepts(longint first, longint last, int span);
+    int total;
+    int fewest;
+    if (!logged(first, last)) return 0;
+    total = accepts_between(first, first + span - 1);
+    fewest = total;
+    for (longint c = first + span; c <= last; c++) begin
+      total += accepts_of_cycle[c - log_start] - accepts_of_cycle[c - span - log_start];
+      if (total < fewest) fewest = total;
+    end
+    return fewest;
+  endfunction
 
   task automatic wait_drained(int limit);
     longint start;
@@ -1365,6 +1458,89 @@ module hibbing_amo_tb;
     traffic(100, 24, 0);
   endtask
 
+  // a design without blocking takes a request on both ports in every cycle
+  localparam real RATE_BAR = 2.0;
+
+  // fab0 takes no response for 50 cycles after 2,500 of full load, which goes on for 4,000 more
+  task automatic stall_phase(string label, int port0_first, int port0_last, int port1_first, int port1_last,
+                             inout real worst);
+    longint stall_end;
+    int ahead;
+    int fewest;
+    int held_ahead[2];
+    int held_after[2];
+    stream_start(port0_first, port0_last, port1_first, port1_last);
+    core_cycles(2500);
+    ahead = accepts_between(cycle - 1999, cycle);
+    for (int p = 0; p < 2; p++) held_ahead[p] = in_flight(p);
+    fab_rsp_ready[0] = 1'b0;
+    core_cycles(50);
+    fab_rsp_ready[0] = 1'b1;
+    stall_end = cycle;
+    core_cycles(4000);
+    for (int p = 0; p < 2; p++) held_after[p] = in_flight(p);
+    stream_stop();
+
+    // a backlog left by the stall drains only through lost accepts, since each port returns one response a cycle
+    $display("%s: atomics in flight on fab0 and fab1, %0d and %0d before the stall, %0d and %0d at the end", label,
+             held_ahead[0], held_ahead[1], held_after[0], held_after[1]);
+    $display("%s: %0.3f accepts per cycle over the 2,000 cycles before the stall", label, real'(ahead) / 2000.0);
+    for (int w = 1; w < 4; w++)
+      $display("%s: %0.3f accepts per cycle from %0d to %0d cycles after the stall", label,
+               real'(accepts_between(stall_end + 1000 * w + 1, stall_end + 1000 * (w + 1))) / 1000.0, 1000 * w,
+               1000 * (w + 1));
+    fewest = fewest_accepts(stall_end + 1001, stall_end + 4000, 1000);
+    $display("%s: fewest accepts in 1,000 cycles from 1,000 to 4,000 cycles after the stall: %0d", label, fewest);
+    check_count += 2;
+    if (real'(ahead) < RATE_BAR * 2000.0)
+      fail($sformatf("%s: %0d accepts in the 2,000 cycles before the stall, below %0.3f per cycle", label, ahead,
+                     RATE_BAR));
+    if (real'(fewest) < RATE_BAR * 1000.0)
+      fail($sformatf("%s: %0d accepts in a window of 1,000 cycles after the stall, below %0.3f per cycle", label,
+                     fewest, RATE_BAR));
+    if (real'(ahead) / 2000.0 < worst) worst = real'(ahead) / 2000.0;
+    if (real'(fewest) / 1000.0 < worst) worst = real'(fewest) / 1000.0;
+    wait_drained(4000);
+  endtask
+
+  task automatic test_rsp_stall();
+    real worst;
+    latency_min = 0;
+    latency_max = 0;
+    return_spread = 0;
+    worst = 2.0;
+    stall_phase("any slice", 0, 7, 0, 7, worst);
+    stall_phase("ports split", 0, 3, 4, 7, worst);
+    $display("FIGURE fabric_atomics_per_cycle %0.3f", worst);
+  endtask
+
+  // full load with controller latencies drawn for every request
+  task automatic test_latency();
+    longint first;
+    int total;
+    real rate;
+    // read credits 1 to 3 cycles after the read, write credits 1 to 4, read data 2 to 8
+    latency_min = 0;
+    latency_max = 2;
+    write_latency_min = 0;
+    write_latency_max = 3;
+    return_min = 1;
+    return_spread = 5;
+    stream_start(0, 7, 0, 7);
+    core_cycles(3500);
+    stream_stop();
+    first = cycle - 2999;
+    total = accepts_between(first, first + 2999);
+    rate = real'(total) / 3000.0;
+    $display("latency: %0d atomics accepted from cycle %0d to %0d, fewest in 1,000 cycles %0d", total, first,
+             first + 2999, fewest_accepts(first, first + 2999, 1000));
+    check_count++;
+    if (real'(total) < RATE_BAR * 3000.0)
+      fail($sformatf("latency: %0d accepts in 3,000 cycles, below %0.3f per cycle", total, RATE_BAR));
+    $display("FIGURE fabric_atomics_per_cycle %0.4f", rate);
+    wait_drained(4000);
+  endtask
+
   task automatic test_registers();
     logic [31:0] value;
     logic [7:0] addr;
@@ -1497,6 +1673,8 @@ module hibbing_amo_tb;
       "reg_reset":    test_reg_reset();
       "reset_min":    test_reset_min();
       "registers":    test_registers();
+      "rsp_stall":    test_rsp_stall();
+      "latency":      test_latency();
       default:        fail($sformatf("unknown test %s", test));
     endcase
 
