@@ -167,13 +167,17 @@ Clocks and resets
                                   to core_clk, north edge
    ========= ========== ========= =============================================
 
+Functional operation is specified at core_clk 850 MHz and reg_clk 200 MHz,
+asynchronous at any phase. Other frequencies are for shift mode.
+
 The Liberty models carry the insertion delay of each clock tree in their
 clock arcs, so the chip's tree can balance core_clk at the block's pin
 against the registers that face the block's ports.
 
 Both resets are asynchronous active-low inputs. Each enters a two-stage
-synchronizer, so assertion and release take effect two cycles of its own
-clock later, and the core reset reaches the slices through two more stages.
+synchronizer, and the core reset reaches the slices through two more stages,
+so the hub's registers take the core reset at the third rising edge of
+core_clk after core_rst_n falls and the slices' at the fifth.
 
 .. table:: Resets
 

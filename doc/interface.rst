@@ -12,9 +12,10 @@ be seen at the ports and registers of the top (hibbing_amo) and of one slice
 
 All times are in cycles of core_clk unless a port belongs to reg_clk. A
 transfer on a valid/ready pair takes place in a cycle in which both are
-sampled high at the rising edge. A valid, once asserted, stays asserted with
-its payload unchanged until the transfer. No ready depends combinationally on
-the valid that it answers.
+sampled high at the rising edge. A valid, once asserted, stays asserted until
+the transfer, and its payload stays unchanged everywhere but at the slice's
+response port (see Slice ports). No ready depends combinationally on the valid
+that it answers.
 
 Operations
 ----------
@@ -156,11 +157,14 @@ local pseudo-channels, a pool of RD_CREDITS = 8 read credits and
 WR_CREDITS = 8 write credits, full at reset release. A read or write to a
 sector of local pseudo-channel p is sent only with a credit of pool p in hand
 and takes it. The controller returns a credit by a one-cycle pulse on bit p of
-rd_credit or wr_credit when the request leaves its queue. The controller
-returns exactly one ret_valid for each read, in any order, with the data that
-holds after every write sent earlier to the same pseudo-channel queue. A slice
-sends at most one read and one write per cycle. ret_id always names a read
-that is outstanding. rd_id values are chosen by the slice and are unique among
+rd_credit or wr_credit when the request leaves its queue. A read that waits
+only for a credit is sent at the third rising edge after the one that samples
+the pulse, and a write at the fourth (the fifth when the sector's data has
+been spilled to the staging buffer). The controller returns exactly one
+ret_valid for each read, in any order, with the data that holds after every
+write sent earlier to the same pseudo-channel queue. A slice sends at most one
+read and one write per cycle. ret_id always names a read that is
+outstanding. rd_id values are chosen by the slice and are unique among
 its outstanding reads.
 
 .. table:: Register port (csr\_, north edge of the west leg, reg_clk)
@@ -191,13 +195,17 @@ csr_rdata is zero for a write and with csr_error.
    ============== ===== ===== ===========================================
    core_clk       in    1     850 MHz, west edge
    core_rst_n     in    1     asynchronous active-low reset of core_clk
-   reg_clk        in    1     200 MHz, north edge
+   reg_clk        in    1     200 MHz, asynchronous to core_clk,
+                              north edge
    reg_rst_n      in    1     asynchronous active-low reset of reg_clk
    scan_en        in    1     shift enable
    test_mode      in    1     1 in every test mode
    scan_in        in    17    one bit per chain
    scan_out       out   17    one bit per chain
    ============== ===== ===== ===========================================
+
+Functional operation is specified at core_clk 850 MHz and reg_clk 200 MHz,
+asynchronous at any phase. Other frequencies are for shift mode.
 
 Chain k (k up to 7) runs through the four chains of slice k alone. Chain 8
 holds the register block and is clocked by reg_clk. Chains 9 to 16 hold the
@@ -235,20 +243,26 @@ core side. STATUS.BUSY reads 1 from the acknowledge of the write until the
 update is applied, and fabric requests are accepted again in the cycle after.
 An update therefore also serves as a drain: when BUSY reads 0 again, every
 atomic accepted before the write has been executed, its response has been
-sent, and every sector that it changed has been written to memory and left
-the controller's queue. A write to INTERLEAVE, SLICE_EN or CONTROL while BUSY
-is 1 is acknowledged with csr_error and changes nothing. A request accepted
-between the acknowledge of the write and the hub's stop still uses the old
-setting and is part of the drain.
+taken at the fabric port, and every sector that it changed has been written
+to memory and left the controller's queue. A write to INTERLEAVE, SLICE_EN or
+CONTROL while BUSY is 1 is acknowledged with csr_error and changes nothing. A
+request accepted between the acknowledge of the write and the hub's stop
+still uses the old setting and is part of the drain.
 
 STATUS.READY is 1 once the core side holds the register values after a reset
-of either domain, and 0 while core_rst_n is asserted or an update after a
-reset is still to be applied.
+of either domain. After a register reset it reads 0 until the update with the
+reset values is applied. From 6 reg_clk cycles after core_rst_n falls until
+the update that follows the core reset is applied, READY reads 0 and
+STATUS.BUSY reads 1, so writes to INTERLEAVE, SLICE_EN and CONTROL are refused
+with csr_error. A write taken before then is applied by that update.
 
 ERROR.ILLEGAL[k] is set when slice k answers a request with ILLEGAL, and
 ERROR.DISABLED[p] when the hub answers a request of fabric port p with
-DISABLED. A bit is set within 8 reg_clk cycles of the response. An event that
-occurs within 8 reg_clk cycles of a clear may be kept or lost.
+DISABLED. A bit is set within 8 reg_clk cycles of slice k's err_event pulse,
+or of the cycle in which the hub queues its DISABLED response, whenever the
+response is taken. An event that occurs within 8 reg_clk cycles of a clear may
+be kept or lost, and so may an event in the last 8 reg_clk cycles before a
+core reset takes effect.
 
 Ordering and collisions
 -----------------------
@@ -271,7 +285,9 @@ requests, may leave in any order.
    ports, one cycle
    port 0 holds a request for a stalled  a port-1 request for the same slice
    slice                                 waits until the older port-0 request
-                                         has entered the slice's queue
+                                         has entered the slice's queue;
+                                         port-1 requests to other slices are
+                                         not held back by it
    atomic on a sector whose write-back   it stalls at the slice's input until
    has started (entry WRITING)           the write has been sent, then the
                                          sector is read again; the read
@@ -316,8 +332,12 @@ Throughput and latency
    ==================================== ===========================================
    figure                               value
    ==================================== ===========================================
-   fabric_atomics_per_cycle             2.0, both ports offering every cycle to
-                                        different slices, in a steady window
+   fabric_atomics_per_cycle             2.0 in every window of 1,000 cycles in
+                                        which both ports offer every cycle to
+                                        different slices and take every
+                                        response, whatever traffic came before,
+                                        with read data and credits returned
+                                        within 8 cycles of each request
    slice_accepts_per_cycle              1.0 for requests to staged or merging
                                         sectors
    staged_latency_cycles                7 or less for an atomic on a staged
@@ -325,12 +345,19 @@ Throughput and latency
                                         sector (6 nominal)
    ==================================== ===========================================
 
+A fabric port holds req_ready low while 8 or more of its responses wait in
+the hub's buffers of the slices. At two requests per cycle each port returns
+exactly as many responses as it takes, so a backlog that a response stall
+leaves is cleared by that port's own accepts and never fills the slices'
+shared response places.
+
 Latency at the slice is counted from the cycle in which req_valid and
 req_ready are both high to the first cycle in which rsp_valid is high for
-that atomic, with rsp_ready held high. A sector is staged when its read data
-has returned, and merging while it holds a merge register. The nominal 6
-cycles are the slice pipeline of the specification, and the bound of 7 leaves
-one cycle that the atomic may lose in the scheduler.
+that atomic, with rsp_ready (both bits at the slice) held high. A sector is
+staged when its read data has returned, and merging while it holds a merge
+register. The nominal 6 cycles are the slice pipeline of the specification,
+and the bound of 7 leaves one cycle that the atomic may lose in the
+scheduler.
 
 The slice accepts one request per cycle while every request leaves its input
 register in the match cycle. A legal request does so when it hits a READING,
@@ -361,10 +388,10 @@ taken cycles, and is zero when nothing else is pending.
 
 Two cases fall outside these conditions and are open items of the sign-off:
 
-* the backlog after a 31-cycle override (staged_latency_backlog): lone
-  atomics that arrive in every cycle while a backlog waits fall one more
-  cycle behind at each override, so the bound of 7 is exceeded until the
-  stream leaves gaps;
+* the backlog after a 31-cycle override (staged_latency_backlog): while a
+  backlog waits and lone atomics arrive in every cycle, the lag grows by one
+  cycle at each override for as long as the stream has no gap, so the bound
+  of 7 is exceeded;
 * the window that holds a hot sector's seal (slice_accepts_at_seal): a sector
   hit without pause is sealed 256 to 384 cycles after its entry was
   allocated, and the next hit waits in match until the entry's list has run,
@@ -391,7 +418,9 @@ prefix, with these differences.
    rst_n          in    1     synchronous active-low reset
    req_tag        in    11    fabric tag, bit 10 the fabric port
    req_pchan      in    2     local pseudo-channel of the sector
-   rsp_tag        out   11    tag of the request
+   rsp_ready      in    2     bit p high when the hub can take a
+                              response for fabric port p
+   rsp_tag        out   11    tag of the request, bit 10 the fabric port
    slice_idle     out   1     no entry, no operation, no response queued,
                               every read and write credit home
    err_event      out   1     one-cycle pulse for each ILLEGAL response
@@ -404,18 +433,25 @@ prefix, with these differences.
 
 The slice never returns DISABLED. It may hold req_ready low in any cycle
 (for a full operand queue or table, a stall on a WRITING or sealed entry, or a
-full response path), and it holds rsp_valid until rsp_ready. The conditions
-under which it accepts one request per cycle are given under Throughput and
-latency.
+full response path). The conditions under which it accepts one request per
+cycle are given under Throughput and latency.
+
+A response moves at a rising edge at which rsp_valid and
+rsp_ready[rsp_tag[10]] are high. The responses of one fabric port leave in
+the order in which the slice queued them, and a port's next response does not
+change until it is taken. In the cycle after one in which the presented
+response was not taken, the slice may present the other port's next response
+instead, so the payload at the slice port can change without a transfer.
+rsp_valid never falls without a transfer, and no output depends
+combinationally on rsp_ready.
 
 Resets
 ------
 
 Each clock domain has one asynchronous active-low reset input. Each raw reset
-passes a two-stage synchronizer, so both assertion and release take effect
-two cycles of its own clock after the input changes, and every register is
-reset synchronously. The core reset reaches the slices through two more
-pipeline stages. The controller's queues reset with core_rst_n.
+passes a two-stage synchronizer, and every register is reset synchronously.
+The core reset reaches the slices through two more pipeline stages. The
+controller's queues reset with core_rst_n.
 
 .. table:: Minimum reset lengths
 
@@ -429,30 +465,35 @@ pipeline stages. The controller's queues reset with core_rst_n.
 Both clocks must run for the whole minimum length, because each side of the
 register crossing must see the other's handshake signals settle.
 
-The core reset reaches every core register within 4 core_clk cycles of the
-falling edge of core_rst_n (two synchronizer stages and two pipeline stages).
-From then until at least 4 cycles after release, fab*_req_ready and
-fab*_rsp_valid are low, memk_rd_valid and memk_wr_valid are low, and
-memk_ret_valid, memk_rd_credit and memk_wr_credit are ignored. A transfer or
-pulse in the first 4 cycles of the reset may still be taken, and its effect is
-cleared by the reset. Every
-atomic in flight is dropped without a response, and open entries are not
-written. The register block keeps its values. After release the core side
-takes the register values through an update (STATUS.READY rises) before the
-first fabric request is accepted, so a request offered in the first cycle after
-release is accepted once READY is 1. A core reset alone needs reg_clk running
-for that update.
+The hub's registers take the core reset at the third rising edge of core_clk
+after core_rst_n falls and the slices' at the fifth. fab*_req_ready and
+fab*_rsp_valid can be high at the first three edges, memk_rd_valid and
+memk_wr_valid at the first five, and memk_ret_valid and the credit pulses can
+be taken at the first four. The reset clears the effect of any such transfer
+on both sides, because the controller's queues reset with core_rst_n.
+After these edges and until at least 4 cycles after release, fab*_req_ready,
+fab*_rsp_valid, memk_rd_valid and memk_wr_valid are low, and memk_ret_valid,
+memk_rd_credit and memk_wr_credit are ignored. Every atomic in flight is
+dropped without a response, and open entries are not written. The register
+block keeps its values. After release the core side takes the register values
+through an update (STATUS.READY rises) before the first fabric request is
+accepted, so a request offered in the first cycle after release is accepted
+once READY is 1. A core reset alone needs reg_clk running for that update.
 
-While reg_rst_n is asserted, csr_ack is low and the register block returns to
-its reset values. Traffic on the fabric and memory ports goes on. After release
-the reset values are applied to the core side by an update (with its drain), so
-the interleave returns to SHIFT 0 and every slice is enabled. A csr_req
+The register block takes reg_rst_n at the third rising edge of reg_clk after
+it falls. From then until release, csr_ack is low and the register block
+returns to its reset values. Traffic on the fabric and memory ports goes on.
+After release the reset values are applied to the core side by an update
+(with its drain), so the interleave returns to SHIFT 0 and every slice is
+enabled. A csr_req
 offered in the first reg_clk cycle after release is acknowledged normally.
 STATUS.BUSY reads 1 until that update is applied.
 
 With both resets asserted together the whole block starts anew.
 
-At the slice, rst_n does what core_rst_n does for that slice: req_ready and
-rsp_valid are low, rd_valid and wr_valid are low, and ret_valid and credit
-pulses are ignored while it is low. At release every pool is full, and req_ready may rise in the first cycle after
-release.
+At the slice, rst_n does what core_rst_n does for that slice. It acts at each
+rising edge that samples it low, and the inputs sampled at such an edge are
+ignored. req_ready, rsp_valid, rd_valid and wr_valid are low at every later
+edge up to and including the first edge that samples rst_n high. One cycle
+low is enough. Every pool is then full, and req_ready can be high from the
+second edge that samples rst_n high.

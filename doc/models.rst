@@ -45,7 +45,7 @@ takes the staging write port, and a spill waits for a cycle without one.
    constant             pair size    triple size  slice
    ==================== ============ ============ =========================
    sectors              2            3            any
-   TABLE_DEPTH          2            3            32
+   TABLE_DEPTH          2            3            24
    MERGE_SLOTS          1            1            8
    operand slots        3            4            64
    RD_CREDITS           1            1            8 per pool
@@ -193,7 +193,11 @@ the RTL must follow them.
    until a spill writes it. The RTL need not preserve it.
 9. A read and a write sent to one queue in the same cycle never carry the
    same sector. The model queues the write first.
-10. A credit pulse can be used in the cycle after it arrives.
+10. In the model a credit pulse can be used in the cycle after it arrives.
+    The RTL registers the pulse before it counts it into its pool, so a read
+    or write that waits only for a credit leaves later than the model allows
+    (the delay is given in the Interface document, Top level ports). A later
+    use only holds the request back, so the other rules are not affected.
 
 Findings
 --------

@@ -170,25 +170,27 @@ write port, because the memory port has no backpressure.
 Scheduler
 ~~~~~~~~~
 
-The scheduler picks one operation per cycle among the heads of staged
-entries, taking the list order of each sector. An entry whose head is its
-sector's only pending operation goes first, so an atomic on a staged sector
-with nothing ahead reaches execute in cycle 4. Entries with a backlog share
-the other cycles round-robin, and an entry whose head has waited 31 cycles is
-picked ahead of every other class, so no operation waits longer than that
-while the pipeline can issue. The classes, in order, are: a head that has
-waited 31 cycles, a head that lost the previous cycle, the first operation
-linked onto the empty list of a staged entry, a lone pending operation, and a
+The scheduler picks one operation per cycle among the heads of staged entries,
+taking the list order of each sector. An entry whose head is its sector's only
+pending operation goes first, so an atomic on a staged sector with nothing
+ahead reaches execute in cycle 4. Entries with a backlog share the other
+cycles round-robin. Each entry has a wait counter of 5 bits, for every
+TABLE_DEPTH from 24 to 48, which counts the cycles in which its head is
+pending and stops at 31. An entry whose head has waited 31 cycles is picked
+ahead of every other class. The classes, in order, are: a head that has waited
+31 cycles, a head that lost the previous cycle, the first operation linked
+onto the empty list of a staged entry, a lone pending operation, and a
 backlog. Each class is served round-robin.
 
-The two bounds conflict when atomics on staged sectors arrive in every cycle
-while a backlog waits. Each time a backlog head reaches its 31-cycle bound it
-takes one issue cycle, and every lone atomic behind it is one cycle late until
-the stream leaves a gap. The conditions under which the 7-cycle latency and
-the accept rate of one request per cycle hold, and the cases outside them,
-are given in the Interface document (Throughput and latency). The scheduler
-issues no operation when the response queue could not take every operation
-already in the pipeline plus this one.
+The override and the priority of lone atomics conflict when atomics on staged
+sectors arrive in every cycle while a backlog waits. Each time a backlog head
+reaches its 31-cycle bound it takes one issue cycle from the lone atomics, and
+their lag grows by one cycle at each override for as long as the stream has no
+gap. The conditions under which the 7-cycle latency and the accept rate of one
+request per cycle hold, and the cases outside them, are given in the Interface
+document (Throughput and latency). The scheduler issues no operation when the
+response queue could not take every operation already in the pipeline plus
+this one.
 
 Merge registers and spill
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -243,13 +245,21 @@ The protocol models settled the cycle-level rules of the commit:
   entry is FREE at the end of that cycle, so a new read of the sector leaves
   at least two cycles after the write;
 * no entry is committed while its data is still in the spill register;
-* a read and a write sent in one cycle never carry the same sector;
-* a credit pulse can be used in the cycle after it arrives.
+* a read and a write sent in one cycle never carry the same sector.
+
+A credit pulse is registered before it is counted into its pool, which sets
+the delay from a pulse to the read or write that waits for it (Interface,
+Memory port).
 
 The response queue has six places and holds the old value of every operation
 between execute and the port. An operation is counted against it from its
 read stage, an issue needs two free places and an illegal request one, so the
-scheduler never stops an operation that it has issued.
+scheduler never stops an operation that it has issued. The six places are
+shared, and each fabric port (rsp_tag[10]) keeps a list of its places in
+queue order, so there is no order between the two ports. The queue presents
+one response at a time from registers and moves it when rsp_ready has that
+response's port bit high. A response that is not taken may give way to the
+other port's next response in the following cycle.
 
 slice_idle and err_event are registers. slice_idle is low during reset and
 rises one cycle after its conditions hold. err_event pulses in the cycle after
@@ -268,11 +278,12 @@ Hub
    amo_distribute        per slice a two-entry queue that takes up to two requests a cycle
                          in arrival order; a request waits while the other port holds an
                          older one for the same slice
-   amo_merge             per slice a two-entry response buffer, per row and fabric
-                         port a first merge stage (amo_merge_row), per fabric port a
-                         final arbiter over the three rows and the DISABLED responses
-   amo_merge_row         round-robin arbiter over one row's slices and a response
-                         buffer, for each fabric port
+   amo_merge             per slice and fabric port a two-entry response buffer, per
+                         row and fabric port a first merge stage (amo_merge_row), per
+                         fabric port a final arbiter over the three rows and the
+                         DISABLED responses
+   amo_merge_row         round-robin arbiter over one row's per-port slice buffers and
+                         a response buffer, for each fabric port
    amo_response_buffer   two-entry buffer (front and skid entry) whose ready comes
                          from a flip-flop
    amo_csr               register block in the reg_clk domain
@@ -285,16 +296,22 @@ the merge's response path of that fabric port.
 
 The response path is split by row, so that each row's buses stay in its
 section of the hub. Row r0 holds slices 1, 4 and 7, row r1 slices 0, 3 and 6,
-and row r2 slices 2 and 5. Each slice's response enters a two-entry buffer
-whose ready is a flip-flop, so the slice's rsp_ready never waits for an
-arbiter. Each row has, for each fabric port, a round-robin arbiter over its
-slices and a buffer. The final arbiter of a port chooses among the three row
-buffers and the hub's DISABLED responses with a grant that is registered one
-cycle ahead from the valid bits that the rows will hold, so no path runs from
-one row section to another. Every stage is first in, first out, so the
-responses of one slice keep their order. The distribution decodes each
-slice's queue from registered per-port target bits, one copy of the order
-count per row.
+and row r2 slices 2 and 5. Each slice has one two-entry buffer for each fabric
+port, and a response enters the buffer of its port. Each buffer's ready is a
+flip-flop and drives that port's bit of the slice's rsp_ready, so rsp_ready
+never waits for an arbiter. Each row has, for each fabric port, a round-robin
+arbiter over its slices' buffers of that port and a buffer. The final arbiter
+of a port chooses among the three row buffers and the hub's DISABLED responses
+with a grant that is registered one cycle ahead from the valid bits that the
+rows will hold, so no path runs from one row section to another. Every stage
+is first in, first out, so the responses of one slice keep their order on each
+fabric port, and no in-order stage of the slice or the hub is shared by the
+two ports' responses. A fabric port's ingress takes no request while 8 or
+more of that port's responses wait in the slice buffers, counted from their
+valid and skid flip-flops and registered, because at two requests per cycle
+a backlog left by a response stall would otherwise stay and spill into the
+slices' shared response places. The distribution decodes each slice's queue from
+registered per-port target bits, one copy of the order count per row.
 
 Only bit 0 of a slice's rsp_status enters the merge, because a slice never
 returns DISABLED, and the top drives memk_rd_id[5] low, because the slice's
@@ -366,7 +383,10 @@ and hold buffers to the synthesized logic, 2.6 times its cell count.
 The top's cells are shared out below by instance name, from the synthesized
 netlist of run 131 and the routed netlist of run 136, with
 ``python3 scripts/cell_breakdown.py NETLIST --cells N``. The flip-flops are
-the same 15,210 in both netlists, scan flip-flops after the layout.
+the same 15,210 in both netlists, scan flip-flops after the layout. Both
+netlists have one response buffer per slice, shared by the two fabric ports,
+and slices whose responses leave in one order. The counts in this section
+have not been measured on the RTL with per-port response order.
 
 .. table:: Top cells by instance-name prefix
 

@@ -5,9 +5,10 @@ Both levels are verified by self-checking testbenches written from the
 Interface and Specification documents. A reference model predicts every
 response and the final memory content, and a model of the memory controller
 serves each slice's memory port. The slice testbench (amo_slice_tb) drives one
-amo_slice with its default parameters, and the top testbench (hibbing_amo_tb)
-drives hibbing_amo with one controller model on each of the eight memory ports
-and a register driver on reg_clk.
+amo_slice with its default parameters, and in a build of its own with
+TABLE_DEPTH = 48. The top testbench (hibbing_amo_tb) drives hibbing_amo with
+one controller model on each of the eight memory ports and a register driver
+on reg_clk.
 
 Reference model
 ---------------
@@ -43,11 +44,16 @@ The model (amo_mem_model) serves one memory port. It keeps, for each of the
 four local pseudo-channels, a read queue and a write queue of RD_CREDITS = 8
 and WR_CREDITS = 8 places, and returns a credit as a one-cycle pulse when a
 request leaves its queue. Requests of one kind leave their queue in order,
-after a random latency between two limits that each run sets. A read does
-not leave before every earlier write of its own sector in the same
-pseudo-channel, and it takes its data from memory as it leaves, so it sees
-every earlier write. Read data is returned one per cycle after a further random
-delay, in any order across and within queues.
+after a random latency between two limits that each run sets, and a run can
+give writes a latency range of their own. A read does not leave before every
+earlier write of its own sector in the same pseudo-channel, and it takes its
+data from memory as it leaves, so it sees every earlier write. Read data is
+returned one per cycle after a further random delay, which a run can give a
+lower limit, in any order across and within queues. A credit pulse comes one
+cycle after its request leaves the queue, and read data one cycle after its
+return delay, so with a latency and a return delay of 0 both come one cycle
+after the request. Read data therefore never comes before the read's credit,
+and its delay from the read is the sum of the two random delays.
 
 The model resets with the core reset (rst_n at the slice, core_rst_n at the
 top) and drops everything queued. In the reset runs it drives random values on
@@ -107,13 +113,20 @@ Slice testbench runs
                       so that every operand slot is taken
    test=workload      3,000 requests over hot and cold sectors with 2% illegal ones,
                       then round-robin over 4 and over 8 staged sectors while read
-                      returns of other sectors arrive; prints
-                      slice_accepts_per_cycle
+                      returns of other sectors arrive, then 420 requests on one new
+                      sector, a window that holds its entry's seal and must hold its
+                      first write; prints slice_accepts_per_cycle
    test=hotspot       a backlog of 24 to 36 atomics on one sector while single
-                      atomics run on four staged sectors; prints
-                      staged_latency_cycles; then a backlog of 20 that must be
-                      answered at least twice while six staged sectors take one
-                      atomic each cycle
+                      atomics, one every 3 to 6 cycles, run on four staged sectors;
+                      a backlog of 20 that must be answered at least twice while six
+                      staged sectors take one atomic each cycle; five backlogs of 8
+                      on chosen table entries that take turns, none waiting more
+                      than 12 cycles between responses, in 8 rounds that place a
+                      backlog on every entry; three probes in which a backlog of 14
+                      to 21 atomics waits while 120 lone atomics arrive one per
+                      cycle, round robin over 5, 6 and 7 staged sectors; the case of
+                      test=override at the default depth; prints
+                      staged_latency_cycles
    test=credits       write credits held at zero around a closed entry, with a
                       request at each offset from 3 cycles before to 8 cycles after
                       a single credit is returned; read credits held at zero on one
@@ -122,16 +135,36 @@ Slice testbench runs
    test=reset         rst_n alone in traffic five times, with writes or returns held
                       in some rounds, random values on the controller outputs during
                       reset, and two requests offered in the first cycle after release
-   test=backpressure  rsp_ready low at random and for stretches of 100 cycles;
-                      60 requests, mostly illegal, against a full response queue;
-                      slice_idle must stay low while executed atomics wait at the
-                      response port
+   test=backpressure  each bit of rsp_ready low at random, with stretches of 100
+                      cycles on one port or on both; 60 requests, mostly illegal,
+                      against a full response queue (both bits low); slice_idle
+                      must stay low while executed atomics wait at the response
+                      port
+   test=port_stall    one port's rsp_ready held low while one or two of its
+                      responses wait in the slice, and the other port offers a lone
+                      atomic every cycle, round robin over six staged sectors (150
+                      atomics); each waiting response holds one of the six shared
+                      response places, so the free port issues into 5 - w places of
+                      a five-cycle loop (w waiting); its 150 atomics must be
+                      accepted within ceil(750 / (5 - w)) + 10 cycles and answered
+                      within 20 cycles more while the stall lasts, after which only
+                      the stalled port's own responses may be due; ports 0 and 1
+                      stalled in turn, with w = 1 and then w = 2; fails on a slice
+                      whose ports share one in-order response queue
    test=seal          a sector hit every cycle for 900 requests, and one hit on every
                       third request among others; its first write must follow its
                       first atomic within 484 cycles
    test=cases         replay of the stimulus files in tests/cases/slice_cases.list
-   test=random        random mix with random holds, latencies and backpressure
-                      (seeds 2 and 3)
+   test=random        random mix with random holds and latencies, each bit of
+                      rsp_ready low in one cycle of eight (seeds 2 and 3)
+   test=override      TABLE_DEPTH = 48 build only: write credits of all four pools
+                      spent, six sectors with one ADD each left CLOSED, ten ADDs on
+                      a seventh sector accepted back to back while its read data is
+                      held, then from the cycle at which that data returns (T) 170
+                      lone ADDs accepted one per cycle, round robin over the six;
+                      read data comes two cycles after each read, and the backlog's
+                      first five responses must be taken at T + 37, 69, 101, 133 and
+                      165, one per 31-cycle override
    ================== =================================================================
 
 Top testbench runs
@@ -178,7 +211,27 @@ Top testbench runs
                       traffic
    test=registers     reset values, access rights, unused bits, unmapped and unaligned
                       addresses, writes while BUSY, ERROR set and clear
+   test=rsp_stall     both ports offer a request every cycle, each to a sector never
+                      used before on a random slice other than the one the other
+                      port offers in that cycle (ADD, XOR, SWAP, AND, OR and UMAX at
+                      every size), with credits and read data one cycle after each
+                      request; fab0_rsp_ready low for 50 cycles after 2,500 cycles,
+                      and the load goes on for 4,000 more; then again with port 0 on
+                      slices 0 to 3 and port 1 on slices 4 to 7; prints
+                      fabric_atomics_per_cycle
+   test=latency       the same load without a stall, with read credits 1 to 3
+                      cycles, write credits 1 to 4 cycles and read data 2 to 8
+                      cycles after each request, for 3,500 cycles; prints
+                      fabric_atomics_per_cycle
    ================== =================================================================
+
+The rate runs (rsp_stall and latency) put every request on a new sector, so
+every atomic costs one read and one write at its slice. They must reach 2.0
+accepts per cycle. The stall run checks the 2,000 cycles before each stall
+and every window of 1,000 consecutive cycles from 1,000 to 4,000 cycles after
+it, and the latency run checks the last 3,000 cycles. A window that falls
+short fails the run. The stall run also prints the atomics in flight on each
+port before the stall and at its end.
 
 Every top run starts with both resets asserted together for exactly their
 minimum lengths (16 core_clk and 8 reg_clk cycles).
@@ -194,8 +247,21 @@ document states.
    ============================== ==============================================
    rule                           check
    ============================== ==============================================
-   valid held until ready         rsp_valid may not fall and its payload may
-                                  not change while rsp_ready is low
+   valid held until ready         at the fabric ports, rsp_valid may not fall
+                                  and its payload may not change while
+                                  rsp_ready is low
+   slice response port            a response moves at an edge with rsp_valid
+                                  and rsp_ready[rsp_tag[10]] high, rsp_valid
+                                  may not fall without a transfer, and the
+                                  response presented for a fabric port (tag,
+                                  status and data) may not change until it is
+                                  taken, while a response of the other port
+                                  may be presented in between
+   no path from rsp_ready         at the slice, rsp_ready changes at the
+                                  falling edge of core_clk, and every output
+                                  sampled a quarter cycle after the rising
+                                  edge must equal its value three quarters of
+                                  a cycle after it
    slice reset                    req_ready, rsp_valid, rd_valid and wr_valid
                                   are low at every edge after one with rst_n
                                   low, up to and including the first edge with
@@ -243,23 +309,42 @@ Figures
    ============================= ============ ==========================================
    slice_accepts_per_cycle       slice        requests accepted divided by the cycles
                                  workload     from the first to the last acceptance of a
-                                              round-robin phase, the lower of the 4 and
-                                              8 sector phases
+                                              window, the lowest of the 4 and 8 sector
+                                              round-robin phases and the 420-request
+                                              window through a seal
    staged_latency_cycles         slice        largest count from the accepting cycle to
-                                 hotspot      the first cycle with rsp_valid, with
-                                              rsp_ready high, over the atomics on the
-                                              four staged sectors
+                                 hotspot      the cycle in which the response is taken,
+                                              with both bits of rsp_ready high, over the
+                                              lone atomics of the hot-spot phase, of the
+                                              three probes and of the override case
    fabric_atomics_per_cycle      top workload requests accepted on both ports in the
                                               2,000 cycles from 600 cycles after the
                                               start of traffic, divided by 2,000
+   fabric_atomics_per_cycle      top          accepts on both ports per cycle, the
+                                 rsp_stall    lowest of the 2,000 cycles before each
+                                              stall and of every 1,000 consecutive
+                                              cycles from 1,000 to 4,000 cycles after
+                                              it, in both phases
+   fabric_atomics_per_cycle      top latency  accepts on both ports in the last 3,000
+                                              of 3,500 cycles, divided by 3,000
    cycles                        every run    cycles of the run
    ============================= ============ ==========================================
 
-In the round-robin and hot-spot phases the sectors are kept staged by holding
-eight writes of their pseudo-channel in the controller, so their entries close
-without a write credit and stay in the table. Each phase ends within 256 cycles
-of staging, because a sealed entry that cannot be written would stall the
-slice's input.
+The sign-off's goals are at least 1.0 for slice_accepts_per_cycle, at most 7
+cycles for staged_latency_cycles and at least 2.0 for
+fabric_atomics_per_cycle. It takes bench_fabric_atomics_per_cycle from the
+top's workload run alone, and the project's own configuration adds the same
+goal on bench_min_fabric_atomics_per_cycle, the lowest value over the runs
+that print the figure. With seed 1 the slice runs give 0.959 and 27 cycles,
+and both misses are open items of the sign-off. test=rsp_stall reaches 2.000
+in every window with seeds 1 to 4, 13 and 14, and test=latency gives 2.000.
+
+In the round-robin, hot-spot, probe and port-stall phases the sectors are kept
+staged by holding eight writes of their pseudo-channel in the controller, so
+their entries close without a write credit and stay in the table. The
+override case holds the writes of all four pools in the same way. Such a
+phase must end before the entries are sealed, because a sealed entry that
+cannot be written would stall the slice's input.
 
 Running
 -------
@@ -267,10 +352,22 @@ Running
 ``make bench-slice`` and ``make bench-top`` build each testbench with
 Verilator (``--binary --timing``) and run every run there and in the event
 simulator, with four threads, and list each run as pass or FAIL with its
-figures. Logs and the Verilator build are in build/bench/. A run passes when
-its last line is BENCH PASS and no line says BENCH FAIL. Each run prints
-BENCH FAIL with the cycle and the reason at every failed check (up to 40), and
-stops through a watchdog if it has not finished after its cycle limit.
+figures. ``make bench-slice-deep`` builds the slice testbench with
+SLICE_TABLE_DEPTH = 48 defined, which instantiates amo_slice with
+TABLE_DEPTH = 48, and runs test=override in both simulators. ``make bench``
+runs all three targets. CI runs the deep build through
+``make bench-slice-deep-sim``, in the event simulator only. The sign-off runs
+only the default build, because the synthesized slice of the gate-level runs
+has no parameters.
+
+Logs and the Verilator builds are in build/bench/. A run passes when its last
+line is BENCH PASS and no line says BENCH FAIL. Each run prints BENCH FAIL
+with the cycle and the reason at every failed check (up to 40), and stops
+through a watchdog if it has not finished after its cycle limit.
+
+The Verilator build of the top testbench takes about 35 minutes, because the
+test sequence compiles into one very large function. The event simulator
+builds it in seconds.
 
 Not covered
 -----------
@@ -286,9 +383,12 @@ Not covered
   The controller model then takes the write as later than the read.
 - OPEN_LIMIT with write credits held at zero, where a sealed entry blocks the
   slice input until credits return.
-- The scheduler's age bound (every entry with a pending operation picked at
-  least once in 2 x TABLE_DEPTH cycles) is checked only loosely. Staged
-  sectors that take one atomic each cycle build small backlogs of their own,
-  so the hot-spot run cannot starve a backlog completely.
-- Timing of ERROR bits within 8 reg_clk cycles of an event. The registers and
-  disable runs read ERROR only after a quiet spell of 12 reg_clk cycles.
+- The scheduler's 31-cycle override (a backlog head that has waited 31
+  cycles is picked ahead of every other class) is checked to the cycle only
+  in the override case, at TABLE_DEPTH 24 (test=hotspot) and 48
+  (test=override). Depths 25 to 47 are not simulated. Elsewhere the
+  override is checked only loosely, and because several entries can reach 31
+  together and then take turns, a head can wait longer than 31 cycles.
+- Timing of ERROR bits within 8 reg_clk cycles of slice k's err_event pulse
+  or of the cycle in which the hub queues a DISABLED response. The registers
+  and disable runs read ERROR only after a quiet spell of 12 reg_clk cycles.
