@@ -2,7 +2,7 @@
 BUILD ?= build
 THREADS ?= 4
 
-.PHONY: all help
+.PHONY: all help FORCE
 all: help
 
 help:

@@ -25,12 +25,19 @@ SLICE_FLOW = env -i PATH="$(PATH)" HOME="$(HOME)" FLOW_HOME="$(FLOW_HOME)" PDK_R
 .PHONY: synth-slice floorplan-slice place-slice cts-slice grt-slice route-slice final-slice gds-slice views-slice routed-picture-slice
 
 # synthesis
-$(SLICE_SYNTH)/sources.f: $(wildcard rtl/*.sv rtl/*.f)
+# the list and a digest of the listed sources are rewritten only when their
+# content changes, so that a new date or an edit of the hub leaves the
+# slice's netlist and layout alone
+$(SLICE_SYNTH)/sources.f $(SLICE_SYNTH)/sources.sha256 &: FORCE
 	mkdir -p $(@D)
-	if [ -f rtl/slice.f ]; then cp rtl/slice.f $@; \
-	else ls rtl/*_pkg.sv > $@; ls rtl/*.sv | grep -v '_pkg\.sv$$' >> $@; fi
+	cp rtl/slice.f $(SLICE_SYNTH)/sources.f.new
+	sha256sum $$(grep -v '^\s*#' rtl/slice.f) > $(SLICE_SYNTH)/sources.sha256.new
+	for file in sources.f sources.sha256; do \
+		cmp -s $(SLICE_SYNTH)/$$file.new $(SLICE_SYNTH)/$$file && rm $(SLICE_SYNTH)/$$file.new \
+		|| mv $(SLICE_SYNTH)/$$file.new $(SLICE_SYNTH)/$$file; \
+	done
 
-$(SLICE_NETLIST): $(SLICE_SOURCES) constraints/amo_slice_func.sdc $(SYNTH_SCRIPT)
+$(SLICE_NETLIST): $(SLICE_SOURCES) $(SLICE_SYNTH)/sources.sha256 constraints/amo_slice_func.sdc $(SYNTH_SCRIPT)
 	$(SYNTH_CMD) amo_slice $(SLICE_SYNTH) $(SLICE_SOURCES) constraints/amo_slice_func.sdc $(THREADS) \
 		> $(SLICE_SYNTH)/synth.log 2>&1 || (tail -20 $(SLICE_SYNTH)/synth.log; exit 1)
 	grep -E '^(cells|registers|area|worst slack)' $(SLICE_SYNTH)/synth.log

@@ -24,11 +24,17 @@ TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 .PHONY: check-floorplan-top check-floorplan-cases skew-top flat-timing-top check-top-script-cases rc-top
 
 # synthesis
-$(TOP_SYNTH)/sources.f: rtl/top.f
+# rewritten only when the content of the list or a listed source changes
+$(TOP_SYNTH)/sources.f $(TOP_SYNTH)/sources.sha256 &: FORCE
 	mkdir -p $(@D)
-	cp rtl/top.f $@
+	cp rtl/top.f $(TOP_SYNTH)/sources.f.new
+	sha256sum $$(grep -v '^\s*#' rtl/top.f) > $(TOP_SYNTH)/sources.sha256.new
+	for file in sources.f sources.sha256; do \
+		cmp -s $(TOP_SYNTH)/$$file.new $(TOP_SYNTH)/$$file && rm $(TOP_SYNTH)/$$file.new \
+		|| mv $(TOP_SYNTH)/$$file.new $(TOP_SYNTH)/$$file; \
+	done
 
-$(TOP_NETLIST): $(TOP_SYNTH)/sources.f $(shell cat rtl/top.f 2>/dev/null) constraints/hibbing_amo_func.sdc $(TOP_SYNTH_SCRIPT) $(TOP_SLICE_LIB)
+$(TOP_NETLIST): $(TOP_SYNTH)/sources.f $(TOP_SYNTH)/sources.sha256 constraints/hibbing_amo_func.sdc $(TOP_SYNTH_SCRIPT) $(TOP_SLICE_LIB)
 	$(SYNTH_TOOL) $(TOP_SYNTH_SCRIPT) $(TOP_SYNTH) $(TOP_SYNTH)/sources.f constraints/hibbing_amo_func.sdc \
 		$(TOP_SLICE_LIB) $(THREADS) > $(TOP_SYNTH)/synth.log 2>&1 || (tail -20 $(TOP_SYNTH)/synth.log; exit 1)
 	grep -E '^(cells|registers|area|worst slack)' $(TOP_SYNTH)/synth.log
