@@ -8,14 +8,18 @@ HANDOFF_LOGS := $(HANDOFF)/logs
 # top views for chip integration, made as the slice's are
 # $(1) views folder, $(2) final results, $(3) slice views, $(4) functional SDC
 define TOP_VIEW_RULE
-$(1)/hibbing_amo_slow.lib: $(2)/6_final.odb $(3)/amo_slice_slow.lib $(4) flow/hibbing_amo/views.tcl flow/hibbing_amo/abstract.tcl
+$(1)/hibbing_amo_slow.lib: $(2)/6_final.odb $(3)/amo_slice_slow.lib $(4) flow/hibbing_amo/views.tcl flow/hibbing_amo/abstract.tcl \
+		scripts/derate_view.py
 	mkdir -p $(1)
 	grep -v set_driving_cell $(4) > $(1)/hibbing_amo_views.sdc
 	for corner in $(HANDOFF_CORNERS); do \
 		VIEW_CORNER=$$$$corner LAYOUT_DB=$(2)/6_final.odb LAYOUT_SPEF=$(2)/6_final.spef SLICE_VIEWS=$(3) \
-		VIEW_SDC=$(1)/hibbing_amo_views.sdc VIEW_LIB=$(1)/hibbing_amo_$$$$corner.lib \
+		VIEW_SDC=$(1)/hibbing_amo_views.sdc VIEW_MODEL=$(1)/hibbing_amo_$$$$corner.model.lib \
+		VIEW_ARRIVALS=$(1)/hibbing_amo_$$$$corner.arrivals \
 		$$(LAYOUT_CMD) flow/hibbing_amo/views.tcl > $(1)/$$$$corner.log 2>&1 \
 		|| { tail -20 $(1)/$$$$corner.log; exit 1; }; \
+		python3 scripts/derate_view.py --model $(1)/hibbing_amo_$$$$corner.model.lib \
+			--arrivals $(1)/hibbing_amo_$$$$corner.arrivals --out $(1)/hibbing_amo_$$$$corner.lib || exit 1; \
 	done
 	LAYOUT_DB=$(2)/6_final.odb VIEW_LEF=$(1)/hibbing_amo.lef $$(LAYOUT_CMD) flow/hibbing_amo/abstract.tcl \
 		> $(1)/lef.log 2>&1 || { tail -20 $(1)/lef.log; exit 1; }
