@@ -65,3 +65,9 @@ reason = "rd_id names a slice's table entry, and at TABLE_DEPTH = 24 no entry re
 what = "unread_input"
 names = ["csr_wdata[10]", "csr_wdata[11]", "csr_wdata[12]", "csr_wdata[13]", "csr_wdata[14]", "csr_wdata[15]", "csr_wdata[16]", "csr_wdata[17]", "csr_wdata[18]", "csr_wdata[19]", "csr_wdata[20]", "csr_wdata[21]", "csr_wdata[22]", "csr_wdata[23]", "csr_wdata[24]", "csr_wdata[25]", "csr_wdata[26]", "csr_wdata[27]", "csr_wdata[28]", "csr_wdata[29]", "csr_wdata[30]", "csr_wdata[31]"]
 reason = "no register of the register block has a field above bit 9, so csr_wdata[31:10] is ignored on writes"
+
+# the locked goal reads the workload run alone; this one takes the lowest of
+# every run that measures the rate, the response stall and latency runs too
+[[goal]]
+figure = "bench_min_fabric_atomics_per_cycle"
+min = 2.0
