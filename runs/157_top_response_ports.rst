@@ -60,6 +60,9 @@ Flat timing across the hierarchy (``make flat-timing-top``)::
   flat shift slow: setup wns 303.0 tns 0.0, hold wns 13.9 tns 0.0
   flat shift fast: setup wns 673.9 tns 0.0, hold wns 7.3 tns 0.0
 
+The scan shift simulation of the top's netlist (``make scan-shift-top``)
+passes through all 17 chains (102,228 flops).
+
 The whole sign-off of this layout (``signoff run signoff/hibbing_amo.toml
 -j 8 --record --out build/so_top``) was started after this record; its
 size check fails on 49,265 cells against at most 42,000, because the hub's
