@@ -388,16 +388,18 @@ taken cycles, and is zero when nothing else is pending.
 
 Two cases fall outside these conditions and are open items of the sign-off:
 
-* the backlog after a 31-cycle override (staged_latency_backlog): while a
-  backlog waits and lone atomics arrive in every cycle, the lag grows by one
-  cycle at each override for as long as the stream has no gap, so the bound
-  of 7 is exceeded;
-* the window that holds a hot sector's seal (slice_accepts_at_seal): a sector
-  hit without pause is sealed 256 to 384 cycles after its entry was
-  allocated, and the next hit waits in match until the entry's list has run,
-  its write has been sent and the entry is FREE. That request then misses and
-  waits for the memory read, the window loses accepts, and every request
-  behind it carries the wait in its latency.
+* the backlog after a 31-cycle override: while a backlog waits and lone
+  atomics arrive in every cycle, the lag grows by one cycle at each override
+  for as long as the stream has no gap, so the bound of 7 is exceeded, and
+  once the lag reaches the gap between one sector's atomics, that sector's
+  next atomic waits like a backlog for the override (up to 27 cycles in the
+  testbench's probes);
+* the window that holds a hot sector's seal: a sector hit without pause is
+  sealed 256 to 384 cycles after its entry was allocated, and the next hit
+  waits in match until the entry's list has run, its write has been sent and
+  the entry is FREE. That request then misses and waits for the memory read,
+  the window loses accepts, and every request behind it carries the wait in
+  its latency.
 
 An atomic behind its own sector's backlog waits one cycle for each operation
 ahead of it. An atomic on a sector that is not staged waits for the memory
