@@ -63,7 +63,11 @@ timing of the ECO across the hierarchy gives the same figure
   flat func slow: setup wns -592.4 tns -1955.4, hold wns 28.9 tns 0.0
   flat shift slow: setup wns -234.6 tns -234.6, hold wns 28.9 tns 0.0
 
-Why the repair cuts these wires so finely was not traced. The top ECO's
+The flop stands at (82, 520) um and the port at (190, 542) um, yet the
+ECO's buffers on this path stand at x = 77, 93, 222 and 91 um along y = 452
+to 466 um: the routed wire runs back and forth across the north band, where
+run 157's global routing overflows, and the slew repair follows it. Why
+global routing detours these nets so far was not traced. The top ECO's
 sign-off was not run, because its setup miss is known. Its [frozen] table
 would also fail on the 1,053 moved cells, which no except list names yet.
 eco_second_stepping in signoff/pending keeps these figures.
