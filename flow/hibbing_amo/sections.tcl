@@ -37,20 +37,6 @@ set columns [list $::fp(col0) $::fp(col1) $::fp(col2)]
 set north_y0 [expr { $::fp(row2) + $::fp(slice_h) + 1.08 }]
 fence north [list 0 $north_y0 $::fp(notch_x) $::fp(die_h)] {^u_(csr|cdc|core_reset_sync|reg_reset_sync)\.}
 
-# slice reset stages
-# The slice's rst_n has little of the cycle left inside the slice, so each
-# slice's last reset stage stands in the channel right beside its rst_n pin.
-# A fence must lie on whole rows and sites, or the placer finds no room in it.
-set reset_pin [[[[ord::get_db] findMaster amo_slice] findMTerm rst_n] getBBox]
-set reset_y [expr { ([$reset_pin yMin] + [$reset_pin yMax]) / 2.0 / $dbu }]
-foreach { name column row } $::fp(slices) {
-  set k [string range $name [string length u_slice] end]
-  set x0 [expr { [lindex $columns $column] + $::fp(slice_w) + 1.08 }]
-  set y0 [snap_down [expr { [lindex $rows $row] + $reset_y - 4.0 }] 0.27]
-  set box [list $x0 $y0 [snap_down [expr { $x0 + 6.0 }] 0.054] [expr { $y0 + 30 * 0.27 }]]
-  fence reset_$k $box "^slice_reset_stage\\\\?\\\[$k\\\\?\\\]\\\\?\\\[1"
-}
-
 # channels and the east margin
 # Without a bound, timing-driven placement drew the hub logic that talks to
 # the slices of columns c1 and c2 out of the hub into the channels next to
@@ -59,8 +45,7 @@ foreach { name column row } $::fp(slices) {
 # distribution queues of those slices in the south margin instead. Soft
 # blockages keep global placement out of the channels, the east margin and
 # the south margin above the port buffers' rows; the clock tree, the repair
-# buffers and the bus repeaters may still stand there. The reset fences are
-# left out.
+# buffers and the bus repeaters may still stand there.
 proc minus_boxes { rects boxes } {
   foreach box $boxes {
     lassign $box bx0 by0 bx1 by1
