@@ -64,9 +64,27 @@ The scan shift simulation of the top's netlist (``make scan-shift-top``)
 passes through all 17 chains (102,228 flops).
 
 The whole sign-off of this layout (``signoff run signoff/hibbing_amo.toml
--j 8 --record --out build/so_top``) was started after this record; its
-size check fails on 49,265 cells against at most 42,000, because the hub's
-response buffers doubled, and is listed as hibbing_amo:size:cells.
+-j 8 --record --out build/so_top``) was stopped after 70 minutes, once run
+159 had replaced the layout. The checks that had ended::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  FAIL  size         1 of 2 items passed, 106 s
+          fail cells: 49265 cells (at most 42000), buffers and ties aside; 28000 planned
+  PASS  equiv        6 of 6 items passed, 316 s
+  PASS  bench        16 of 16 items passed, 327 s
+  PASS  coverage     3 of 3 items passed, 331 s
+  PASS  rtl          7 of 7 items passed, 422 s
+  PASS  crossings    5 of 5 items passed, 532 s
+  PASS  placement    4 of 4 items passed, 566 s
+  PASS  gatesim      24 of 24 items passed, 658 s
+  PASS  mutants      3 of 3 items passed, 940 s
+  PASS  grid         7 of 7 items passed, 1951 s
+
+The size check fails because the hub's response buffers doubled; it is
+listed as hibbing_amo:size:cells. Power, IR drop, DRC, LVS and the timing
+audits did not end on this layout. The functional checks (bench, coverage,
+mutants, gatesim, equiv, rtl) depend on the RTL and netlist, not on the
+placement, and stand for run 159 as well.
 
 Hand-off views
 --------------
