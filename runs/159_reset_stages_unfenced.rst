@@ -38,6 +38,37 @@ passes through all 17 chains (102,228 flops). Flat timing
   flat shift slow: setup wns 191.1 tns 0.0, hold wns 13.9 tns 0.0
   flat timing: PASS, mode shift
 
+Sign-off
+--------
+
+``signoff run signoff/hibbing_amo.toml --only slack,electrical,crossings,ir
+-j 4 --out build/so_t159``, with setup and hold read from its timing
+tables at SS and FF::
+
+  PASS  crossings    5 of 5 items passed, 369 s
+  OPEN  electrical   7 of 13 items passed, 3050 s
+          fail slew/func/SS: 436 pins over; worst csr_rdata[25] 0.2183 ns (at most 0.12), csr_rdata[27] 0.2166 ns (at most 0.12)
+  FAIL  slack        36 of 37 items passed, 3052 s
+          fail pending/setup/func/SS: nothing fails under the pending row hibbing_amo:slack:setup/func/SS: remove the row
+
+Every timing item passes: setup +30.5 ps at SS (fab0_req_addr[12] into the
+ingress), hold +8.2 ps at FF. The only failure is the pending row that run
+157's setup miss had needed, which was then removed. The slew items stay
+listed: 436 pins over 120 ps at SS against 519 in run 157, the worst now at
+the register port outputs on the north edge. A second run, ``--only
+lvs,drc,routing,placement,grid,macros,power -j 4 --out build/so_t159_layout``,
+passed placement (4 of 4), grid (7 of 7) and macros (7 of 7) before this
+record was written; static IR drop, LVS, DRC, routing and power had not
+ended.
+
+The top's views, written from this layout, differ from sign-off by -53.6 to
++31.7 ps at the outputs with the derates (-17.8 to +170.6 ps without) and by
+up to +52.3 ps at the inputs, so they stay open.
+
+The second stepping's ECO on this base (``make eco-top``) misses setup by
+839.3 ps in the flow's extraction, on csr_rdata[25], with 3.79% hold buffers
+and 1.37% of cells moved; see run 158. It was not signed off.
+
 The build ran in a worktree of its own on a copy of run 157's synthesis and
 slice, from the placement stage on; its files equal commit `786e99c`'s but
 for a comment.

@@ -71,3 +71,5 @@ run,date,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,no
 157,2026-12-26,hibbing_amo,41e0d21,final,-24.7,-96.1,8.4,478,0,120216,19516.0,per-port response buffers in the hub and a backlog hold on req_ready; sign-off slack fails setup by 44.1 ps on 6 slice 5 return-data inputs (hold +8.6 ps); crossings pass; 519 pins over 120 ps at SS; skew 120.2 ps; flat timing setup -5.0 ps; 49265 cells against 42000
 158,2026-12-26,amo_slice_eco,41e0d21,signoff,51.0,0.0,4.6,,0,,7298.5,slice ECO on run 156: whole sign-off passes every check but frozen (11 moved cells then listed under except; --only frozen passes) and the two listed goals
 158,2026-12-26,hibbing_amo_eco,41e0d21,eco,-592.4,-2116.6,9.9,,0,122404,19843.4,top ECO on run 157: slew repair at 80 ps cut csr_rdata paths into up to 88 buffers; setup -592.4 ps in the flow and flat; hold buffers 3.90%; 0.88% moved; sign-off not run
+159,2026-12-26,hibbing_amo,786e99c,final,31.4,0.0,8.7,402,0,118888,19636.8,reset-stage fences taken out: skew 83.7 ps; flat timing passes (setup +33.8 ps hold +7.3 ps); sign-off slack passes (setup +30.5 ps hold +8.2 ps); crossings placement grid macros pass; 436 pins over 120 ps at SS; IR DRC LVS not ended at commit
+159,2026-12-26,hibbing_amo_eco,786e99c,eco,-839.3,-4816.6,6.2,,0,,19971.2,top ECO on run 159: setup -839.3 ps on csr_rdata[25]; hold buffers 3.79%; 1.37% moved; sign-off not run

@@ -18,10 +18,12 @@ change since the freeze: the scheduler now picks a backlog head after 31
 cycles at every TABLE_DEPTH from 24 to 48, and no in-order stage is shared by
 the responses of the two fabric ports, in the slice or in the hub, with each
 port holding its requests while 8 of its responses wait in the hub. Both
-levels were then laid out again from synthesis (runs 156 and 157) and the
-second stepping ran as an ECO on each (run 158). Figures of runs 156 to 158
-come from commit `41e0d21`'s RTL, constraints and flow; the top's views from
-commit `be4acbd`'s view script.
+levels were then laid out again from synthesis: the slice in run 156, the top
+in run 157 and, without the fences of the slices' last reset stages, in run
+159, which is the delivered top. The second stepping ran as an ECO on each
+level (run 158). Figures of runs 156 to 158 come from commit `41e0d21`'s RTL,
+constraints and flow, those of run 159 from commit `786e99c`'s, and the top's
+views from commit `be4acbd`'s view script.
 
 The slice's whole sign-off is OPEN (run 156): every check passes but goals.
 Its testbench now measures the staged latency beside a backlog and the
@@ -32,45 +34,46 @@ every check of its whole sign-off but the same goals and a [frozen]
 placement failure on 11 moved cells, which passes once they are listed
 (run 158).
 
-On the top's new layout (run 157) the sign-off's crossings pass, hold
-passes (+8.6 ps at FF) and setup misses by 44.1 ps on 6 return-data inputs
-of slice 5. Its transitions over 120 ps rose to 519 pins (worst 284 ps),
-skew across the hierarchy to 120.2 ps, global-route overflow to 478 tracks,
-and its 49,265 cells outside the slices exceed the limit of 42,000, all
-because the hub holds twice the response buffers. Flat timing misses setup
-by 5.0 ps. The top's second stepping misses setup by 592.4 ps, where its
-slew repair cut register port paths into up to 88 buffers, and was not
-signed off. The top's whole sign-off of this layout was started and had
-not ended at commit time. Earlier figures of the top (runs 129 to 155) come
-from the layouts of the previous RTL; `runs/149_channel_plan.patch` applies
-to commit `6c49968`, where it ran. Each figure names the run record in
-`runs/` that made it.
+On the delivered top (run 159) the sign-off's slack passes (setup +30.5 ps
+at SS, hold +8.2 ps at FF) and so do crossings, placement, grid and macros.
+Flat timing across the hierarchy passes, skew is 83.7 ps and the scan shift
+simulation passes through all 17 chains. Open at the top: 436 transitions
+over 120 ps at SS (worst 218 ps), 402 tracks of global-route overflow, and
+49,265 cells outside the slices against the limit of 42,000, the last two
+because the hub holds twice the response buffers. Static IR drop, DRC, LVS
+and power had not ended on run 159's layout at commit time. The top's
+second stepping misses setup by 839.3 ps, where its slew repair follows
+register port wires that run back and forth across the congested north band,
+and was not signed off. Earlier figures of the top (runs 129 to 155) come
+from layouts of the previous RTL; `runs/149_channel_plan.patch` applies to
+commit `6c49968`, where it ran. Each figure names the run record in `runs/`
+that made it.
 
 | target | specification | slice | top |
 |---|---|---|---|
-| whole sign-off | SIGNOFF PASS | OPEN on the two goals, 27 checks pass (run 156) | fails on size and slack, slew listed (run 157, partial); whole run not ended at commit time |
-| core_clk setup at SS, 5% OCV, 35 ps uncertainty | WNS >= 0 | +50.8 ps (run 156) | **-44.1 ps**, 6 endpoints (run 157) |
-| hold at SS and FF, 5 ps uncertainty | WNS >= 0 | +6.6 ps (run 156) | +8.6 ps (run 157) |
-| global-route overflow | none | 5 tracks on 5 edges (run 156) | **478 tracks** (run 157) |
-| router DRC markers | none | 0 (run 156) | 0 (run 157) |
-| sign-off DRC and LVS | clean | clean (run 156) | not ended on this layout; clean on run 148's (run 150) |
-| transition at SS | 120 ps | met (run 156) | **519 pins over**, worst 284 ps (run 157) |
-| static IR drop | 1.0% slice, 2.0% top | 0.78% (run 156) | not ended on this layout; 1.98% on run 146's |
-| skew within core_clk across the hierarchy | 100 ps or less | inside the slice, passes sign-off (run 156) | **120.2 ps** at SS (run 157) |
-| SLVT share of cells | 28% or less | 8.9% (run 156) | 0.7% (run 157) |
-| hold buffers, share of cell area | 4% budget of the specification | 2.25% (run 156) | 3.74% (run 157) |
+| whole sign-off | SIGNOFF PASS | OPEN on the two goals, 27 checks pass (run 156) | not run on run 159's layout; its partial runs pass but slew (listed); size fails (run 157) |
+| core_clk setup at SS, 5% OCV, 35 ps uncertainty | WNS >= 0 | +50.8 ps (run 156) | **+30.5 ps**, slack passes (run 159) |
+| hold at SS and FF, 5 ps uncertainty | WNS >= 0 | +6.6 ps (run 156) | +8.2 ps (run 159) |
+| global-route overflow | none | 5 tracks on 5 edges (run 156) | **402 tracks** (run 159) |
+| router DRC markers | none | 0 (run 156) | 0 (run 159) |
+| sign-off DRC and LVS | clean | clean (run 156) | not ended on run 159's layout; clean on run 148's (run 150) |
+| transition at SS | 120 ps | met (run 156) | **436 pins over**, worst 218 ps (run 159) |
+| static IR drop | 1.0% slice, 2.0% top | 0.78% (run 156) | not ended on run 159's layout; 1.98% on run 146's |
+| skew within core_clk across the hierarchy | 100 ps or less | inside the slice, passes sign-off (run 156) | 83.7 ps at SS (run 159) |
+| SLVT share of cells | 28% or less | 8.9% (run 156) | 0.7% (run 159) |
+| hold buffers, share of cell area | 4% budget of the specification | 2.25% (run 156) | 3.70% (run 159) |
 | die area (bounding box) | 15,900 um2 slice, 274,300 um2 top | 15,868 um2 (run 156) | 274,263 um2 (505.872 x 542.160 um) |
 | cells (synthesized) | locked limits 52,000 slice, 42,000 top | 33,233 (run 156) | **49,265** outside the slices (run 157) |
 | fabric_atomics_per_cycle | 2.0 in every 1,000-cycle window | | 2.000 in the workload, response-stall and latency runs (top testbench, commit `41e0d21`) |
 | slice_accepts_per_cycle | 1.0 or more | **0.959** over a window with a seal (run 156) | |
 | staged_latency_cycles | 7 or less | **27** beside a backlog (run 156) | |
-| coverage, lines and branches | 90% | 100% and 100% (run 156) | passes in sign-off (run 145) |
-| mutants caught | 85%, control 70% | 100%, 90% (run 156) | 29 of 30, 19 of 20; one survivor proved equivalent (runs 142 and 145) |
-| gate-level simulation | passes | 24 of 24 (run 156) | 20 of 20 on run 144's netlist (run 145) |
-| flat timing across the hierarchy | pass | | **setup -5.0 ps** at SS, hold +7.3 ps at FF (run 157) |
-| scan shift through every chain | pass | | passes, 17 chains, 102,228 flops (run 157) |
-| second stepping (hold uncertainty 10 ps, 80 ps transition) | setup and hold met, under 8% hold buffers, 3% moved | passes but the goals; setup +51.0 ps, hold +4.6 ps, 0 pins over 80 ps (run 158) | **setup -592.4 ps** in the flow and flat; hold buffers 3.90%, 0.88% moved; sign-off not run (run 158) |
-| hand-off views against sign-off | within 30 ps | not checked on run 156's slice; within 30 ps on run 137's (run 133) | -59.7 to +58.6 ps at the outputs with derates (run 157) |
+| coverage, lines and branches | 90% | 100% and 100% (run 156) | passes in sign-off (run 157) |
+| mutants caught | 85%, control 70% | 100%, 90% (run 156) | passes in sign-off (run 157); one survivor proved equivalent (run 142) |
+| gate-level simulation | passes | 24 of 24 (run 156) | 24 of 24 (run 157) |
+| flat timing across the hierarchy | pass | | passes: setup +33.8 ps at SS, hold +7.3 ps at FF (run 159) |
+| scan shift through every chain | pass | | passes, 17 chains, 102,228 flops (run 159) |
+| second stepping (hold uncertainty 10 ps, 80 ps transition) | setup and hold met, under 8% hold buffers, 3% moved | passes but the goals; setup +51.0 ps, hold +4.6 ps, 0 pins over 80 ps (run 158) | **setup -839.3 ps** in the flow; hold buffers 3.79%, 1.37% moved; sign-off not run (run 158) |
+| hand-off views against sign-off | within 30 ps | not checked on run 156's slice; within 30 ps on run 137's (run 133) | -53.6 to +31.7 ps at the outputs with derates (run 159) |
 
 The macro's timing, power and IR figures rest on the typical-only model of
 fakeregfile_64x64 and are estimates.
@@ -80,19 +83,19 @@ levels (frozen at commit `6b9723a`; five changes since, each with its
 reason, the last the scheduler's 5-bit wait counter and the per-port
 response paths), both testbenches, the slice from RTL to GDS with a whole
 sign-off in which every check but the two listed goals passes (run 156), the
-slice's second stepping likewise (run 158), the top's reset crossing
-(crossings passes in run 157), the top's hold at sign-off (run 157), the
-top's routing with no router violation (run 157), the scan entry, the
-second stepping's limits, which the sign-off command judges from
+slice's second stepping likewise (run 158), the top's setup and hold at
+sign-off, its reset crossing, skew, flat timing and scan shift (run 159), the
+top's routing with no router violation (run 159), the scan entry, the second
+stepping's limits, which the sign-off command judges from
 `signoff/*_eco.limits.toml` (generated from the locked limits by
 `scripts/eco_limits.py`), and the fabric rate of 2.0 per cycle after a
 response stall and with slower memory returns (top testbench).
 Open, each listed in `signoff/pending` with its figure and run: the top's
-setup at sign-off, its cell count, transitions, skew, global-route overflow
-and flat timing; the slice's two goals; the top's second stepping; the
-top's hand-off views; the top's whole sign-off on this layout (DRC, LVS and
-static IR drop are not yet measured on it); the end of `make signoff`; and
-the listed mutant survivors and bench weaknesses.
+cell count, transitions and global-route overflow; the slice's two goals;
+the top's second stepping; the top's hand-off views; the top's whole
+sign-off on the delivered layout (static IR drop, DRC, LVS and power not
+yet measured on it); the end of `make signoff`; and the listed mutant
+survivors and bench weaknesses.
 
 The locked cell counts of the sign-off limits (52,000 for the slice, 28,000
 planned for the top, 42,000 at most) stand against the synthesized levels;
