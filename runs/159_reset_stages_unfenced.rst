@@ -55,11 +55,27 @@ Every timing item passes: setup +30.5 ps at SS (fab0_req_addr[12] into the
 ingress), hold +8.2 ps at FF. The only failure is the pending row that run
 157's setup miss had needed, which was then removed. The slew items stay
 listed: 436 pins over 120 ps at SS against 519 in run 157, the worst now at
-the register port outputs on the north edge. A second run, ``--only
-lvs,drc,routing,placement,grid,macros,power -j 4 --out build/so_t159_layout``,
-passed placement (4 of 4), grid (7 of 7) and macros (7 of 7) before this
-record was written; static IR drop, LVS, DRC, routing and power had not
-ended.
+the register port outputs on the north edge. A second run, ``--only lvs,drc,routing,placement,grid,macros,power -j 4
+--out build/so_t159_layout``, passed placement (4 of 4), grid (7 of 7) and
+macros (7 of 7). Its other checks could not run, and so failed, for reasons
+of this run's setup, not of the layout::
+
+  routing  error: openroad exited with -9 (killed while memory was short, with two sign-off runs and an ECO side by side)
+  power    error: macro.report: there is no file build/signoff/amo_slice/report.json
+  drc      error: files.gds: there is no file .../base/6_final.gds
+  lvs      error: files.gds: there is no file .../base/6_final.gds
+
+The ir item of the first run failed the same way as power: the top's
+configuration reads the slice's sign-off report from the default output
+folder, and run 156 had written it elsewhere. The slice's report was then
+put in that folder, the top's GDS was written (``make gds-top``), and ir and
+lvs were started again, each in a run of its own. LVS passes (1,174 s)::
+
+  PASS  lvs          7 of 7 items passed, 1174 s
+          note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
+
+The ir run had not ended at commit time, and DRC, the routing audit and
+power were not run again on this layout.
 
 The top's views, written from this layout, differ from sign-off by -53.6 to
 +31.7 ps at the outputs with the derates (-17.8 to +170.6 ps without) and by

@@ -40,8 +40,9 @@ Flat timing across the hierarchy passes, skew is 83.7 ps and the scan shift
 simulation passes through all 17 chains. Open at the top: 436 transitions
 over 120 ps at SS (worst 218 ps), 402 tracks of global-route overflow, and
 49,265 cells outside the slices against the limit of 42,000, the last two
-because the hub holds twice the response buffers. Static IR drop, DRC, LVS
-and power had not ended on run 159's layout at commit time. The top's
+because the hub holds twice the response buffers. LVS passes on this layout
+(run 159); static IR drop had not ended at commit time, and DRC, the routing
+audit and power were not run on it. The top's
 second stepping misses setup by 839.3 ps, where its slew repair follows
 register port wires that run back and forth across the congested north band,
 and was not signed off. Earlier figures of the top (runs 129 to 155) come
@@ -56,9 +57,9 @@ that made it.
 | hold at SS and FF, 5 ps uncertainty | WNS >= 0 | +6.6 ps (run 156) | +8.2 ps (run 159) |
 | global-route overflow | none | 5 tracks on 5 edges (run 156) | **402 tracks** (run 159) |
 | router DRC markers | none | 0 (run 156) | 0 (run 159) |
-| sign-off DRC and LVS | clean | clean (run 156) | not ended on run 159's layout; clean on run 148's (run 150) |
+| sign-off DRC and LVS | clean | clean (run 156) | LVS passes (run 159); DRC not run on this layout, clean on run 148's (run 150) |
 | transition at SS | 120 ps | met (run 156) | **436 pins over**, worst 218 ps (run 159) |
-| static IR drop | 1.0% slice, 2.0% top | 0.78% (run 156) | not ended on run 159's layout; 1.98% on run 146's |
+| static IR drop | 1.0% slice, 2.0% top | 0.78% (run 156) | not ended on run 159's layout at commit time; 1.98% on run 146's |
 | skew within core_clk across the hierarchy | 100 ps or less | inside the slice, passes sign-off (run 156) | 83.7 ps at SS (run 159) |
 | SLVT share of cells | 28% or less | 8.9% (run 156) | 0.7% (run 159) |
 | hold buffers, share of cell area | 4% budget of the specification | 2.25% (run 156) | 3.70% (run 159) |
@@ -84,7 +85,7 @@ reason, the last the scheduler's 5-bit wait counter and the per-port
 response paths), both testbenches, the slice from RTL to GDS with a whole
 sign-off in which every check but the two listed goals passes (run 156), the
 slice's second stepping likewise (run 158), the top's setup and hold at
-sign-off, its reset crossing, skew, flat timing and scan shift (run 159), the
+sign-off, its reset crossing, LVS, skew, flat timing and scan shift (run 159), the
 top's routing with no router violation (run 159), the scan entry, the second
 stepping's limits, which the sign-off command judges from
 `signoff/*_eco.limits.toml` (generated from the locked limits by
@@ -93,8 +94,8 @@ response stall and with slower memory returns (top testbench).
 Open, each listed in `signoff/pending` with its figure and run: the top's
 cell count, transitions and global-route overflow; the slice's two goals;
 the top's second stepping; the top's hand-off views; the top's whole
-sign-off on the delivered layout (static IR drop, DRC, LVS and power not
-yet measured on it); the end of `make signoff`; and the listed mutant
+sign-off on the delivered layout (static IR drop, DRC and power not yet
+measured on it); the end of `make signoff`; and the listed mutant
 survivors and bench weaknesses.
 
 The locked cell counts of the sign-off limits (52,000 for the slice, 28,000
