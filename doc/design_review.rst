@@ -230,8 +230,8 @@ D8.
        the merge and the distribution still lies in one row, so only the text
        is wrong.
      - open. The specification's hub and scan chain sections must follow the
-       slice placement table. The RTL comment waits for the next RTL change,
-       because the RTL is frozen.
+       slice placement table. The RTL comment went with the merge's row
+       stages.
      - nothing. The floorplan check counts slices by column.
    * - C1
      - medium

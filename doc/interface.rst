@@ -346,7 +346,8 @@ Throughput and latency
    ==================================== ===========================================
 
 A fabric port holds req_ready low while 8 or more of its responses wait in
-the hub's buffers of the slices. At two requests per cycle each port returns
+the hub's response slots, not counting those already selected for its
+output. At two requests per cycle each port returns
 exactly as many responses as it takes, so a backlog that a response stall
 leaves is cleared by that port's own accepts and never fills the slices'
 shared response places.

@@ -278,14 +278,11 @@ Hub
    amo_distribute        per slice a two-entry queue that takes up to two requests a cycle
                          in arrival order; a request waits while the other port holds an
                          older one for the same slice
-   amo_merge             per slice and fabric port a two-entry response buffer, per
-                         row and fabric port a first merge stage (amo_merge_row), per
-                         fabric port a final arbiter over the three rows and the
-                         DISABLED responses
-   amo_merge_row         round-robin arbiter over one row's per-port slice buffers and
-                         a response buffer, for each fabric port
+   amo_merge             per slice three response slots, one for each fabric port and
+                         one shared, and per fabric port a round-robin arbiter over the
+                         slices and the DISABLED responses in front of an output buffer
    amo_response_buffer   two-entry buffer (front and skid entry) whose ready comes
-                         from a flip-flop
+                         from a flip-flop, the output buffer of each fabric port
    amo_csr               register block in the reg_clk domain
    amo_cdc               request and acknowledge handshake for the settings, synchronized
                          error flags and their clear
@@ -294,24 +291,42 @@ Hub
 The hub answers a request for a disabled slice itself, with DISABLED, through
 the merge's response path of that fabric port.
 
-The response path is split by row, so that each row's buses stay in its
-section of the hub. Row r0 holds slices 1, 4 and 7, row r1 slices 0, 3 and 6,
-and row r2 slices 2 and 5. Each slice has one two-entry buffer for each fabric
-port, and a response enters the buffer of its port. Each buffer's ready is a
-flip-flop and drives that port's bit of the slice's rsp_ready, so rsp_ready
-never waits for an arbiter. Each row has, for each fabric port, a round-robin
-arbiter over its slices' buffers of that port and a buffer. The final arbiter
-of a port chooses among the three row buffers and the hub's DISABLED responses
-with a grant that is registered one cycle ahead from the valid bits that the
-rows will hold, so no path runs from one row section to another. Every stage
-is first in, first out, so the responses of one slice keep their order on each
-fabric port, and no in-order stage of the slice or the hub is shared by the
-two ports' responses. A fabric port's ingress takes no request while 8 or
-more of that port's responses wait in the slice buffers, counted from their
-valid and skid flip-flops and registered, because at two requests per cycle
-a backlog left by a response stall would otherwise stay and spill into the
-slices' shared response places. The distribution decodes each slice's queue from
-registered per-port target bits, one copy of the order count per row.
+Each slice has three response slots in the merge, one for each fabric port
+and one shared by both. A response enters the slot of its port (rsp_tag[10])
+when that slot is empty or is emptied in the same cycle, and the shared slot
+otherwise. A flag per slice records whether the shared slot holds the older
+of its port's two responses, so the responses of one slice keep their order
+on each fabric port. The data flip-flops of a slot load the slice's response
+bus directly, behind a clock gate.
+
+Both bits of a slice's rsp_ready are flip-flops, computed one cycle ahead.
+Bit p is high when port p's own slot or the shared slot will be empty in the
+next cycle, or will be emptied by that cycle's select. A slice can therefore
+send one response of one port in every cycle, into the two slots in turn.
+While a stalled port fills its own slot and the shared slot, the other port
+still moves at least one response every two cycles through its own slot. No
+in-order stage of the slice or the hub is shared by the two ports'
+responses.
+
+Each fabric port has one round-robin arbiter over the eight slices and the
+hub's DISABLED responses. Its select is a register with one bit for each slot
+and one for DISABLED. It is chosen one cycle ahead from the slots' valid
+flip-flops, leaving out the slots that the present select empties, so no
+path runs from a slice's rsp_valid into the arbiter. The selected slot passes
+through an AND-OR into the port's output buffer, which drives rsp_valid and
+the response. A response with nothing ahead of it reaches rsp_valid three
+cycles after the slice hands it over.
+
+A fabric port's ingress takes no request while 8 or more of that port's
+responses wait in the slots. The count leaves out the slots of the present
+and the next select, and is registered. At two requests per cycle each port
+returns exactly as many responses as it takes, so a backlog left by a
+response stall would otherwise stay and spill into the slices' shared
+response places.
+
+The distribution decodes each slice's queue from registered per-port target
+bits, with one copy of the order count for each row of slices. Row r0 holds
+slices 1, 4 and 7, row r1 slices 0, 3 and 6, and row r2 slices 2 and 5.
 
 Only bit 0 of a slice's rsp_status enters the merge, because a slice never
 returns DISABLED, and the top drives memk_rd_id[5] low, because the slice's

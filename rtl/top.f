@@ -6,6 +6,5 @@ rtl/amo_cdc.sv
 rtl/amo_fabric_ingress.sv
 rtl/amo_distribute.sv
 rtl/amo_response_buffer.sv
-rtl/amo_merge_row.sv
 rtl/amo_merge.sv
 rtl/hibbing_amo.sv

@@ -4,12 +4,11 @@ import argparse
 import re
 import sys
 
-# first match wins, so the response buffers and rows go before the rest of u_merge
+# first match wins, so the response slots go before the rest of u_merge
 HUB_GROUPS = [
     ('fabric ingress', r'g_ingress\[\d+\]\.u_ingress\.'),
     ('distribution queues', r'u_distribute\.'),
-    ('slice response buffers', r'u_merge\.g_slice\[\d+\]\.'),
-    ('row merge stages', r'u_merge\.g_row\[\d+\]\.'),
+    ('response slots', r'u_merge\.g_slot\[\d+\]\.'),
     ('port merge', r'u_merge\.'),
     ('register block', r'u_csr\.'),
     ('settings crossing', r'u_cdc\.'),

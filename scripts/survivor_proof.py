@@ -15,8 +15,8 @@ SLICE_FILES = ["amo_pkg.sv", "amo_clock_gate.sv", "models/ICGx1_ASAP7_75t_R.sv",
                "amo_writeback.sv", "amo_response.sv", "amo_slice.sv"]
 HUB_FILES = ["amo_pkg.sv", "amo_clock_gate.sv", "models/ICGx1_ASAP7_75t_R.sv", "models/INVx1_ASAP7_75t_L.sv",
              "models/AO22x2_ASAP7_75t_L.sv", "amo_sync.sv", "amo_reset_sync.sv", "amo_csr.sv", "amo_cdc.sv",
-             "amo_fabric_ingress.sv", "amo_distribute.sv", "amo_response_buffer.sv", "amo_merge_row.sv",
-             "amo_merge.sv", "hibbing_amo.sv"]
+             "amo_fabric_ingress.sv", "amo_distribute.sv", "amo_response_buffer.sv", "amo_merge.sv",
+             "hibbing_amo.sv"]
 
 
 def fail(message):
