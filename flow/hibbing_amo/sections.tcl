@@ -33,7 +33,8 @@ set rows [list $::fp(row0) $::fp(row1) $::fp(row2)]
 
 set columns [list $::fp(col0) $::fp(col1) $::fp(col2)]
 
-# register block, crossings and reset synchronizers, north of row r2
+# register block, crossings and reset synchronizers, north of row r2, for
+# global placement only
 set north_y0 [expr { $::fp(row2) + $::fp(slice_h) + 1.08 }]
 fence north [list 0 $north_y0 $::fp(notch_x) $::fp(die_h)] {^u_(csr|cdc|core_reset_sync|reg_reset_sync)\.}
 
