@@ -328,6 +328,13 @@ module hibbing_amo_tb;
   bit       stream_log = 0;
   longint   log_start = 0;
   int       accepts_of_cycle[$];
+  bit       port_accepts_of_cycle[2][$];
+  bit       port_responses_of_cycle[2][$];
+
+  // one slice per port, each over a small set of sectors that it hits in turn
+  bit       own_slices = 0;
+  int       own_slice[2];
+  int       own_count[2];
 
   function automatic int slice_of(logic [30:0] sector, logic [3:0] shift);
     logic [30:0] shifted;
@@ -415,7 +422,11 @@ module hibbing_amo_tb;
           if (window_start >= 0 && cycle >= window_start && cycle < window_end) window_accepts++;
         end
       end
-      if (stream_log) accepts_of_cycle.push_back(accepted);
+      if (stream_log) begin
+        accepts_of_cycle.push_back(accepted);
+        for (int p = 0; p < 2; p++) port_accepts_of_cycle[p].push_back(fab_req_valid[p] && fab_req_ready[p]);
+        for (int p = 0; p < 2; p++) port_responses_of_cycle[p].push_back(fab_rsp_valid[p] && fab_rsp_ready[p]);
+      end
 
       // accepted again from the cycle after the update is applied
       if (resume_watch && resume_cycle >= 0 && cycle > resume_cycle && cycle <= resume_cycle + 8) begin
@@ -766,6 +777,7 @@ module hibbing_amo_tb;
     int size;
     int ops[6] = '{OP_ADD, OP_XOR, OP_SWAP, OP_AND, OP_OR, OP_UMAX};
     logic [30:0] sector;
+    if (own_slices) return own_request(port);
     foreach (stream_slices[port][i])
       if (!head_on_port[1 - port] || stream_slices[port][i] != slice_of(presented[1 - port].addr[35:5], hub_shift))
         choices.push_back(stream_slices[port][i]);
@@ -777,11 +789,31 @@ module hibbing_amo_tb;
                 ($urandom % (32 / size_bytes(size))) * size_bytes(size));
   endfunction
 
+  // four sectors in turn, each hit four times and then replaced by a new one, so every request
+  // hits a READING, STAGED or merging entry or misses with few entries in use
+  localparam int OWN_SECTORS = 4;
+  localparam int OWN_HITS = 4;
+
+  function automatic request_t own_request(int port);
+    int index;
+    int size;
+    int ops[6] = '{OP_ADD, OP_XOR, OP_SWAP, OP_AND, OP_OR, OP_UMAX};
+    logic [30:0] sector;
+    index = (own_count[port] / (OWN_SECTORS * OWN_HITS)) * OWN_SECTORS + own_count[port] % OWN_SECTORS;
+    own_count[port]++;
+    sector = {26'(region) + 26'({index, 1'(port)}), 3'(own_slice[port]), 2'(index)};
+    size = $urandom % 4;
+    return make(ops[$urandom % 6], size, (size == 0) ? 0 : $urandom % 2, sector,
+                ($urandom % (32 / size_bytes(size))) * size_bytes(size));
+  endfunction
+
   task automatic stream_start(int port0_first, int port0_last, int port1_first, int port1_last);
     for (int p = 0; p < 2; p++) stream_slices[p].delete();
     for (int k = port0_first; k <= port0_last; k++) stream_slices[0].push_back(k);
     for (int k = port1_first; k <= port1_last; k++) stream_slices[1].push_back(k);
     accepts_of_cycle.delete();
+    for (int p = 0; p < 2; p++) port_accepts_of_cycle[p].delete();
+    for (int p = 0; p < 2; p++) port_responses_of_cycle[p].delete();
     log_start = cycle + 1;
     stream_log = 1;
     stream_on = 1;
@@ -824,6 +856,21 @@ module hibbing_amo_tb;
     fewest = total;
     for (longint c = first + span; c <= last; c++) begin
       total += accepts_of_cycle[c - log_start] - accepts_of_cycle[c - span - log_start];
+      if (total < fewest) fewest = total;
+    end
+    return fewest;
+  endfunction
+
+  // fewest accepts or responses of one port in any run of span edges from first to last
+  function automatic int fewest_of_port(bit log[$], longint first, longint last, int span);
+    int total;
+    int fewest;
+    if (!logged(first, last)) return 0;
+    total = 0;
+    for (longint c = first; c < first + span; c++) total += log[c - log_start];
+    fewest = total;
+    for (longint c = first + span; c <= last; c++) begin
+      total += int'(log[c - log_start]) - int'(log[c - span - log_start]);
       if (total < fewest) fewest = total;
     end
     return fewest;
@@ -1461,9 +1508,9 @@ module hibbing_amo_tb;
   // a design without blocking takes a request on both ports in every cycle
   localparam real RATE_BAR = 2.0;
 
-  // fab0 takes no response for 50 cycles after 2,500 of full load, which goes on for 4,000 more
-  task automatic stall_phase(string label, int port0_first, int port0_last, int port1_first, int port1_last,
-                             inout real worst);
+  // one port takes no response for 50 cycles after 2,500 of full load, which goes on for 4,000 more
+  task automatic stall_phase(string label, int stalled, int port0_first, int port0_last, int port1_first,
+                             int port1_last, inout real worst);
     longint stall_end;
     int ahead;
     int fewest;
@@ -1473,9 +1520,9 @@ module hibbing_amo_tb;
     core_cycles(2500);
     ahead = accepts_between(cycle - 1999, cycle);
     for (int p = 0; p < 2; p++) held_ahead[p] = in_flight(p);
-    fab_rsp_ready[0] = 1'b0;
+    fab_rsp_ready[stalled] = 1'b0;
     core_cycles(50);
-    fab_rsp_ready[0] = 1'b1;
+    fab_rsp_ready[stalled] = 1'b1;
     stall_end = cycle;
     core_cycles(4000);
     for (int p = 0; p < 2; p++) held_after[p] = in_flight(p);
@@ -1509,9 +1556,138 @@ module hibbing_amo_tb;
     latency_max = 0;
     return_spread = 0;
     worst = 2.0;
-    stall_phase("any slice", 0, 7, 0, 7, worst);
-    stall_phase("ports split", 0, 3, 4, 7, worst);
+    stall_phase("any slice", 0, 0, 7, 0, 7, worst);
+    stall_phase("ports split", 0, 0, 3, 4, 7, worst);
     $display("FIGURE fabric_atomics_per_cycle %0.3f", worst);
+  endtask
+
+  task automatic test_fab1_stall();
+    real worst;
+    latency_min = 0;
+    latency_max = 0;
+    return_spread = 0;
+    worst = 2.0;
+    stall_phase("any slice", 1, 0, 7, 0, 7, worst);
+    stall_phase("ports split", 1, 4, 7, 0, 3, worst);
+    $display("FIGURE fabric_atomics_per_cycle %0.3f", worst);
+  endtask
+
+  // each port on a slice of its own, every slice once for each port, and port 1 on slice 0 in one phase
+  task automatic test_stream();
+    int offset;
+    int start;
+    int fewest[2];
+    int fewest_responses[2];
+    real worst;
+    longint first;
+    latency_min = 0;
+    latency_max = 0;
+    return_spread = 0;
+    worst = 2.0;
+    offset = 1 + $urandom % 7;
+    start = $urandom % 8;
+    own_slices = 1;
+    own_count = '{0, 0};
+    for (int phase = 0; phase < 8; phase++) begin
+      own_slice[0] = (start + phase) % 8;
+      own_slice[1] = (start + phase + offset) % 8;
+      core_cycles(1);
+      stream_start(0, 7, 0, 7);
+      core_cycles(1500);
+      stream_stop();
+      first = log_start + 300;
+      for (int p = 0; p < 2; p++) begin
+        fewest[p] = fewest_of_port(port_accepts_of_cycle[p], first, first + 1199, 1000);
+        fewest_responses[p] = fewest_of_port(port_responses_of_cycle[p], first, first + 1199, 1000);
+      end
+      $display("stream fab0 on slice %0d, fab1 on slice %0d: fewest accepts in 1,000 cycles %0d and %0d, responses %0d and %0d",
+               own_slice[0], own_slice[1], fewest[0], fewest[1], fewest_responses[0], fewest_responses[1]);
+      check_count++;
+      if (real'(fewest[0] + fewest[1]) < RATE_BAR * 1000.0)
+        fail($sformatf("stream fab0 on slice %0d, fab1 on slice %0d: %0d and %0d accepts in a window of 1,000 cycles, below %0.3f per cycle",
+                       own_slice[0], own_slice[1], fewest[0], fewest[1], RATE_BAR));
+      // each port returns as many responses as it takes
+      for (int p = 0; p < 2; p++) begin
+        check_count++;
+        if (fewest_responses[p] < 1000)
+          fail($sformatf("stream fab%0d on slice %0d: %0d responses in a window of 1,000 cycles, below one per cycle", p,
+                         own_slice[p], fewest_responses[p]));
+      end
+      if (real'(fewest[0] + fewest[1]) / 1000.0 < worst) worst = real'(fewest[0] + fewest[1]) / 1000.0;
+      wait_drained(4000);
+    end
+    own_slices = 0;
+    $display("FIGURE fabric_atomics_per_cycle %0.3f", worst);
+  endtask
+
+  // a stalled port takes requests until 8 of its responses wait in the slots and 2 in its output
+  // buffer, whatever the other port holds there
+  localparam int BACKLOG_TAKEN = 10;
+
+  task automatic backlog_step(int port, int blocked);
+    int other;
+    int taken;
+    request_t r;
+    other = 1 - port;
+    wait_quiet(4000);
+
+    // the other port's output buffer full, and the slice's own and shared slot with its responses
+    fab_rsp_ready[other] = 1'b0;
+    for (int i = 0; i < 4; i++) begin
+      r = random_legal(sector_for(blocked, 80 + 4 * i));
+      r.not_before = cycle + 30 * i;
+      push(other, r);
+    end
+    core_cycles(160);
+
+    fab_rsp_ready[port] = 1'b0;
+    for (int i = 0; i < BACKLOG_TAKEN + 6; i++) begin
+      r = random_legal(sector_for((blocked + 1 + i) % 8, 100 + 4 * i + port));
+      r.not_before = cycle + 30 * i;
+      push(port, r);
+    end
+    core_cycles(30 * (BACKLOG_TAKEN + 6) + 100);
+    taken = BACKLOG_TAKEN + 6 - drive_queue[port].size();
+    check_count++;
+    if (taken != BACKLOG_TAKEN)
+      fail($sformatf("fab%0d took %0d requests with its rsp_ready low, expected %0d, with fab%0d's responses held in slice %0d's slots",
+                     port, taken, BACKLOG_TAKEN, other, blocked));
+
+    // the stalled ports in turn, each must get every response in order
+    fab_rsp_ready[port] = 1'b1;
+    core_cycles(200);
+    check_count++;
+    if (drive_queue[port].size() > 0 || model.outstanding() != 4)
+      fail($sformatf("fab%0d: %0d requests not taken and %0d responses missing 200 cycles after its stall, with fab%0d stalled",
+                     port, drive_queue[port].size(), model.outstanding(), other));
+    fab_rsp_ready[other] = 1'b1;
+    wait_drained(4000);
+  endtask
+
+  // full load with one port stalled long enough to fill its output buffer and slots
+  task automatic long_stall(int port, int length);
+    stream_start(0, 7, 0, 7);
+    core_cycles(500);
+    fab_rsp_ready[port] = 1'b0;
+    core_cycles(length);
+    fab_rsp_ready[port] = 1'b1;
+    core_cycles(500);
+    stream_stop();
+    $display("long stall of fab%0d for %0d cycles: %0d atomics in flight on fab0 and %0d on fab1 at the end", port,
+             length, in_flight(0), in_flight(1));
+    wait_drained(4000);
+  endtask
+
+  task automatic test_backlog();
+    latency_min = 0;
+    latency_max = 4;
+    return_spread = 2;
+    for (int port = 0; port < 2; port++)
+      for (int k = 0; k < 8; k++) backlog_step(port, k);
+    latency_min = 0;
+    latency_max = 0;
+    return_spread = 0;
+    for (int port = 0; port < 2; port++) long_stall(port, 600);
   endtask
 
   // full load with controller latencies drawn for every request
@@ -1675,6 +1851,9 @@ module hibbing_amo_tb;
       "registers":    test_registers();
       "rsp_stall":    test_rsp_stall();
       "latency":      test_latency();
+      "fab1_stall":   test_fab1_stall();
+      "stream":       test_stream();
+      "backlog":      test_backlog();
       default:        fail($sformatf("unknown test %s", test));
     endcase
 
