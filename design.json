@@ -72,10 +72,7 @@
       "+test=reset_min +seed=1",
       "+test=registers +seed=1",
       "+test=rsp_stall +seed=1",
-      "+test=latency +seed=1",
-      "+test=fab1_stall +seed=1",
-      "+test=stream +seed=1",
-      "+test=backlog +seed=1"
+      "+test=latency +seed=1"
     ]
   },
   "spec": "doc/plan.rst",

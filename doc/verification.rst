@@ -197,7 +197,18 @@ Top testbench runs
                       request for it and the other port sends one to the same
                       sector, 16 rounds over every slice and both ports as the
                       older one; both ports on one sector in one cycle
-   test=backpressure  rsp_ready of both ports low at random and for stretches
+   test=backpressure  rsp_ready of both ports low at random and for stretches; then
+                      for each port and each slice, the other port's rsp_ready low
+                      with four of its responses from that slice, which fill its
+                      output buffer and the slice's own and shared slot of that
+                      port, then the port's own rsp_ready low while it is offered
+                      16 requests 30 cycles apart on the following slices in turn;
+                      then for each port, on slice 0 and on one other slice, its
+                      rsp_ready low while the other port sends every request to
+                      that slice, and it is offered 16 requests 30 cycles apart,
+                      the first four to that slice and the rest to the other
+                      slices in turn; then a stall of 600 cycles of each port in
+                      turn under the load of test=rsp_stall
    test=core_reset    core_rst_n alone in traffic three times (one reset long enough
                       to read STATUS.READY as 0 during it), requests offered in the
                       first cycle after release, INTERLEAVE kept
@@ -217,53 +228,48 @@ Top testbench runs
                       every size), with credits and read data one cycle after each
                       request; fab0_rsp_ready low for 50 cycles after 2,500 cycles,
                       and the load goes on for 4,000 more; then again with port 0 on
-                      slices 0 to 3 and port 1 on slices 4 to 7; prints
+                      slices 0 to 3 and port 1 on slices 4 to 7; then both phases
+                      with fab1_rsp_ready low instead, and port 1 on slices 0 to 3
+                      and port 0 on slices 4 to 7 in the second; prints
                       fabric_atomics_per_cycle
    test=latency       the same load without a stall, with read credits 1 to 3
                       cycles, write credits 1 to 4 cycles and read data 2 to 8
-                      cycles after each request, for 3,500 cycles; prints
-                      fabric_atomics_per_cycle
-   test=fab1_stall    the load of test=rsp_stall with fab1_rsp_ready low for the 50
-                      cycles instead, and port 1 on slices 0 to 3 and port 0 on
-                      slices 4 to 7 in the second phase; prints
-                      fabric_atomics_per_cycle
-   test=stream        eight phases of 1,500 cycles, each port on one slice of its
-                      own, so that every slice serves each port once and port 1
-                      serves slice 0 in one phase; each port hits four sectors in
-                      turn and replaces each after four hits, so every request
-                      misses with few entries in use or hits a READING, STAGED or
-                      merging entry; credits and read data one cycle after each
-                      request; prints fabric_atomics_per_cycle
-   test=backlog       for each port and each slice: the other port's rsp_ready low
-                      with four of its responses from that slice, which fill its
-                      output buffer and the slice's own and shared slot of that
-                      port, then the port's own rsp_ready low while it is offered
-                      16 requests 30 cycles apart on the following slices in turn;
-                      then a stall of 600 cycles of each port in turn under the
-                      load of the stall run
+                      cycles after each request, for 3,500 cycles; then eight
+                      phases of 1,500 cycles, each port on one slice of its own, so
+                      that every slice serves each port once and port 1 serves
+                      slice 0 in one phase; each port hits four sectors in turn and
+                      replaces each after four hits, so every request misses with
+                      few entries in use or hits a READING, STAGED or merging
+                      entry; credits and read data one cycle after each request;
+                      prints fabric_atomics_per_cycle
    ================== =================================================================
 
-The rate runs (rsp_stall and latency) put every request on a new sector, so
-every atomic costs one read and one write at its slice. They must reach 2.0
-accepts per cycle. The stall run checks the 2,000 cycles before each stall
-and every window of 1,000 consecutive cycles from 1,000 to 4,000 cycles after
-it, and the latency run checks the last 3,000 cycles. A window that falls
+The stall run and the first part of the latency run put every request on a
+new sector, so every atomic costs one read and one write at its slice. They
+must reach 2.0 accepts per cycle. The stall run checks the 2,000 cycles before
+each stall and every window of 1,000 consecutive cycles from 1,000 to 4,000
+cycles after it, and the latency run checks the last 3,000 of its 3,500
+cycles. A window that falls
 short fails the run. The stall run also prints the atomics in flight on each
 port before the stall and at its end.
 
-test=fab1_stall has the windows and bar of test=rsp_stall. In test=stream
-each phase must reach 2.0 accepts per cycle in every window of 1,000 cycles
-between 300 and 1,500 cycles after its start, and each port must return one
-response in every cycle of those windows, because at that load each port
-returns exactly as many responses as it takes. In test=backlog a stalled port
-must take exactly 10 requests: 8 whose responses wait in the slots and 2 in
-its output buffer, however many of the other port's responses the slots hold.
-Each port must then take its held requests and return every response within
-200 cycles of its stall ending, while the other port is still stalled. The
-long stalls have no rate bar and are checked by the reference model, which
-fails on a response that is lost, repeated or out of order on its sector.
-With seeds 1 to 4, in Verilator and in the event simulator, test=fab1_stall
-and test=stream reach 2.000 and test=backlog passes.
+Each phase of test=latency with one slice per port must reach 2.0 accepts
+per cycle in every window of 1,000 cycles between 300 and 1,500 cycles after
+its start, and each port must return one response in every cycle of those
+windows, because at that load each port returns exactly as many responses as
+it takes.
+
+In the backlog part of test=backpressure a stalled port must take exactly 10
+requests: 8 whose responses wait in the slots and 2 in its output buffer.
+This holds however many of the other port's responses the slots hold, and
+while the other port streams through a slice whose own and shared slot the
+stalled port needs. The shared slot is then freed every other cycle by the
+other port's select, and the stalled port's response must enter it in such a
+cycle. Each port must then take its held requests and return every response
+within 200 cycles of its stall ending, while the other port is still stalled.
+The long stalls have no rate bar and are checked by the reference model,
+which fails on a response that is lost, repeated or out of order on its
+sector.
 
 Every top run starts with both resets asserted together for exactly their
 minimum lengths (16 core_clk and 8 reg_clk cycles).
@@ -356,12 +362,11 @@ Figures
                                  rsp_stall    lowest of the 2,000 cycles before each
                                               stall and of every 1,000 consecutive
                                               cycles from 1,000 to 4,000 cycles after
-                                              it, in both phases
-   fabric_atomics_per_cycle      top latency  accepts on both ports in the last 3,000
-                                              of 3,500 cycles, divided by 3,000
-   fabric_atomics_per_cycle      top          as for rsp_stall
-                                 fab1_stall
-   fabric_atomics_per_cycle      top stream   the lowest over the phases of the sum of
+                                              it, in all four phases
+   fabric_atomics_per_cycle      top latency  the lowest of the accepts on both ports
+                                              in the last 3,000 of 3,500 cycles,
+                                              divided by 3,000, and, for each phase
+                                              with one slice per port, the sum of
                                               each port's fewest accepts in 1,000
                                               cycles, divided by 1,000
    cycles                        every run    cycles of the run

@@ -12,7 +12,7 @@ TOP_BENCH_FILES = $(TOP_RTL) $(filter-out $(TOP_RTL),$(RTL_MODELS)) tb/amo_ref_p
 
 # runs as test:seed
 SLICE_RUNS = ops:1 pairs:1 workload:1 hotspot:1 credits:1 reset:1 backpressure:1 port_stall:1 seal:1 cases:1 random:2 random:3
-TOP_RUNS = workload:1 stress:1 disable:1 remap:1 order:1 backpressure:1 core_reset:1 reg_reset:1 reset_min:1 registers:1 rsp_stall:1 latency:1 fab1_stall:1 stream:1 backlog:1
+TOP_RUNS = workload:1 stress:1 disable:1 remap:1 order:1 backpressure:1 core_reset:1 reg_reset:1 reset_min:1 registers:1 rsp_stall:1 latency:1
 
 VERILATOR_FLAGS = --binary --timing -j $(BENCH_THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style
 

@@ -1277,6 +1277,7 @@ module hibbing_amo_tb;
   endtask
 
   task automatic test_backpressure();
+    int shared;
     traffic(800, 16, 2);
     fork
       wait_drained(60000);
@@ -1295,6 +1296,22 @@ module hibbing_amo_tb;
 
     for (int p = 0; p < 2; p++)
       for (int row = 0; row < 3; row++) row_turns(p, row);
+
+    // the backlog hold of each port against each slice, then long stalls under full load
+    latency_min = 0;
+    latency_max = 4;
+    return_spread = 2;
+    for (int port = 0; port < 2; port++)
+      for (int k = 0; k < 8; k++) backlog_step(port, k);
+    latency_min = 0;
+    latency_max = 0;
+    return_spread = 0;
+    shared = 1 + $urandom % 7;
+    for (int port = 0; port < 2; port++) begin
+      backlog_beside_stream(port, 0);
+      backlog_beside_stream(port, shared);
+    end
+    for (int port = 0; port < 2; port++) long_stall(port, 600);
   endtask
 
   // the slices of a row, each with responses queued for a stalled port, take that port in turn once it runs.
@@ -1550,73 +1567,17 @@ module hibbing_amo_tb;
     wait_drained(4000);
   endtask
 
+  // each port stalled in turn, first with both ports on any slice and then with the ports split
   task automatic test_rsp_stall();
     real worst;
     latency_min = 0;
     latency_max = 0;
     return_spread = 0;
     worst = 2.0;
-    stall_phase("any slice", 0, 0, 7, 0, 7, worst);
-    stall_phase("ports split", 0, 0, 3, 4, 7, worst);
-    $display("FIGURE fabric_atomics_per_cycle %0.3f", worst);
-  endtask
-
-  task automatic test_fab1_stall();
-    real worst;
-    latency_min = 0;
-    latency_max = 0;
-    return_spread = 0;
-    worst = 2.0;
-    stall_phase("any slice", 1, 0, 7, 0, 7, worst);
-    stall_phase("ports split", 1, 4, 7, 0, 3, worst);
-    $display("FIGURE fabric_atomics_per_cycle %0.3f", worst);
-  endtask
-
-  // each port on a slice of its own, every slice once for each port, and port 1 on slice 0 in one phase
-  task automatic test_stream();
-    int offset;
-    int start;
-    int fewest[2];
-    int fewest_responses[2];
-    real worst;
-    longint first;
-    latency_min = 0;
-    latency_max = 0;
-    return_spread = 0;
-    worst = 2.0;
-    offset = 1 + $urandom % 7;
-    start = $urandom % 8;
-    own_slices = 1;
-    own_count = '{0, 0};
-    for (int phase = 0; phase < 8; phase++) begin
-      own_slice[0] = (start + phase) % 8;
-      own_slice[1] = (start + phase + offset) % 8;
-      core_cycles(1);
-      stream_start(0, 7, 0, 7);
-      core_cycles(1500);
-      stream_stop();
-      first = log_start + 300;
-      for (int p = 0; p < 2; p++) begin
-        fewest[p] = fewest_of_port(port_accepts_of_cycle[p], first, first + 1199, 1000);
-        fewest_responses[p] = fewest_of_port(port_responses_of_cycle[p], first, first + 1199, 1000);
-      end
-      $display("stream fab0 on slice %0d, fab1 on slice %0d: fewest accepts in 1,000 cycles %0d and %0d, responses %0d and %0d",
-               own_slice[0], own_slice[1], fewest[0], fewest[1], fewest_responses[0], fewest_responses[1]);
-      check_count++;
-      if (real'(fewest[0] + fewest[1]) < RATE_BAR * 1000.0)
-        fail($sformatf("stream fab0 on slice %0d, fab1 on slice %0d: %0d and %0d accepts in a window of 1,000 cycles, below %0.3f per cycle",
-                       own_slice[0], own_slice[1], fewest[0], fewest[1], RATE_BAR));
-      // each port returns as many responses as it takes
-      for (int p = 0; p < 2; p++) begin
-        check_count++;
-        if (fewest_responses[p] < 1000)
-          fail($sformatf("stream fab%0d on slice %0d: %0d responses in a window of 1,000 cycles, below one per cycle", p,
-                         own_slice[p], fewest_responses[p]));
-      end
-      if (real'(fewest[0] + fewest[1]) / 1000.0 < worst) worst = real'(fewest[0] + fewest[1]) / 1000.0;
-      wait_drained(4000);
-    end
-    own_slices = 0;
+    stall_phase("fab0 stall, any slice", 0, 0, 7, 0, 7, worst);
+    stall_phase("fab0 stall, ports split", 0, 0, 3, 4, 7, worst);
+    stall_phase("fab1 stall, any slice", 1, 0, 7, 0, 7, worst);
+    stall_phase("fab1 stall, ports split", 1, 4, 7, 0, 3, worst);
     $display("FIGURE fabric_atomics_per_cycle %0.3f", worst);
   endtask
 
@@ -1664,6 +1625,35 @@ module hibbing_amo_tb;
     wait_drained(4000);
   endtask
 
+  // the stalled port's first four responses go to one slice, where its own slot and the shared slot must
+  // take the last two while the other port streams through that slice, and its later ones to the other slices
+  task automatic backlog_beside_stream(int port, int slice);
+    int other;
+    int taken;
+    request_t r;
+    other = 1 - port;
+    wait_quiet(4000);
+    fab_rsp_ready[port] = 1'b0;
+    for (int i = 0; i < BACKLOG_TAKEN + 6; i++) begin
+      r = random_legal(sector_for((i < 4) ? slice : (slice + 1 + (i - 4) % 7) % 8, 120 + 4 * i + port));
+      r.not_before = cycle + 100 + 30 * i;
+      push(port, r);
+    end
+    own_slices = 1;
+    own_slice[other] = slice;
+    stream_start(0, 7, 0, 7);
+    core_cycles(30 * (BACKLOG_TAKEN + 6) + 200);
+    stream_stop();
+    own_slices = 0;
+    taken = BACKLOG_TAKEN + 6 - drive_queue[port].size();
+    check_count++;
+    if (taken != BACKLOG_TAKEN)
+      fail($sformatf("fab%0d took %0d requests with its rsp_ready low, expected %0d, with fab%0d streaming through slice %0d",
+                     port, taken, BACKLOG_TAKEN, other, slice));
+    fab_rsp_ready[port] = 1'b1;
+    wait_drained(4000);
+  endtask
+
   // full load with one port stalled long enough to fill its output buffer and slots
   task automatic long_stall(int port, int length);
     stream_start(0, 7, 0, 7);
@@ -1678,23 +1668,48 @@ module hibbing_amo_tb;
     wait_drained(4000);
   endtask
 
-  task automatic test_backlog();
-    latency_min = 0;
-    latency_max = 4;
-    return_spread = 2;
-    for (int port = 0; port < 2; port++)
-      for (int k = 0; k < 8; k++) backlog_step(port, k);
-    latency_min = 0;
-    latency_max = 0;
-    return_spread = 0;
-    for (int port = 0; port < 2; port++) long_stall(port, 600);
+  // 1,500 cycles with each port on the sectors of one slice, checked from 300 cycles on
+  task automatic own_slice_phase(int slice0, int slice1, inout real worst);
+    int fewest[2];
+    int fewest_port_responses[2];
+    longint first;
+    own_slice = '{slice0, slice1};
+    core_cycles(1);
+    stream_start(0, 7, 0, 7);
+    core_cycles(1500);
+    stream_stop();
+    first = log_start + 300;
+    for (int p = 0; p < 2; p++) begin
+      fewest[p] = fewest_of_port(port_accepts_of_cycle[p], first, first + 1199, 1000);
+      fewest_port_responses[p] = fewest_of_port(port_responses_of_cycle[p], first, first + 1199, 1000);
+    end
+    $display("stream fab0 on slice %0d, fab1 on slice %0d: fewest accepts in 1,000 cycles %0d and %0d, responses %0d and %0d",
+             slice0, slice1, fewest[0], fewest[1], fewest_port_responses[0], fewest_port_responses[1]);
+
+    check_count++;
+    if (real'(fewest[0] + fewest[1]) < RATE_BAR * 1000.0)
+      fail($sformatf("stream fab0 on slice %0d, fab1 on slice %0d: %0d and %0d accepts in a window of 1,000 cycles, below %0.3f per cycle",
+                     slice0, slice1, fewest[0], fewest[1], RATE_BAR));
+
+    // each port returns as many responses as it takes
+    for (int p = 0; p < 2; p++) begin
+      check_count++;
+      if (fewest_port_responses[p] < 1000)
+        fail($sformatf("stream fab%0d on slice %0d: %0d responses in a window of 1,000 cycles, below one per cycle", p,
+                       own_slice[p], fewest_port_responses[p]));
+    end
+    if (real'(fewest[0] + fewest[1]) / 1000.0 < worst) worst = real'(fewest[0] + fewest[1]) / 1000.0;
+    wait_drained(4000);
   endtask
 
-  // full load with controller latencies drawn for every request
+  // full load with controller latencies drawn for every request, then each port on a slice of its own,
+  // every slice once for each port and port 1 on slice 0 in one phase
   task automatic test_latency();
     longint first;
     int total;
-    real rate;
+    int offset;
+    int start;
+    real worst;
     // read credits 1 to 3 cycles after the read, write credits 1 to 4, read data 2 to 8
     latency_min = 0;
     latency_max = 2;
@@ -1707,14 +1722,27 @@ module hibbing_amo_tb;
     stream_stop();
     first = cycle - 2999;
     total = accepts_between(first, first + 2999);
-    rate = real'(total) / 3000.0;
+    worst = real'(total) / 3000.0;
     $display("latency: %0d atomics accepted from cycle %0d to %0d, fewest in 1,000 cycles %0d", total, first,
              first + 2999, fewest_accepts(first, first + 2999, 1000));
     check_count++;
     if (real'(total) < RATE_BAR * 3000.0)
       fail($sformatf("latency: %0d accepts in 3,000 cycles, below %0.3f per cycle", total, RATE_BAR));
-    $display("FIGURE fabric_atomics_per_cycle %0.4f", rate);
     wait_drained(4000);
+
+    latency_min = 0;
+    latency_max = 0;
+    write_latency_min = -1;
+    write_latency_max = -1;
+    return_min = 0;
+    return_spread = 0;
+    offset = 1 + $urandom % 7;
+    start = $urandom % 8;
+    own_slices = 1;
+    own_count = '{0, 0};
+    for (int phase = 0; phase < 8; phase++) own_slice_phase((start + phase) % 8, (start + phase + offset) % 8, worst);
+    own_slices = 0;
+    $display("FIGURE fabric_atomics_per_cycle %0.4f", worst);
   endtask
 
   task automatic test_registers();
@@ -1851,9 +1879,6 @@ module hibbing_amo_tb;
       "registers":    test_registers();
       "rsp_stall":    test_rsp_stall();
       "latency":      test_latency();
-      "fab1_stall":   test_fab1_stall();
-      "stream":       test_stream();
-      "backlog":      test_backlog();
       default:        fail($sformatf("unknown test %s", test));
     endcase
 
