@@ -207,8 +207,9 @@ Top testbench runs
                       rsp_ready low while the other port sends every request to
                       that slice, and it is offered 16 requests 30 cycles apart,
                       the first four to that slice and the rest to the other
-                      slices in turn; then a stall of 600 cycles of each port in
-                      turn under the load of test=rsp_stall
+                      slices in turn, once from 100 and once from 101 cycles
+                      after the stream starts; then a stall of 600 cycles of each
+                      port in turn under the load of test=rsp_stall
    test=core_reset    core_rst_n alone in traffic three times (one reset long enough
                       to read STATUS.READY as 0 during it), requests offered in the
                       first cycle after release, INTERLEAVE kept
@@ -265,8 +266,11 @@ This holds however many of the other port's responses the slots hold, and
 while the other port streams through a slice whose own and shared slot the
 stalled port needs. The shared slot is then freed every other cycle by the
 other port's select, and the stalled port's response must enter it in such a
-cycle. Each port must then take its held requests and return every response
-within 200 cycles of its stall ending, while the other port is still stalled.
+cycle. The step therefore runs twice, with the stalled port's requests one
+cycle later the second time, so that its response meets both phases of that
+pattern. Each port must then take its held requests and return every
+response within 200 cycles of its stall ending, while the other port is
+still stalled.
 The long stalls have no rate bar and are checked by the reference model,
 which fails on a response that is lost, repeated or out of order on its
 sector.

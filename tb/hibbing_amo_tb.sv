@@ -1307,10 +1307,11 @@ module hibbing_amo_tb;
     latency_max = 0;
     return_spread = 0;
     shared = 1 + $urandom % 7;
-    for (int port = 0; port < 2; port++) begin
-      backlog_beside_stream(port, 0);
-      backlog_beside_stream(port, shared);
-    end
+    for (int port = 0; port < 2; port++)
+      for (int delay = 0; delay < 2; delay++) begin
+        backlog_beside_stream(port, 0, delay);
+        backlog_beside_stream(port, shared, delay);
+      end
     for (int port = 0; port < 2; port++) long_stall(port, 600);
   endtask
 
@@ -1626,8 +1627,10 @@ module hibbing_amo_tb;
   endtask
 
   // the stalled port's first four responses go to one slice, where its own slot and the shared slot must
-  // take the last two while the other port streams through that slice, and its later ones to the other slices
-  task automatic backlog_beside_stream(int port, int slice);
+  // take the last two while the other port streams through that slice, and its later ones to the other slices.
+  // the other port frees the shared slot every other cycle, so the step is run with the requests delayed by
+  // 0 and by 1 cycle to offer the stalled port's response in both phases of that pattern.
+  task automatic backlog_beside_stream(int port, int slice, int delay);
     int other;
     int taken;
     request_t r;
@@ -1636,7 +1639,7 @@ module hibbing_amo_tb;
     fab_rsp_ready[port] = 1'b0;
     for (int i = 0; i < BACKLOG_TAKEN + 6; i++) begin
       r = random_legal(sector_for((i < 4) ? slice : (slice + 1 + (i - 4) % 7) % 8, 120 + 4 * i + port));
-      r.not_before = cycle + 100 + 30 * i;
+      r.not_before = cycle + 100 + delay + 30 * i;
       push(port, r);
     end
     own_slices = 1;
@@ -1648,8 +1651,8 @@ module hibbing_amo_tb;
     taken = BACKLOG_TAKEN + 6 - drive_queue[port].size();
     check_count++;
     if (taken != BACKLOG_TAKEN)
-      fail($sformatf("fab%0d took %0d requests with its rsp_ready low, expected %0d, with fab%0d streaming through slice %0d",
-                     port, taken, BACKLOG_TAKEN, other, slice));
+      fail($sformatf("fab%0d took %0d requests with its rsp_ready low, expected %0d, with fab%0d streaming through slice %0d (delay %0d)",
+                     port, taken, BACKLOG_TAKEN, other, slice, delay));
     fab_rsp_ready[port] = 1'b1;
     wait_drained(4000);
   endtask
