@@ -73,3 +73,7 @@ run,date,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,no
 158,2026-12-26,hibbing_amo_eco,41e0d21,eco,-592.4,-2116.6,9.9,,0,122404,19843.4,top ECO on run 157: slew repair at 80 ps cut csr_rdata paths into up to 88 buffers; setup -592.4 ps in the flow and flat; hold buffers 3.90%; 0.88% moved; sign-off not run
 159,2026-12-26,hibbing_amo,786e99c,final,31.4,0.0,8.7,402,0,118888,19636.8,reset-stage fences taken out: skew 83.7 ps; flat timing passes (setup +33.8 ps hold +7.3 ps); sign-off slack passes (setup +30.5 ps hold +8.2 ps); crossings placement grid macros pass; 436 pins over 120 ps at SS; IR DRC LVS not ended at commit
 159,2026-12-26,hibbing_amo_eco,786e99c,eco,-839.3,-4816.6,6.2,,0,,19971.2,top ECO on run 159: setup -839.3 ps on csr_rdata[25]; hold buffers 3.79%; 1.37% moved; sign-off not run
+160,2026-12-26,hibbing_amo,7dcfb0f,final,8.5,0.0,9.8,2,0,102158,16730.4,response slots in place of per-port slice buffers and row stages: 34482 synthesized cells; flat timing passes (setup +8.8 ps hold +0.1 ps); 317 pins over 120 ps in the flow; skew 77.4 ps; whole sign-off stopped after lvs with size structure design equiv bench coverage placement rtl gatesim mutants crossings grid lvs passing
+160,2026-12-26,hibbing_amo_eco,7dcfb0f,eco,-416.1,-1025.3,9.5,,0,,17069.9,top ECO on run 160: setup -416.1 ps on csr_rdata[21] whose base path already held 45 buffers placed below the north fence; hold buffers 3.85%; 1.75% moved
+161,2026-12-26,hibbing_amo,3c1d568,final,11.4,0.0,5.3,63,0,98727,16502.5,north fence taken out after global placement: flat timing passes (setup +32.3 ps hold +1.6 ps); 174 pins over 120 ps in the flow; skew 88.6 ps; hold buffers 3.57%
+161,2026-12-26,hibbing_amo_eco,3c1d568,eco,-4.3,-4.3,8.2,,0,,16668.6,top ECO on run 161: sign-off setup -17.7 ps (7 endpoints) hold +7.7 ps; 4134 pins over 80 ps at SS; hold buffers 3.62%; 0.67% moved

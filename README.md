@@ -13,95 +13,97 @@ that places eight copies of one hardened slice, `amo_slice`.
 
 ## Status
 
-The design is not signed off. Two faults of the RTL were mended in its fifth
-change since the freeze: the scheduler now picks a backlog head after 31
-cycles at every TABLE_DEPTH from 24 to 48, and no in-order stage is shared by
-the responses of the two fabric ports, in the slice or in the hub, with each
-port holding its requests while 8 of its responses wait in the hub. Both
-levels were then laid out again from synthesis: the slice in run 156, the top
-in run 157 and, without the fences of the slices' last reset stages, in run
-159, which is the delivered top. The second stepping ran as an ECO on each
-level (run 158). Figures of runs 156 to 158 come from commit `41e0d21`'s RTL,
-constraints and flow, those of run 159 from commit `786e99c`'s, and the top's
-views from commit `be4acbd`'s view script.
+The design is not signed off. The RTL's sixth change since the freeze keeps
+the per-port response order of the fifth (no in-order stage shared by the two
+fabric ports' responses) in far less storage: each slice has three response
+slots in the hub, one for each port and one shared, and each port one arbiter
+over the slices. The top then synthesizes to 34,482 cells outside the slices,
+within the limit of 42,000. The top was laid out again in run 160 and, with
+the register block's fence taken out after global placement, in run 161,
+which is the delivered top. The slice is unchanged since run 156. Figures of
+run 160 come from commit `7dcfb0f`'s RTL, constraints and flow, those of run
+161 from commit `3c1d568`'s, the testbench runs that catch the response
+path's mutants from commit `d3a59ba`, and those of runs 156 and 158 from
+commit `41e0d21`'s.
 
 The slice's whole sign-off is OPEN (run 156): every check passes but goals.
-Its testbench now measures the staged latency beside a backlog and the
-accept rate over a window that holds a hot sector's seal, and both goals
-miss there (27 cycles against 7, 0.959 against 1.0); they stand in
-signoff/pending under their goal keys. The slice's second stepping passes
-every check of its whole sign-off but the same goals and a [frozen]
-placement failure on 11 moved cells, which passes once they are listed
-(run 158).
+Its testbench measures the staged latency beside a backlog and the accept
+rate over a window that holds a hot sector's seal, and both goals miss there
+(27 cycles against 7, 0.959 against 1.0); they stand in signoff/pending under
+their goal keys. The slice's second stepping passes every check of its whole
+sign-off but the same goals (run 158). The slice's hand-off views pass their
+structural check on run 156's layout.
 
-On the delivered top (run 159) the sign-off's slack passes (setup +30.5 ps
-at SS, hold +8.2 ps at FF) and so do crossings, placement, grid and macros.
-Flat timing across the hierarchy passes, skew is 83.7 ps and the scan shift
-simulation passes through all 17 chains. Open at the top: 436 transitions
-over 120 ps at SS (worst 218 ps), 402 tracks of global-route overflow, and
-49,265 cells outside the slices against the limit of 42,000, the last two
-because the hub holds twice the response buffers. LVS passes on this layout
-(run 159); static IR drop had not ended at commit time, and DRC, the routing
-audit and power were not run on it. The top's
-second stepping misses setup by 839.3 ps, where its slew repair follows
-register port wires that run back and forth across the congested north band,
-and was not signed off. Earlier figures of the top (runs 129 to 155) come
-from layouts of the previous RTL; `runs/149_channel_plan.patch` applies to
-commit `6c49968`, where it ran. Each figure names the run record in `runs/`
-that made it.
+On the delivered top (run 161) every check of the whole sign-off that had
+ended at commit time passes but electrical and static IR drop, both listed.
+Electrical fails on 319 transitions over 120 ps at SS (worst 263 ps), and IR
+drop on VSS with 2.36% against 2.0% at a clock leaf buffer by the west edge
+(VDD 1.61%). Size, structure, design, equivalence, bench, coverage, RTL,
+placement, gate-level simulation, mutants, grid, crossings, macros,
+parasitics, slack (setup +2.9 ps at SS, hold +6.8 ps at FF), corners, LVS,
+power, DRC, exceptions, clocks, constraints and SDC pass. The routing audit
+and the checks of levels, goals and faults had not ended at commit time.
+Flat timing across the hierarchy passes, skew is 88.6 ps, and the scan shift
+simulation passes through all 17 chains. Global routing leaves 63 tracks of
+overflow, which detailed routing clears.
+
+The top's second stepping (the ECO of run 161) misses sign-off setup by
+17.7 ps on seven response slot inputs and fails electrical with 4,134 pins
+over the second stepping's 80 ps limit; its other checks were not run. Earlier
+figures of the top (runs 129 to 159) come from layouts of earlier RTL;
+`runs/149_channel_plan.patch` applies to commit `6c49968`, where it ran. Each
+figure names the run record in `runs/` that made it.
 
 | target | specification | slice | top |
 |---|---|---|---|
-| whole sign-off | SIGNOFF PASS | OPEN on the two goals, 27 checks pass (run 156) | not run on run 159's layout; its partial runs pass but slew (listed); size fails (run 157) |
-| core_clk setup at SS, 5% OCV, 35 ps uncertainty | WNS >= 0 | +50.8 ps (run 156) | **+30.5 ps**, slack passes (run 159) |
-| hold at SS and FF, 5 ps uncertainty | WNS >= 0 | +6.6 ps (run 156) | +8.2 ps (run 159) |
-| global-route overflow | none | 5 tracks on 5 edges (run 156) | **402 tracks** (run 159) |
-| router DRC markers | none | 0 (run 156) | 0 (run 159) |
-| sign-off DRC and LVS | clean | clean (run 156) | LVS passes (run 159); DRC not run on this layout, clean on run 148's (run 150) |
-| transition at SS | 120 ps | met (run 156) | **436 pins over**, worst 218 ps (run 159) |
-| static IR drop | 1.0% slice, 2.0% top | 0.78% (run 156) | not ended on run 159's layout at commit time; 1.98% on run 146's |
-| skew within core_clk across the hierarchy | 100 ps or less | inside the slice, passes sign-off (run 156) | 83.7 ps at SS (run 159) |
-| SLVT share of cells | 28% or less | 8.9% (run 156) | 0.7% (run 159) |
-| hold buffers, share of cell area | 4% budget of the specification | 2.25% (run 156) | 3.70% (run 159) |
+| whole sign-off | SIGNOFF PASS | OPEN on the two goals, 27 checks pass (run 156) | not ended at commit time; every ended check passes but electrical and IR drop (both listed) (run 161) |
+| core_clk setup at SS, 5% OCV, 35 ps uncertainty | WNS >= 0 | +50.8 ps (run 156) | +2.9 ps (run 161) |
+| hold at SS and FF, 5 ps uncertainty | WNS >= 0 | +6.6 ps (run 156) | +6.8 ps (run 161) |
+| global-route overflow | none | 5 tracks on 5 edges (run 156) | **63 tracks** (run 161; 2 in run 160) |
+| router DRC markers | none | 0 (run 156) | 0 (run 161) |
+| sign-off DRC and LVS | clean | clean (run 156) | DRC and LVS pass (run 161) |
+| transition at SS | 120 ps | met (run 156) | **319 pins over**, worst 263 ps (run 161) |
+| static IR drop | 1.0% slice, 2.0% top | 0.78% (run 156) | **2.36% on VSS**, 1.61% on VDD (run 161) |
+| skew within core_clk across the hierarchy | 100 ps or less | inside the slice, passes sign-off (run 156) | 88.6 ps at SS (run 161) |
+| SLVT share of cells | 28% or less | 8.9% (run 156) | 0.7% (run 161) |
+| hold buffers, share of cell area | 4% budget of the specification | 2.25% (run 156) | 3.57% (run 161) |
 | die area (bounding box) | 15,900 um2 slice, 274,300 um2 top | 15,868 um2 (run 156) | 274,263 um2 (505.872 x 542.160 um) |
-| cells (synthesized) | locked limits 52,000 slice, 42,000 top | 33,233 (run 156) | **49,265** outside the slices (run 157) |
-| fabric_atomics_per_cycle | 2.0 in every 1,000-cycle window | | 2.000 in the workload, response-stall and latency runs (top testbench, commit `41e0d21`) |
+| cells (synthesized) | locked limits 52,000 slice, 42,000 top | 33,233 (run 156) | 34,482 outside the slices (run 160) |
+| fabric_atomics_per_cycle | 2.0 in every 1,000-cycle window | | 2.000 in every rate run of the top testbench (commit `d3a59ba`) |
 | slice_accepts_per_cycle | 1.0 or more | **0.959** over a window with a seal (run 156) | |
 | staged_latency_cycles | 7 or less | **27** beside a backlog (run 156) | |
-| coverage, lines and branches | 90% | 100% and 100% (run 156) | passes in sign-off (run 157) |
-| mutants caught | 85%, control 70% | 100%, 90% (run 156) | passes in sign-off (run 157); one survivor proved equivalent (run 142) |
-| gate-level simulation | passes | 24 of 24 (run 156) | 24 of 24 (run 157) |
-| flat timing across the hierarchy | pass | | passes: setup +33.8 ps at SS, hold +7.3 ps at FF (run 159) |
-| scan shift through every chain | pass | | passes, 17 chains, 102,228 flops (run 159) |
-| second stepping (hold uncertainty 10 ps, 80 ps transition) | setup and hold met, under 8% hold buffers, 3% moved | passes but the goals; setup +51.0 ps, hold +4.6 ps, 0 pins over 80 ps (run 158) | **setup -839.3 ps** in the flow; hold buffers 3.79%, 1.37% moved; sign-off not run (run 158) |
-| hand-off views against sign-off | within 30 ps | not checked on run 156's slice; within 30 ps on run 137's (run 133) | -53.6 to +31.7 ps at the outputs with derates (run 159) |
+| coverage, lines and branches | 90% | 100% and 100% (run 156) | passes in sign-off (run 161) |
+| mutants caught | 85%, control 70% | 100%, 90% (run 156) | passes: 28 of 30 and 19 of 20 with the testbench of commit `d3a59ba`; survivors listed |
+| gate-level simulation | passes | 24 of 24 (run 156) | 24 of 24 (run 161) |
+| flat timing across the hierarchy | pass | | passes: setup +32.3 ps at SS, hold +1.6 ps at FF (run 161) |
+| scan shift through every chain | pass | | passes, 17 chains, 96,920 flops (run 161) |
+| second stepping (hold uncertainty 10 ps, 80 ps transition) | setup and hold met, under 8% hold buffers, 3% moved | passes but the goals; setup +51.0 ps, hold +4.6 ps, 0 pins over 80 ps (run 158) | **setup -17.7 ps** at sign-off, **4,134 pins over 80 ps**; hold +7.7 ps, hold buffers 3.62%, 0.67% moved (run 161) |
+| hand-off views against sign-off | within 30 ps | structure passes (run 156's layout); timing within 30 ps on run 137's (run 133) | **-54.5 to +17.6 ps** at the outputs, up to +51.9 ps at the inputs (run 161) |
 
 The macro's timing, power and IR figures rest on the typical-only model of
 fakeregfile_64x64 and are estimates.
 
 Closed: the specification and interface, both Murphi models, the RTL of both
-levels (frozen at commit `6b9723a`; five changes since, each with its
-reason, the last the scheduler's 5-bit wait counter and the per-port
-response paths), both testbenches, the slice from RTL to GDS with a whole
-sign-off in which every check but the two listed goals passes (run 156), the
-slice's second stepping likewise (run 158), the top's setup and hold at
-sign-off, its reset crossing, LVS, skew, flat timing and scan shift (run 159), the
-top's routing with no router violation (run 159), the scan entry, the second
-stepping's limits, which the sign-off command judges from
-`signoff/*_eco.limits.toml` (generated from the locked limits by
-`scripts/eco_limits.py`), and the fabric rate of 2.0 per cycle after a
-response stall and with slower memory returns (top testbench).
+levels (frozen at commit `6b9723a`; six changes since, each with its
+reason, the last the hub's response slots), both testbenches, the slice from
+RTL to GDS with a whole sign-off in which every check but the two listed goals
+passes (run 156), the slice's second stepping likewise (run 158), the top's
+cell count, setup and hold at sign-off, its reset crossing, LVS, skew, flat
+timing and scan shift (run 161), the top's routing with no router violation
+(run 161), the scan entry, the second stepping's limits, which the sign-off
+command judges from `signoff/*_eco.limits.toml` (generated from the locked
+limits by `scripts/eco_limits.py`), and the fabric rate of 2.0 per cycle
+after a response stall on either port, with slower memory returns and with
+each port held on one slice (top testbench).
 Open, each listed in `signoff/pending` with its figure and run: the top's
-cell count, transitions and global-route overflow; the slice's two goals;
-the top's second stepping; the top's hand-off views; the top's whole
-sign-off on the delivered layout (static IR drop, DRC and power not yet
-measured on it); the end of `make signoff`; and the listed mutant
-survivors and bench weaknesses.
+transitions, static IR drop on VSS and global-route overflow; the slice's global-route overflow;
+the slice's two goals; the top's second stepping; the top's hand-off views;
+the end of `make signoff`; and the listed mutant survivors.
 
 The locked cell counts of the sign-off limits (52,000 for the slice, 28,000
 planned for the top, 42,000 at most) stand against the synthesized levels;
-the slice is within them and the top is not (run 157). The floorplan check
-in CI holds the hub to the specification's 100 um.
+both levels are within them (runs 156 and 160). The floorplan check in CI
+holds the hub to the specification's 100 um.
 
 ## Layout of the repository
 
