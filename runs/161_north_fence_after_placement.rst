@@ -98,8 +98,33 @@ beside the hub, was not traced. Later in the same run::
 
 VDD drops 1.61%. The VSS spot is a clock leaf buffer 3.6 um from the west
 edge, near the core_clk port; it was not analysed further and is listed. The
-routing audit and the checks of levels, goals and faults had not ended when
-this record was written.
+run ended::
+
+  PASS  routing      6 of 6 items passed, 9510 s
+  FAIL  levels       0 of 1 items passed, 0 s
+          fail amo_slice: no run of its own has judged this GDS; see 'signoff help levels'
+  PASS  goals        3 of 3 items passed, 0 s
+  ERROR record       0 of 1 items passed, 0 s
+          error run: runs/signoff.csv has no row for hibbing_amo: run once with --record, and commit it
+  SIGNOFF FAIL hibbing_amo (not signed off): 26 passed; failed: ir, levels, record; open: electrical
+
+The levels failure is a mishap of this run, not of the design: a make of the
+slice's hand-off check, started in the same build during the sign-off,
+streamed the slice's GDS again, whose time stamps then differed from the file
+that the slice's sign-off had judged. With the original file put back,
+``--only levels`` is OPEN on the slice's listed goals. The record then got the
+size and bench rows of this run (``--only size,bench,record --record``); the
+layout figures were not recorded, since that needs the slack, power and
+routing checks again.
+
+Flat timing of the second stepping (``make flat-timing-eco-top``)::
+
+  flat func slow: setup wns 31.8 tns 0.0, hold wns 27.6 tns 0.0
+  flat func fast: setup wns 295.4 tns 0.0, hold wns 1.4 tns 0.0
+  flat timing: PASS, mode func
+  flat shift slow: setup wns 339.9 tns 0.0, hold wns 27.6 tns 0.0
+  flat shift fast: setup wns 775.7 tns 0.0, hold wns 1.4 tns 0.0
+  flat timing: PASS, mode shift
 
 The mutant run of this sign-off leaves survivors 1, 12, 21 and 29 of the full
 draw and 102 and 107 of the control draw. The testbench of commit `d3a59ba`

@@ -29,3 +29,6 @@ amo_slice_eco,setup_slack_ns,0.050994
 amo_slice_eco,synth_cells,33233
 amo_slice_eco,timed_endpoints,44272
 amo_slice_eco,wire_length_um,388072
+hibbing_amo,bench_cycles,3467
+hibbing_amo,bench_fabric_atomics_per_cycle,2
+hibbing_amo,synth_cells,34482

@@ -34,18 +34,23 @@ their goal keys. The slice's second stepping passes every check of its whole
 sign-off but the same goals (run 158). The slice's hand-off views pass their
 structural check on run 156's layout.
 
-On the delivered top (run 161) every check of the whole sign-off that had
-ended at commit time passes but electrical and static IR drop, both listed.
-Electrical fails on 319 transitions over 120 ps at SS (worst 263 ps), and IR
-drop on VSS with 2.36% against 2.0% at a clock leaf buffer by the west edge
-(VDD 1.61%). Size, structure, design, equivalence, bench, coverage, RTL,
-placement, gate-level simulation, mutants, grid, crossings, macros,
-parasitics, slack (setup +2.9 ps at SS, hold +6.8 ps at FF), corners, LVS,
-power, DRC, exceptions, clocks, constraints and SDC pass. The routing audit
-and the checks of levels, goals and faults had not ended at commit time.
-Flat timing across the hierarchy passes, skew is 88.6 ps, and the scan shift
-simulation passes through all 17 chains. Global routing leaves 63 tracks of
-overflow, which detailed routing clears.
+On the delivered top (run 161) the whole sign-off fails on static IR drop,
+on its record and on a levels check that a mishap broke, and is open on the
+listed transitions. Electrical fails on 319 transitions over 120 ps at SS
+(worst 263 ps), and IR drop on VSS with 2.36% against 2.0% at a clock leaf
+buffer by the west edge (VDD 1.61%); both are listed. The levels check failed
+because a stray rebuild of the slice's GDS during the run changed the file's
+time stamps, so that no slice sign-off had judged those bytes; with the file
+put back, ``--only levels`` is OPEN on the slice's listed goals. The record
+check found no row for the top in `runs/signoff.csv`; the rows of size and
+bench were then recorded (``--only size,bench,record --record``), and the
+layout figures were not. Size, structure, design, equivalence, bench,
+coverage, RTL, placement, gate-level simulation, mutants, grid, crossings,
+macros, parasitics, slack (setup +2.9 ps at SS, hold +6.8 ps at FF),
+corners, LVS, power, DRC, exceptions, clocks, constraints, SDC, routing and
+goals pass. Flat timing across the hierarchy passes in both steppings, skew
+is 88.6 ps, and the scan shift simulation passes through all 17 chains.
+Global routing leaves 63 tracks of overflow, which detailed routing clears.
 
 The top's second stepping (the ECO of run 161) misses sign-off setup by
 17.7 ps on seven response slot inputs and fails electrical with 4,134 pins
@@ -56,7 +61,7 @@ figure names the run record in `runs/` that made it.
 
 | target | specification | slice | top |
 |---|---|---|---|
-| whole sign-off | SIGNOFF PASS | OPEN on the two goals, 27 checks pass (run 156) | not ended at commit time; every ended check passes but electrical and IR drop (both listed) (run 161) |
+| whole sign-off | SIGNOFF PASS | OPEN on the two goals, 27 checks pass (run 156) | FAIL on IR drop (listed), record and levels (a stray rebuild); open on transitions; 26 checks pass (run 161) |
 | core_clk setup at SS, 5% OCV, 35 ps uncertainty | WNS >= 0 | +50.8 ps (run 156) | +2.9 ps (run 161) |
 | hold at SS and FF, 5 ps uncertainty | WNS >= 0 | +6.6 ps (run 156) | +6.8 ps (run 161) |
 | global-route overflow | none | 5 tracks on 5 edges (run 156) | **63 tracks** (run 161; 2 in run 160) |
@@ -75,7 +80,7 @@ figure names the run record in `runs/` that made it.
 | coverage, lines and branches | 90% | 100% and 100% (run 156) | passes in sign-off (run 161) |
 | mutants caught | 85%, control 70% | 100%, 90% (run 156) | passes: 28 of 30 and 19 of 20 with the testbench of commit `d3a59ba`; survivors listed |
 | gate-level simulation | passes | 24 of 24 (run 156) | 24 of 24 (run 161) |
-| flat timing across the hierarchy | pass | | passes: setup +32.3 ps at SS, hold +1.6 ps at FF (run 161) |
+| flat timing across the hierarchy | pass | | passes: setup +32.3 ps at SS, hold +1.6 ps at FF; second stepping +31.8 ps and +1.4 ps (run 161) |
 | scan shift through every chain | pass | | passes, 17 chains, 96,920 flops (run 161) |
 | second stepping (hold uncertainty 10 ps, 80 ps transition) | setup and hold met, under 8% hold buffers, 3% moved | passes but the goals; setup +51.0 ps, hold +4.6 ps, 0 pins over 80 ps (run 158) | **setup -17.7 ps** at sign-off, **4,134 pins over 80 ps**; hold +7.7 ps, hold buffers 3.62%, 0.67% moved (run 161) |
 | hand-off views against sign-off | within 30 ps | structure passes (run 156's layout); timing within 30 ps on run 137's (run 133) | **-54.5 to +17.6 ps** at the outputs, up to +51.9 ps at the inputs (run 161) |
@@ -88,16 +93,17 @@ levels (frozen at commit `6b9723a`; six changes since, each with its
 reason, the last the hub's response slots), both testbenches, the slice from
 RTL to GDS with a whole sign-off in which every check but the two listed goals
 passes (run 156), the slice's second stepping likewise (run 158), the top's
-cell count, setup and hold at sign-off, its reset crossing, LVS, skew, flat
-timing and scan shift (run 161), the top's routing with no router violation
-(run 161), the scan entry, the second stepping's limits, which the sign-off
-command judges from `signoff/*_eco.limits.toml` (generated from the locked
+cell count, setup and hold at sign-off, its reset crossing, DRC, LVS, power,
+routing audit, skew, flat timing in both steppings and scan shift (run 161),
+the top's routing with no router violation (run 161), the scan entry, the
+second stepping's limits, which the sign-off command judges from `signoff/*_eco.limits.toml` (generated from the locked
 limits by `scripts/eco_limits.py`), and the fabric rate of 2.0 per cycle
 after a response stall on either port, with slower memory returns and with
 each port held on one slice (top testbench).
 Open, each listed in `signoff/pending` with its figure and run: the top's
-transitions, static IR drop on VSS and global-route overflow; the slice's global-route overflow;
-the slice's two goals; the top's second stepping; the top's hand-off views;
+transitions, static IR drop on VSS and global-route overflow; the top's
+sign-off record, which holds only its size and bench figures; the slice's
+global-route overflow; the slice's two goals; the top's second stepping; the top's hand-off views;
 the end of `make signoff`; and the listed mutant survivors.
 
 The locked cell counts of the sign-off limits (52,000 for the slice, 28,000
