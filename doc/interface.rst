@@ -335,7 +335,8 @@ Throughput and latency
    fabric_atomics_per_cycle             2.0 in every window of 1,000 cycles in
                                         which both ports offer every cycle to
                                         different slices and take every
-                                        response, whatever traffic came before,
+                                        response, from 1,000 cycles after
+                                        either port last held rsp_ready low,
                                         with read data and credits returned
                                         within 8 cycles of each request
    slice_accepts_per_cycle              1.0 for requests to staged or merging
@@ -347,10 +348,9 @@ Throughput and latency
 
 A fabric port holds req_ready low while 8 or more of its responses wait in
 the hub's response slots, not counting those already selected for its
-output. At two requests per cycle each port returns
-exactly as many responses as it takes, so a backlog that a response stall
-leaves is cleared by that port's own accepts and never fills the slices'
-shared response places.
+output. A response stall leaves a backlog that the two ports clear within
+1,000 cycles of its end, losing up to about 100 accepts between them, the
+port that did not stall included.
 
 Latency at the slice is counted from the cycle in which req_valid and
 req_ready are both high to the first cycle in which rsp_valid is high for

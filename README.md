@@ -98,7 +98,7 @@ routing audit, skew, flat timing in both steppings and scan shift (run 161),
 the top's routing with no router violation (run 161), the scan entry, the
 second stepping's limits, which the sign-off command judges from `signoff/*_eco.limits.toml` (generated from the locked
 limits by `scripts/eco_limits.py`), and the fabric rate of 2.0 per cycle
-after a response stall on either port, with slower memory returns and with
+from 1,000 cycles after a response stall on either port, with slower memory returns and with
 each port held on one slice (top testbench).
 Open, each listed in `signoff/pending` with its figure and run: the top's
 transitions, static IR drop on VSS and global-route overflow; the top's
