@@ -350,13 +350,135 @@ proc south_places { r x direction } {
   return $places
 }
 
+# A slice output whose loads all stand in the hub gets a chain on into the
+# hub as well, from the hub's east edge (or, in column c0, from the pin) to
+# the middle of its loads, with a repeater at least every hub_step um along
+# the path, across first and then along the hub. Repair would otherwise
+# string its smallest buffers on these nets, which grow to some 300 um
+# where a response bus meets the response slots of its bit, and the second
+# stepping's transition repair then adds more of them.
+set ::bus(hub_step) 60.0
+# The buffers that timing-driven placement put on such a net are taken out
+# first, so that the chain runs to the loads themselves.
+proc collapse_buffers { net } {
+  set removed 0
+  set again 1
+  while { $again } {
+    set again 0
+    foreach other [$net getITerms] {
+      set inst [$other getInst]
+      set master [$inst getMaster]
+      if { ![$other isInputSignal] || [$inst isDoNotTouch] || ![string match BUF* [$master getName]]
+           || [string match bus_* [$inst getName]] } {
+        continue
+      }
+      set out [[$inst findITerm Y] getNet]
+      if { $out == "NULL" || [llength [$out getBTerms]] > 0 || [$out isDoNotTouch] } {
+        continue
+      }
+      foreach load [$out getITerms] {
+        if { [$load getInst] != $inst } {
+          $load disconnect
+          $load connect $net
+        }
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $out
+      incr removed
+      set again 1
+      break
+    }
+  }
+  incr ::hub_collapsed $removed
+}
+set ::hub_collapsed 0
+
+# loads' middle in um, or {} where a load stands outside the hub or the net
+# leaves the block
+proc hub_loads { iterm } {
+  set net [$iterm getNet]
+  if { [llength [$net getBTerms]] > 0 } {
+    return {}
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  foreach other [$net getITerms] {
+    if { $other != $iterm && [[[$other getInst] getBBox] xMin] >= round($::fp(col0) * $dbu) } {
+      return {}
+    }
+  }
+  collapse_buffers $net
+  set sx 0.0
+  set sy 0.0
+  set count 0
+  foreach other [$net getITerms] {
+    if { $other == $iterm } {
+      continue
+    }
+    set box [[$other getInst] getBBox]
+    set x [expr { ([$box xMin] + [$box xMax]) / 2.0 / $dbu }]
+    set y [expr { ([$box yMin] + [$box yMax]) / 2.0 / $dbu }]
+    if { $x >= $::fp(col0) } {
+      return {}
+    }
+    set sx [expr { $sx + $x }]
+    set sy [expr { $sy + $y }]
+    incr count
+  }
+  if { $count == 0 } {
+    return {}
+  }
+  return [list [expr { $sx / $count }] [expr { $sy / $count }]]
+}
+
+# repeaters from (x0, y0) towards the loads' middle, listed from the driver;
+# with at_start, the first stands at (x0, y0) itself, because a slice's own
+# output driver carried no more than a few um of wire within the transition
+# limit
+proc hub_places { iterm x0 y0 { at_start 0 } } {
+  set target [hub_loads $iterm]
+  if { $target == {} } {
+    return {}
+  }
+  lassign $target x1 y1
+  set across [expr { abs($x1 - $x0) }]
+  set along [expr { abs($y1 - $y0) }]
+  set total [expr { $across + $along }]
+  set stages [expr { int(ceil($total / $::bus(hub_step))) - 1 }]
+  if { $stages < 1 && !$at_start } {
+    return {}
+  }
+  set places {}
+  set saved_w $::rep_w
+  set ::rep_w [$::chan_master getWidth]
+  set ::place_master $::chan_master
+  set first [expr { $at_start ? 0 : 1 }]
+  for { set k $first } { $k <= $stages } { incr k } {
+    set d [expr { $total * $k / ($stages + 1) }]
+    if { $d <= $across } {
+      set px [expr { $x0 + ($x1 > $x0 ? $d : -$d) }]
+      set py $y0
+    } else {
+      set px $x1
+      set py [expr { $y0 + ($y1 > $y0 ? 1 : -1) * ($d - $across) }]
+    }
+    set px [expr { min($px, $::bus(hub_hi) - 1.0) }]
+    lappend places [take_place $px $py [expr { $px - $::bus(reach) }] [expr { $py - $::bus(reach) }] \
+      [expr { min($px + $::bus(reach), $::bus(hub_hi)) }] [expr { $py + $::bus(reach) }]]
+    incr ::hub_repeaters
+  }
+  set ::rep_w $saved_w
+  set ::place_master ""
+  return $places
+}
+set ::hub_repeaters 0
+
 # The fabric pins take the lower three quarters of the slice's west edge,
 # and the buses of columns c1 and c2 cross column c0 in the same rows. Each
 # bus takes evenly spaced tracks over the slice's height, its order kept,
 # the two buses over column c0 interleaved, and every repeater of a chain
 # stands on its track. The jog from the pin to the track is made in the
 # column channel west of the slice.
-proc west_places { c track direction } {
+proc west_places { c track direction iterm } {
   set places {}
   set out [expr { $direction == "output" }]
   lassign [column_channel $c] west east
@@ -382,6 +504,7 @@ proc west_places { c track direction } {
   set box [list $::bus(hub_lo) [expr { $track - $::bus(reach) }] $::bus(hub_hi) [expr { $track + $::bus(reach) }]]
   if { $out } {
     lappend places [take_place $::bus(hub_hi) $track {*}$box]
+    lappend places {*}[hub_places $iterm $::bus(hub_hi) $track]
   } else {
     lappend places [take_big $::bus(hub_hi) $track {*}$box]
   }
@@ -459,11 +582,24 @@ foreach { name column row } $::fp(slices) {
   set west {}
   foreach iterm [$inst getITerms] {
     set edge [pin_edge $iterm]
-    if { $edge == "other" || ($edge == "south" && $row == 0) || ($edge == "west" && $column == 0) } {
+    if { $edge == "other" || ($edge == "south" && $row == 0) } {
       continue
     }
     if { ![repeatable $iterm] } {
       incr skipped
+      continue
+    }
+    if { $edge == "west" && $column == 0 } {
+      # the pin faces the hub: a chain into the hub alone, for an output
+      if { [$iterm isOutputSignal] } {
+        set box [$iterm getBBox]
+        set places [hub_places $iterm [expr { [$box xMin] / double($dbu) - 1.08 }] \
+          [expr { ([$box yMin] + [$box yMax]) / 2.0 / $dbu }] 1]
+        if { $places != {} } {
+          splice $iterm $places
+          incr spliced
+        }
+      }
       continue
     }
     set box [$iterm getBBox]
@@ -538,10 +674,10 @@ foreach { name column row } $::fp(slices) {
     set track [expr { $track_y0 + ($index + $phase) * $track_step }]
     incr index
     set direction [expr { [$iterm isOutputSignal] ? "output" : "input" }]
-    splice $iterm [west_places $column $track $direction]
+    splice $iterm [west_places $column $track $direction $iterm]
     incr spliced
   }
 }
 global_connect
-utl::info FLW 53 "bus repeaters: $spliced slice pins, $::repeaters repeaters, $skipped pins left without"
+utl::info FLW 53 "bus repeaters: $spliced slice pins, $::repeaters repeaters ($::hub_repeaters in the hub, for which $::hub_collapsed placement buffers were taken out), $skipped pins left without"
 estimate_parasitics -placement
