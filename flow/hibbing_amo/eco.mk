@@ -12,6 +12,9 @@ ECO_TOP_MOVED_LIMIT = 3
 # the margins of the slice's ECO
 ECO_TOP_HOLD_MARGIN = 5
 ECO_TOP_SLEW_MARGIN = 5
+# setup margin of the repair after the transition repair: the flow's slack
+# read 15.2 ps above the sign-off's after the ECO of run 161
+ECO_TOP_SETUP_MARGIN = 20
 
 # the second stepping of the top holds the second stepping's slices
 ECO_TOP_FLOW = $(TOP_FLOW) FLOW_VARIANT=eco SLICE_VIEWS=$(ECO_TOP_SLICE_VIEWS) ADDITIONAL_GDS=$(ECO_TOP_SLICE_GDS)
@@ -27,7 +30,7 @@ $(ECO_TOP_RESULTS)/5_route.odb: $(ECO_TOP_BASE)/6_final.odb $(ECO_TOP_BASE)/6_fi
 	LAYOUT_DB=$(ECO_TOP_BASE)/6_final.odb LAYOUT_SPEF=$(ECO_TOP_BASE)/6_final.spef \
 		LAYOUT_SDC=constraints/hibbing_amo_eco_flow.sdc SLICE_VIEWS=$(ECO_TOP_SLICE_VIEWS) \
 		MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 ECO_DONT_USE="$(TOP_DONT_USE)" ECO_FILL="$(TOP_FILL)" \
-		ECO_HOLD_MARGIN=$(ECO_TOP_HOLD_MARGIN) ECO_SLEW_MARGIN=$(ECO_TOP_SLEW_MARGIN) ECO_MOVED_LIMIT=$(ECO_TOP_MOVED_LIMIT) \
+		ECO_HOLD_MARGIN=$(ECO_TOP_HOLD_MARGIN) ECO_SLEW_MARGIN=$(ECO_TOP_SLEW_MARGIN) ECO_SETUP_MARGIN=$(ECO_TOP_SETUP_MARGIN) ECO_MOVED_LIMIT=$(ECO_TOP_MOVED_LIMIT) \
 		ECO_REPORTS=$(ECO_TOP_REPORTS) ECO_DB=$@ ECO_DB_SDC=$(ECO_TOP_RESULTS)/5_route.sdc \
 		$(LAYOUT_CMD) flow/hibbing_amo/eco.tcl > $(ECO_TOP_LOGS)/5_eco.log 2>&1 \
 		|| { tail -20 $(ECO_TOP_LOGS)/5_eco.log; exit 1; }

@@ -120,6 +120,14 @@ proc repair_round { label repair_hold } {
     repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
     report_state "$label repaired"
   }
+  # The transition repair strings buffers along long nets, and its delay is
+  # then repaired by sizing and buffering, with the margin by which this
+  # session's slack has read above the sign-off's. No cell moves, no pin is
+  # swapped and no buffer is taken out, so that the rewiring below finds
+  # every changed net by its cells.
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_cell_moves -skip_pin_swap \
+    -skip_gate_cloning -skip_buffer_removal -skip_remap -skip_size_down
+  report_state "$label setup"
 
   dict for { name state } $before {
     set inst [$block findInst $name]
