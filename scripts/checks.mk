@@ -11,6 +11,8 @@ check-eco-limits:
 
 check-scripts: xcheck xcheck-bad check-floorplan-cases check-eco-limits check-views-cases
 	! python3 scripts/vt_share.py tests/cases/vt_share_over.def
+	! python3 scripts/eco_except.py tests/cases/eco_except/unread_row.tsv tests/cases/eco_except/no_markers.toml --run 0
+	! python3 scripts/eco_except.py tests/cases/eco_except/changes.tsv tests/cases/eco_except/no_markers.toml --run 0
 	! python3 scripts/cell_breakdown.py tests/cases/cell_breakdown/no_cells.v
 	! python3 scripts/cell_breakdown.py tests/cases/cell_breakdown/cut_short.v
 	! python3 scripts/hold_share.py tests/cases/hold_share_over.def \
