@@ -144,13 +144,14 @@ in the top.
    ====================== =============== ========= ======================================
    level                  limit           result    run
    ====================== =============== ========= ======================================
-   amo_slice              1.0%            0.78%     run 137
-   hibbing_amo, VDD       2.0%            1.68%     run 146, at u_slice6 (416.0, 251.2)
-   hibbing_amo, VSS       2.0%            1.98%     run 146, in the hub at (4.3, 231.4)
+   amo_slice              1.0%            0.78%     run 156
+   hibbing_amo, VDD       2.0%            1.67%     run 162, at u_slice6 (416.0, 251.4)
+   hibbing_amo, VSS       2.0%            **2.27%** run 162, in the hub at (3.6, 234.1)
    ====================== =============== ========= ======================================
 
-Both top figures meet their limit, VSS by 0.17 mV. The worst VSS point
-lies under the hub's clock leaf buffers along the west edge. The drop
+VSS misses its limit by 1.9 mV. The worst VSS point lies under a clock leaf
+buffer of the hub 3.6 um from the west edge, near the core_clk port, and
+was not analysed further. The drop
 along the M9 mesh between the chip's bumps is in neither figure and must be
 added by chip integration (see the feed assumption above).
 
@@ -281,49 +282,39 @@ reason, and an integration flow should do the same with the slice models.
 Second stepping
 ---------------
 
-The ECO was made as a script on each routed first-stepping database, with
-the clock trees, macros, pins, scan chains and outlines frozen. It adds and
-resizes buffers only. One slice ECO serves all eight instances.
+The ECO is a script on each routed first-stepping database, with the clock
+trees, macros, pins, scan chains and outlines frozen. It adds and resizes
+cells only; legalization may move a base cell beside them, within the
+specification's 3% of cells moved, and the sign-off's frozen check lists
+those cells by name. One slice ECO serves all eight instances. At the top
+the ECO sizes the bus chain repeaters, which its transition repair leaves
+alone, and ends each round with a setup repair.
 
-.. table:: Cells changed by the ECO (run 133)
+.. table:: Cells changed by the ECO
 
-   ============ ============== ============== ================ ===========
-   level        cells added    cells resized  base cells moved removed
-   ============ ============== ============== ================ ===========
-   amo_slice    760            367            0 of 44,087      0
-   hibbing_amo  3,069          1,024          426 of 103,085   0
-                                              (0.41%)
-   ============ ============== ============== ================ ===========
+   ============ ============ ============== ================== ===========
+   level        cells added  cells resized  base cells moved   run
+   ============ ============ ============== ================== ===========
+   amo_slice    1,078        342            11 (0.03%)         158
+   hibbing_amo  498          1,260          816 of 97,687      162
+                                            (0.84%)
+   ============ ============ ============== ================== ===========
 
-Nearly all added cells are BUFx2 to BUFx4 hold and transition buffers
-(750 of 760 in the slice, 2,989 of 3,069 in the top). Most resized cells
-are buffers raised from BUFx2 to BUFx4 or changed in threshold voltage.
+.. table:: Second stepping at sign-off (10 ps hold uncertainty, 80 ps transition)
 
-.. table:: Figures before and after the ECO, timed with the second stepping's constraints
+   ====================================== ============== ==============
+   figure                                 amo_slice      hibbing_amo
+   ====================================== ============== ==============
+   setup WNS at SS                        +51.0 ps       +12.3 ps
+   hold WNS at FF                         +4.6 ps        +9.8 ps
+   pins over 80 ps transition at SS       0              4,176
+   hold buffers, share of cell area       3.00%          3.30%
+   skew across the hierarchy at SS                       88.5 ps
+   run                                    158            162
+   ====================================== ============== ==============
 
-   ====================================== ============== ============== ===============
-   figure                                 before         after          run
-   ====================================== ============== ============== ===============
-   slice setup WNS at SS                  +30.5 ps       +30.4 ps       run 133
-   slice hold WNS at FF (10 ps)           +2.6 ps        +9.0 ps        run 133
-   slice pins over 80 ps transition       114            4              run 133
-   slice hold buffers, share of area      2.61%          3.33%          runs 016, 133
-   top setup WNS at SS                    +11.6 ps       -0.4 ps        run 133
-   top hold WNS at FF (10 ps)             +2.9 ps        +6.9 ps        run 133
-   top pins over 80 ps transition         8,463          8,099          run 133
-   top hold buffers, share of area        5.50%          6.65%          runs 128, 133
-   skew across the hierarchy at SS        69.0 ps        69.1 ps        runs 128, 133
-   ====================================== ============== ============== ===============
-
-The figures before the ECO are the ECO script's first timing of the routed
-base database, and those after it come from the final stage reports (slack)
-and from the script's last count (transitions), all on the flow's own
-extraction. The shares and the skew come from the project's own scripts.
-
-The slice's second stepping passes its whole sign-off (run 143). The
-tables above are those of run 133. Since run 154 the top's ECO also sizes
-the bus chain repeaters, which its repair leaves alone. On the base of run
-153 it meets setup (+29.8 ps at SS) and hold (+8.7 ps at FF with 10 ps of
-uncertainty) with 6.42% hold buffers and 1.18% of the base cells moved,
-and keeps 1,311 pins over 80 ps, all in the flow's own extraction (run
-154). The top's second stepping has no sign-off run.
+The hold buffers and the skew come from the project's scripts on the final
+databases; the other figures are the sign-off's. The top's 4,176 pins over 80 ps are all but 17
+bus repeater inputs and slice pins after a crossing of a slice, which the
+floorplan limits; the chip's timing of these nets should take the
+second stepping's transitions from the block's SPEF, not from the limit.

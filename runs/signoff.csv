@@ -32,3 +32,6 @@ amo_slice_eco,wire_length_um,388072
 hibbing_amo,bench_cycles,3467
 hibbing_amo,bench_fabric_atomics_per_cycle,2
 hibbing_amo,synth_cells,34482
+hibbing_amo_eco,bench_cycles,3467
+hibbing_amo_eco,bench_fabric_atomics_per_cycle,2
+hibbing_amo_eco,synth_cells,34482

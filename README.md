@@ -18,13 +18,13 @@ the per-port response order of the fifth (no in-order stage shared by the two
 fabric ports' responses) in far less storage: each slice has three response
 slots in the hub, one for each port and one shared, and each port one arbiter
 over the slices. The top then synthesizes to 34,482 cells outside the slices,
-within the limit of 42,000. The top was laid out again in run 160 and, with
-the register block's fence taken out after global placement, in run 161,
-which is the delivered top. The slice is unchanged since run 156. Figures of
-run 160 come from commit `7dcfb0f`'s RTL, constraints and flow, those of run
-161 from commit `3c1d568`'s, the testbench runs that catch the response
-path's mutants from commit `d3a59ba`, and those of runs 156 and 158 from
-commit `41e0d21`'s.
+within the limit of 42,000. The delivered top is run 162, whose response
+buses run on into the hub in repeater chains to the response slots of their
+bit, and whose second stepping repairs setup after its transition repair.
+The slice is unchanged since run 156. Figures of run 162 come from commit
+`79722eb`'s RTL, constraints and flow, those of run 160 from commit
+`7dcfb0f`'s, the testbench runs that catch the response path's mutants from
+commit `d3a59ba`, and those of runs 156 and 158 from commit `41e0d21`'s.
 
 The slice's whole sign-off is OPEN (run 156): every check passes but goals.
 Its testbench measures the staged latency beside a backlog and the accept
@@ -34,56 +34,64 @@ their goal keys. The slice's second stepping passes every check of its whole
 sign-off but the same goals (run 158). The slice's hand-off views pass their
 structural check on run 156's layout.
 
-On the delivered top (run 161) the whole sign-off fails on static IR drop,
-on its record and on a levels check that a mishap broke, and is open on the
-listed transitions. Electrical fails on 319 transitions over 120 ps at SS
-(worst 263 ps), and IR drop on VSS with 2.36% against 2.0% at a clock leaf
-buffer by the west edge (VDD 1.61%); both are listed. The levels check failed
-because a stray rebuild of the slice's GDS during the run changed the file's
-time stamps, so that no slice sign-off had judged those bytes; with the file
-put back, ``--only levels`` is OPEN on the slice's listed goals. The record
-check found no row for the top in `runs/signoff.csv`; the rows of size and
-bench were then recorded (``--only size,bench,record --record``), and the
-layout figures were not. Size, structure, design, equivalence, bench,
-coverage, RTL, placement, gate-level simulation, mutants, grid, crossings,
-macros, parasitics, slack (setup +2.9 ps at SS, hold +6.8 ps at FF),
-corners, LVS, power, DRC, exceptions, clocks, constraints, SDC, routing and
-goals pass. Flat timing across the hierarchy passes in both steppings, skew
-is 88.6 ps, and the scan shift simulation passes through all 17 chains.
-Global routing leaves 63 tracks of overflow, which detailed routing clears.
+On the delivered top (run 162) the whole sign-off fails on static IR drop
+and is open on the listed transitions; eight of its checks had not ended when
+the run was cut off, and were not run again on this layout. Electrical fails
+on 401 transitions over 120 ps at SS (worst 276 ps, at a hub-edge repeater
+after a crossing of column c0; 319 in run 161), and IR drop on VSS with 2.27%
+against 2.0% at a clock leaf buffer by the west edge (VDD 1.67%); both are
+listed. Lock, size, structure, design, equivalence, bench, coverage, RTL,
+gate-level simulation, placement, mutants, grid, macros, LVS, power,
+crossings, parasitics, slack (setup +25.1 ps at SS, hold +6.9 ps at FF),
+corners and DRC pass. Routing, clocks, SDC, constraints, exceptions, levels,
+goals and the record did not end, so the top's record holds only its size
+and bench figures (run 161). Flat timing across the hierarchy passes in both
+steppings, skew is 88.7 ps, and the scan shift simulation passes through all
+17 chains. Global routing's congestion passes end with no overflow, and its
+repair passes leave 1 track on 1 gcell edge, which detailed routing clears.
 
-The top's second stepping (the ECO of run 161) misses sign-off setup by
-17.7 ps on seven response slot inputs and fails electrical with 4,134 pins
-over the second stepping's 80 ps limit; its other checks were not run. Earlier
-figures of the top (runs 129 to 159) come from layouts of earlier RTL;
-`runs/149_channel_plan.patch` applies to commit `6c49968`, where it ran. Each
-figure names the run record in `runs/` that made it.
+The top's second stepping (the ECO of run 162) passes the sign-off's slack:
+setup +12.3 ps at SS and hold +9.8 ps at FF with the 10 ps hold uncertainty,
+where run 161's missed setup by 17.7 ps on response slot inputs. It fails
+electrical with 4,176 pins over the second stepping's 80 ps limit, nearly all
+bus repeater inputs after a crossing of a slice (4,134 in run 161, 3,640 in
+run 154 on the earlier RTL's layout); this is listed. The ECO added 498
+cells, resized 1,260 and moved 816 base cells (0.84%), which its frozen
+placement lists; hold buffers are 3.30% of the cell area. Its frozen
+check, equivalence proof and function checks (lock, design, bench,
+coverage, mutants, gate-level simulation, size, RTL, structure) pass; its
+crossings, placement, macros, grid, routing, power, IR drop, DRC, LVS,
+corners, parasitics, clocks, SDC, constraints, exceptions, levels, goals and
+record checks were not run, so its whole sign-off is open. Earlier
+figures of the top (runs 129 to 161) come from layouts of earlier RTL or
+flow; `runs/149_channel_plan.patch` applies to commit `6c49968`, where it
+ran. Each figure names the run record in `runs/` that made it.
 
 | target | specification | slice | top |
 |---|---|---|---|
-| whole sign-off | SIGNOFF PASS | OPEN on the two goals, 27 checks pass (run 156) | FAIL on IR drop (listed), record and levels (a stray rebuild); open on transitions; 26 checks pass (run 161) |
-| core_clk setup at SS, 5% OCV, 35 ps uncertainty | WNS >= 0 | +50.8 ps (run 156) | +2.9 ps (run 161) |
-| hold at SS and FF, 5 ps uncertainty | WNS >= 0 | +6.6 ps (run 156) | +6.8 ps (run 161) |
-| global-route overflow | none | 5 tracks on 5 edges (run 156) | **63 tracks** (run 161; 2 in run 160) |
-| router DRC markers | none | 0 (run 156) | 0 (run 161) |
-| sign-off DRC and LVS | clean | clean (run 156) | DRC and LVS pass (run 161) |
-| transition at SS | 120 ps | met (run 156) | **319 pins over**, worst 263 ps (run 161) |
-| static IR drop | 1.0% slice, 2.0% top | 0.78% (run 156) | **2.36% on VSS**, 1.61% on VDD (run 161) |
-| skew within core_clk across the hierarchy | 100 ps or less | inside the slice, passes sign-off (run 156) | 88.6 ps at SS (run 161) |
-| SLVT share of cells | 28% or less | 8.9% (run 156) | 0.7% (run 161) |
-| hold buffers, share of cell area | 4% budget of the specification | 2.25% (run 156) | 3.57% (run 161) |
+| whole sign-off | SIGNOFF PASS | OPEN on the two goals, 27 checks pass (run 156) | FAIL on IR drop (listed); open on transitions; 20 checks pass, 8 did not end (run 162) |
+| core_clk setup at SS, 5% OCV, 35 ps uncertainty | WNS >= 0 | +50.8 ps (run 156) | +25.1 ps (run 162) |
+| hold at SS and FF, 5 ps uncertainty | WNS >= 0 | +6.6 ps (run 156) | +6.9 ps (run 162) |
+| global-route overflow | none | 5 tracks on 5 edges (run 156) | **1 track** on 1 edge, left by the stage's repair passes (run 162; 63 in run 161) |
+| router DRC markers | none | 0 (run 156) | 0 (run 162) |
+| sign-off DRC and LVS | clean | clean (run 156) | DRC and LVS pass (run 162) |
+| transition at SS | 120 ps | met (run 156) | **401 pins over**, worst 276 ps (run 162; 319 in run 161) |
+| static IR drop | 1.0% slice, 2.0% top | 0.78% (run 156) | **2.27% on VSS**, 1.67% on VDD (run 162) |
+| skew within core_clk across the hierarchy | 100 ps or less | inside the slice, passes sign-off (run 156) | 88.7 ps at SS (run 162) |
+| SLVT share of cells | 28% or less | 8.9% (run 156) | 0.7% (run 162) |
+| hold buffers, share of cell area | 4% budget of the specification | 2.25% (run 156) | 3.26% (run 162) |
 | die area (bounding box) | 15,900 um2 slice, 274,300 um2 top | 15,868 um2 (run 156) | 274,263 um2 (505.872 x 542.160 um) |
 | cells (synthesized) | locked limits 52,000 slice, 42,000 top | 33,233 (run 156) | 34,482 outside the slices (run 160) |
 | fabric_atomics_per_cycle | 2.0 in every 1,000-cycle window | | 2.000 in every rate run of the top testbench (commit `d3a59ba`) |
 | slice_accepts_per_cycle | 1.0 or more | **0.959** over a window with a seal (run 156) | |
 | staged_latency_cycles | 7 or less | **27** beside a backlog (run 156) | |
-| coverage, lines and branches | 90% | 100% and 100% (run 156) | passes in sign-off (run 161) |
-| mutants caught | 85%, control 70% | 100%, 90% (run 156) | passes: 28 of 30 and 19 of 20 with the testbench of commit `d3a59ba`; survivors listed |
-| gate-level simulation | passes | 24 of 24 (run 156) | 24 of 24 (run 161) |
-| flat timing across the hierarchy | pass | | passes: setup +32.3 ps at SS, hold +1.6 ps at FF; second stepping +31.8 ps and +1.4 ps (run 161) |
-| scan shift through every chain | pass | | passes, 17 chains, 96,920 flops (run 161) |
-| second stepping (hold uncertainty 10 ps, 80 ps transition) | setup and hold met, under 8% hold buffers, 3% moved | passes but the goals; setup +51.0 ps, hold +4.6 ps, 0 pins over 80 ps (run 158) | **setup -17.7 ps** at sign-off, **4,134 pins over 80 ps**; hold +7.7 ps, hold buffers 3.62%, 0.67% moved (run 161) |
-| hand-off views against sign-off | within 30 ps | structure passes (run 156's layout); timing within 30 ps on run 137's (run 133) | **-54.5 to +17.6 ps** at the outputs, up to +51.9 ps at the inputs (run 161) |
+| coverage, lines and branches | 90% | 100% and 100% (run 156) | passes in sign-off (run 162) |
+| mutants caught | 85%, control 70% | 100%, 90% (run 156) | passes: 29 of 30 and 19 of 20 (run 162); survivors listed |
+| gate-level simulation | passes | 24 of 24 (run 156) | 24 of 24 (run 162) |
+| flat timing across the hierarchy | pass | | passes: setup +33.8 ps at SS, hold +1.7 ps at FF; second stepping +22.4 ps and +4.9 ps (run 162) |
+| scan shift through every chain | pass | | passes, 17 chains, 96,920 flops (run 162) |
+| second stepping (hold uncertainty 10 ps, 80 ps transition) | setup and hold met, under 8% hold buffers, 3% moved | passes but the goals; setup +51.0 ps, hold +4.6 ps, 0 pins over 80 ps (run 158) | setup +12.3 ps and hold +9.8 ps at sign-off, **4,176 pins over 80 ps**, hold buffers 3.30%, 0.84% moved (run 162) |
+| hand-off views against sign-off | within 30 ps | structure passes (run 156's layout); timing within 30 ps on run 137's (run 133) | structure passes; **-47.7 to +9.2 ps** at the outputs, up to +41.2 ps at the inputs (run 162) |
 
 The macro's timing, power and IR figures rest on the typical-only model of
 fakeregfile_64x64 and are estimates.
@@ -93,15 +101,18 @@ levels (frozen at commit `6b9723a`; six changes since, each with its
 reason, the last the hub's response slots), both testbenches, the slice from
 RTL to GDS with a whole sign-off in which every check but the two listed goals
 passes (run 156), the slice's second stepping likewise (run 158), the top's
-cell count, setup and hold at sign-off, its reset crossing, DRC, LVS, power,
-routing audit, skew, flat timing in both steppings and scan shift (run 161),
-the top's routing with no router violation (run 161), the scan entry, the
+cell count, setup and hold at sign-off in both steppings, its reset
+crossing, DRC, LVS, power, skew, flat timing in both steppings and scan
+shift (run 162), the top's routing with no router violation (run 162), the
+scan entry, the
 second stepping's limits, which the sign-off command judges from `signoff/*_eco.limits.toml` (generated from the locked
 limits by `scripts/eco_limits.py`), and the fabric rate of 2.0 per cycle
 from 1,000 cycles after a response stall on either port, with slower memory returns and with
 each port held on one slice (top testbench).
 Open, each listed in `signoff/pending` with its figure and run: the top's
 transitions, static IR drop on VSS and global-route overflow; the top's
+sign-off checks that did not end on run 162 (routing, clocks, SDC,
+constraints, exceptions, levels, goals); the top's
 sign-off record, which holds only its size and bench figures; the slice's
 global-route overflow; the slice's two goals; the top's second stepping; the top's hand-off views;
 the end of `make signoff`; and the listed mutant survivors.
