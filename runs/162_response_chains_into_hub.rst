@@ -173,9 +173,38 @@ The function and logic checks of the second stepping
 The equivalence proof of the second stepping's netlist against the
 synthesized RTL passes.
 
-The second stepping's crossings, placement, macros, grid, routing, power,
-IR drop, DRC, LVS, corners, parasitics, clocks, SDC, constraints,
-exceptions, levels, goals and record checks were not run on this layout.
+The second stepping's whole sign-off, on the layout built again (below),
+``signoff run signoff/hibbing_amo_eco.toml -j 8 --record``; the lines are
+those printed up to the time this record was written::
+
+  PASS  lock         1 of 1 items passed, 0 s
+  PASS  size         2 of 2 items passed, 114 s
+  PASS  structure    7 of 7 items passed, 120 s
+  PASS  design       14 of 14 items passed, 133 s
+  PASS  equiv        6 of 6 items passed, 159 s
+  PASS  bench        16 of 16 items passed, 414 s
+  PASS  coverage     3 of 3 items passed, 428 s
+  PASS  rtl          7 of 7 items passed, 525 s
+  PASS  crossings    5 of 5 items passed, 544 s
+  PASS  frozen       8 of 8 items passed, 666 s
+  PASS  gatesim      24 of 24 items passed, 808 s
+  PASS  mutants      3 of 3 items passed, 934 s
+  PASS  placement    4 of 4 items passed, 1037 s
+  PASS  grid         7 of 7 items passed, 1334 s
+  PASS  macros       7 of 7 items passed, 1998 s
+  PASS  lvs          7 of 7 items passed, 4690 s
+  PASS  parasitics   3 of 3 items passed, 5138 s
+  OPEN  electrical   7 of 13 items passed, 5139 s
+          fail slew/func/SS: 4176 pins over; worst bus_u_slice7_rsp_data_252__r2/A 0.2763 ns (at most 0.08), ...
+  PASS  slack        36 of 36 items passed, 5141 s
+  PASS  corners      11 of 11 items passed, 5142 s
+  PASS  drc          3 of 3 items passed, 6854 s
+
+Electrical is OPEN on the listed transitions, with the same figures as the
+partial run above. Power, IR drop, routing, clocks, SDC, constraints,
+exceptions, levels, goals and the record had not ended; the timing audits
+run one after another on one core each (the SS audit of mode func alone had
+run 35 minutes at 2 h 47 min).
 
 Whole sign-off of the base
 --------------------------
@@ -196,6 +225,45 @@ with it, and the figures below are those that its console printed:
   east band, where the repeaters after a crossing of column c0 used to go.
 - fail ir: VSS 2.27% at ``clkbuf_leaf_3__16398_`` (3.6, 234.1) um, VDD
   1.67% at u_slice6 (416.0, 251.4) um.
+
+Built again
+-----------
+
+The base sign-off above was cut off together with the machine and its
+build folder. Both levels were built again on another machine from the
+files of commit `79722eb`: the slice at eight threads (``make gds-slice
+views-slice``) and its ECO at four (``make gds-eco-slice views-eco-slice``),
+the top at eight (``make gds-top final-top``, ``make eco-top gds-eco-top``).
+Every figure came out as before: the slice's final report gives setup
++33.8 ps at SS as in run 156; the top's synthesis 34,490 cells with the
+slices; the top's bus repeater line, final report (+18.9 ps and +5.2 ps, 204
+pins over 120 ps), 97,679 cells, skew 88.7 ps and hold buffers 3.26%; and
+the ECO's rounds and its count (498 added, 1,260 resized, 816 moved).
+
+On this build the slice's whole sign-off (``-j 3``) ends ``SIGNOFF OPEN
+amo_slice (not signed off): 28 passed; open: goals`` and the slice ECO's
+``SIGNOFF OPEN amo_slice_eco (not signed off): 29 passed; open: goals``,
+with the figures of ``runs/signoff.csv`` (27 passed in run 156). Of the top's base checks that had not ended, ``--only
+levels,goals`` gives::
+
+  OPEN  levels       0 of 1 items passed, 94 s
+          fail amo_slice: build/signoff/amo_slice/report.json says OPEN [open: listed at the block's level]
+  ERROR goals        0 of 3 items passed, 0 s
+          error bench_fabric_atomics_per_cycle: this run measured no figure bench_fabric_atomics_per_cycle; it has none
+
+The goals need the bench and placement figures of the same run. ``--only
+bench,size,placement,routing,goals`` passed size (128 s), bench (299 s) and
+placement (454 s), and was stopped before its routing check ended, when the machine's
+free memory fell under 4 GB beside the second stepping's whole sign-off,
+whose own process held 20 GB: two sign-offs of the top do not fit in
+48 GiB. The base's routing, clocks, SDC, constraints, exceptions, goals and
+record have therefore not been run to their end on this layout.
+
+The worst pin of both steppings, ``bus_u_slice7_rsp_data_252__r2/A``, is the
+hub-edge repeater at (95.5, 102.9) um, fed by the repeater at (225.0,
+92.9) um in the channel between columns c0 and c1: a crossing of column c0
+of 130 um in a straight line, which global routing drew to 2.1 times its
+half perimeter.
 
 Views and scan
 --------------

@@ -36,40 +36,46 @@ structural check on run 156's layout.
 
 On the delivered top (run 162) the whole sign-off fails on static IR drop
 and is open on the listed transitions; eight of its checks had not ended when
-the run was cut off, and were not run again on this layout. Electrical fails
-on 401 transitions over 120 ps at SS (worst 276 ps, at a hub-edge repeater
-after a crossing of column c0; 319 in run 161), and IR drop on VSS with 2.27%
-against 2.0% at a clock leaf buffer by the west edge (VDD 1.67%); both are
-listed. Lock, size, structure, design, equivalence, bench, coverage, RTL,
-gate-level simulation, placement, mutants, grid, macros, LVS, power,
-crossings, parasitics, slack (setup +25.1 ps at SS, hold +6.9 ps at FF),
-corners and DRC pass. Routing, clocks, SDC, constraints, exceptions, levels,
-goals and the record did not end, so the top's record holds only its size
-and bench figures (run 161). Flat timing across the hierarchy passes in both
-steppings, skew is 88.7 ps, and the scan shift simulation passes through all
-17 chains. Global routing's congestion passes end with no overflow, and its
-repair passes leave 1 track on 1 gcell edge, which detailed routing clears.
+the run was cut off. Electrical fails on 401 transitions over 120 ps at SS
+(worst 276 ps, at a hub-edge repeater after a crossing of column c0; 319 in
+run 161), and IR drop on VSS with 2.27% against 2.0% at a clock leaf buffer
+by the west edge (VDD 1.67%); both are listed. Lock, size, structure,
+design, equivalence, bench, coverage, RTL, gate-level simulation, placement,
+mutants, grid, macros, LVS, power, crossings, parasitics, slack (setup
++25.1 ps at SS, hold +6.9 ps at FF), corners and DRC pass. Both levels were
+then built again from the files of commit `79722eb` at the same thread
+counts, and every flow figure, cell count and ECO count came out the same;
+on that build the slice's two sign-offs are again OPEN on the listed goals
+alone, the top's size, bench and placement pass again, and its levels check
+is OPEN on the slice's goals. The top's routing, clocks, SDC, constraints,
+exceptions, goals and record have not been run to their end on this layout,
+so its record holds only its size and bench figures (run 161). Flat timing
+across the hierarchy passes in both steppings, skew is 88.7 ps, and the scan
+shift simulation passes through all 17 chains. Global routing's congestion
+passes end with no overflow, and its repair passes leave 1 track on 1 gcell
+edge, which detailed routing clears.
 
 The top's second stepping (the ECO of run 162) passes the sign-off's slack:
 setup +12.3 ps at SS and hold +9.8 ps at FF with the 10 ps hold uncertainty,
-where run 161's missed setup by 17.7 ps on response slot inputs. It fails
-electrical with 4,176 pins over the second stepping's 80 ps limit, nearly all
-bus repeater inputs after a crossing of a slice (4,134 in run 161, 3,640 in
-run 154 on the earlier RTL's layout); this is listed. The ECO added 498
-cells, resized 1,260 and moved 816 base cells (0.84%), which its frozen
-placement lists; hold buffers are 3.30% of the cell area. Its frozen
-check, equivalence proof and function checks (lock, design, bench,
-coverage, mutants, gate-level simulation, size, RTL, structure) pass; its
-crossings, placement, macros, grid, routing, power, IR drop, DRC, LVS,
-corners, parasitics, clocks, SDC, constraints, exceptions, levels, goals and
-record checks were not run, so its whole sign-off is open. Earlier
+where run 161's missed setup by 17.7 ps on response slot inputs. It is open
+on electrical, with 4,176 pins over the second stepping's 80 ps limit,
+nearly all bus repeater inputs after a crossing of a slice (4,134 in run
+161, 3,640 in run 154 on the earlier RTL's layout); this is listed. The ECO
+added 498 cells, resized 1,260 and moved 816 base cells (0.84%), which its
+frozen placement lists; hold buffers are 3.30% of the cell area. Its whole
+sign-off (``--record``) passes lock, size, structure, design, equivalence,
+bench, coverage, RTL, crossings, frozen, gate-level simulation, mutants,
+placement, grid, macros, LVS, parasitics, slack, corners and DRC; its power,
+IR drop, routing, clocks, SDC, constraints, exceptions, levels, goals and
+record had not ended when these figures were committed, so its whole
+sign-off is open. Earlier
 figures of the top (runs 129 to 161) come from layouts of earlier RTL or
 flow; `runs/149_channel_plan.patch` applies to commit `6c49968`, where it
 ran. Each figure names the run record in `runs/` that made it.
 
 | target | specification | slice | top |
 |---|---|---|---|
-| whole sign-off | SIGNOFF PASS | OPEN on the two goals, 27 checks pass (run 156) | FAIL on IR drop (listed); open on transitions; 20 checks pass, 8 did not end (run 162) |
+| whole sign-off | SIGNOFF PASS | OPEN on the two goals, 28 checks pass (run 156's layout, signed off again with run 162) | FAIL on IR drop (listed); open on transitions; 20 checks pass, 8 did not end (run 162); second stepping: 20 pass, open on transitions, 10 not ended |
 | core_clk setup at SS, 5% OCV, 35 ps uncertainty | WNS >= 0 | +50.8 ps (run 156) | +25.1 ps (run 162) |
 | hold at SS and FF, 5 ps uncertainty | WNS >= 0 | +6.6 ps (run 156) | +6.9 ps (run 162) |
 | global-route overflow | none | 5 tracks on 5 edges (run 156) | **1 track** on 1 edge, left by the stage's repair passes (run 162; 63 in run 161) |
@@ -111,10 +117,12 @@ from 1,000 cycles after a response stall on either port, with slower memory retu
 each port held on one slice (top testbench).
 Open, each listed in `signoff/pending` with its figure and run: the top's
 transitions, static IR drop on VSS and global-route overflow; the top's
-sign-off checks that did not end on run 162 (routing, clocks, SDC,
-constraints, exceptions, levels, goals); the top's
+sign-off checks that have not ended on run 162 (routing, clocks, SDC,
+constraints, exceptions, goals) and its levels check, OPEN on the slice's
+goals; the top's
 sign-off record, which holds only its size and bench figures; the slice's
-global-route overflow; the slice's two goals; the top's second stepping; the top's hand-off views;
+global-route overflow; the slice's two goals; the top's second stepping, whose power, IR drop,
+routing, timing audits, levels, goals and record have not ended; the top's hand-off views;
 the end of `make signoff`; and the listed mutant survivors.
 
 The locked cell counts of the sign-off limits (52,000 for the slice, 28,000
