@@ -199,12 +199,18 @@ those printed up to the time this record was written::
   PASS  slack        36 of 36 items passed, 5141 s
   PASS  corners      11 of 11 items passed, 5142 s
   PASS  drc          3 of 3 items passed, 6854 s
+  PASS  exceptions   3 of 3 items passed, 10632 s
+  PASS  clocks       16 of 16 items passed, 10633 s
+  PASS  constrained  19 of 19 items passed, 10634 s
+  PASS  sdc          23 of 23 items passed, 10641 s
+  PASS  power        4 of 4 items passed, 11096 s
+  FAIL  ir           1 of 2 items passed, 12160 s
+          fail drop/VSS: 2.278 % (at most 2), 15.9 mV at clkbuf_leaf_3__16398_ (3.618, 234.09)
 
 Electrical is OPEN on the listed transitions, with the same figures as the
-partial run above. Power, IR drop, routing, clocks, SDC, constraints,
-exceptions, levels, goals and the record had not ended; the timing audits
-run one after another on one core each (the SS audit of mode func alone had
-run 35 minutes at 2 h 47 min).
+partial run above. IR drop fails on VSS at the base's spot, 2.28%, and is
+listed under the second stepping's own key. Routing, levels, goals and the
+record had not ended.
 
 Whole sign-off of the base
 --------------------------

@@ -65,17 +65,17 @@ added 498 cells, resized 1,260 and moved 816 base cells (0.84%), which its
 frozen placement lists; hold buffers are 3.30% of the cell area. Its whole
 sign-off (``--record``) passes lock, size, structure, design, equivalence,
 bench, coverage, RTL, crossings, frozen, gate-level simulation, mutants,
-placement, grid, macros, LVS, parasitics, slack, corners and DRC; its power,
-IR drop, routing, clocks, SDC, constraints, exceptions, levels, goals and
-record had not ended when these figures were committed, so its whole
-sign-off is open. Earlier
+placement, grid, macros, LVS, parasitics, slack, corners, DRC, exceptions,
+clocks, constraints, SDC and power, and fails IR drop on VSS with 2.28% at
+the base's spot (listed); its routing, levels, goals and record had not
+ended when these figures were committed. Earlier
 figures of the top (runs 129 to 161) come from layouts of earlier RTL or
 flow; `runs/149_channel_plan.patch` applies to commit `6c49968`, where it
 ran. Each figure names the run record in `runs/` that made it.
 
 | target | specification | slice | top |
 |---|---|---|---|
-| whole sign-off | SIGNOFF PASS | OPEN on the two goals, 28 checks pass (run 156's layout, signed off again with run 162) | FAIL on IR drop (listed); open on transitions; 20 checks pass, 8 did not end (run 162); second stepping: 20 pass, open on transitions, 10 not ended |
+| whole sign-off | SIGNOFF PASS | OPEN on the two goals, 28 checks pass (run 156's layout, signed off again with run 162) | FAIL on IR drop (listed); open on transitions; 20 checks pass, 8 did not end (run 162); second stepping: FAIL on IR drop (listed), open on transitions, 25 pass, 4 not ended |
 | core_clk setup at SS, 5% OCV, 35 ps uncertainty | WNS >= 0 | +50.8 ps (run 156) | +25.1 ps (run 162) |
 | hold at SS and FF, 5 ps uncertainty | WNS >= 0 | +6.6 ps (run 156) | +6.9 ps (run 162) |
 | global-route overflow | none | 5 tracks on 5 edges (run 156) | **1 track** on 1 edge, left by the stage's repair passes (run 162; 63 in run 161) |
@@ -121,8 +121,8 @@ sign-off checks that have not ended on run 162 (routing, clocks, SDC,
 constraints, exceptions, goals) and its levels check, OPEN on the slice's
 goals; the top's
 sign-off record, which holds only its size and bench figures; the slice's
-global-route overflow; the slice's two goals; the top's second stepping, whose power, IR drop,
-routing, timing audits, levels, goals and record have not ended; the top's hand-off views;
+global-route overflow; the slice's two goals; the top's second stepping, whose static IR drop
+on VSS misses and whose routing, levels, goals and record have not ended; the top's hand-off views;
 the end of `make signoff`; and the listed mutant survivors.
 
 The locked cell counts of the sign-off limits (52,000 for the slice, 28,000
