@@ -175,7 +175,7 @@ synthesized RTL passes.
 
 The second stepping's whole sign-off, on the layout built again (below),
 ``signoff run signoff/hibbing_amo_eco.toml -j 8 --record``; the lines are
-those printed up to the time this record was written::
+those it printed::
 
   PASS  lock         1 of 1 items passed, 0 s
   PASS  size         2 of 2 items passed, 114 s
@@ -209,8 +209,18 @@ those printed up to the time this record was written::
 
 Electrical is OPEN on the listed transitions, with the same figures as the
 partial run above. IR drop fails on VSS at the base's spot, 2.28%, and is
-listed under the second stepping's own key. Routing, levels, goals and the
-record had not ended.
+listed under the second stepping's own key. The run ended::
+
+  PASS  routing      6 of 6 items passed, 13277 s
+  OPEN  levels       0 of 1 items passed, 0 s
+          fail amo_slice: build/signoff/amo_slice_eco/report.json says OPEN [open: listed at the block's level]
+  PASS  goals        2 of 2 items passed, 0 s
+  N/A   record       15 figures were written to runs/signoff.csv, not compared
+  figures: bench_fabric_atomics_per_cycle=2 bench_cycles=3467 synth_cells=34482 die_area_um2=2.7426e+05 core_area_um2=2.737e+05 cell_area_um2=17652 wire_length_um=3.1784e+06 power_mw=575.19 period_ns=1.176 setup_slack_ns=0.012296 hold_slack_ns=0.009792 timed_endpoints=73126 exceptions=16 excepted_endpoints=930 max_delays_ns=1.176
+  SIGNOFF FAIL hibbing_amo_eco (not signed off): 27 passed; failed: ir; open: electrical, levels; not applicable: antenna, rebuilt, faults, record
+
+The whole run took 3 h 41 min at ``-j 8``, its four timing audits one after
+another on one core each.
 
 Whole sign-off of the base
 --------------------------

@@ -78,4 +78,4 @@ run,date,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,no
 161,2026-12-26,hibbing_amo,3c1d568,final,11.4,0.0,5.3,63,0,98727,16502.5,north fence taken out after global placement: flat timing passes (setup +32.3 ps hold +1.6 ps); 174 pins over 120 ps in the flow; skew 88.6 ps; hold buffers 3.57%
 161,2026-12-26,hibbing_amo_eco,3c1d568,eco,-4.3,-4.3,8.2,,0,,16668.6,top ECO on run 161: sign-off setup -17.7 ps (7 endpoints) hold +7.7 ps; 4134 pins over 80 ps at SS; hold buffers 3.62%; 0.67% moved
 162,2026-12-26,hibbing_amo,79722eb,final,18.9,0.0,5.2,1,0,97679,17478.4,response buses chained on into the hub (6739 BUFx12f hub repeaters; 11367 placement buffers taken out): sign-off setup +25.1 ps hold +6.9 ps; electrical 401 pins over 120 ps at SS worst 276 ps; IR VSS 2.27% VDD 1.67%; flat timing +33.8 ps and +1.7 ps; skew 88.7 ps; hold buffers 3.26%; built again from 79722eb with the same figures (levels OPEN on the slice goals; routing audits goals record not ended); trials: exclusive slot fences (396399 tracks of first-route overflow) and 162a (407 pins over 120 ps in the flow)
-162,2026-12-26,hibbing_amo_eco,79722eb,eco,19.8,0.0,10.0,,0,,17651.5,top ECO on run 162 with a setup repair closing each round: sign-off setup +12.3 ps hold +9.8 ps; 4176 pins over 80 ps at SS; whole sign-off: 25 checks pass including frozen (816 moved base cells listed) equivalence drc lvs power and the timing audits; IR VSS 2.28% fails (listed); routing levels goals record not ended; hold buffers 3.30%; 0.84% moved; flat timing +22.4 ps and +4.9 ps
+162,2026-12-26,hibbing_amo_eco,79722eb,eco,19.8,0.0,10.0,,0,,17651.5,top ECO on run 162 with a setup repair closing each round: sign-off setup +12.3 ps hold +9.8 ps; 4176 pins over 80 ps at SS; whole sign-off FAIL on IR VSS 2.28% (listed): 27 checks pass including frozen (816 moved base cells listed) equivalence drc lvs power routing goals and the timing audits; open on electrical and levels; record written; hold buffers 3.30%; 0.84% moved; flat timing +22.4 ps and +4.9 ps

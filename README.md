@@ -66,16 +66,18 @@ frozen placement lists; hold buffers are 3.30% of the cell area. Its whole
 sign-off (``--record``) passes lock, size, structure, design, equivalence,
 bench, coverage, RTL, crossings, frozen, gate-level simulation, mutants,
 placement, grid, macros, LVS, parasitics, slack, corners, DRC, exceptions,
-clocks, constraints, SDC and power, and fails IR drop on VSS with 2.28% at
-the base's spot (listed); its routing, levels, goals and record had not
-ended when these figures were committed. Earlier
+clocks, constraints, SDC, power, routing and goals, is open on electrical
+and on levels (the slice's listed goals), and fails IR drop on VSS with
+2.28% at the base's spot (listed): ``SIGNOFF FAIL hibbing_amo_eco (not
+signed off): 27 passed; failed: ir; open: electrical, levels``. Its figures
+are in `runs/signoff.csv`. Earlier
 figures of the top (runs 129 to 161) come from layouts of earlier RTL or
 flow; `runs/149_channel_plan.patch` applies to commit `6c49968`, where it
 ran. Each figure names the run record in `runs/` that made it.
 
 | target | specification | slice | top |
 |---|---|---|---|
-| whole sign-off | SIGNOFF PASS | OPEN on the two goals, 28 checks pass (run 156's layout, signed off again with run 162) | FAIL on IR drop (listed); open on transitions; 20 checks pass, 8 did not end (run 162); second stepping: FAIL on IR drop (listed), open on transitions, 25 pass, 4 not ended |
+| whole sign-off | SIGNOFF PASS | OPEN on the two goals, 28 checks pass (run 156's layout, signed off again with run 162) | FAIL on IR drop (listed); open on transitions; 20 checks pass, 8 did not end (run 162); second stepping: FAIL on IR drop (listed), open on transitions and levels, 27 pass |
 | core_clk setup at SS, 5% OCV, 35 ps uncertainty | WNS >= 0 | +50.8 ps (run 156) | +25.1 ps (run 162) |
 | hold at SS and FF, 5 ps uncertainty | WNS >= 0 | +6.6 ps (run 156) | +6.9 ps (run 162) |
 | global-route overflow | none | 5 tracks on 5 edges (run 156) | **1 track** on 1 edge, left by the stage's repair passes (run 162; 63 in run 161) |
@@ -122,7 +124,7 @@ constraints, exceptions, goals) and its levels check, OPEN on the slice's
 goals; the top's
 sign-off record, which holds only its size and bench figures; the slice's
 global-route overflow; the slice's two goals; the top's second stepping, whose static IR drop
-on VSS misses and whose routing, levels, goals and record have not ended; the top's hand-off views;
+on VSS misses; the top's hand-off views;
 the end of `make signoff`; and the listed mutant survivors.
 
 The locked cell counts of the sign-off limits (52,000 for the slice, 28,000
