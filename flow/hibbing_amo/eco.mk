@@ -12,25 +12,44 @@ ECO_TOP_MOVED_LIMIT = 3
 # the margins of the slice's ECO
 ECO_TOP_HOLD_MARGIN = 5
 ECO_TOP_SLEW_MARGIN = 5
-# setup margin of the repair after the transition repair: the flow's slack
-# read 15.2 ps above the sign-off's after the ECO of run 161
+# setup margin of the repair after the transition repair: the flow's slack on
+# the router's own parasitics read 15.2 ps above the sign-off's after the ECO of run 161
 ECO_TOP_SETUP_MARGIN = 20
+# wide wires: pins up to 110 ps at SS, and back to the default rule after a
+# detour of more than 10%
+ECO_TOP_WIDE_MAX_SLEW = 110
+ECO_TOP_WIDE_GROWTH = 1.1
 
 # the second stepping of the top holds the second stepping's slices
 ECO_TOP_FLOW = $(TOP_FLOW) FLOW_VARIANT=eco SLICE_VIEWS=$(ECO_TOP_SLICE_VIEWS) ADDITIONAL_GDS=$(ECO_TOP_SLICE_GDS)
 
 .PHONY: eco-top gds-eco-top flat-timing-eco-top
 
+# The repair reads parasitics from OpenROAD's OpenRCX (flow/hibbing_amo/
+# extract_open.tcl says why), of the base and of its own first round.
+ECO_TOP_EXTRACT_CMD = openroad -no_splash -no_init -exit -threads $(THREADS)
+ECO_TOP_EXTRACT_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(TOP_CELL_LEFS) \
+	$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SRAM_1x_220121a.lef \
+	$(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef $(ECO_TOP_SLICE_VIEWS)/amo_slice.lef
+$(ECO_TOP_RESULTS)/base_open.spef: $(ECO_TOP_BASE)/6_final.def flow/hibbing_amo/extract_open.tcl $(ECO_SLICE_VIEWS)/amo_slice.lef
+	mkdir -p $(ECO_TOP_RESULTS) $(ECO_TOP_LOGS)
+	EXTRACT_LEFS="$(ECO_TOP_EXTRACT_LEFS)" EXTRACT_DEF=$< EXTRACT_SPEF=$@.tmp \
+		$(ECO_TOP_EXTRACT_CMD) flow/hibbing_amo/extract_open.tcl > $(ECO_TOP_LOGS)/base_open.log 2>&1 \
+		|| { tail -20 $(ECO_TOP_LOGS)/base_open.log; exit 1; }
+	mv $@.tmp $@
+
 # repair on the routed base database, written as the variant's routed database
-ECO_TOP_SCRIPTS := $(addprefix flow/hibbing_amo/,eco.tcl rc.tcl fastroute.tcl) \
+ECO_TOP_SCRIPTS := $(addprefix flow/hibbing_amo/,eco.tcl rc.tcl fastroute.tcl extract_open.tcl) \
 	constraints/hibbing_amo_eco_flow.sdc constraints/hibbing_amo_eco_func.sdc
-$(ECO_TOP_RESULTS)/5_route.odb: $(ECO_TOP_BASE)/6_final.odb $(ECO_TOP_BASE)/6_final.spef $(ECO_TOP_SCRIPTS) \
+$(ECO_TOP_RESULTS)/5_route.odb: $(ECO_TOP_BASE)/6_final.odb $(ECO_TOP_RESULTS)/base_open.spef $(ECO_TOP_SCRIPTS) \
 		$(ECO_SLICE_VIEWS)/amo_slice_slow.lib
 	mkdir -p $(ECO_TOP_RESULTS) $(ECO_TOP_REPORTS) $(ECO_TOP_LOGS)
-	LAYOUT_DB=$(ECO_TOP_BASE)/6_final.odb LAYOUT_SPEF=$(ECO_TOP_BASE)/6_final.spef \
+	LAYOUT_DB=$(ECO_TOP_BASE)/6_final.odb LAYOUT_SPEF=$(ECO_TOP_RESULTS)/base_open.spef \
+		EXTRACT_CMD="$(ECO_TOP_EXTRACT_CMD)" EXTRACT_LEFS="$(ECO_TOP_EXTRACT_LEFS)" \
 		LAYOUT_SDC=constraints/hibbing_amo_eco_flow.sdc SLICE_VIEWS=$(ECO_TOP_SLICE_VIEWS) \
 		MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 ECO_DONT_USE="$(TOP_DONT_USE)" ECO_FILL="$(TOP_FILL)" \
 		ECO_HOLD_MARGIN=$(ECO_TOP_HOLD_MARGIN) ECO_SLEW_MARGIN=$(ECO_TOP_SLEW_MARGIN) ECO_SETUP_MARGIN=$(ECO_TOP_SETUP_MARGIN) ECO_MOVED_LIMIT=$(ECO_TOP_MOVED_LIMIT) \
+		ECO_WIDE_MAX_SLEW=$(ECO_TOP_WIDE_MAX_SLEW) ECO_WIDE_GROWTH=$(ECO_TOP_WIDE_GROWTH) \
 		ECO_REPORTS=$(ECO_TOP_REPORTS) ECO_DB=$@ ECO_DB_SDC=$(ECO_TOP_RESULTS)/5_route.sdc \
 		$(LAYOUT_CMD) flow/hibbing_amo/eco.tcl > $(ECO_TOP_LOGS)/5_eco.log 2>&1 \
 		|| { tail -20 $(ECO_TOP_LOGS)/5_eco.log; exit 1; }

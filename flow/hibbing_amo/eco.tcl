@@ -15,13 +15,24 @@ foreach {corner tag} {slow SS fast FF} {
   read_liberty -corner $corner $::env(SLICE_VIEWS)/amo_slice_$corner.lib
 }
 
-# base database with its extracted parasitics
+# base database with its parasitics from OpenRCX (see extract_open.tcl)
 read_db $::env(LAYOUT_DB)
 set block [ord::get_db_block]
 source $script_dir/rc.tcl
 set_dont_use $::env(ECO_DONT_USE)
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(LAYOUT_SPEF)
+}
+
+# the routed metal of a round is extracted by OpenRCX from a DEF of it
+proc extract_open { label } {
+  global reports script_dir
+  write_def $reports/eco_$label.def
+  exec env EXTRACT_DEF=$reports/eco_$label.def EXTRACT_SPEF=$reports/eco_$label.spef \
+    {*}$::env(EXTRACT_CMD) $script_dir/extract_open.tcl > $reports/eco_${label}_extract.log 2>@1
+  foreach corner {slow fast} {
+    read_spef -corner $corner $reports/eco_$label.spef
+  }
 }
 set ::clock_tree_built 1
 read_sdc $::env(LAYOUT_SDC)
@@ -202,16 +213,100 @@ puts "eco: [llength $clock_nets] clock nets and [llength $clock_cells] cells on 
 # hold only where hold fails, because a padding round adds buffers whose own
 # nets are then only estimated again.
 set rewired [repair_round round1 1]
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $reports/eco_round1.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $reports/eco_round1.spef
-}
+extract_open round1
 report_state extracted
 report_check_types -max_slew -violators
 set hold_fails [expr { [worst_slack -corner slow -min] < 0 || [worst_slack -corner fast -min] < 0 }]
 lappend rewired {*}[repair_round round2 $hold_fails]
+
+# Wide wires on the crossings that sizing cannot mend. A chain segment whose
+# repeater is already the largest buffer and whose far pin still misses is
+# bound by its wire's resistance; double-width M6 and M7, where these wires
+# run over the slices, halve it. Only pins up to ECO_WIDE_MAX_SLEW are
+# chosen, since halving the wire's resistance takes off about a third of
+# the wire's share of the transition, not more. The router may take a wide
+# net round a detour when the tracks beside its path are taken, and a
+# detour costs more than the width gains, so every wide net whose routed
+# length grew by more than ECO_WIDE_GROWTH returns to the default rule and
+# is routed again. No cell is added, resized or moved here.
+proc widen_crossings {} {
+  global block reports
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set largest [lindex $::chain_sizes end]
+  set nets {}
+  foreach line [split $text "\n"] {
+    if { ![regexp {^(\S+)\s+\S+\s+(\S+)\s+\S+\s+\(VIOLATED\)} $line -> pin_name slew] } {
+      continue
+    }
+    if { $slew > $::env(ECO_WIDE_MAX_SLEW) } {
+      continue
+    }
+    set iterm [$block findITerm $pin_name]
+    if { $iterm eq "NULL" || [$iterm getNet] eq "NULL" } {
+      continue
+    }
+    set net [$iterm getNet]
+    set driver ""
+    foreach other [$net getITerms] {
+      if { [$other isOutputSignal] } {
+        set driver [$other getInst]
+      }
+    }
+    if { $driver eq "" || ![string match bus_*_r* [$driver getName]]
+         || [[$driver getMaster] getName] ne $largest || [$net getWire] eq "NULL" } {
+      continue
+    }
+    dict set nets [$net getName] [list $net [[$net getWire] getLength]]
+  }
+
+  file delete -force $reports/eco_wide_drc.rpt $reports/eco_narrow_drc.rpt
+  remove_fillers
+  global_route -start_incremental
+  create_ndr -name eco_wide -width {M6:M7 *2}
+  dict for { name entry } $nets {
+    assign_ndr -ndr eco_wide -net $name
+    odb::dbWire_destroy [[lindex $entry 0] getWire]
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $reports/eco_wide_drc.rpt -verbose 1
+
+  set longer {}
+  dict for { name entry } $nets {
+    lassign $entry net length
+    set wire [$net getWire]
+    if { $wire eq "NULL" || [$wire getLength] > $::env(ECO_WIDE_GROWTH) * $length } {
+      lappend longer $net
+    }
+  }
+  puts "eco wide: [dict size $nets] nets given the double-width rule on M6 and M7, [llength $longer] of them back to the default rule after a detour"
+  if { [llength $longer] > 0 } {
+    global_route -start_incremental
+    foreach net $longer {
+      $net setNonDefaultRule NULL
+      if { [$net getWire] ne "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $reports/eco_narrow_drc.rpt -verbose 1
+  }
+  foreach report [list $reports/eco_wide_drc.rpt $reports/eco_narrow_drc.rpt] {
+    if { [file exists $report] && [file size $report] > 0 } {
+      utl::error FLW 963 "detailed routing of the wide wires left violations, see $report"
+    }
+  }
+  filler_placement $::env(ECO_FILL)
+  check_placement
+  return [dict keys $nets]
+}
+
+extract_open round2
+report_state round2_extracted
+lappend rewired {*}[widen_crossings]
+extract_open wide
+report_state wide
 
 check_antennas -report_file $reports/eco_antennas.log
 global_connect
