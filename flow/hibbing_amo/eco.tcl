@@ -110,9 +110,7 @@ proc size_bus_chains { label } {
   puts "eco $label: $resized bus repeater sizes stepped up"
 }
 
-# One round repairs slew and hold on the parasitics in hand, legalizes the
-# new and resized cells around the others, which are locked for that step,
-# and routes again every net whose pins were added, resized or moved.
+# one round repairs slew and hold on the parasitics in hand
 proc repair_round { label repair_hold } {
   global block reports script_dir
   set before [cell_state $block]
@@ -134,12 +132,19 @@ proc repair_round { label repair_hold } {
   # The transition repair strings buffers along long nets, and its delay is
   # then repaired by sizing and buffering, with the margin by which this
   # session's slack has read above the sign-off's. No cell moves, no pin is
-  # swapped and no buffer is taken out, so that the rewiring below finds
+  # swapped and no buffer is taken out, so that the rewiring finds
   # every changed net by its cells.
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_cell_moves -skip_pin_swap \
     -skip_gate_cloning -skip_buffer_removal -skip_remap -skip_size_down
   report_state "$label setup"
+  return [reroute_changes $label $before]
+}
 
+# New and resized cells are legalized around the others, which are locked
+# for that step, and every net whose pins were added, resized or moved is
+# routed again.
+proc reroute_changes { label before } {
+  global block reports
   dict for { name state } $before {
     set inst [$block findInst $name]
     if { $inst eq "NULL" || [lindex $state 0] ne [[$inst getMaster] getName] } {
@@ -307,6 +312,32 @@ report_state round2_extracted
 lappend rewired {*}[widen_crossings]
 extract_open wide
 report_state wide
+
+# The router's own extraction gives short logic nets about 5% more
+# capacitance than OpenRCX, so a path that meets on OpenRCX can miss on the
+# parasitics that the flow's final report and the flat timing read (-2.2 ps
+# after the wide wires of run 163). The last setup repair runs on both.
+proc extract_own { label } {
+  global platform reports
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $reports/eco_${label}_own.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $reports/eco_${label}_own.spef
+  }
+}
+extract_own wide
+report_state wide_own
+set before [cell_state $block]
+remove_fillers
+source $script_dir/fastroute.tcl
+global_route -start_incremental
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_cell_moves -skip_pin_swap \
+  -skip_gate_cloning -skip_buffer_removal -skip_remap -skip_size_down
+report_state "setup own"
+lappend rewired {*}[reroute_changes setup $before]
+extract_open setup
+report_state setup
 
 check_antennas -report_file $reports/eco_antennas.log
 global_connect
