@@ -94,3 +94,11 @@ flat-timing-eco-top: $(ECO_TOP_RESULTS)/6_final.odb
 		$(LAYOUT_CMD) scripts/flat_timing.tcl > $(ECO_TOP_BUILD)/flat_eco_$$mode.rpt 2>&1 || status=1; \
 		grep -E '^flat' $(ECO_TOP_BUILD)/flat_eco_$$mode.rpt || { tail -5 $(ECO_TOP_BUILD)/flat_eco_$$mode.rpt; status=1; }; \
 	done; exit $$status
+
+# picture of the second stepping's routed layout, drawn as the base's
+.PHONY: routed-image-eco-top
+routed-image-eco-top: $(ECO_TOP_RESULTS)/6_final.odb
+	mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen SLICE_LEF=$(ECO_TOP_SLICE_VIEWS)/amo_slice.lef LAYOUT_DEF=$(ECO_TOP_RESULTS)/6_final.def \
+		RESOLUTION=0.15 IMAGE=$(CURDIR)/$(ECO_TOP_BUILD)/routed_eco_full.png openroad -exit -no_init flow/hibbing_amo/image.tcl
+	convert $(ECO_TOP_BUILD)/routed_eco_full.png -resize 800x800 -colors 64 doc/images/hibbing_amo_eco_routed.png
