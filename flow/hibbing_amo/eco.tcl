@@ -315,8 +315,8 @@ report_state wide
 
 # The router's own extraction gives short logic nets about 5% more
 # capacitance than OpenRCX, so a path that meets on OpenRCX can miss on the
-# parasitics that the flow's final report and the flat timing read (-2.2 ps
-# after the wide wires of run 163). The last setup repair runs on both.
+# parasitics that the flow's final report and the flat timing read. The
+# last setup repair runs on the router's own extraction.
 proc extract_own { label } {
   global platform reports
   define_process_corner -ext_model_index 0 X

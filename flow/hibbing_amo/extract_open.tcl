@@ -1,13 +1,7 @@
-# Extraction of a routed DEF into SPEF with OpenROAD's OpenRCX, for the
-# second stepping's repair. The router's own extraction gives the long bus
-# wires about a sixth less delay than OpenRCX does on the same metal (the
-# second stepping of run 162: 2,039 pins over 80 ps at SS from the router's
-# parasitics against 4,176 from OpenRCX's, with the same timer, constraints
-# and layout), so an ECO steered by it leaves most of the transitions that
-# OpenRCX's parasitics show. The via resistances are the platform's own,
-# read from its setRC.tcl, because the technology LEF holds none.
-#
-# Inputs: EXTRACT_LEFS (technology first), EXTRACT_DEF, EXTRACT_SPEF (output).
+# The router's own extraction gives the long bus wires about a sixth less
+# delay than OpenRCX on the same metal, and the sign-off's parasitics equal
+# OpenRCX's, so the second stepping's repair reads OpenRCX. The technology
+# LEF holds no via resistance: the platform's setRC.tcl values are set first.
 set platform $::env(FLOW_HOME)/platforms/asap7
 foreach lef $::env(EXTRACT_LEFS) {
   read_lef $lef
