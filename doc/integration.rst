@@ -287,8 +287,10 @@ trees, macros, pins, scan chains and outlines frozen. It adds and resizes
 cells only; legalization may move a base cell beside them, within the
 specification's 3% of cells moved, and the sign-off's frozen check lists
 those cells by name. One slice ECO serves all eight instances. At the top
-the ECO sizes the bus chain repeaters, which its transition repair leaves
-alone, and ends each round with a setup repair.
+the ECO reads OpenRCX parasitics, sizes the bus chain repeaters, which its
+transition repair leaves alone, ends each round with a setup repair, gives
+double-width M6 and M7 to crossings that sizing cannot mend, and ends with a
+setup repair on the router's own extraction.
 
 .. table:: Cells changed by the ECO
 
@@ -296,8 +298,8 @@ alone, and ends each round with a setup repair.
    level        cells added  cells resized  base cells moved   run
    ============ ============ ============== ================== ===========
    amo_slice    1,078        342            11 (0.03%)         158
-   hibbing_amo  498          1,260          816 of 97,687      162
-                                            (0.84%)
+   hibbing_amo  1,290        2,006          1,380 of 97,687    164
+                                            (1.41%)
    ============ ============ ============== ================== ===========
 
 .. table:: Second stepping at sign-off (10 ps hold uncertainty, 80 ps transition)
@@ -305,16 +307,17 @@ alone, and ends each round with a setup repair.
    ====================================== ============== ==============
    figure                                 amo_slice      hibbing_amo
    ====================================== ============== ==============
-   setup WNS at SS                        +51.0 ps       +12.3 ps
+   setup WNS at SS                        +51.0 ps       +14.2 ps
    hold WNS at FF                         +4.6 ps        +9.8 ps
-   pins over 80 ps transition at SS       0              4,176
-   hold buffers, share of cell area       3.00%          3.30%
-   skew across the hierarchy at SS                       88.5 ps
-   run                                    158            162
+   pins over 80 ps transition at SS       0              3,558
+   hold buffers, share of cell area       3.00%          3.28%
+   skew across the hierarchy at SS                       90.8 ps
+   run                                    158            164
    ====================================== ============== ==============
 
 The hold buffers and the skew come from the project's scripts on the final
-databases; the other figures are the sign-off's. The top's 4,176 pins over 80 ps are all but 17
+databases; the other figures are the sign-off's. The top's 3,558 pins over 80 ps are all but 16
 bus repeater inputs and slice pins after a crossing of a slice, which the
-floorplan limits; the chip's timing of these nets should take the
+floorplan limits (the worst, 343 ps, are crossings routed again on a longer
+path after a detour of their wide wires); the chip's timing of these nets should take the
 second stepping's transitions from the block's SPEF, not from the limit.

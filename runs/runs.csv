@@ -79,3 +79,5 @@ run,date,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,no
 161,2026-12-26,hibbing_amo_eco,3c1d568,eco,-4.3,-4.3,8.2,,0,,16668.6,top ECO on run 161: sign-off setup -17.7 ps (7 endpoints) hold +7.7 ps; 4134 pins over 80 ps at SS; hold buffers 3.62%; 0.67% moved
 162,2026-12-26,hibbing_amo,79722eb,final,18.9,0.0,5.2,1,0,97679,17478.4,response buses chained on into the hub (6739 BUFx12f hub repeaters; 11367 placement buffers taken out): sign-off setup +25.1 ps hold +6.9 ps; electrical 401 pins over 120 ps at SS worst 276 ps; IR VSS 2.27% VDD 1.67%; flat timing +33.8 ps and +1.7 ps; skew 88.7 ps; hold buffers 3.26%; built again from 79722eb with the same figures (levels OPEN on the slice goals; routing audits goals record not ended); trials: exclusive slot fences (396399 tracks of first-route overflow) and 162a (407 pins over 120 ps in the flow)
 162,2026-12-26,hibbing_amo_eco,79722eb,eco,19.8,0.0,10.0,,0,,17651.5,top ECO on run 162 with a setup repair closing each round: sign-off setup +12.3 ps hold +9.8 ps; 4176 pins over 80 ps at SS; whole sign-off FAIL on IR VSS 2.28% (listed): 27 checks pass including frozen (816 moved base cells listed) equivalence drc lvs power routing goals and the timing audits; open on electrical and levels; record written; hold buffers 3.30%; 0.84% moved; flat timing +22.4 ps and +4.9 ps
+163,2026-12-27,hibbing_amo_eco,4c09dc0,eco,-2.2,-2.2,10.0,,0,98131,17768.4,top ECO on run 162's base rebuilt from 4c09dc0 steered by OpenRCX parasitics with double-width M6 and M7 on BUFx24-driven crossings: OpenRCX setup +10.0 ps and 3618 pins over 80 ps; flow's own extraction setup -2.2 ps and flat timing -2.2 ps on pop_reserved to out_entry; sign-off's SS parasitics equal OpenRCX's; whole sign-off stopped after power with 14 checks passing when run 164 replaced it; 1.32% moved; trials a to e on run 162's base
+164,2026-12-27,hibbing_amo_eco,9da192a,eco,21.2,0.0,10.0,,0,98969,17868.3,top ECO on run 162's base with a last setup repair on the router's own extraction: sign-off setup +14.2 ps hold +9.8 ps; 3558 pins over 80 ps at SS worst 343 ps; whole sign-off OPEN with 27 checks passing and ir electrical levels open on listed items; flat timing +33.9 ps and +1.6 ps; hold buffers 3.28%; 1.41% moved; OpenRCX setup +14.2 ps; trial g (wide probe) 3597 pins worst 276.5 ps not signed off

@@ -34,16 +34,16 @@ hibbing_amo,bench_fabric_atomics_per_cycle,2
 hibbing_amo,synth_cells,34482
 hibbing_amo_eco,bench_cycles,3467
 hibbing_amo_eco,bench_fabric_atomics_per_cycle,2
-hibbing_amo_eco,cell_area_um2,17651.5
+hibbing_amo_eco,cell_area_um2,17868.3
 hibbing_amo_eco,core_area_um2,273698
 hibbing_amo_eco,die_area_um2,274264
 hibbing_amo_eco,excepted_endpoints,930
 hibbing_amo_eco,exceptions,16
-hibbing_amo_eco,hold_slack_ns,0.009792
+hibbing_amo_eco,hold_slack_ns,0.009823
 hibbing_amo_eco,max_delays_ns,1.176
 hibbing_amo_eco,period_ns,1.176
-hibbing_amo_eco,power_mw,575.192
-hibbing_amo_eco,setup_slack_ns,0.012296
+hibbing_amo_eco,power_mw,575.578
+hibbing_amo_eco,setup_slack_ns,0.014243
 hibbing_amo_eco,synth_cells,34482
 hibbing_amo_eco,timed_endpoints,73126
-hibbing_amo_eco,wire_length_um,3.17837e+06
+hibbing_amo_eco,wire_length_um,3.21006e+06

@@ -20,8 +20,12 @@ slots in the hub, one for each port and one shared, and each port one arbiter
 over the slices. The top then synthesizes to 34,482 cells outside the slices,
 within the limit of 42,000. The delivered top is run 162, whose response
 buses run on into the hub in repeater chains to the response slots of their
-bit, and whose second stepping repairs setup after its transition repair.
-The slice is unchanged since run 156. Figures of run 162 come from commit
+bit. Its second stepping is run 164, an ECO on run 162's base that is
+steered by OpenRCX parasitics, widens the crossings that sizing cannot mend
+and ends with a setup repair on the router's own extraction.
+The slice is unchanged since run 156. Figures of run 164 come from commit
+`9c8d525`'s RTL, constraints, flow and sign-off configuration, those of run
+163 from commit `dc8166e`'s, those of run 162 from commit
 `79722eb`'s RTL, constraints and flow, those of run 160 from commit
 `7dcfb0f`'s, the testbench runs that catch the response path's mutants from
 commit `d3a59ba`, and those of runs 156 and 158 from commit `41e0d21`'s.
@@ -47,7 +51,10 @@ then built again from the files of commit `79722eb` at the same thread
 counts, and every flow figure, cell count and ECO count came out the same;
 on that build the slice's two sign-offs are again OPEN on the listed goals
 alone, the top's size, bench and placement pass again, and its levels check
-is OPEN on the slice's goals. The top's routing, clocks, SDC, constraints,
+is OPEN on the slice's goals. Both levels were built once more from the
+files of commit `4c09dc0` (run 163), again with the same base figures, and
+the slice ECO's whole sign-off is OPEN on the listed goals alone (28 pass).
+The top's routing, clocks, SDC, constraints,
 exceptions, goals and record have not been run to their end on this layout,
 so its record holds only its size and bench figures (run 161). Flat timing
 across the hierarchy passes in both steppings, skew is 88.7 ps, and the scan
@@ -55,29 +62,38 @@ shift simulation passes through all 17 chains. Global routing's congestion
 passes end with no overflow, and its repair passes leave 1 track on 1 gcell
 edge, which detailed routing clears.
 
-The top's second stepping (the ECO of run 162) passes the sign-off's slack:
-setup +12.3 ps at SS and hold +9.8 ps at FF with the 10 ps hold uncertainty,
-where run 161's missed setup by 17.7 ps on response slot inputs. It is open
-on electrical, with 4,176 pins over the second stepping's 80 ps limit,
-nearly all bus repeater inputs after a crossing of a slice (4,134 in run
-161, 3,640 in run 154 on the earlier RTL's layout); this is listed. The ECO
-added 498 cells, resized 1,260 and moved 816 base cells (0.84%), which its
-frozen placement lists; hold buffers are 3.30% of the cell area. Its whole
-sign-off (``--record``) passes lock, size, structure, design, equivalence,
-bench, coverage, RTL, crossings, frozen, gate-level simulation, mutants,
-placement, grid, macros, LVS, parasitics, slack, corners, DRC, exceptions,
-clocks, constraints, SDC, power, routing and goals, is open on electrical
-and on levels (the slice's listed goals), and fails IR drop on VSS with
-2.28% at the base's spot (listed): ``SIGNOFF FAIL hibbing_amo_eco (not
-signed off): 27 passed; failed: ir; open: electrical, levels``. Its figures
+The top's second stepping (run 164) passes the sign-off's slack: setup
++14.2 ps at SS and hold +9.8 ps at FF with the 10 ps hold uncertainty (run
+161 missed setup by 17.7 ps on response slot inputs). Electrical is open
+with 3,558 pins over the second stepping's 80 ps limit at SS, under the
+3,640 of run 154 on the earlier RTL's layout (4,176 in run 162), all but 16
+of them bus repeater inputs and slice pins after a crossing of a slice; this
+is listed. Its worst
+pin reads 343 ps (276 ps in run 162): crossings whose wide wires took a
+detour go back to the default rule and are routed again, and 517 such
+repeater inputs came back on routes over 10% longer than the base's and
+over 10 ps slower, 65 of them over 200 ps (89 bus repeater inputs in all
+against 6 in the base). A probe that keeps such nets narrow
+(`runs/164_wide_probe.patch`, which applies to commit `9c8d525`) left 16
+over 200 ps and a worst of 276.5 ps in a trial on OpenRCX parasitics, but
+was neither run by make nor signed off. The ECO added 1,290 cells,
+resized 2,006 and moved 1,380 base cells (1.41%), which its frozen placement
+lists; hold buffers are 3.28% of the cell area, and flat timing across the
+hierarchy passes (setup +33.9 ps at SS, hold +1.6 ps at FF). Its whole
+sign-off (``--record``) ran to its end with no check failed: 27 checks
+pass, equivalence, frozen, DRC, LVS, slack, routing and the timing audits
+among them, and it is open on electrical, on IR drop on VSS (2.28% at the
+base's spot) and on levels (the slice's goals), each listed: ``SIGNOFF OPEN
+hibbing_amo_eco (not signed off): 27 passed; open: ir, electrical,
+levels``. Its figures
 are in `runs/signoff.csv`. Earlier
-figures of the top (runs 129 to 161) come from layouts of earlier RTL or
-flow; `runs/149_channel_plan.patch` applies to commit `6c49968`, where it
+figures of the top (runs 129 to 161, and the second steppings of runs 162
+and 163) come from layouts of earlier RTL or flow; `runs/149_channel_plan.patch` applies to commit `6c49968`, where it
 ran. Each figure names the run record in `runs/` that made it.
 
 | target | specification | slice | top |
 |---|---|---|---|
-| whole sign-off | SIGNOFF PASS | OPEN on the two goals, 28 checks pass (run 156's layout, signed off again with run 162) | FAIL on IR drop (listed); open on transitions; 20 checks pass, 8 did not end (run 162); second stepping: FAIL on IR drop (listed), open on transitions and levels, 27 pass |
+| whole sign-off | SIGNOFF PASS | OPEN on the two goals, 28 checks pass (run 156's layout, signed off again with run 162) | FAIL on IR drop (listed); open on transitions; 20 checks pass, 8 did not end (run 162); second stepping: OPEN on listed transitions, IR drop on VSS and levels, 27 pass (run 164) |
 | core_clk setup at SS, 5% OCV, 35 ps uncertainty | WNS >= 0 | +50.8 ps (run 156) | +25.1 ps (run 162) |
 | hold at SS and FF, 5 ps uncertainty | WNS >= 0 | +6.6 ps (run 156) | +6.9 ps (run 162) |
 | global-route overflow | none | 5 tracks on 5 edges (run 156) | **1 track** on 1 edge, left by the stage's repair passes (run 162; 63 in run 161) |
@@ -96,9 +112,9 @@ ran. Each figure names the run record in `runs/` that made it.
 | coverage, lines and branches | 90% | 100% and 100% (run 156) | passes in sign-off (run 162) |
 | mutants caught | 85%, control 70% | 100%, 90% (run 156) | passes: 29 of 30 and 19 of 20 (run 162); survivors listed |
 | gate-level simulation | passes | 24 of 24 (run 156) | 24 of 24 (run 162) |
-| flat timing across the hierarchy | pass | | passes: setup +33.8 ps at SS, hold +1.7 ps at FF; second stepping +22.4 ps and +4.9 ps (run 162) |
+| flat timing across the hierarchy | pass | | passes: setup +33.8 ps at SS, hold +1.7 ps at FF (run 162); second stepping +33.9 ps and +1.6 ps (run 164) |
 | scan shift through every chain | pass | | passes, 17 chains, 96,920 flops (run 162) |
-| second stepping (hold uncertainty 10 ps, 80 ps transition) | setup and hold met, under 8% hold buffers, 3% moved | passes but the goals; setup +51.0 ps, hold +4.6 ps, 0 pins over 80 ps (run 158) | setup +12.3 ps and hold +9.8 ps at sign-off, **4,176 pins over 80 ps**, hold buffers 3.30%, 0.84% moved (run 162) |
+| second stepping (hold uncertainty 10 ps, 80 ps transition) | setup and hold met, under 8% hold buffers, 3% moved | passes but the goals; setup +51.0 ps, hold +4.6 ps, 0 pins over 80 ps (run 158) | setup +14.2 ps and hold +9.8 ps at sign-off, **3,558 pins over 80 ps**, worst 343 ps, hold buffers 3.28%, 1.41% moved (run 164) |
 | hand-off views against sign-off | within 30 ps | structure passes (run 156's layout); timing within 30 ps on run 137's (run 133) | structure passes; **-47.7 to +9.2 ps** at the outputs, up to +41.2 ps at the inputs (run 162) |
 
 The macro's timing, power and IR figures rest on the typical-only model of
@@ -109,9 +125,9 @@ levels (frozen at commit `6b9723a`; six changes since, each with its
 reason, the last the hub's response slots), both testbenches, the slice from
 RTL to GDS with a whole sign-off in which every check but the two listed goals
 passes (run 156), the slice's second stepping likewise (run 158), the top's
-cell count, setup and hold at sign-off in both steppings, its reset
-crossing, DRC, LVS, power, skew, flat timing in both steppings and scan
-shift (run 162), the top's routing with no router violation (run 162), the
+cell count, setup and hold at sign-off in both steppings (runs 162 and
+164), its reset crossing, DRC, LVS, power, skew and scan shift (run 162),
+flat timing in both steppings (runs 162 and 164), the top's routing with no router violation (run 162), the
 scan entry, the
 second stepping's limits, which the sign-off command judges from `signoff/*_eco.limits.toml` (generated from the locked
 limits by `scripts/eco_limits.py`), and the fabric rate of 2.0 per cycle
@@ -123,8 +139,8 @@ sign-off checks that have not ended on run 162 (routing, clocks, SDC,
 constraints, exceptions, goals) and its levels check, OPEN on the slice's
 goals; the top's
 sign-off record, which holds only its size and bench figures; the slice's
-global-route overflow; the slice's two goals; the top's second stepping, whose static IR drop
-on VSS misses; the top's hand-off views;
+global-route overflow; the slice's two goals; the top's second stepping
+(run 164), open on its listed transitions, IR drop on VSS and levels; the top's hand-off views;
 the end of `make signoff`; and the listed mutant survivors.
 
 The locked cell counts of the sign-off limits (52,000 for the slice, 28,000
