@@ -11,8 +11,14 @@ check-eco-limits:
 
 check-scripts: xcheck xcheck-bad check-floorplan-cases check-eco-limits check-views-cases
 	! python3 scripts/vt_share.py tests/cases/vt_share_over.def
-	! python3 scripts/eco_except.py tests/cases/eco_except/unread_row.tsv tests/cases/eco_except/no_markers.toml --run 0
-	! python3 scripts/eco_except.py tests/cases/eco_except/changes.tsv tests/cases/eco_except/no_markers.toml --run 0
+	mkdir -p $(BUILD)/checks
+	cp tests/cases/eco_except/markers.toml $(BUILD)/checks/eco_except.toml
+	python3 scripts/eco_except.py tests/cases/eco_except/changes.tsv tests/cases/eco_except/base.def $(BUILD)/checks/eco_except.toml --run 0
+	grep -q '"_1_",' $(BUILD)/checks/eco_except.toml
+	! python3 scripts/eco_except.py tests/cases/eco_except/unread_row.tsv tests/cases/eco_except/base.def $(BUILD)/checks/eco_except.toml --run 0
+	! python3 scripts/eco_except.py tests/cases/eco_except/changes.tsv tests/cases/eco_except/base.def tests/cases/eco_except/no_markers.toml --run 0
+	! python3 scripts/eco_except.py tests/cases/eco_except/clock_moved.tsv tests/cases/eco_except/base.def $(BUILD)/checks/eco_except.toml --run 0
+	! python3 scripts/eco_except.py tests/cases/eco_except/sink_moved.tsv tests/cases/eco_except/base.def $(BUILD)/checks/eco_except.toml --run 0
 	! python3 scripts/cell_breakdown.py tests/cases/cell_breakdown/no_cells.v
 	! python3 scripts/cell_breakdown.py tests/cases/cell_breakdown/cut_short.v
 	! python3 scripts/hold_share.py tests/cases/hold_share_over.def \

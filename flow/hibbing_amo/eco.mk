@@ -19,6 +19,14 @@ ECO_TOP_SETUP_MARGIN = 20
 # detour of more than 10%
 ECO_TOP_WIDE_MAX_SLEW = 110
 ECO_TOP_WIDE_GROWTH = 1.1
+# corner repeaters on chain segments over 60 um whose wire runs over 1.5
+# times their pins' half perimeter
+ECO_TOP_CORNER_RATIO = 1.5
+ECO_TOP_CORNER_MIN_SPAN = 60
+# split repeaters on segments still over 130 ps after the wide wires, up to
+# 15 um from their pins' midpoint
+ECO_TOP_SPLIT_SLEW = 130
+ECO_TOP_SPLIT_REACH = 15
 
 # the second stepping of the top holds the second stepping's slices
 ECO_TOP_FLOW = $(TOP_FLOW) FLOW_VARIANT=eco SLICE_VIEWS=$(ECO_TOP_SLICE_VIEWS) ADDITIONAL_GDS=$(ECO_TOP_SLICE_GDS)
@@ -39,17 +47,19 @@ $(ECO_TOP_RESULTS)/base_open.spef: $(ECO_TOP_BASE)/6_final.def flow/hibbing_amo/
 	mv $@.tmp $@
 
 # repair on the routed base database, written as the variant's routed database
-ECO_TOP_SCRIPTS := $(addprefix flow/hibbing_amo/,eco.tcl rc.tcl fastroute.tcl extract_open.tcl) \
+ECO_TOP_SCRIPTS := $(addprefix flow/hibbing_amo/,eco.tcl rc.tcl fastroute.tcl extract_open.tcl wide_probe.tcl) \
 	constraints/hibbing_amo_eco_flow.sdc constraints/hibbing_amo_eco_func.sdc
 $(ECO_TOP_RESULTS)/5_route.odb: $(ECO_TOP_BASE)/6_final.odb $(ECO_TOP_RESULTS)/base_open.spef $(ECO_TOP_SCRIPTS) \
 		$(ECO_SLICE_VIEWS)/amo_slice_slow.lib
 	mkdir -p $(ECO_TOP_RESULTS) $(ECO_TOP_REPORTS) $(ECO_TOP_LOGS)
 	LAYOUT_DB=$(ECO_TOP_BASE)/6_final.odb LAYOUT_SPEF=$(ECO_TOP_RESULTS)/base_open.spef \
-		EXTRACT_CMD="$(ECO_TOP_EXTRACT_CMD)" EXTRACT_LEFS="$(ECO_TOP_EXTRACT_LEFS)" \
+		EXTRACT_CMD="$(ECO_TOP_EXTRACT_CMD)" EXTRACT_LEFS="$(ECO_TOP_EXTRACT_LEFS)" ECO_PROBE_CMD="$(LAYOUT_CMD)" \
 		LAYOUT_SDC=constraints/hibbing_amo_eco_flow.sdc SLICE_VIEWS=$(ECO_TOP_SLICE_VIEWS) \
 		MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 ECO_DONT_USE="$(TOP_DONT_USE)" ECO_FILL="$(TOP_FILL)" \
 		ECO_HOLD_MARGIN=$(ECO_TOP_HOLD_MARGIN) ECO_SLEW_MARGIN=$(ECO_TOP_SLEW_MARGIN) ECO_SETUP_MARGIN=$(ECO_TOP_SETUP_MARGIN) ECO_MOVED_LIMIT=$(ECO_TOP_MOVED_LIMIT) \
 		ECO_WIDE_MAX_SLEW=$(ECO_TOP_WIDE_MAX_SLEW) ECO_WIDE_GROWTH=$(ECO_TOP_WIDE_GROWTH) \
+		ECO_CORNER_RATIO=$(ECO_TOP_CORNER_RATIO) ECO_CORNER_MIN_SPAN=$(ECO_TOP_CORNER_MIN_SPAN) \
+		ECO_SPLIT_SLEW=$(ECO_TOP_SPLIT_SLEW) ECO_SPLIT_REACH=$(ECO_TOP_SPLIT_REACH) \
 		ECO_REPORTS=$(ECO_TOP_REPORTS) ECO_DB=$@ ECO_DB_SDC=$(ECO_TOP_RESULTS)/5_route.sdc \
 		$(LAYOUT_CMD) flow/hibbing_amo/eco.tcl > $(ECO_TOP_LOGS)/5_eco.log 2>&1 \
 		|| { tail -20 $(ECO_TOP_LOGS)/5_eco.log; exit 1; }

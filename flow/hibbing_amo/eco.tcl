@@ -212,7 +212,19 @@ set clock_cells [get_cells -quiet -of_objects [get_pins -quiet -of_objects $cloc
 set_dont_touch $clock_cells
 set_dont_touch [get_cells -filter "ref_name == amo_slice"]
 set clock_names [lmap net $clock_nets {get_full_name $net}]
-puts "eco: [llength $clock_nets] clock nets and [llength $clock_cells] cells on them held"
+# dont_touch keeps a cell's master but not its place, and the resizer and
+# the legalizer may move a placed cell; the clock cells and sinks are fixed
+# for the whole ECO, so that no clock net is rewired, and get their status
+# back at its end.
+set clock_insts {}
+foreach cell $clock_cells {
+  set inst [$block findInst [get_full_name $cell]]
+  if { $inst ne "NULL" && [$inst getPlacementStatus] eq "PLACED" } {
+    $inst setPlacementStatus FIRM
+    lappend clock_insts $inst
+  }
+}
+puts "eco: [llength $clock_nets] clock nets and [llength $clock_cells] cells on them held, [llength $clock_insts] of them fixed in place"
 
 # The second round repairs on the extracted wires of the first, and repairs
 # hold only where hold fails, because a padding round adds buffers whose own
@@ -266,10 +278,29 @@ proc widen_crossings {} {
     dict set nets [$net getName] [list $net [[$net getWire] getLength]]
   }
 
+  # A wide net that detours and goes back to the default rule is routed
+  # again round the tracks that the other wide nets took, up to 40% longer
+  # than its base wire (run 164). A probe in a session of its own widens
+  # every candidate, and the nets that detour there stay narrow here.
+  global script_dir
+  write_db $reports/eco_probe_in.odb
+  set fh [open $reports/eco_probe_nets.txt w]
+  puts $fh [join [dict keys $nets] "\n"]
+  close $fh
+  exec env PROBE_DB=$reports/eco_probe_in.odb PROBE_NETS=$reports/eco_probe_nets.txt PROBE_OUT=$reports/eco_probe_out.txt \
+    {*}$::env(ECO_PROBE_CMD) $script_dir/wide_probe.tcl > $reports/eco_probe.log 2>@1
+  set detoured [split [string trim [read [open $reports/eco_probe_out.txt]]] "\n"]
+  foreach name $detoured {
+    dict unset nets $name
+  }
+  puts "eco wide probe: [llength $detoured] nets detoured when every candidate was wide, [dict size $nets] left"
+
   file delete -force $reports/eco_wide_drc.rpt $reports/eco_narrow_drc.rpt
   remove_fillers
   global_route -start_incremental
-  create_ndr -name eco_wide -width {M6:M7 *2}
+  if { [$block findNonDefaultRule eco_wide] eq "NULL" } {
+    create_ndr -name eco_wide -width {M6:M7 *2}
+  }
   dict for { name entry } $nets {
     assign_ndr -ndr eco_wide -net $name
     odb::dbWire_destroy [[lindex $entry 0] getWire]
@@ -309,9 +340,241 @@ proc widen_crossings {} {
 
 extract_open round2
 report_state round2_extracted
+
+proc net_driver { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return [$iterm getInst]
+    }
+  }
+  utl::error FLW 965 "net [$net getName] has no driver"
+}
+
+proc iterm_center { iterm } {
+  set box [$iterm getBBox]
+  return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+}
+
+# Corner repeaters. Over a slice only M6 runs across and M7 along, and where
+# those tracks are taken the router sends a chain segment out to a channel
+# and back, up to 2.6 times its pins' half perimeter; its far pin then misses
+# however large its driver. A segment whose far pin misses, whose pins lie
+# ECO_CORNER_MIN_SPAN um or more apart and whose wire runs more than
+# ECO_CORNER_RATIO times that, out to one side and back, gets a repeater at
+# each corner of its detour, 1 um inside the wire's far edge: the first
+# drives the run along the channel, the second the way back to the far pin.
+# Repair buffers that drive such a segment are treated as the chains' own.
+proc corner_repeaters { label } {
+  global block
+  set dbu [$block getDbUnitsPerMicron]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set plans {}
+  foreach line [split $text "\n"] {
+    if { ![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin_name] } {
+      continue
+    }
+    set load [$block findITerm $pin_name]
+    if { $load eq "NULL" || [$load getNet] eq "NULL" } {
+      continue
+    }
+    set net [$load getNet]
+    if { [llength [$net getITerms]] != 2 || [llength [$net getBTerms]] > 0 || [$net getWire] eq "NULL" } {
+      continue
+    }
+    set driver ""
+    foreach other [$net getITerms] {
+      if { [$other isOutputSignal] } {
+        set driver $other
+      }
+    }
+    if { $driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]] } {
+      continue
+    }
+    lassign [iterm_center $driver] xd yd
+    lassign [iterm_center $load] xl yl
+    set span [expr { abs($xd - $xl) + abs($yd - $yl) }]
+    set wire [$net getWire]
+    if { $span < $::env(ECO_CORNER_MIN_SPAN) * $dbu || [$wire getLength] < $::env(ECO_CORNER_RATIO) * $span } {
+      continue
+    }
+    set box [$wire getBBox]
+    set excess [list north [expr { [$box yMax] - max($yd, $yl) }] south [expr { min($yd, $yl) - [$box yMin] }] \
+      east [expr { [$box xMax] - max($xd, $xl) }] west [expr { min($xd, $xl) - [$box xMin] }]]
+    lassign [lsort -stride 2 -index 1 -real -decreasing $excess] side far
+    if { $far < 10 * $dbu } {
+      continue
+    }
+    switch $side {
+      north { set c [expr { [$box yMax] - $dbu }]; set first [list $xd $c]; set second [list $xl $c] }
+      south { set c [expr { [$box yMin] + $dbu }]; set first [list $xd $c]; set second [list $xl $c] }
+      east { set c [expr { [$box xMax] - $dbu }]; set first [list $c $yd]; set second [list $c $yl] }
+      west { set c [expr { [$box xMin] + $dbu }]; set first [list $c $yd]; set second [list $c $yl] }
+    }
+    dict set plans $pin_name [list $net $first $second]
+  }
+
+  global script_dir
+  set before [cell_state $block]
+  remove_fillers
+  source $script_dir/fastroute.tcl
+  global_route -start_incremental
+  # insert_buffer makes the names unique, so each new buffer is found
+  # as the driver of the pin that it was put before
+  set inserted {}
+  dict for { pin_name plan } $plans {
+    lassign $plan net first second
+    set name [$net getName]
+    set load [$block findITerm $pin_name]
+    set load_inst [$load getInst]
+    set load_cell [get_cells [$load_inst getName]]
+    $net setDoNotTouch 0
+    $load_inst setDoNotTouch 0
+    unset_dont_touch $load_cell
+    insert_buffer -buffer_cell [lindex $::chain_sizes 1] -load_pins [get_pins $pin_name] \
+      -location [lmap v $second {expr { double($v) / $dbu }}] -buffer_name ${name}_rc2 -net_name ${name}_c2
+    set second_net [$load getNet]
+    set second_inst [net_driver $second_net]
+    insert_buffer -buffer_cell [lindex $::chain_sizes end] -load_pins [get_pins [$second_inst getName]/A] \
+      -location [lmap v $first {expr { double($v) / $dbu }}] -buffer_name ${name}_rc1 -net_name ${name}_c1
+    set first_net [[$second_inst findITerm A] getNet]
+    set first_inst [net_driver $first_net]
+    foreach object [list $net $first_net $second_net $first_inst $second_inst $load_inst] {
+      $object setDoNotTouch 1
+    }
+    set_dont_touch $load_cell
+    lappend inserted $first_inst $first $second_inst $second
+  }
+  puts "eco $label: [dict size $plans] detoured chain segments, [expr { [llength $inserted] / 2 }] corner repeaters"
+  if { [llength $inserted] == 0 } {
+    global_route -end_incremental
+    return {}
+  }
+  set rewired [reroute_changes $label $before]
+  set shift 0.0
+  foreach { inst place } $inserted {
+    lassign [$inst getLocation] x y
+    set shift [expr { max($shift, (abs($x - [lindex $place 0]) + abs($y - [lindex $place 1])) / double($dbu)) }]
+  }
+  puts [format "eco %s: corner repeaters legalized up to %.1f um from their corners" $label $shift]
+  return $rewired
+}
+
+if { $::env(ECO_CORNER_RATIO) > 0 } {
+  lappend rewired {*}[corner_repeaters corners]
+  extract_open corners
+  report_state corners
+}
 lappend rewired {*}[widen_crossings]
 extract_open wide
 report_state wide
+
+# Split repeaters. A crossing that is still over ECO_SPLIT_SLEW after the
+# wide wires runs mostly straight, but on a route that the ECO's rewiring
+# made longer or that lies on crowded tracks. Such a segment, driven by a
+# buffer, gets a repeater at its pins' midpoint; where that point lies over
+# a slice, the repeater goes to the nearest point outside the slice, 1 um
+# beyond its edge, and the segment is left alone if that is more than
+# ECO_SPLIT_REACH um away.
+proc split_repeaters { label } {
+  global block script_dir
+  set dbu [$block getDbUnitsPerMicron]
+  set slices {}
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getName] eq "amo_slice" } {
+      set box [$inst getBBox]
+      lappend slices [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set plans {}
+  foreach line [split $text "\n"] {
+    if { ![regexp {^(\S+)\s+\S+\s+(\S+)\s+\S+\s+\(VIOLATED\)} $line -> pin_name slew] } {
+      continue
+    }
+    if { $slew < $::env(ECO_SPLIT_SLEW) } {
+      continue
+    }
+    set load [$block findITerm $pin_name]
+    if { $load eq "NULL" || [$load getNet] eq "NULL" } {
+      continue
+    }
+    set net [$load getNet]
+    if { [llength [$net getITerms]] != 2 || [llength [$net getBTerms]] > 0 || [$net getWire] eq "NULL" } {
+      continue
+    }
+    set driver [net_driver $net]
+    if { ![string match BUF* [[$driver getMaster] getName]] } {
+      continue
+    }
+    lassign [iterm_center [$driver findITerm Y]] xd yd
+    lassign [iterm_center $load] xl yl
+    set x [expr { ($xd + $xl) / 2 }]
+    set y [expr { ($yd + $yl) / 2 }]
+    set reach 0
+    foreach box $slices {
+      lassign $box x0 y0 x1 y1
+      if { $x > $x0 && $x < $x1 && $y > $y0 && $y < $y1 } {
+        set moves [list [expr { $x - $x0 + $dbu }] [list [expr { $x0 - $dbu }] $y] \
+                        [expr { $x1 - $x + $dbu }] [list [expr { $x1 + $dbu }] $y] \
+                        [expr { $y - $y0 + $dbu }] [list $x [expr { $y0 - $dbu }]] \
+                        [expr { $y1 - $y + $dbu }] [list $x [expr { $y1 + $dbu }]]]
+        lassign [lsort -stride 2 -index 0 -integer $moves] reach place
+        lassign $place x y
+      }
+    }
+    if { $reach > $::env(ECO_SPLIT_REACH) * $dbu } {
+      continue
+    }
+    dict set plans $pin_name [list $net [list $x $y]]
+  }
+
+  set before [cell_state $block]
+  remove_fillers
+  source $script_dir/fastroute.tcl
+  global_route -start_incremental
+  set inserted {}
+  dict for { pin_name plan } $plans {
+    lassign $plan net place
+    set load [$block findITerm $pin_name]
+    set load_inst [$load getInst]
+    set load_cell [get_cells [$load_inst getName]]
+    $net setDoNotTouch 0
+    $load_inst setDoNotTouch 0
+    unset_dont_touch $load_cell
+    insert_buffer -buffer_cell [lindex $::chain_sizes end-1] -load_pins [get_pins $pin_name] \
+      -location [lmap v $place {expr { double($v) / $dbu }}] -buffer_name [$net getName]_rs -net_name [$net getName]_s
+    set new_net [$load getNet]
+    set new_inst [net_driver $new_net]
+    foreach object [list $net $new_net $new_inst $load_inst] {
+      $object setDoNotTouch 1
+    }
+    set_dont_touch $load_cell
+    lappend inserted $new_inst $place
+  }
+  puts "eco $label: [expr { [llength $inserted] / 2 }] split repeaters on segments over $::env(ECO_SPLIT_SLEW) ps"
+  if { [llength $inserted] == 0 } {
+    global_route -end_incremental
+    return {}
+  }
+  set rewired [reroute_changes $label $before]
+  set shift 0.0
+  foreach { inst place } $inserted {
+    lassign [$inst getLocation] x y
+    set shift [expr { max($shift, (abs($x - [lindex $place 0]) + abs($y - [lindex $place 1])) / double($dbu)) }]
+  }
+  puts [format "eco %s: split repeaters legalized up to %.1f um from their places" $label $shift]
+  return $rewired
+}
+
+if { $::env(ECO_SPLIT_SLEW) > 0 } {
+  lappend rewired {*}[split_repeaters split]
+  extract_open split
+  report_state split
+}
 
 # The router's own extraction gives short logic nets about 5% more
 # capacitance than OpenRCX, so a path that meets on OpenRCX can miss on the
@@ -374,12 +637,31 @@ dict for { name state } $start {
 }
 close $changes
 
+foreach inst $clock_insts {
+  $inst setPlacementStatus PLACED
+}
 set rewired [lsort -unique $rewired]
 set clock_rewired [llength [lmap name $rewired {if { $name in $clock_names } { set name } else { continue }}]]
+set clock_changed {}
+foreach cell $clock_cells {
+  set name [get_full_name $cell]
+  set inst [$block findInst $name]
+  if { ![dict exists $start $name] } {
+    continue
+  }
+  lassign [dict get $start $name] master location orient
+  if { $inst eq "NULL" || $master ne [[$inst getMaster] getName] || $location ne [$inst getLocation]
+       || $orient ne [$inst getOrient] } {
+    lappend clock_changed $name
+  }
+}
 set moved_share [expr { 100.0 * [dict get $counts moved] / [dict size $start] }]
 puts [format "eco cells: %d added, %d resized, %d moved (%.2f%% of %d), %d removed; %d nets rewired, %d of them clock nets" \
   [dict get $counts added] [dict get $counts resized] [dict get $counts moved] $moved_share [dict size $start] \
   [dict get $counts removed] [llength $rewired] $clock_rewired]
+if { [llength $clock_changed] > 0 || $clock_rewired > 0 } {
+  utl::error FLW 964 "the clock tree changed: [llength $clock_changed] clock cells ([lrange $clock_changed 0 4]) and $clock_rewired clock nets"
+}
 if { $moved_share > $::env(ECO_MOVED_LIMIT) } {
   utl::error FLW 961 [format "%.2f%% of the base cells moved, over the %s%% budget" $moved_share $::env(ECO_MOVED_LIMIT)]
 }

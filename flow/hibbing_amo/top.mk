@@ -119,8 +119,45 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb flow/hibbing_amo/fastroute.
 grt-top: $(TOP_RESULTS)/5_1_grt.odb
 
 # detailed route and fill
-$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb flow/hibbing_amo/route_post.tcl
-	$(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_RESULTS)/5_1_grt.odb flow/hibbing_amo/route_post.tcl
+	$(TOP_FLOW) do-5_2_route do-5_3_fillcell
+
+# Transition repair on the routed database, at the first stepping's limits:
+# the second stepping's ECO script (eco.tcl) with the base's constraints and
+# slice views, on OpenRCX parasitics of the routed wires. It sizes the bus
+# repeaters, puts corner repeaters on detoured crossings, gives crossings
+# over their limit double-width wires and splits the slowest that remain;
+# the clock tree stays as built.
+TOP_SLEW_REPORTS := $(TOP_REPORTS)/slew
+TOP_SLEW_LOGS := $(CURDIR)/$(TOP_BUILD)/logs/asap7/hibbing_amo/base
+TOP_EXTRACT_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(TOP_CELL_LEFS) \
+	$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SRAM_1x_220121a.lef \
+	$(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef $(TOP_SLICE_VIEWS)/amo_slice.lef
+TOP_SLEW_WIDE_MAX_SLEW = 170
+TOP_SLEW_SPLIT_SLEW = 170
+$(TOP_RESULTS)/5_3_open.spef: $(TOP_RESULTS)/5_3_fillcell.odb flow/hibbing_amo/extract_open.tcl
+	mkdir -p $(TOP_SLEW_LOGS)
+	LAYOUT_DB=$< LAYOUT_DEF=$(TOP_RESULTS)/5_3_fillcell.def $(LAYOUT_CMD) flow/hibbing_amo/write_def.tcl
+	EXTRACT_LEFS="$(TOP_EXTRACT_LEFS)" EXTRACT_DEF=$(TOP_RESULTS)/5_3_fillcell.def EXTRACT_SPEF=$@.tmp \
+		$(ECO_TOP_EXTRACT_CMD) flow/hibbing_amo/extract_open.tcl > $(TOP_SLEW_LOGS)/5_3_open.log 2>&1 \
+		|| { tail -20 $(TOP_SLEW_LOGS)/5_3_open.log; exit 1; }
+	mv $@.tmp $@
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_RESULTS)/5_3_open.spef \
+		$(addprefix flow/hibbing_amo/,eco.tcl rc.tcl fastroute.tcl extract_open.tcl wide_probe.tcl) \
+		constraints/hibbing_amo_flow.sdc constraints/hibbing_amo_func.sdc
+	mkdir -p $(TOP_SLEW_REPORTS) $(TOP_SLEW_LOGS)
+	LAYOUT_DB=$(TOP_RESULTS)/5_3_fillcell.odb LAYOUT_SPEF=$(TOP_RESULTS)/5_3_open.spef \
+		EXTRACT_CMD="$(ECO_TOP_EXTRACT_CMD)" EXTRACT_LEFS="$(TOP_EXTRACT_LEFS)" ECO_PROBE_CMD="$(LAYOUT_CMD)" \
+		LAYOUT_SDC=constraints/hibbing_amo_flow.sdc SLICE_VIEWS=$(TOP_SLICE_VIEWS) \
+		MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 ECO_DONT_USE="$(TOP_DONT_USE)" ECO_FILL="$(TOP_FILL)" \
+		ECO_HOLD_MARGIN=$(ECO_TOP_HOLD_MARGIN) ECO_SLEW_MARGIN=$(ECO_TOP_SLEW_MARGIN) ECO_SETUP_MARGIN=$(ECO_TOP_SETUP_MARGIN) \
+		ECO_MOVED_LIMIT=100 ECO_WIDE_MAX_SLEW=$(TOP_SLEW_WIDE_MAX_SLEW) ECO_WIDE_GROWTH=$(ECO_TOP_WIDE_GROWTH) \
+		ECO_CORNER_RATIO=$(ECO_TOP_CORNER_RATIO) ECO_CORNER_MIN_SPAN=$(ECO_TOP_CORNER_MIN_SPAN) \
+		ECO_SPLIT_SLEW=$(TOP_SLEW_SPLIT_SLEW) ECO_SPLIT_REACH=$(ECO_TOP_SPLIT_REACH) \
+		ECO_REPORTS=$(TOP_SLEW_REPORTS) ECO_DB=$@ ECO_DB_SDC=$(TOP_RESULTS)/5_route.sdc \
+		$(LAYOUT_CMD) flow/hibbing_amo/eco.tcl > $(TOP_SLEW_LOGS)/5_4_slew.log 2>&1 \
+		|| { tail -20 $(TOP_SLEW_LOGS)/5_4_slew.log; exit 1; }
+	grep -E '^eco' $(TOP_SLEW_LOGS)/5_4_slew.log
 	LAYOUT_DB=$@ LAYOUT_DEF=$(TOP_RESULTS)/5_route.def $(LAYOUT_CMD) flow/hibbing_amo/write_def.tcl
 
 route-top: $(TOP_RESULTS)/5_route.odb
