@@ -24,9 +24,11 @@ ECO_TOP_WIDE_GROWTH = 1.1
 ECO_TOP_CORNER_RATIO = 1.5
 ECO_TOP_CORNER_MIN_SPAN = 60
 # split repeaters on segments still over 130 ps after the wide wires, up to
-# 15 um from their pins' midpoint
+# 25 um from their pins' midpoint: the memory crossings along column c0's
+# east edge whose routes leave M7 over the slice for the channel beside it
+# lie 19 um from that channel
 ECO_TOP_SPLIT_SLEW = 130
-ECO_TOP_SPLIT_REACH = 15
+ECO_TOP_SPLIT_REACH = 25
 
 # the second stepping of the top holds the second stepping's slices
 ECO_TOP_FLOW = $(TOP_FLOW) FLOW_VARIANT=eco SLICE_VIEWS=$(ECO_TOP_SLICE_VIEWS) ADDITIONAL_GDS=$(ECO_TOP_SLICE_GDS)
