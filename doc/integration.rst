@@ -145,8 +145,8 @@ in the top.
    level                  limit           result    run
    ====================== =============== ========= ======================================
    amo_slice              1.0%            0.78%     run 156
-   hibbing_amo, VDD       2.0%            1.67%     run 162, at u_slice6 (416.0, 251.4)
-   hibbing_amo, VSS       2.0%            **2.27%** run 162, in the hub at (3.6, 234.1)
+   hibbing_amo, VDD       2.0%            1.67%     run 165, at u_slice6 (416.0, 251.4)
+   hibbing_amo, VSS       2.0%            **2.27%** run 165, in the hub at (3.6, 234.1)
    ====================== =============== ========= ======================================
 
 VSS misses its limit by 1.9 mV. The worst VSS point lies under a clock leaf
@@ -286,11 +286,17 @@ The ECO is a script on each routed first-stepping database, with the clock
 trees, macros, pins, scan chains and outlines frozen. It adds and resizes
 cells only; legalization may move a base cell beside them, within the
 specification's 3% of cells moved, and the sign-off's frozen check lists
-those cells by name. One slice ECO serves all eight instances. At the top
-the ECO reads OpenRCX parasitics, sizes the bus chain repeaters, which its
-transition repair leaves alone, ends each round with a setup repair, gives
-double-width M6 and M7 to crossings that sizing cannot mend, and ends with a
-setup repair on the router's own extraction.
+those cells by name. At the top every cell on a clock net is fixed in place
+for the whole ECO, no clock net is rewired, and the frozen check's except
+list names no such cell, so that check judges the whole clock tree. One
+slice ECO serves all eight instances. At the top the ECO reads OpenRCX
+parasitics, sizes the bus chain repeaters, which its transition repair
+leaves alone, ends each round with a setup repair, puts a repeater at each
+corner of a crossing that the router took round a channel, gives
+double-width M6 and M7 to crossings that sizing cannot mend, splits the
+slowest crossings that remain with a repeater beside the slice, and ends
+with a setup repair on the router's own extraction. The top's base has
+been through the same script at the first stepping's limits.
 
 .. table:: Cells changed by the ECO
 
@@ -298,8 +304,8 @@ setup repair on the router's own extraction.
    level        cells added  cells resized  base cells moved   run
    ============ ============ ============== ================== ===========
    amo_slice    1,078        342            11 (0.03%)         158
-   hibbing_amo  1,290        2,006          1,380 of 97,687    164
-                                            (1.41%)
+   hibbing_amo  382          1,615          1,244 of 97,928    165
+                                            (1.27%)
    ============ ============ ============== ================== ===========
 
 .. table:: Second stepping at sign-off (10 ps hold uncertainty, 80 ps transition)
@@ -307,17 +313,20 @@ setup repair on the router's own extraction.
    ====================================== ============== ==============
    figure                                 amo_slice      hibbing_amo
    ====================================== ============== ==============
-   setup WNS at SS                        +51.0 ps       +14.2 ps
+   setup WNS at SS                        +51.0 ps       +19.7 ps
    hold WNS at FF                         +4.6 ps        +9.8 ps
-   pins over 80 ps transition at SS       0              3,558
+   pins over 80 ps transition at SS       0              3,416
+   worst transition at SS                                177 ps
    hold buffers, share of cell area       3.00%          3.28%
-   skew across the hierarchy at SS                       90.8 ps
-   run                                    158            164
+   skew across the hierarchy at SS                       88.3 ps
+   run                                    158            165
    ====================================== ============== ==============
 
 The hold buffers and the skew come from the project's scripts on the final
-databases; the other figures are the sign-off's. The top's 3,558 pins over 80 ps are all but 16
-bus repeater inputs and slice pins after a crossing of a slice, which the
-floorplan limits (the worst, 343 ps, are crossings routed again on a longer
-path after a detour of their wide wires); the chip's timing of these nets should take the
-second stepping's transitions from the block's SPEF, not from the limit.
+databases; the other figures are the sign-off's, from its electrical and slack
+checks alone (the second stepping's whole sign-off has not been run on run
+165). The top's pins
+over 80 ps are nearly all bus repeater inputs and slice pins after a
+crossing of a slice, which the floorplan limits; the chip's timing of these
+nets should take the second stepping's transitions from the block's SPEF,
+not from the limit.

@@ -31,7 +31,19 @@ amo_slice_eco,timed_endpoints,44272
 amo_slice_eco,wire_length_um,388072
 hibbing_amo,bench_cycles,3467
 hibbing_amo,bench_fabric_atomics_per_cycle,2
+hibbing_amo,cell_area_um2,17528.1
+hibbing_amo,core_area_um2,273698
+hibbing_amo,die_area_um2,274264
+hibbing_amo,excepted_endpoints,930
+hibbing_amo,exceptions,16
+hibbing_amo,hold_slack_ns,0.011251
+hibbing_amo,max_delays_ns,1.176
+hibbing_amo,period_ns,1.176
+hibbing_amo,power_mw,574.001
+hibbing_amo,setup_slack_ns,0.025054
 hibbing_amo,synth_cells,34482
+hibbing_amo,timed_endpoints,73126
+hibbing_amo,wire_length_um,3.17735e+06
 hibbing_amo_eco,bench_cycles,3467
 hibbing_amo_eco,bench_fabric_atomics_per_cycle,2
 hibbing_amo_eco,cell_area_um2,17868.3

@@ -18,17 +18,21 @@ the per-port response order of the fifth (no in-order stage shared by the two
 fabric ports' responses) in far less storage: each slice has three response
 slots in the hub, one for each port and one shared, and each port one arbiter
 over the slices. The top then synthesizes to 34,482 cells outside the slices,
-within the limit of 42,000. The delivered top is run 162, whose response
-buses run on into the hub in repeater chains to the response slots of their
-bit. Its second stepping is run 164, an ECO on run 162's base that is
-steered by OpenRCX parasitics, widens the crossings that sizing cannot mend
-and ends with a setup repair on the router's own extraction.
-The slice is unchanged since run 156. Figures of run 164 come from commit
-`9c8d525`'s RTL, constraints, flow and sign-off configuration, those of run
-163 from commit `dc8166e`'s, those of run 162 from commit
-`79722eb`'s RTL, constraints and flow, those of run 160 from commit
-`7dcfb0f`'s, the testbench runs that catch the response path's mutants from
-commit `d3a59ba`, and those of runs 156 and 158 from commit `41e0d21`'s.
+within the limit of 42,000. The delivered top is run 165: run 162's
+placement and routing, whose response buses run on into the hub in repeater
+chains to the response slots of their bit, followed by a transition repair
+of the routed database at the first stepping's limits. Its second stepping
+is run 165's ECO on that base, steered by OpenRCX parasitics, with every
+cell on a clock net fixed in place. Both repairs size the chain repeaters,
+put a repeater at each corner of a crossing that the router took round a
+channel, widen crossings that sizing cannot mend and split the slowest that
+remain (`runs/165_routed_transition_repair.rst`).
+The slice is unchanged since run 156. Figures of run 165 come from commit
+`ac10c3d`'s RTL, constraints, flow and sign-off configuration, those of run
+164 from commit `9c8d525`'s, those of run 162 from commit `79722eb`'s RTL,
+constraints and flow, those of run 160 from commit `7dcfb0f`'s, the
+testbench runs that catch the response path's mutants from commit
+`d3a59ba`, and those of runs 156 and 158 from commit `41e0d21`'s.
 
 The slice's whole sign-off is OPEN (run 156): every check passes but goals.
 Its testbench measures the staged latency beside a backlog and the accept
@@ -36,85 +40,77 @@ rate over a window that holds a hot sector's seal, and both goals miss there
 (27 cycles against 7, 0.959 against 1.0); they stand in signoff/pending under
 their goal keys. The slice's second stepping passes every check of its whole
 sign-off but the same goals (run 158). The slice's hand-off views pass their
-structural check on run 156's layout.
+structural check on run 156's layout. On the build of run 165 the slice's
+whole sign-off is again OPEN on the listed goals alone (28 pass).
 
-On the delivered top (run 162) the whole sign-off fails on static IR drop
-and is open on the listed transitions; eight of its checks had not ended when
-the run was cut off. Electrical fails on 401 transitions over 120 ps at SS
-(worst 276 ps, at a hub-edge repeater after a crossing of column c0; 319 in
-run 161), and IR drop on VSS with 2.27% against 2.0% at a clock leaf buffer
-by the west edge (VDD 1.67%); both are listed. Lock, size, structure,
-design, equivalence, bench, coverage, RTL, gate-level simulation, placement,
-mutants, grid, macros, LVS, power, crossings, parasitics, slack (setup
-+25.1 ps at SS, hold +6.9 ps at FF), corners and DRC pass. Both levels were
-then built again from the files of commit `79722eb` at the same thread
-counts, and every flow figure, cell count and ECO count came out the same;
-on that build the slice's two sign-offs are again OPEN on the listed goals
-alone, the top's size, bench and placement pass again, and its levels check
-is OPEN on the slice's goals. Both levels were built once more from the
-files of commit `4c09dc0` (run 163), again with the same base figures, and
-the slice ECO's whole sign-off is OPEN on the listed goals alone (28 pass).
-The top's routing, clocks, SDC, constraints,
-exceptions, goals and record have not been run to their end on this layout,
-so its record holds only its size and bench figures (run 161). Flat timing
-across the hierarchy passes in both steppings, skew is 88.7 ps, and the scan
-shift simulation passes through all 17 chains. Global routing's congestion
-passes end with no overflow, and its repair passes leave 1 track on 1 gcell
-edge, which detailed routing clears.
+On the delivered base (run 165) the whole sign-off with `--record` ran to
+its end (3 h 9 min at `-j 8`): 26 checks pass, among them equivalence,
+bench, coverage, mutants, gate-level simulation, crossings, placement,
+grid, macros, DRC, LVS, power, parasitics, corners, slack (setup +25.1 ps
+at SS, hold +11.3 ps at FF), routing and the timing audits (exceptions,
+clocks, constraints, SDC), and it is open on three listed items:
+electrical, with 146 pins over 120 ps at SS and a worst of 169 ps (401 and
+276 ps in run 162, 319 and 263 ps in run 161), all bus repeater inputs and
+slice pins after a crossing of a slice; IR drop on VSS, 2.27% against 2.0%
+at a clock leaf buffer by the west edge (VDD 1.67%); and levels, OPEN on
+the slice's goals. Its record check failed only because signoff/pending
+still held the row for the record that this run then wrote; the row is
+removed. Its figures are in `runs/signoff.csv`. Global routing's
+congestion passes end with no overflow, and its repair passes leave 1 track
+on 1 gcell edge, which detailed routing clears; the scan shift simulation
+passes through all 17 chains.
 
-The top's second stepping (run 164) passes the sign-off's slack: setup
-+14.2 ps at SS and hold +9.8 ps at FF with the 10 ps hold uncertainty (run
-161 missed setup by 17.7 ps on response slot inputs). Electrical is open
-with 3,558 pins over the second stepping's 80 ps limit at SS, under the
-3,640 of run 154 on the earlier RTL's layout (4,176 in run 162), all but 16
-of them bus repeater inputs and slice pins after a crossing of a slice; this
-is listed. Its worst
-pin reads 343 ps (276 ps in run 162): crossings whose wide wires took a
-detour go back to the default rule and are routed again, and 517 such
-repeater inputs came back on routes over 10% longer than the base's and
-over 10 ps slower, 65 of them over 200 ps (89 bus repeater inputs in all
-against 6 in the base). A probe that keeps such nets narrow
-(`runs/164_wide_probe.patch`, which applies to commit `9c8d525`) left 16
-over 200 ps and a worst of 276.5 ps in a trial on OpenRCX parasitics, but
-was neither run by make nor signed off. The ECO added 1,290 cells,
-resized 2,006 and moved 1,380 base cells (1.41%), which its frozen placement
-lists; hold buffers are 3.28% of the cell area, and flat timing across the
-hierarchy passes (setup +33.9 ps at SS, hold +1.6 ps at FF). Its whole
-sign-off (``--record``) ran to its end with no check failed: 27 checks
-pass, equivalence, frozen, DRC, LVS, slack, routing and the timing audits
-among them, and it is open on electrical, on IR drop on VSS (2.28% at the
-base's spot) and on levels (the slice's goals), each listed: ``SIGNOFF OPEN
-hibbing_amo_eco (not signed off): 27 passed; open: ir, electrical,
-levels``. Its figures
-are in `runs/signoff.csv`. Earlier
-figures of the top (runs 129 to 161, and the second steppings of runs 162
-and 163) come from layouts of earlier RTL or flow; `runs/149_channel_plan.patch` applies to commit `6c49968`, where it
-ran. Each figure names the run record in `runs/` that made it.
+The second stepping of run 165 moves, resizes and rewires nothing of the
+clock tree: the ECO fixed the 14,866 placed cells on clock nets in place and
+rewired no clock net (run 164 had moved `clkbuf_2_0_0_core_clk` and
+rewired two clock nets), and its frozen check passes with an except list of
+1,244 moved base cells (1.27%) that names no cell on a clock net
+(`scripts/eco_except.py` refuses one). Its sign-off's electrical and slack
+checks, run alone, give setup +19.7 ps at SS and hold +9.8 ps at FF with
+the 10 ps hold uncertainty, and 3,416 pins over the second stepping's
+80 ps limit at SS, worst 177 ps (3,558 and 343 ps in run 164; 3,640 in run
+154, 200.5 ps in run 161); nearly all are bus repeater inputs and slice
+pins after a crossing of a slice, and they are listed.
+Its equivalence check passes, run alone (`--only equiv,drc,lvs`, whose DRC
+and LVS were stopped by the project's memory guard beside the base's
+sign-off); its DRC, LVS, IR drop, routing and placement checks have not
+ended on this layout.
+Its whole sign-off has not been run on this layout: one whole sign-off of
+the top takes over three hours, only one fits in memory, and the base's ran
+first. Flat timing across the hierarchy passes in both steppings (base
++33.5 ps at SS and +7.3 ps at FF, second stepping +26.3 ps and +4.6 ps).
+The ECO added 382 cells and resized 1,615; hold buffers are 3.28% of the
+cell area and skew 88.3 ps.
+
+Earlier figures of the top (runs 129 to 164) come from layouts of earlier
+RTL or flow; `runs/149_channel_plan.patch` applies to commit `6c49968`, where
+it ran, and `runs/164_wide_probe.patch`, now part of the ECO script, to
+commit `9c8d525`. Each figure names the run record in `runs/` that made it.
 
 | target | specification | slice | top |
 |---|---|---|---|
-| whole sign-off | SIGNOFF PASS | OPEN on the two goals, 28 checks pass (run 156's layout, signed off again with run 162) | FAIL on IR drop (listed); open on transitions; 20 checks pass, 8 did not end (run 162); second stepping: OPEN on listed transitions, IR drop on VSS and levels, 27 pass (run 164) |
-| core_clk setup at SS, 5% OCV, 35 ps uncertainty | WNS >= 0 | +50.8 ps (run 156) | +25.1 ps (run 162) |
-| hold at SS and FF, 5 ps uncertainty | WNS >= 0 | +6.6 ps (run 156) | +6.9 ps (run 162) |
-| global-route overflow | none | 5 tracks on 5 edges (run 156) | **1 track** on 1 edge, left by the stage's repair passes (run 162; 63 in run 161) |
-| router DRC markers | none | 0 (run 156) | 0 (run 162) |
-| sign-off DRC and LVS | clean | clean (run 156) | DRC and LVS pass (run 162) |
-| transition at SS | 120 ps | met (run 156) | **401 pins over**, worst 276 ps (run 162; 319 in run 161) |
-| static IR drop | 1.0% slice, 2.0% top | 0.78% (run 156) | **2.27% on VSS**, 1.67% on VDD (run 162) |
-| skew within core_clk across the hierarchy | 100 ps or less | inside the slice, passes sign-off (run 156) | 88.7 ps at SS (run 162) |
-| SLVT share of cells | 28% or less | 8.9% (run 156) | 0.7% (run 162) |
-| hold buffers, share of cell area | 4% budget of the specification | 2.25% (run 156) | 3.26% (run 162) |
+| whole sign-off | SIGNOFF PASS | OPEN on the two goals, 28 checks pass (run 156's layout, signed off again with runs 162 and 165) | ran to its end: 26 checks pass; OPEN on the listed transitions, IR drop on VSS and levels (the slice's goals); its record check failed only on the pending row that this run's record made stale, since removed (run 165); second stepping: whole sign-off not run on run 165 (run 164's was OPEN on listed items, 27 pass) |
+| core_clk setup at SS, 5% OCV, 35 ps uncertainty | WNS >= 0 | +50.8 ps (run 156) | +25.1 ps (run 165) |
+| hold at SS and FF, 5 ps uncertainty | WNS >= 0 | +6.6 ps (run 156) | +11.3 ps (run 165) |
+| global-route overflow | none | 5 tracks on 5 edges (run 156) | **1 track** on 1 edge, left by the stage's repair passes (run 162's global route, which run 165 keeps; 63 in run 161) |
+| router DRC markers | none | 0 (run 156) | 0 (run 165, both steppings) |
+| sign-off DRC and LVS | clean | clean (run 156) | DRC and LVS pass (run 165); second stepping not run on run 165 (pass in run 164) |
+| transition at SS | 120 ps | met (run 156) | **146 pins over**, worst 169 ps (run 165; 401 and 276 ps in run 162, 319 and 263 ps in run 161) |
+| static IR drop | 1.0% slice, 2.0% top | 0.78% (run 156) | **2.27% on VSS**, 1.67% on VDD (run 165) |
+| skew within core_clk across the hierarchy | 100 ps or less | inside the slice, passes sign-off (run 156) | 88.2 ps at SS (run 165); second stepping 88.3 ps |
+| SLVT share of cells | 28% or less | 8.9% (run 156) | 0.7% (run 165) |
+| hold buffers, share of cell area | 4% budget of the specification | 2.25% (run 156) | 3.30% (run 165) |
 | die area (bounding box) | 15,900 um2 slice, 274,300 um2 top | 15,868 um2 (run 156) | 274,263 um2 (505.872 x 542.160 um) |
 | cells (synthesized) | locked limits 52,000 slice, 42,000 top | 33,233 (run 156) | 34,482 outside the slices (run 160) |
 | fabric_atomics_per_cycle | 2.0 in every 1,000-cycle window | | 2.000 in every rate run of the top testbench (commit `d3a59ba`) |
 | slice_accepts_per_cycle | 1.0 or more | **0.959** over a window with a seal (run 156) | |
 | staged_latency_cycles | 7 or less | **27** beside a backlog (run 156) | |
-| coverage, lines and branches | 90% | 100% and 100% (run 156) | passes in sign-off (run 162) |
-| mutants caught | 85%, control 70% | 100%, 90% (run 156) | passes: 29 of 30 and 19 of 20 (run 162); survivors listed |
-| gate-level simulation | passes | 24 of 24 (run 156) | 24 of 24 (run 162) |
-| flat timing across the hierarchy | pass | | passes: setup +33.8 ps at SS, hold +1.7 ps at FF (run 162); second stepping +33.9 ps and +1.6 ps (run 164) |
-| scan shift through every chain | pass | | passes, 17 chains, 96,920 flops (run 162) |
-| second stepping (hold uncertainty 10 ps, 80 ps transition) | setup and hold met, under 8% hold buffers, 3% moved | passes but the goals; setup +51.0 ps, hold +4.6 ps, 0 pins over 80 ps (run 158) | setup +14.2 ps and hold +9.8 ps at sign-off, **3,558 pins over 80 ps**, worst 343 ps, hold buffers 3.28%, 1.41% moved (run 164) |
+| coverage, lines and branches | 90% | 100% and 100% (run 156) | passes in sign-off (run 165) |
+| mutants caught | 85%, control 70% | 100%, 90% (run 156) | passes: 29 of 30 and 19 of 20 (run 165); survivors listed |
+| gate-level simulation | passes | 24 of 24 (run 156) | 24 of 24 (run 165) |
+| flat timing across the hierarchy | pass | | passes: setup +33.5 ps at SS, hold +7.3 ps at FF (run 165); second stepping +26.3 ps and +4.6 ps (run 165) |
+| scan shift through every chain | pass | | passes, 17 chains, 96,920 flops (run 165) |
+| second stepping (hold uncertainty 10 ps, 80 ps transition) | setup and hold met, under 8% hold buffers, 3% moved | passes but the goals; setup +51.0 ps, hold +4.6 ps, 0 pins over 80 ps (run 158) | setup +19.7 ps and hold +9.8 ps at sign-off, **3,416 pins over 80 ps**, worst 177 ps, hold buffers 3.28%, 1.27% moved, clock tree unchanged (run 165; electrical, slack and frozen checks alone) |
 | hand-off views against sign-off | within 30 ps | structure passes (run 156's layout); timing within 30 ps on run 137's (run 133) | structure passes; **-47.7 to +9.2 ps** at the outputs, up to +41.2 ps at the inputs (run 162) |
 
 The macro's timing, power and IR figures rest on the typical-only model of
@@ -125,23 +121,26 @@ levels (frozen at commit `6b9723a`; six changes since, each with its
 reason, the last the hub's response slots), both testbenches, the slice from
 RTL to GDS with a whole sign-off in which every check but the two listed goals
 passes (run 156), the slice's second stepping likewise (run 158), the top's
-cell count, setup and hold at sign-off in both steppings (runs 162 and
-164), its reset crossing, DRC, LVS, power, skew and scan shift (run 162),
-flat timing in both steppings (runs 162 and 164), the top's routing with no router violation (run 162), the
-scan entry, the
-second stepping's limits, which the sign-off command judges from `signoff/*_eco.limits.toml` (generated from the locked
-limits by `scripts/eco_limits.py`), and the fabric rate of 2.0 per cycle
-from 1,000 cycles after a response stall on either port, with slower memory returns and with
-each port held on one slice (top testbench).
+cell count, setup and hold at sign-off in both steppings (run 165), its
+reset crossing, DRC, LVS, power, skew, scan shift, routing, clocks, SDC,
+constraints and exceptions (run 165), flat timing in both steppings (run
+165), the top's routing with no router violation (run 165), a second
+stepping that leaves the clock tree as built and whose frozen check judges
+all of it (run 165), the scan entry, the second stepping's limits, which
+the sign-off command judges from `signoff/*_eco.limits.toml` (generated
+from the locked limits by `scripts/eco_limits.py`), and the fabric rate of
+2.0 per cycle from 1,000 cycles after a response stall on either port, with
+slower memory returns and with each port held on one slice (top
+testbench).
 Open, each listed in `signoff/pending` with its figure and run: the top's
-transitions, static IR drop on VSS and global-route overflow; the top's
-sign-off checks that have not ended on run 162 (routing, clocks, SDC,
-constraints, exceptions, goals) and its levels check, OPEN on the slice's
-goals; the top's
-sign-off record, which holds only its size and bench figures; the slice's
-global-route overflow; the slice's two goals; the top's second stepping
-(run 164), open on its listed transitions, IR drop on VSS and levels; the top's hand-off views;
-the end of `make signoff`; and the listed mutant survivors.
+transitions in both steppings (146 pins over 120 ps and 3,416 over 80 ps,
+under the figures listed before run 162's change), static IR drop on VSS in both steppings (2.27% in run 165's base), and global-route
+overflow; the top's levels check, OPEN on the slice's goals; the second
+stepping's whole sign-off, which has not been run on run 165 (its frozen,
+equivalence, DRC, LVS, electrical and slack checks were run alone); the
+slice's global-route overflow; the slice's two goals; the top's hand-off
+views, not built again on run 165; the end of `make signoff`; and the
+listed mutant survivors.
 
 The locked cell counts of the sign-off limits (52,000 for the slice, 28,000
 planned for the top, 42,000 at most) stand against the synthesized levels;
