@@ -243,14 +243,24 @@ Flat timing of the second stepping (``make flat-timing-eco-top``)::
 
 ``--only equiv,drc,lvs -j 3``, beside the base's sign-off, passed
 equivalence (``PASS  equiv  6 of 6 items passed, 105 s``) and was then
-stopped by the memory guard before its DRC and LVS ended. The second
-stepping's whole sign-off was not run: one whole sign-off of the top takes
-over three hours (the base's: 3 h 9 min), only one fits in memory, and the
-base's ran first. Of its checks, frozen, equivalence, electrical and slack
-have run on this layout; lock, size, structure, design, bench, coverage,
-rtl, crossings, gatesim, mutants, placement, grid, macros, parasitics (as a
-check of its own), corners, DRC, LVS, power, IR drop, routing, the timing
-audits, levels, goals and record have not.
+stopped by the memory guard before its DRC and LVS ended. Once the base's
+sign-off had ended, ``--only lvs,ir,routing,placement -j 4`` and ``--only
+drc -j 2`` ran side by side::
+
+  PASS  placement    4 of 4 items passed, 369 s
+  PASS  lvs          7 of 7 items passed, 1438 s
+  OPEN  ir           1 of 2 items passed, 3636 s
+          fail drop/VSS: 2.2776 % (at most 2), 15.9 mV at clkbuf_leaf_3__16398_ (3.618, 234.09)
+
+(VDD 1.68%). Their routing and DRC checks had not ended after 74 minutes
+and were stopped, so that this state could land. The second stepping's
+whole sign-off was not run: one whole sign-off of the top takes over three
+hours (the base's: 3 h 9 min), only one fits in memory, and the base's ran
+first. Of its checks, frozen, equivalence, placement, LVS, IR drop,
+electrical and slack have run on this layout; lock, size, structure,
+design, bench, coverage, rtl, crossings, gatesim, mutants, grid, macros,
+parasitics (as a check of its own), corners, power, the timing audits,
+levels, goals and record have not, and DRC and routing did not end.
 
 .. table:: Top figures, run 162 and this run
 

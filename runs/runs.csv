@@ -82,4 +82,4 @@ run,date,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,no
 163,2026-12-27,hibbing_amo_eco,4c09dc0,eco,-2.2,-2.2,10.0,,0,98131,17768.4,top ECO on run 162's base rebuilt from 4c09dc0 steered by OpenRCX parasitics with double-width M6 and M7 on BUFx24-driven crossings: OpenRCX setup +10.0 ps and 3618 pins over 80 ps; flow's own extraction setup -2.2 ps and flat timing -2.2 ps on pop_reserved to out_entry; sign-off's SS parasitics equal OpenRCX's; whole sign-off stopped after power with 14 checks passing when run 164 replaced it; 1.32% moved; trials a to e on run 162's base
 164,2026-12-27,hibbing_amo_eco,9da192a,eco,21.2,0.0,10.0,,0,98969,17868.3,top ECO on run 162's base with a last setup repair on the router's own extraction: sign-off setup +14.2 ps hold +9.8 ps; 3558 pins over 80 ps at SS worst 343 ps; whole sign-off OPEN with 27 checks passing and ir electrical levels open on listed items; flat timing +33.9 ps and +1.6 ps; hold buffers 3.28%; 1.41% moved; OpenRCX setup +14.2 ps; trial g (wide probe) 3597 pins worst 276.5 ps not signed off
 165,2026-12-27,hibbing_amo,ac10c3d,final,23.8,0.0,11.4,1,0,97920,17528.1,run 162's routed base through a transition repair at the first stepping's limits (chain repeaters sized up; 80 corner repeaters on 40 detoured crossings; 153 crossings double-width on M6 and M7; 3 split repeaters): whole sign-off with --record ran to its end with 26 checks passing; setup +25.1 ps hold +11.3 ps; electrical 146 pins over 120 ps at SS worst 169 ps (401 and 276 ps before); IR VSS 2.27% VDD 1.67%; record failed only on the stale pending row; flat timing +33.5 ps and +7.3 ps; skew 88.2 ps; hold buffers 3.30%
-165,2026-12-27,hibbing_amo_eco,ac10c3d,eco,24.1,0.0,10.0,,0,98302,17824.0,top ECO on run 165's base with every clock-net cell fixed in place (0 clock nets rewired): 48 corner repeaters; 835 crossings double-width; 35 split repeaters; frozen passes with 1244 moved base cells (1.27%) and no clock cell excepted; electrical 3416 pins over 80 ps at SS worst 177 ps; setup +19.7 ps hold +9.8 ps at sign-off (checks run alone); whole sign-off not run; flat timing +26.3 ps and +4.6 ps; skew 88.3 ps; hold buffers 3.28%
+165,2026-12-27,hibbing_amo_eco,ac10c3d,eco,24.1,0.0,10.0,,0,98302,17824.0,top ECO on run 165's base with every clock-net cell fixed in place (0 clock nets rewired): 48 corner repeaters; 835 crossings double-width; 35 split repeaters; frozen passes with 1244 moved base cells (1.27%) and no clock cell excepted; electrical 3416 pins over 80 ps at SS worst 177 ps; setup +19.7 ps hold +9.8 ps at sign-off; equiv placement and lvs pass and IR VSS 2.28% (checks run alone); drc and routing not ended; whole sign-off not run; flat timing +26.3 ps and +4.6 ps; skew 88.3 ps; hold buffers 3.28%

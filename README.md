@@ -71,10 +71,10 @@ the 10 ps hold uncertainty, and 3,416 pins over the second stepping's
 80 ps limit at SS, worst 177 ps (3,558 and 343 ps in run 164; 3,640 in run
 154, 200.5 ps in run 161); nearly all are bus repeater inputs and slice
 pins after a crossing of a slice, and they are listed.
-Its equivalence check passes, run alone (`--only equiv,drc,lvs`, whose DRC
-and LVS were stopped by the project's memory guard beside the base's
-sign-off); its DRC, LVS, IR drop, routing and placement checks have not
-ended on this layout.
+Run alone, its equivalence, placement and LVS checks pass, and IR drop is
+open on VSS with 2.28% at the base's spot (VDD 1.68%), listed; its DRC and
+routing checks were started but stopped before they ended, so that this
+state could land.
 Its whole sign-off has not been run on this layout: one whole sign-off of
 the top takes over three hours, only one fits in memory, and the base's ran
 first. Flat timing across the hierarchy passes in both steppings (base
@@ -94,7 +94,7 @@ commit `9c8d525`. Each figure names the run record in `runs/` that made it.
 | hold at SS and FF, 5 ps uncertainty | WNS >= 0 | +6.6 ps (run 156) | +11.3 ps (run 165) |
 | global-route overflow | none | 5 tracks on 5 edges (run 156) | **1 track** on 1 edge, left by the stage's repair passes (run 162's global route, which run 165 keeps; 63 in run 161) |
 | router DRC markers | none | 0 (run 156) | 0 (run 165, both steppings) |
-| sign-off DRC and LVS | clean | clean (run 156) | DRC and LVS pass (run 165); second stepping not run on run 165 (pass in run 164) |
+| sign-off DRC and LVS | clean | clean (run 156) | DRC and LVS pass (run 165); second stepping: LVS passes, DRC not ended on run 165 (passed in run 164) |
 | transition at SS | 120 ps | met (run 156) | **146 pins over**, worst 169 ps (run 165; 401 and 276 ps in run 162, 319 and 263 ps in run 161) |
 | static IR drop | 1.0% slice, 2.0% top | 0.78% (run 156) | **2.27% on VSS**, 1.67% on VDD (run 165) |
 | skew within core_clk across the hierarchy | 100 ps or less | inside the slice, passes sign-off (run 156) | 88.2 ps at SS (run 165); second stepping 88.3 ps |
@@ -111,7 +111,7 @@ commit `9c8d525`. Each figure names the run record in `runs/` that made it.
 | flat timing across the hierarchy | pass | | passes: setup +33.5 ps at SS, hold +7.3 ps at FF (run 165); second stepping +26.3 ps and +4.6 ps (run 165) |
 | scan shift through every chain | pass | | passes, 17 chains, 96,920 flops (run 165) |
 | second stepping (hold uncertainty 10 ps, 80 ps transition) | setup and hold met, under 8% hold buffers, 3% moved | passes but the goals; setup +51.0 ps, hold +4.6 ps, 0 pins over 80 ps (run 158) | setup +19.7 ps and hold +9.8 ps at sign-off, **3,416 pins over 80 ps**, worst 177 ps, hold buffers 3.28%, 1.27% moved, clock tree unchanged (run 165; electrical, slack and frozen checks alone) |
-| hand-off views against sign-off | within 30 ps | structure passes (run 156's layout); timing within 30 ps on run 137's (run 133) | structure passes; **-47.7 to +9.2 ps** at the outputs, up to +41.2 ps at the inputs (run 162) |
+| hand-off views against sign-off | within 30 ps | structure passes (run 156's layout); timing within 30 ps on run 137's (run 133) | structure passes; **-47.7 to +9.2 ps** at the outputs, up to +41.2 ps at the inputs (run 162; not built again on run 165) |
 
 The macro's timing, power and IR figures rest on the typical-only model of
 fakeregfile_64x64 and are estimates.
@@ -137,7 +137,8 @@ transitions in both steppings (146 pins over 120 ps and 3,416 over 80 ps,
 under the figures listed before run 162's change), static IR drop on VSS in both steppings (2.27% in run 165's base), and global-route
 overflow; the top's levels check, OPEN on the slice's goals; the second
 stepping's whole sign-off, which has not been run on run 165 (its frozen,
-equivalence, DRC, LVS, electrical and slack checks were run alone); the
+equivalence, placement, LVS, IR drop, electrical and slack checks were run
+alone; DRC and routing did not end); the
 slice's global-route overflow; the slice's two goals; the top's hand-off
 views, not built again on run 165; the end of `make signoff`; and the
 listed mutant survivors.
