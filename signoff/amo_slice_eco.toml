@@ -64,8 +64,8 @@ load_ff = 5
 [frozen]
 start = "build/amo_slice/results/asap7/amo_slice/base/6_final.def"
 keep = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
-except = ["_52823_", "_53554_", "hold12744", "hold12748", "hold12750", "hold12835", "hold13052", "hold13058", "hold13066", "hold13068", "rebuffer6673"]
-reason = "the ECO's legalization moved these 11 base cells, 9 of them resized, by 0.05 to 0.6 um beside its new hold and slew buffers (run 157): 0.03% of the slice's cells, against the specification's 3% moved"
+except = ["_40581_", "_47420_"]
+reason = "the ECO's legalization moved these 2 base cells beside its new hold and slew buffers (run 166): _40581_ by 0.054 um along its row, and _47420_, resized from AND3x1 to AND3x2, by 0.054 um and one row; 0.005% of the slice's cells, against the specification's 3% moved"
 
 [[macro]]
 name = "fakeregfile_64x64"

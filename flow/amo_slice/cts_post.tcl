@@ -77,7 +77,11 @@ foreach net [$block getNets] {
 # a trunk net that passes near the macro row can still have its driver far
 # away, and the added wire then breaks the clock slew limit.
 # Each pin loads 25 fF, so a pin gets its own buffer at the top row, under
-# the pin, to keep its slew under the clock limit. The feed is picked so that
+# the pin, to keep its slew under the clock limit. The pin stands about
+# 28 um above that row, and the wire up the pin channel gives most of the
+# pin's slew, so the buffer is a BUFx24 in SLVT: on the routed slice it
+# took the worst pin about 6 ps further under the limit than a BUFx12f in
+# LVT. The feed is picked so that
 # the macro is clocked about 20 ps before the register mean, which keeps hold
 # buffers off the macro inputs. The buffer and the wires to it take about
 # 95 ps at SS, and a second pass corrects each feed by the arrival measured
@@ -110,7 +114,7 @@ foreach entry $::macro_clock_pins {
     if {$feed eq ""} { utl::error FLW 941 "no tree net arrives in time for $inst_name/$pin_name" }
     $iterm connect [lindex $feed 0]
     set location [list [expr {double($x) / $dbu}] [expr {double($row_top) / $dbu - 0.3}]]
-    set buffer [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins [get_pins $inst_name/$pin_name] \
+    set buffer [insert_buffer -buffer_cell BUFx24_ASAP7_75t_SL -load_pins [get_pins $inst_name/$pin_name] \
         -location $location -buffer_name macro_clock -net_name macro_clock]
     dict set feeds $inst_name/$pin_name [list [get_full_name $buffer] [lindex $feed 1]]
 }
@@ -131,34 +135,65 @@ dict for {pin_name feed} $feeds {
 estimate_parasitics -placement
 
 # repeaters on long feeds
-# An early feed is often a trunk net whose driver stands far from the macro
-# row. Where the wire to a macro buffer breaks a 90 ps slew at SS, one
-# repeater halfway along drives all of that feed's macro buffers. It delays
-# them by about 15 ps, which the early target leaves room for.
+# An early feed is often a tree net whose driver stands far from the macro
+# row, and the SDC holds every pin on a clock path to 60 ps. Where the wire
+# to a macro buffer gives more than 55 ps at SS on placement parasitics, the
+# feed gets a trunk repeater a fifth of the way from its driver, and each
+# macro on it a repeater halfway from the trunk to its buffers. Routed, such
+# pins read 3 to 5 ps under this estimate, and sign-off's extraction about
+# 1 ps over the flow's, so 55 ps leaves about 5 ps to the limit. The feed
+# is a tree net that also drives clock gates and tree buffers, so it gets
+# only the short stub to the trunk: repeaters halfway along on the feed
+# itself loaded it with their wires and slowed that part of the tree. One
+# repeater a macro below the trunk, because the buffers of the macros on
+# one feed spread along the row, and one repeater that drove all of them
+# carried that length again. The two repeaters delay a macro by about
+# 20 ps, which the early target leaves room for: the macros stay clocked
+# ahead of the register mean.
+set feed_slew_limit 55.0
+set trunk_share 0.2
+
+proc pins_centroid {block pins} {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach pin $pins {
+        lassign [pin_location [$block findITerm [get_full_name $pin]]] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    return [list [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]]
+}
+
 set slow_feeds {}
 dict for {pin_name feed} $feeds {
     set buffer_name [lindex $feed 0]
     set input [get_pins $buffer_name/A]
-    if {[get_property $input slew_max] <= 90.0} continue
-    set net [[[$block findInst $buffer_name] findITerm A] getNet]
-    dict lappend slow_feeds [$net getName] $input
+    if {[get_property $input slew_max] <= $feed_slew_limit} continue
+    set net_name [[[[$block findInst $buffer_name] findITerm A] getNet] getName]
+    set macro [lindex [split $pin_name /] 0]
+    set inputs {}
+    if {[dict exists $slow_feeds $net_name $macro]} { set inputs [dict get $slow_feeds $net_name $macro] }
+    dict set slow_feeds $net_name $macro [concat $inputs [list $input]]
 }
-dict for {net_name inputs} $slow_feeds {
-    set net [$block findNet $net_name]
-    lassign [pin_location [driver_of_net $net]] driver_x driver_y
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach input $inputs {
-        lassign [pin_location [$block findITerm [get_full_name $input]]] x y
-        set sum_x [expr {$sum_x + $x}]
-        set sum_y [expr {$sum_y + $y}]
+set repeated 0
+dict for {net_name macros} $slow_feeds {
+    lassign [pin_location [driver_of_net [$block findNet $net_name]]] driver_x driver_y
+    set all_inputs {}
+    dict for {macro inputs} $macros { lappend all_inputs {*}$inputs }
+    lassign [pins_centroid $block $all_inputs] center_x center_y
+    set trunk_x [expr {$driver_x + ($center_x - $driver_x) * $trunk_share}]
+    set trunk_y [expr {$driver_y + ($center_y - $driver_y) * $trunk_share}]
+    insert_buffer -buffer_cell BUFx16f_ASAP7_75t_SL -load_pins $all_inputs \
+        -location [list [expr {$trunk_x / $dbu}] [expr {$trunk_y / $dbu}]] -buffer_name macro_trunk -net_name macro_trunk
+    dict for {macro inputs} $macros {
+        lassign [pins_centroid $block $inputs] macro_x macro_y
+        insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -load_pins $inputs \
+            -location [list [expr {($trunk_x + $macro_x) / 2.0 / $dbu}] [expr {($trunk_y + $macro_y) / 2.0 / $dbu}]] \
+            -buffer_name macro_feed -net_name macro_feed
+        incr repeated [llength $inputs]
     }
-    set count [llength $inputs]
-    set location [list [expr {($driver_x + $sum_x / $count) / 2.0 / $dbu}] [expr {($driver_y + $sum_y / $count) / 2.0 / $dbu}]]
-    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -load_pins $inputs -location $location \
-        -buffer_name macro_feed -net_name macro_feed
 }
-puts "macro clock feeds given a repeater: [dict size $slow_feeds]"
+puts "macro clock buffers behind repeaters: $repeated, on [dict size $slow_feeds] feeds"
 detailed_placement
 estimate_parasitics -placement
 foreach pin_name [dict keys $feeds] {
@@ -166,6 +201,12 @@ foreach pin_name [dict keys $feeds] {
         [expr {[rise_arrival $pin_name] - $register_mean}]]
 }
 puts [format "register latency mean at slow: %.1f ps" $register_mean]
+set feed_slew 0.0
+foreach inst [$block getInsts] {
+    if {![string match macro_* [$inst getName]]} continue
+    set feed_slew [expr {max($feed_slew, [get_property [get_pins [$inst getName]/A] slew_max])}]
+}
+puts [format "macro clock buffer input slew, worst at slow: %.1f ps" $feed_slew]
 
 # tree before the new chain order and repair
 write_db $::env(RESULTS_DIR)/4_1_cts_tree.odb
