@@ -11,6 +11,12 @@ check-eco-limits:
 
 check-scripts: xcheck xcheck-bad check-floorplan-cases check-eco-limits check-views-cases
 	! python3 scripts/vt_share.py tests/cases/vt_share_over.def
+	python3 scripts/stage_limits.py tests/cases/stage_limits/clean.rpt
+	! python3 scripts/stage_limits.py tests/cases/stage_limits/clock_path_over.rpt
+	! python3 scripts/stage_limits.py tests/cases/stage_limits/no_count.rpt
+	! python3 scripts/stage_limits.py tests/cases/stage_limits/rows_under_zero_count.rpt
+	! python3 scripts/stage_limits.py tests/cases/stage_limits/two_counts.rpt
+	! python3 scripts/stage_limits.py tests/cases/stage_limits/missing.rpt
 	mkdir -p $(BUILD)/checks
 	cp tests/cases/eco_except/markers.toml $(BUILD)/checks/eco_except.toml
 	python3 scripts/eco_except.py tests/cases/eco_except/changes.tsv tests/cases/eco_except/base.def $(BUILD)/checks/eco_except.toml --run 0

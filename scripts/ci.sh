@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # continuous integration: function sign-off groups, the slice flow through
-# global placement with its equivalence proof, early sign-off of both levels
-# and the floorplan check
+# global placement with its equivalence proof, early sign-off of both levels,
+# the slice's final stage limits and the floorplan check
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -68,6 +68,10 @@ step slice-place make --no-print-directory THREADS=$THREADS place-slice check-sl
 step slice-check-cases make --no-print-directory THREADS=$THREADS check-slice-cases
 step slice-equivalence make --no-print-directory THREADS=$THREADS equiv-slice
 step slice-early make --no-print-directory THREADS=$THREADS early-slice
+
+# the slice to its final database, held to the slew, capacitance and fanout
+# limits of its stage reports, the SDC's clock-path limit among them
+step slice-final make --no-print-directory THREADS=$THREADS final-slice
 
 # the top placed on the slice's views, held to the floorplan targets
 step top-place make --no-print-directory THREADS=$THREADS place-top

@@ -37,9 +37,15 @@ ECO_SLICE_STAGE_REPORT = for mode in func shift; do \
 # final database, DEF, netlist and parasitics from the flow's own last step
 $(ECO_SLICE_RESULTS)/6_final.odb: $(ECO_SLICE_RESULTS)/5_route.odb constraints/amo_slice_eco_shift.sdc
 	$(ECO_SLICE_FLOW) do-finish
-	$(call ECO_SLICE_STAGE_REPORT,$@,final,$(ECO_SLICE_RESULTS)/6_final.spef)
 
-eco-slice: $(ECO_SLICE_RESULTS)/6_final.odb
+# the variant's final stage reports and the limits that they count
+ECO_SLICE_FINAL_REPORTS := $(addprefix $(ECO_SLICE_REPORTS)/final_,func.rpt shift.rpt)
+$(ECO_SLICE_REPORTS)/final_func.rpt: $(ECO_SLICE_RESULTS)/6_final.odb flow/amo_slice/report_stage.tcl \
+		constraints/amo_slice_eco_func.sdc constraints/amo_slice_eco_shift.sdc
+	$(call ECO_SLICE_STAGE_REPORT,$<,final,$(ECO_SLICE_RESULTS)/6_final.spef)
+
+eco-slice: $(ECO_SLICE_REPORTS)/final_func.rpt
+	python3 scripts/stage_limits.py $(ECO_SLICE_FINAL_REPORTS)
 	python3 scripts/vt_share.py $(ECO_SLICE_RESULTS)/6_final.def
 	python3 scripts/hold_share.py $(ECO_SLICE_RESULTS)/6_final.def $(SLICE_CELL_LEFS) --limit $(ECO_SLICE_HOLD_LIMIT)
 	python3 scripts/scan_shift.py $(ECO_SLICE_RESULTS)/6_final.v --work $(ECO_SLICE_BUILD)/scan_shift_eco --simulator "$(SIM_RUN)"

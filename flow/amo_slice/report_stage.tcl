@@ -36,6 +36,9 @@ report_checks -corner slow -path_delay max -fields {fanout cap slew} -digits 1
 report_checks -corner fast -path_delay min -group_path_count 10 -format end
 report_checks -corner slow -path_delay min -group_path_count 5 -format end
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+# the timer's counts over every corner, the SDC's clock-path limit included
+puts [format "limits %s: %d slew, %d capacitance, %d fanout violations" $mode \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
 report_clock_skew -corner slow
 report_clock_skew -corner fast
 

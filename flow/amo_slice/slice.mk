@@ -142,9 +142,16 @@ route-slice: $(SLICE_RESULTS)/5_route.odb
 # final database, its DEF, netlist and reports on extracted parasitics
 $(SLICE_RESULTS)/6_final.odb: $(SLICE_RESULTS)/5_route.odb
 	$(SLICE_FLOW) do-finish
-	$(call SLICE_STAGE_REPORT,$@,final,$(SLICE_RESULTS)/6_final.spef)
 
-final-slice: $(SLICE_RESULTS)/6_final.odb
+# the final stage reports, one a mode, and the limits that they count:
+# slew, capacitance and fanout, the SDC's clock-path transition limit among them
+SLICE_FINAL_REPORTS := $(addprefix $(SLICE_REPORTS)/final_,func.rpt shift.rpt)
+$(SLICE_REPORTS)/final_func.rpt: $(SLICE_RESULTS)/6_final.odb flow/amo_slice/report_stage.tcl \
+		constraints/amo_slice_func.sdc constraints/amo_slice_shift.sdc
+	$(call SLICE_STAGE_REPORT,$<,final,$(SLICE_RESULTS)/6_final.spef)
+
+final-slice: $(SLICE_REPORTS)/final_func.rpt
+	python3 scripts/stage_limits.py $(SLICE_FINAL_REPORTS)
 	$(call SLICE_SHARES,$(SLICE_RESULTS)/6_final.def)
 	python3 scripts/scan_shift.py $(SLICE_RESULTS)/6_final.v --work $(SLICE_BUILD)/scan_shift --simulator "$(SIM_RUN)"
 
@@ -169,6 +176,21 @@ views-slice: $(SLICE_RESULTS)/6_final.odb
 	LAYOUT_DB=$< VIEW_LEF=$(SLICE_VIEWS)/amo_slice.lef $(LAYOUT_CMD) flow/amo_slice/abstract.tcl \
 		> $(SLICE_VIEWS)/lef.log 2>&1 || (tail -20 $(SLICE_VIEWS)/lef.log; exit 1)
 	ls $(addprefix $(SLICE_VIEWS)/amo_slice,.lef _slow.lib _typical.lib _fast.lib)
+
+# worst clock-network transitions of each stepping at each corner, on the
+# parasitics of its last sign-off run
+.PHONY: clock-slew-slice
+clock-slew-slice:
+	for variant in "base amo_slice func" "eco amo_slice_eco eco_func"; do \
+		set -- $$variant; results=$$1; signoff=$$2; sdc=$$3; \
+		for corner in SS TT FF; do \
+			CLOCK_CORNER=$$corner LAYOUT_DB=$(CURDIR)/$(SLICE_BUILD)/results/asap7/amo_slice/$$results/6_final.odb \
+			LAYOUT_SPEF=$(BUILD)/signoff/$$signoff/parasitics/$$corner.spef LAYOUT_SDC=constraints/amo_slice_$$sdc.sdc \
+			$(LAYOUT_CMD) scripts/clock_slew.tcl > $(SLICE_BUILD)/clock_slew_$${results}_$$corner.log 2>&1 \
+			|| { tail -5 $(SLICE_BUILD)/clock_slew_$${results}_$$corner.log; exit 1; }; \
+			echo "$$results: $$(grep -A3 '^clock network' $(SLICE_BUILD)/clock_slew_$${results}_$$corner.log)"; \
+		done; \
+	done
 
 routed-picture-slice: $(SLICE_RESULTS)/6_final.odb
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(SLICE_RESULTS)/6_final.def LAYOUT_IMAGE=doc/images/amo_slice_routed.png \
