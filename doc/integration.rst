@@ -144,7 +144,7 @@ in the top.
    ====================== =============== ========= ======================================
    level                  limit           result    run
    ====================== =============== ========= ======================================
-   amo_slice              1.0%            0.78%     run 156
+   amo_slice              1.0%            0.78%     run 166
    hibbing_amo, VDD       2.0%            1.67%     run 165, at u_slice6 (416.0, 251.4)
    hibbing_amo, VSS       2.0%            **2.27%** run 165, in the hub at (3.6, 234.1)
    ====================== =============== ========= ======================================

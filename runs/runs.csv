@@ -83,3 +83,5 @@ run,date,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,no
 164,2026-12-27,hibbing_amo_eco,9da192a,eco,21.2,0.0,10.0,,0,98969,17868.3,top ECO on run 162's base with a last setup repair on the router's own extraction: sign-off setup +14.2 ps hold +9.8 ps; 3558 pins over 80 ps at SS worst 343 ps; whole sign-off OPEN with 27 checks passing and ir electrical levels open on listed items; flat timing +33.9 ps and +1.6 ps; hold buffers 3.28%; 1.41% moved; OpenRCX setup +14.2 ps; trial g (wide probe) 3597 pins worst 276.5 ps not signed off
 165,2026-12-27,hibbing_amo,ac10c3d,final,23.8,0.0,11.4,1,0,97920,17528.1,run 162's routed base through a transition repair at the first stepping's limits (chain repeaters sized up; 80 corner repeaters on 40 detoured crossings; 153 crossings double-width on M6 and M7; 3 split repeaters): whole sign-off with --record ran to its end with 26 checks passing; setup +25.1 ps hold +11.3 ps; electrical 146 pins over 120 ps at SS worst 169 ps (401 and 276 ps before); IR VSS 2.27% VDD 1.67%; record failed only on the stale pending row; flat timing +33.5 ps and +7.3 ps; skew 88.2 ps; hold buffers 3.30%
 165,2026-12-27,hibbing_amo_eco,ac10c3d,eco,24.1,0.0,10.0,,0,98302,17824.0,top ECO on run 165's base with every clock-net cell fixed in place (0 clock nets rewired): 48 corner repeaters; 835 crossings double-width; 35 split repeaters; frozen passes with 1244 moved base cells (1.27%) and no clock cell excepted; electrical 3416 pins over 80 ps at SS worst 177 ps; setup +19.7 ps hold +9.8 ps at sign-off; equiv placement and lvs pass and IR VSS 2.28% (checks run alone); drc and routing not ended; whole sign-off not run; flat timing +26.3 ps and +4.6 ps; skew 88.3 ps; hold buffers 3.28%
+166,2026-12-28,amo_slice,337cb38,signoff,66.5,0.0,7.1,4,0,33233,7271.5,macro clock feeds behind a trunk repeater and a repeater a macro with BUFx24 SLVT macro clock buffers: worst clock-network pin 52.42 ps at SS on the sign-off's parasitics against the SDC's 60 ps clock-path limit (74.06 ps on run 156's layout); stage limits check passes; whole sign-off OPEN on the two goals only (27 pass); hold buffers 2.64%; SLVT 9.7%
+166,2026-12-28,amo_slice_eco,337cb38,signoff,67.2,0.0,7.2,,0,,7353.0,slice ECO on run 166: 1079 added 312 resized 2 moved (listed under frozen); worst clock-network pin 52.41 ps at SS; stage limits check passes; whole sign-off OPEN on the two goals only (28 pass including frozen); hold buffers 3.37%

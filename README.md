@@ -27,21 +27,42 @@ cell on a clock net fixed in place. Both repairs size the chain repeaters,
 put a repeater at each corner of a crossing that the router took round a
 channel, widen crossings that sizing cannot mend and split the slowest that
 remain (`runs/165_routed_transition_repair.rst`).
-The slice is unchanged since run 156. Figures of run 165 come from commit
+The delivered slice is run 166 (`runs/166_macro_clock_feeds.rst`): run
+156's RTL and floorplan, with the macros' clock pins fed through a trunk
+repeater and a repeater a macro, and driven by BUFx24 buffers in SLVT, so
+that every pin on its clock network stays under the SDC's 60 ps clock-path
+limit. The top's layouts and sign-offs (runs 129 to 165) were made on the
+slice as built before run 166, and the top has not been laid out or signed
+off on run 166's slice. Figures of run 166 come from commit `337cb38`'s
+RTL, constraints, flow and sign-off configuration, those of run 165 from commit
 `ac10c3d`'s RTL, constraints, flow and sign-off configuration, those of run
 164 from commit `9c8d525`'s, those of run 162 from commit `79722eb`'s RTL,
 constraints and flow, those of run 160 from commit `7dcfb0f`'s, the
 testbench runs that catch the response path's mutants from commit
 `d3a59ba`, and those of runs 156 and 158 from commit `41e0d21`'s.
 
-The slice's whole sign-off is OPEN (run 156): every check passes but goals.
+The slice's whole sign-off is OPEN (run 166): every check passes but goals
+(27 pass; run 156 likewise).
 Its testbench measures the staged latency beside a backlog and the accept
 rate over a window that holds a hot sector's seal, and both goals miss there
 (27 cycles against 7, 0.959 against 1.0); they stand in signoff/pending under
 their goal keys. The slice's second stepping passes every check of its whole
-sign-off but the same goals (run 158). The slice's hand-off views pass their
-structural check on run 156's layout. On the build of run 165 the slice's
-whole sign-off is again OPEN on the listed goals alone (28 pass).
+sign-off but the same goals (run 166: 28 pass, frozen among them; run 158
+likewise). The slice's hand-off views pass their structural check on run
+156's layout; they were not checked again on run 166's.
+
+The SDC of each mode and stepping holds every pin on a clock path to 60 ps.
+The sign-off's electrical check does not apply that limit: run alone on run
+156's layout, built again, it passed while four macro clock buffer inputs
+read 65.2 to 74.1 ps on its own parasitics. The project's stage limits
+check (`scripts/stage_limits.py`, run by `make final-slice`, `make
+eco-slice` and CI) stands in for it at the slice: it fails on a stage
+report that counts any slew, capacitance or fanout violation, the
+clock-path limit included, and it fails on run 156's layout. Run 166
+passes it in both modes of both steppings, and its worst clock-network pin
+is 52.4 ps at SS, 49.8 ps at TT and 48.5 ps at FF on the sign-off's
+parasitics (`make clock-slew-slice`), in both steppings. The check is not
+run at the top.
 
 On the delivered base (run 165) the whole sign-off with `--record` ran to
 its end (3 h 9 min at `-j 8`): 26 checks pass, among them equivalence,
@@ -89,29 +110,30 @@ commit `9c8d525`. Each figure names the run record in `runs/` that made it.
 
 | target | specification | slice | top |
 |---|---|---|---|
-| whole sign-off | SIGNOFF PASS | OPEN on the two goals, 28 checks pass (run 156's layout, signed off again with runs 162 and 165) | ran to its end: 26 checks pass; OPEN on the listed transitions, IR drop on VSS and levels (the slice's goals); its record check failed only on the pending row that this run's record made stale, since removed (run 165); second stepping: whole sign-off not run on run 165 (run 164's was OPEN on listed items, 27 pass) |
-| core_clk setup at SS, 5% OCV, 35 ps uncertainty | WNS >= 0 | +50.8 ps (run 156) | +25.1 ps (run 165) |
-| hold at SS and FF, 5 ps uncertainty | WNS >= 0 | +6.6 ps (run 156) | +11.3 ps (run 165) |
-| global-route overflow | none | 5 tracks on 5 edges (run 156) | **1 track** on 1 edge, left by the stage's repair passes (run 162's global route, which run 165 keeps; 63 in run 161) |
-| router DRC markers | none | 0 (run 156) | 0 (run 165, both steppings) |
-| sign-off DRC and LVS | clean | clean (run 156) | DRC and LVS pass (run 165); second stepping: LVS passes, DRC not ended on run 165 (passed in run 164) |
-| transition at SS | 120 ps | met (run 156) | **146 pins over**, worst 169 ps (run 165; 401 and 276 ps in run 162, 319 and 263 ps in run 161) |
-| static IR drop | 1.0% slice, 2.0% top | 0.78% (run 156) | **2.27% on VSS**, 1.67% on VDD (run 165) |
-| skew within core_clk across the hierarchy | 100 ps or less | inside the slice, passes sign-off (run 156) | 88.2 ps at SS (run 165); second stepping 88.3 ps |
-| SLVT share of cells | 28% or less | 8.9% (run 156) | 0.7% (run 165) |
-| hold buffers, share of cell area | 4% budget of the specification | 2.25% (run 156) | 3.30% (run 165) |
-| die area (bounding box) | 15,900 um2 slice, 274,300 um2 top | 15,868 um2 (run 156) | 274,263 um2 (505.872 x 542.160 um) |
-| cells (synthesized) | locked limits 52,000 slice, 42,000 top | 33,233 (run 156) | 34,482 outside the slices (run 160) |
+| whole sign-off | SIGNOFF PASS | OPEN on the two goals, 27 checks pass (run 166) | ran to its end: 26 checks pass; OPEN on the listed transitions, IR drop on VSS and levels (the slice's goals); its record check failed only on the pending row that this run's record made stale, since removed (run 165); second stepping: whole sign-off not run on run 165 (run 164's was OPEN on listed items, 27 pass) |
+| core_clk setup at SS, 5% OCV, 35 ps uncertainty | WNS >= 0 | +66.5 ps (run 166) | +25.1 ps (run 165) |
+| hold at SS and FF, 5 ps uncertainty | WNS >= 0 | +7.1 ps (run 166) | +11.3 ps (run 165) |
+| global-route overflow | none | 4 tracks on 4 edges (run 166) | **1 track** on 1 edge, left by the stage's repair passes (run 162's global route, which run 165 keeps; 63 in run 161) |
+| router DRC markers | none | 0 (run 166, both steppings) | 0 (run 165, both steppings) |
+| sign-off DRC and LVS | clean | clean (run 166, both steppings) | DRC and LVS pass (run 165); second stepping: LVS passes, DRC not ended on run 165 (passed in run 164) |
+| transition at SS | 120 ps | met, worst 109.1 ps (run 166) | **146 pins over**, worst 169 ps (run 165; 401 and 276 ps in run 162, 319 and 263 ps in run 161) |
+| clock-path transition at every corner | 60 ps (SDC) | 52.4 ps at SS, 49.8 ps at TT, 48.5 ps at FF, both steppings (run 166; 74.1 ps on run 156's layout) | not measured (run 165) |
+| static IR drop | 1.0% slice, 2.0% top | 0.78% (run 166) | **2.27% on VSS**, 1.67% on VDD (run 165) |
+| skew within core_clk across the hierarchy | 100 ps or less | inside the slice 25 ps, passes sign-off (run 166) | 88.2 ps at SS (run 165); second stepping 88.3 ps |
+| SLVT share of cells | 28% or less | 9.7% (run 166) | 0.7% (run 165) |
+| hold buffers, share of cell area | 4% budget of the specification | 2.64% (run 166) | 3.30% (run 165) |
+| die area (bounding box) | 15,900 um2 slice, 274,300 um2 top | 15,868 um2 (run 166) | 274,263 um2 (505.872 x 542.160 um) |
+| cells (synthesized) | locked limits 52,000 slice, 42,000 top | 33,233 (run 166) | 34,482 outside the slices (run 160) |
 | fabric_atomics_per_cycle | 2.0 in every 1,000-cycle window | | 2.000 in every rate run of the top testbench (commit `d3a59ba`) |
-| slice_accepts_per_cycle | 1.0 or more | **0.959** over a window with a seal (run 156) | |
-| staged_latency_cycles | 7 or less | **27** beside a backlog (run 156) | |
-| coverage, lines and branches | 90% | 100% and 100% (run 156) | passes in sign-off (run 165) |
-| mutants caught | 85%, control 70% | 100%, 90% (run 156) | passes: 29 of 30 and 19 of 20 (run 165); survivors listed |
-| gate-level simulation | passes | 24 of 24 (run 156) | 24 of 24 (run 165) |
+| slice_accepts_per_cycle | 1.0 or more | **0.959** over a window with a seal (run 166) | |
+| staged_latency_cycles | 7 or less | **27** beside a backlog (run 166) | |
+| coverage, lines and branches | 90% | 100% and 100% (run 166) | passes in sign-off (run 165) |
+| mutants caught | 85%, control 70% | 100%, 90% (run 166) | passes: 29 of 30 and 19 of 20 (run 165); survivors listed |
+| gate-level simulation | passes | 24 of 24 (run 166) | 24 of 24 (run 165) |
 | flat timing across the hierarchy | pass | | passes: setup +33.5 ps at SS, hold +7.3 ps at FF (run 165); second stepping +26.3 ps and +4.6 ps (run 165) |
 | scan shift through every chain | pass | | passes, 17 chains, 96,920 flops (run 165) |
-| second stepping (hold uncertainty 10 ps, 80 ps transition) | setup and hold met, under 8% hold buffers, 3% moved | passes but the goals; setup +51.0 ps, hold +4.6 ps, 0 pins over 80 ps (run 158) | setup +19.7 ps and hold +9.8 ps at sign-off, **3,416 pins over 80 ps**, worst 177 ps, hold buffers 3.28%, 1.27% moved, clock tree unchanged (run 165; electrical, slack and frozen checks alone) |
-| hand-off views against sign-off | within 30 ps | structure passes (run 156's layout); timing within 30 ps on run 137's (run 133) | structure passes; **-47.7 to +9.2 ps** at the outputs, up to +41.2 ps at the inputs (run 162; not built again on run 165) |
+| second stepping (hold uncertainty 10 ps, 80 ps transition) | setup and hold met, under 8% hold buffers, 3% moved | passes but the goals; setup +67.2 ps, hold +7.2 ps, 0 pins over 80 ps, hold buffers 3.37%, 2 cells moved (run 166) | setup +19.7 ps and hold +9.8 ps at sign-off, **3,416 pins over 80 ps**, worst 177 ps, hold buffers 3.28%, 1.27% moved, clock tree unchanged (run 165; electrical, slack and frozen checks alone) |
+| hand-off views against sign-off | within 30 ps | structure passes (run 156's layout, not checked on run 166's); timing within 30 ps on run 137's (run 133) | structure passes; **-47.7 to +9.2 ps** at the outputs, up to +41.2 ps at the inputs (run 162; not built again on run 165) |
 
 The macro's timing, power and IR figures rest on the typical-only model of
 fakeregfile_64x64 and are estimates.
@@ -120,7 +142,10 @@ Closed: the specification and interface, both Murphi models, the RTL of both
 levels (frozen at commit `6b9723a`; six changes since, each with its
 reason, the last the hub's response slots), both testbenches, the slice from
 RTL to GDS with a whole sign-off in which every check but the two listed goals
-passes (run 156), the slice's second stepping likewise (run 158), the top's
+passes (run 166), the slice's second stepping likewise (run 166), the SDC's
+60 ps clock-path transition limit at every corner in both modes and
+steppings of the slice, held by the project's stage limits check (run 166),
+the top's
 cell count, setup and hold at sign-off in both steppings (run 165), its
 reset crossing, DRC, LVS, power, skew, scan shift, routing, clocks, SDC,
 constraints and exceptions (run 165), flat timing in both steppings (run
@@ -142,6 +167,27 @@ alone; DRC and routing did not end); the
 slice's global-route overflow; the slice's two goals; the top's hand-off
 views, not built again on run 165; the end of `make signoff`; and the
 listed mutant survivors.
+Open and not in `signoff/pending`, because no check of the sign-off fails
+on it (see Known issues): the top has not been laid out or signed off on
+run 166's slice, so its figures above are of the slice as built before
+run 166.
+
+## Known issues
+
+- The sign-off's electrical check does not apply the SDC's clock-path
+  transition limit (`set_max_transition -clock_path 60`) in any mode or
+  corner: on run 156's layout, built again, it passed all 13 items while
+  four macro clock buffer inputs of the slice read 65.2 to 74.1 ps on its
+  own parasitics. The project's stage limits check stands in at the slice
+  (both steppings, run 166: passes); the top's stage reports are not held
+  to it, and the top's clock-path transitions were not measured on run 165.
+- The top (run 165) was laid out and signed off on the slice as built
+  before run 166. Run 166's slice has the same abstract, byte for byte, but
+  its timing views differ: at SS its clock-to-output arcs by -43.3 to
+  +49.5 ps and its input setup constraints by -99.4 to +66.7 ps (first
+  entry of each table). The top's slack, skew, hold and flat timing figures
+  of run 165 do not carry over until the top is laid out and signed off on
+  it again.
 
 The locked cell counts of the sign-off limits (52,000 for the slice, 28,000
 planned for the top, 42,000 at most) stand against the synthesized levels;
@@ -159,7 +205,7 @@ holds the hub to the specification's 100 um.
 | `constraints/` | SDC of each level by mode (func, shift) and the flow's own |
 | `flow/` | floorplan, power grid, scan, clock tree and routing scripts of each level |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools, with their versions (`tools/README.rst`) |
-| `scripts/` | own checks: floorplan, Vt share, hold-buffer share, scan shift, four-state reset check, CI; `slew_whatif.tcl`, a what-if of transitions and driver sizes on the sign-off's parasitics for judging layout ideas (run 147) |
+| `scripts/` | own checks: floorplan, Vt share, hold-buffer share, stage limits, scan shift, four-state reset check, CI; `slew_whatif.tcl`, a what-if of transitions and driver sizes on the sign-off's parasitics for judging layout ideas (run 147) |
 | `signoff/` | sign-off configuration of each level, the locked limits and the pending list |
 | `runs/` | table of runs (`runs.csv`), a record of each run that decided something, and the sign-off record |
 | `tests/cases/` | inputs that the project writes: stimulus files and bad inputs of its own checks |
@@ -176,7 +222,8 @@ The test command is `make ci`, which `.ci/run` calls. It runs the function group
 (lock, design, bench and mutants) at both levels, the slice testbench's run at
 TABLE_DEPTH 48 in the event simulator, the project's own checks
 against their bad inputs, the slice's flow through global placement with an
-equivalence proof of its netlist, the top placed on the slice's views with the
+equivalence proof of its netlist, the slice to its final database with the
+stage limits check, the top placed on the slice's views with the
 floorplan check, and the early sign-off of both levels. It ends with a line
 of passed and failed steps. A failing step that signoff/pending lists under
 its own key (`ci_` and the step's name) is printed as a listed miss and not
@@ -189,7 +236,8 @@ counted as failed. A clean run takes about 25 minutes on 4 threads.
 | `make place-slice`, `make final-slice`, `make gds-slice` | the slice to placement, to its final database, to GDS |
 | `make place-top` | the top to placement |
 | `make xcheck` | four-state simulation: no control output unknown after reset |
-| `signoff run signoff/amo_slice.toml` | whole sign-off of the slice (17 minutes at -j 6 in run 156) |
+| `signoff run signoff/amo_slice.toml` | whole sign-off of the slice (19 minutes at -j 8 in run 166) |
+| `make clock-slew-slice` | the worst clock-network pins of both steppings of the slice at each corner, on the parasitics of their last sign-off runs |
 | `make gds-top`, `make final-top` | the top to GDS, and its shares and skew |
 | `make eco-slice`, `make eco-top` | the second stepping's ECO of each level, with `gds-eco-*` |
 | `make scan-shift-top` | the scan shift simulation through all 17 chains of the top |
