@@ -177,19 +177,19 @@ views-slice: $(SLICE_RESULTS)/6_final.odb
 		> $(SLICE_VIEWS)/lef.log 2>&1 || (tail -20 $(SLICE_VIEWS)/lef.log; exit 1)
 	ls $(addprefix $(SLICE_VIEWS)/amo_slice,.lef _slow.lib _typical.lib _fast.lib)
 
-# worst clock-network transitions of each stepping at each corner, on the
+# worst clock-network transitions of each stepping, mode and corner, on the
 # parasitics of its last sign-off run
 .PHONY: clock-slew-slice
 clock-slew-slice:
-	for variant in "base amo_slice func" "eco amo_slice_eco eco_func"; do \
+	for variant in "base amo_slice amo_slice" "eco amo_slice_eco amo_slice_eco"; do \
 		set -- $$variant; results=$$1; signoff=$$2; sdc=$$3; \
-		for corner in SS TT FF; do \
+		for mode in func shift; do for corner in SS TT FF; do \
+			log=$(SLICE_BUILD)/clock_slew_$${results}_$${mode}_$$corner.log; \
 			CLOCK_CORNER=$$corner LAYOUT_DB=$(CURDIR)/$(SLICE_BUILD)/results/asap7/amo_slice/$$results/6_final.odb \
-			LAYOUT_SPEF=$(BUILD)/signoff/$$signoff/parasitics/$$corner.spef LAYOUT_SDC=constraints/amo_slice_$$sdc.sdc \
-			$(LAYOUT_CMD) scripts/clock_slew.tcl > $(SLICE_BUILD)/clock_slew_$${results}_$$corner.log 2>&1 \
-			|| { tail -5 $(SLICE_BUILD)/clock_slew_$${results}_$$corner.log; exit 1; }; \
-			echo "$$results: $$(grep -A3 '^clock network' $(SLICE_BUILD)/clock_slew_$${results}_$$corner.log)"; \
-		done; \
+			LAYOUT_SPEF=$(BUILD)/signoff/$$signoff/parasitics/$$corner.spef LAYOUT_SDC=constraints/$${sdc}_$$mode.sdc \
+			$(LAYOUT_CMD) scripts/clock_slew.tcl > $$log 2>&1 || { tail -5 $$log; exit 1; }; \
+			echo "$$results $$mode: $$(grep -A2 '^clock network' $$log)"; \
+		done; done; \
 	done
 
 routed-picture-slice: $(SLICE_RESULTS)/6_final.odb
