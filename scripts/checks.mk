@@ -17,6 +17,13 @@ check-scripts: xcheck xcheck-bad check-floorplan-cases check-eco-limits check-vi
 	! python3 scripts/stage_limits.py tests/cases/stage_limits/rows_under_zero_count.rpt
 	! python3 scripts/stage_limits.py tests/cases/stage_limits/two_counts.rpt
 	! python3 scripts/stage_limits.py tests/cases/stage_limits/missing.rpt
+	python3 scripts/clock_path_limits.py --sdc constraints/hibbing_amo_func.sdc tests/cases/clock_path_limits/clean.tsv
+	for table in over_at_fast no_fast pin_missing unparsed no_header missing; do \
+		! python3 scripts/clock_path_limits.py --sdc constraints/hibbing_amo_func.sdc tests/cases/clock_path_limits/$$table.tsv \
+		|| exit 1; done
+	for sdc in no_limit two_limits missing; do \
+		! python3 scripts/clock_path_limits.py --sdc tests/cases/clock_path_limits/$$sdc.sdc tests/cases/clock_path_limits/clean.tsv \
+		|| exit 1; done
 	mkdir -p $(BUILD)/checks
 	cp tests/cases/eco_except/markers.toml $(BUILD)/checks/eco_except.toml
 	python3 scripts/eco_except.py tests/cases/eco_except/changes.tsv tests/cases/eco_except/base.def $(BUILD)/checks/eco_except.toml --run 0

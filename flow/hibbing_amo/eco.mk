@@ -71,6 +71,7 @@ $(ECO_TOP_RESULTS)/5_route.odb: $(ECO_TOP_BASE)/6_final.odb $(ECO_TOP_RESULTS)/b
 ECO_TOP_STAGE_REPORT = for mode in func shift; do \
 	LAYOUT_DB=$(1) LAYOUT_STAGE=$(2) LAYOUT_SPEF=$(3) LAYOUT_MODE=$$mode LAYOUT_SDC=constraints/hibbing_amo_eco_$$mode.sdc \
 	SLICE_VIEWS=$(ECO_TOP_SLICE_VIEWS) LAYOUT_ARRIVALS=$(ECO_TOP_REPORTS)/$(2)_arrivals.tsv \
+	LAYOUT_CLOCK_PATH=$(ECO_TOP_REPORTS)/$(2)_$${mode}_clock_path.tsv \
 	$(LAYOUT_CMD) flow/hibbing_amo/report_stage.tcl > $(ECO_TOP_REPORTS)/$(2)_$$mode.rpt 2>&1 \
 	|| { tail -20 $(ECO_TOP_REPORTS)/$(2)_$$mode.rpt; exit 1; }; \
 	grep -E '^(corner|clock|placement)' $(ECO_TOP_REPORTS)/$(2)_$$mode.rpt; done
@@ -91,6 +92,7 @@ eco-top: $(ECO_TOP_RESULTS)/6_final.odb $(ECO_TOP_SLICE_ARRIVALS)
 	python3 scripts/vt_share.py $(ECO_TOP_RESULTS)/6_final.def
 	python3 scripts/hold_share.py $(ECO_TOP_RESULTS)/6_final.def $(TOP_CELL_LEFS) --limit $(ECO_TOP_HOLD_LIMIT)
 	python3 scripts/skew.py --top $(ECO_TOP_REPORTS)/final_arrivals.tsv --slice $(ECO_TOP_SLICE_ARRIVALS) --limit 100
+	status=0; $(call TOP_CLOCK_PATH,hibbing_amo_eco,$(ECO_TOP_REPORTS),final); exit $$status
 
 $(ECO_TOP_RESULTS)/6_final.gds: $(ECO_TOP_RESULTS)/6_final.odb $(ECO_TOP_SLICE_GDS)
 	$(ECO_TOP_FLOW) do-gds

@@ -108,6 +108,46 @@ foreach pin [concat [get_pins -hier -filter "is_register_clock == 1"] $slice_pin
 }
 puts [format "clock pin slew: %.1f at typical, %.1f at the worst corner" $typical_slew $clock_slew]
 
+# clock-path transitions: every pin and port that the timer places on a
+# clock network, at each corner, written to a table beside the report
+# (LAYOUT_CLOCK_PATH); scripts/clock_path_limits.py holds the table to the
+# SDC's clock-path limit
+set network {}
+foreach pin [get_pins -hier *] {
+  if { [llength [get_property $pin clocks]] } {
+    lappend network [list $pin [get_full_name $pin] [get_property [get_property $pin instance] ref_name]]
+  }
+}
+foreach port [get_ports *] {
+  if { [llength [get_property $port clocks]] } {
+    lappend network [list $port [get_full_name $port] port]
+  }
+}
+set clock_rows {}
+foreach corner $corners {
+  set worst {0.0 none none}
+  foreach entry $network {
+    lassign $entry object name master
+    with_output_to_variable text { report_slews -scenes $corner $object }
+    set values [regexp -all -inline {[0-9]+\.[0-9]+} [lrange [split [string trim $text] " "] 1 end]]
+    if { ![llength $values] } {
+      error "clock-path: no slew read at $corner for $name"
+    }
+    set slew [tcl::mathfunc::max {*}$values]
+    lappend clock_rows [join [list $corner $name $master [format %.2f $slew]] \t]
+    if { $slew > [lindex $worst 0] } {
+      set worst [list $slew $name $master]
+    }
+  }
+  puts [format "clock-path %s %s: %d pins, worst %.2f ps at %s (%s)" $mode $corner [llength $network] {*}$worst]
+}
+if { [info exists ::env(LAYOUT_CLOCK_PATH)] } {
+  set out [open $::env(LAYOUT_CLOCK_PATH) w]
+  puts $out [join {corner pin master slew_ps} \t]
+  puts $out [join $clock_rows \n]
+  close $out
+}
+
 # scan_en tree
 set scan_loads [llength [get_pins -of_objects [get_nets -of_objects [get_ports scan_en]] -filter "direction == input"]]
 puts "clock scan_en: port drives $scan_loads pins directly"

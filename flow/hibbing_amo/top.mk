@@ -77,9 +77,14 @@ place-top: $(TOP_RESULTS)/3_6_place_repair_timing.odb
 TOP_STAGE_REPORT = mkdir -p $(TOP_REPORTS) && for mode in func shift; do \
 	LAYOUT_DB=$(1) LAYOUT_STAGE=$(2) LAYOUT_SPEF=$(3) LAYOUT_MODE=$$mode LAYOUT_SDC=constraints/hibbing_amo_$$mode.sdc \
 	SLICE_VIEWS=$(TOP_SLICE_VIEWS) LAYOUT_ARRIVALS=$(TOP_REPORTS)/$(2)_arrivals.tsv LAYOUT_ESTIMATE=$(TOP_REPORTS)/$(2) \
+	LAYOUT_CLOCK_PATH=$(TOP_REPORTS)/$(2)_$${mode}_clock_path.tsv \
 	$(LAYOUT_CMD) flow/hibbing_amo/report_stage.tcl > $(TOP_REPORTS)/$(2)_$$mode.rpt 2>&1 \
 	|| { tail -20 $(TOP_REPORTS)/$(2)_$$mode.rpt; exit 1; }; \
 	grep -E '^(corner|clock|placement|transition)' $(TOP_REPORTS)/$(2)_$$mode.rpt; done
+# every pin on a clock network under the SDC's clock-path limit, at each
+# corner, in both modes of a stage's reports
+TOP_CLOCK_PATH = for mode in func shift; do python3 scripts/clock_path_limits.py --sdc constraints/$(1)_$$mode.sdc \
+	$(2)/$(3)_$${mode}_clock_path.tsv || status=1; done
 TOP_CELL_LEFS = $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 TOP_HOLD_LIMIT = 4
 TOP_SHARES = python3 scripts/vt_share.py $(1) && python3 scripts/hold_classes.py $(1) $(TOP_CELL_LEFS) && \
@@ -176,6 +181,7 @@ final-top: $(TOP_RESULTS)/6_final.odb
 	$(call TOP_STAGE_REPORT,$<,final,$(TOP_RESULTS)/6_final.spef)
 	$(call TOP_SHARES,$(TOP_RESULTS)/6_final.def)
 	$(call TOP_SKEW,final)
+	status=0; $(call TOP_CLOCK_PATH,hibbing_amo,$(TOP_REPORTS),final); exit $$status
 
 # stream with the platform's layer map, the slices' GDS merged as cells
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb
