@@ -285,3 +285,19 @@ check-top-script-cases: $(TOP_SLICE_ARRIVALS)
 # the slice's views come from its final database
 $(TOP_SLICE_LIB):
 	$(MAKE) --no-print-directory views-slice
+
+# worst clock-network transitions of each stepping, mode and corner, on the
+# parasitics of its last sign-off run
+.PHONY: clock-slew-top
+clock-slew-top:
+	for variant in "base hibbing_amo hibbing_amo views" "eco hibbing_amo_eco hibbing_amo_eco views_eco"; do \
+		set -- $$variant; results=$$1; signoff=$$2; sdc=$$3; views=$$4; \
+		for mode in func shift; do for corner in SS TT FF; do \
+			log=$(TOP_BUILD)/clock_slew_$${results}_$${mode}_$$corner.log; \
+			CLOCK_CORNER=$$corner LAYOUT_DB=$(CURDIR)/$(TOP_BUILD)/results/asap7/hibbing_amo/$$results/6_final.odb \
+			LAYOUT_SPEF=$(BUILD)/signoff/$$signoff/parasitics/$$corner.spef LAYOUT_SDC=constraints/$${sdc}_$$mode.sdc \
+			CLOCK_SLICE_VIEWS=$(BUILD)/amo_slice/$$views \
+			$(LAYOUT_CMD) scripts/clock_slew.tcl > $$log 2>&1 || { tail -5 $$log; exit 1; }; \
+			echo "$$results $$mode: $$(grep -A2 '^clock network' $$log)"; \
+		done; done; \
+	done
