@@ -602,6 +602,183 @@ lappend rewired {*}[reroute_changes setup $before]
 extract_open setup
 report_state setup
 
+# Last repair of the ends that the repairs above leave under ECO_FINAL_MARGIN
+# of setup slack at SS, on the OpenRCX parasitics of the step before.
+#
+# Sizing: the buffers on such an end's worst path, the bus chain repeaters
+# among them, are stepped up, from the end back to the start, each to the size up to four steps larger that
+# gives the end the most slack without lowering the design's worst slack.
+# The flow's setup repair sizes one cell at a time and keeps a change only
+# where that cell alone gains, so a chain of small buffers on a long wire,
+# each of whose larger sizes loads the stage before it, stays as it is.
+# No size is kept that makes the design's worst hold slack negative.
+#
+# Clock delays (ECO_CLOCK_DELAYS = 1; the base's routed repair only, since
+# the second stepping keeps the clock tree as built): a register end still
+# under the margin after the sizing gets its clock later by up to six BUFx2
+# in front of its clock pin, one at a time, until its slack reaches the
+# margin. It is done only where every path that the register launches keeps
+# the margin after the delay, and so does the hold check at the pin that
+# misses; hold at its scan and enable pins, whose paths are chain hops and
+# enables, is repaired after the delays.
+set ::buffer_sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+proc path_slack { end } {
+  return [get_property [lindex [find_timing_paths -path_delay max -to $end] 0] slack]
+}
+proc path_sizing { label margin } {
+  global block
+  set resized 0
+  foreach path [find_timing_paths -path_delay max -slack_max $margin -group_path_count 200 -endpoint_path_count 1] {
+    set end [get_property $path endpoint]
+    set cells {}
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if { [get_property $pin direction] ne "output" } {
+        continue
+      }
+      set cell [get_cells -quiet -of_objects $pin]
+      if { $cell eq "" } {
+        continue
+      }
+      set inst [$block findInst [get_full_name $cell]]
+      if { [$inst isDoNotTouch] && ![string match bus_*_r* [$inst getName]] } {
+        continue
+      }
+      if { [regexp {^(BUFx[0-9a-z]+)_ASAP7_75t_([LR])$} [get_property $cell ref_name] -> size vt] } {
+        lappend cells [list $cell $inst $size $vt]
+      }
+    }
+    set start [path_slack $end]
+    set slack $start
+    foreach entry [lreverse $cells] {
+      lassign $entry cell inst size vt
+      set index [lsearch -exact $::buffer_sizes $size]
+      set best $size
+      set held [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
+      foreach next [lrange $::buffer_sizes [expr { $index + 1 }] [expr { $index + 4 }]] {
+        set wns [worst_slack -max]
+        set hold [worst_slack -min]
+        replace_cell $cell ${next}_ASAP7_75t_$vt
+        set trial [path_slack $end]
+        if { $trial > $slack + 0.05 && [worst_slack -max] >= min($wns, $trial) - 0.01
+             && [worst_slack -min] >= min($hold, 0.0) } {
+          set slack $trial
+          set best $next
+        }
+      }
+      replace_cell $cell ${best}_ASAP7_75t_$vt
+      $inst setDoNotTouch $held
+      if { $best ne $size } {
+        incr resized
+        if { [$inst getPlacementStatus] eq "FIRM" } {
+          $inst setPlacementStatus PLACED
+        }
+      }
+    }
+    if { $slack > $start } {
+      puts [format "eco %s: %s from %.1f to %.1f ps by its path's buffers" $label [get_full_name $end] $start $slack]
+    }
+  }
+  puts "eco $label: $resized buffers sized up"
+  return $resized
+}
+
+set delay_nets {}
+proc clock_delays { label margin } {
+  global block delay_nets
+  set plans {}
+  foreach path [find_timing_paths -path_delay max -slack_max $margin -group_path_count 200 -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    set slack [get_property $path slack]
+    set cell [get_cells -quiet -of_objects $pin]
+    if { $cell eq "" || [get_property $cell ref_name] eq "amo_slice" } {
+      puts [format "eco %s: %s left at %.1f ps, not a register" $label [get_full_name $pin] $slack]
+      continue
+    }
+    set clock_pin [get_pins -quiet -of_objects $cell -filter "is_register_clock == 1"]
+    if { [llength $clock_pin] != 1 } {
+      puts [format "eco %s: %s left at %.1f ps, not a register" $label [get_full_name $pin] $slack]
+      continue
+    }
+    set need [expr { $margin - $slack }]
+    set launch [tcl::mathfunc::min 1e9 {*}[lmap out [get_pins -of_objects $cell -filter "direction == output"] {
+      get_property $out slack_max }]]
+    set hold [get_property $pin slack_min]
+    if { $launch - $need < $margin || $hold - $need < $margin } {
+      puts [format "eco %s: %s left at %.1f ps, launch slack %.1f, hold slack %.1f" $label \
+        [get_full_name $pin] $slack $launch $hold]
+      continue
+    }
+    dict set plans [get_full_name $clock_pin] [list $need [get_full_name $pin]]
+  }
+
+  set dbu [$block getDbUnitsPerMicron]
+  set count 0
+  dict for { clock_name plan } $plans {
+    lassign $plan need endpoint
+    set start_arrival [get_property [get_pins $clock_name] arrival_max_rise]
+    set load [$block findITerm $clock_name]
+    set load_inst [$load getInst]
+    set load_cell [get_cells [$load_inst getName]]
+    $load_inst setDoNotTouch 0
+    unset_dont_touch $load_cell
+    lassign [iterm_center $load] x y
+    for { set step 1 } { $step <= 6 } { incr step } {
+      set net [$load getNet]
+      $net setDoNotTouch 0
+      unset_dont_touch [get_nets [$net getName]]
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins $clock_name] \
+        -location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]] \
+        -buffer_name [$net getName]_cd -net_name [$net getName]_d
+      set new_net [$load getNet]
+      set new_inst [net_driver $new_net]
+      foreach object [list $net $new_net $new_inst] {
+        $object setDoNotTouch 1
+      }
+      lappend delay_nets [$net getName] [$new_net getName]
+      incr count
+      set added [expr { [get_property [get_pins $clock_name] arrival_max_rise] - $start_arrival }]
+      if { $added >= $need } {
+        break
+      }
+    }
+    $load_inst setDoNotTouch 1
+    set_dont_touch $load_cell
+    puts [format "eco %s: %s later by %.1f ps in %d cells for %s" $label $clock_name $added \
+      [expr { min($step, 6) }] $endpoint]
+  }
+  puts "eco $label: $count clock delay cells on [dict size $plans] registers"
+  if { $count > 0 } {
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+  }
+  return $count
+}
+
+# Two rounds, the second on the extraction of the first's routes, since the
+# legalized and routed changes read a few ps off their estimate.
+for { set round 1 } { $round <= 2 } { incr round } {
+  if { $round == 2 && [worst_slack -corner slow -max] >= $::env(ECO_FINAL_MARGIN) } {
+    break
+  }
+  set before [cell_state $block]
+  remove_fillers
+  source $script_dir/fastroute.tcl
+  global_route -start_incremental
+  for { set pass 1 } { $pass <= 2 } { incr pass } {
+    if { [path_sizing "final$round sizing $pass" $::env(ECO_FINAL_MARGIN)] == 0 } {
+      break
+    }
+  }
+  if { $::env(ECO_CLOCK_DELAYS) } {
+    clock_delays "final$round delays" $::env(ECO_FINAL_MARGIN)
+  }
+  report_state "final$round estimate"
+  lappend rewired {*}[reroute_changes final$round $before]
+  extract_open final$round
+  report_state final$round
+}
+
 check_antennas -report_file $reports/eco_antennas.log
 global_connect
 
@@ -641,7 +818,7 @@ foreach inst $clock_insts {
   $inst setPlacementStatus PLACED
 }
 set rewired [lsort -unique $rewired]
-set clock_rewired [llength [lmap name $rewired {if { $name in $clock_names } { set name } else { continue }}]]
+set clock_rewired [llength [lmap name $rewired {if { $name in $clock_names && $name ni $delay_nets } { set name } else { continue }}]]
 set clock_changed {}
 foreach cell $clock_cells {
   set name [get_full_name $cell]
