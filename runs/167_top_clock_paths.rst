@@ -1,0 +1,191 @@
+Run 167: the top on the delivered slice, and its clock paths against 60 ps
+=========================================================================
+
+The top of run 165 was laid out and signed off on the slice as built before
+run 166, and its clock network had never been measured against the SDC's
+clock-path limit (``set_max_transition -clock_path 60 [all_clocks]`` in
+each mode and stepping), which the sign-off's electrical check does not
+apply. This run adds the own check of that limit at the top, builds the top
+again on run 166's slice with the flow as it stood, and tries to bring the
+top's clock network under the limit. The RTL, the constraints and the
+slice are unchanged. No layout of this run is delivered: the delivered top
+is still run 165's, on the slice as built before run 166.
+
+Every layout of this run was built from commit `dde3c33`'s files, with the
+clock tree options and the routed repair's last step of each trial as
+stated below. Synthesis, floorplan and placement ran at eight threads and
+again at four: the placed DEF is the same (sha256 ``dac0882c...``), so
+placement does not depend on the thread count. Everything from the clock
+tree on ran at four threads, except the first rebuild (eight).
+
+The own check
+-------------
+
+Commit `dde3c33`. The top's stage report now writes every pin and port that
+the timer places on a clock network (the pin property ``clocks``), with its
+slew at SS, TT and FF, to ``<stage>_<mode>_clock_path.tsv``, and prints the
+worst pin of each corner. ``scripts/clock_path_limits.py`` reads the limit
+from the mode's SDC and fails on a pin over it, a missing corner or pin, an
+unparsed row, a missing table, or an SDC without exactly one such line.
+``make final-top`` and ``make eco-top`` run it on both modes' final tables;
+``check-scripts`` (CI) runs it on one good and nine bad inputs in
+``tests/cases/clock_path_limits``. On the slice's run 166 layout the same
+table reads 52.52 ps at SS, against the 52.42 ps of the sign-off's
+parasitics. ``make clock-slew-top`` (commit `6eb50aa`) lists the worst
+clock-network pins of both steppings on the sign-off's parasitics; it was
+not run, since no sign-off of a top of this run ran.
+
+The check was not run on run 165's own layout, whose build is gone from
+this machine. It fails on the top built again on run 166's slice with run
+165's flow, below.
+
+The top on run 166's slice, run 165's flow
+------------------------------------------
+
+``make place-top`` and ``make route-top final-top`` at eight threads.
+Synthesis gives 34,484 cells outside the slices (34,482 in run 160; the
+synthesis reads the slice's slow view). Global routing ends as in run 162:
+no overflow after its congestion passes, 1 track on 1 gcell edge after its
+repair passes. The flow's final report (its own extraction)::
+
+  corner func slow: setup wns 13.9 tns 0.0, hold wns 29.2 tns 0.0
+  corner func fast: setup wns 273.7 tns 0.0, hold wns 13.0 tns 0.0
+  skew slow: 71.4 ps
+  hold share: 6574 buffers, 537.9 of 17485.0 um2 (3.08%) against 4.00%
+  clock-path limits .../final_func_clock_path.tsv slow: 15762 pins, 51 over 60 ps, worst 80.74 ps at clkbuf_leaf_0__16425_/A: FAIL
+  clock-path limits .../final_func_clock_path.tsv typical: 15762 pins, 20 over 60 ps, worst 73.10 ps at clkbuf_leaf_0__16425_/A: FAIL
+  clock-path limits .../final_func_clock_path.tsv fast: 15762 pins, 14 over 60 ps, worst 71.62 ps at clkbuf_leaf_0__16417_/A: FAIL
+
+and the shift mode's tables the same. On OpenRCX parasitics the routed
+repair ended at setup -4.9 ps at SS (``eco setup slow: setup wns -4.9 tns
+-8.6``), hold +11.9 ps at FF. So on the delivered slice the top as laid out
+by run 165's flow misses the clock-path limit, and very likely setup at
+sign-off too, whose parasitics read as OpenRCX's in runs 163 to 165.
+
+Cause
+-----
+
+All 51 pins over 60 ps at SS are inputs (and one output) of clock tree
+buffers behind 20 clock gates of the hub's response slots (``u_merge``:
+13 gates of reserved slots and 7 of shared ones). Each gate clocks registers along the whole west strip, about
+200 um tall, and the tree builder hung five or six buffers on one net over
+100 to 225 um of wire there, 60 to 91 um from the driver, on BUFx6f to
+BUFx12f drivers. On the routed wires (OpenRCX, before the routed repair)
+these inputs read up to 81.4 ps; the tree builder's own estimate, at the
+clock tree stage, had put the worst clock pin at 54.5 ps. The routed wire
+of those nets was 1.1 to 1.6 times their pins' half perimeter.
+
+Trials
+------
+
+Each was built from the same placement to detailed routing and read on
+OpenRCX parasitics of the routed database, before the routed repair (which
+leaves the clock tree as built). Worst clock-network pin at SS:
+
+==== ============================================ ========== ==============================
+trial clock tree options beside run 165's          worst      what limited it
+==== ============================================ ========== ==============================
+---  none (run 165's flow)                          81.4 ps    gated tree nets, 150-225 um
+A    tree edges of 40 um at most                    60.3 ps    leaf nets on BUFx6f, 21 loads;
+                                                               setup -59 ps at the tree stage
+B    load ratio 0.4                                 --         the same tree at the clock tree
+                                                               stage; not routed
+C    edges of 60 um                                 72.9 ps    BUFx6f drivers
+D    edges of 50 um                                 67.0 ps    BUFx6f driver, wire 2.3 times
+                                                               its half perimeter
+E    edges of 50 um, BUFx12f and larger only        69.2 ps    an ingress leaf net, 22 loads
+F    edges of 60 um, BUFx12f and larger only        59.3 ps    tree and leaf nets at 57-59 ps
+G    F with clusters of 20 sinks and 40 um          74.5 ps    the nets above the leaves
+H    E with clusters as G                           59.7 ps    setup -45.7 ps before repair
+I    F with a 40 ps aim at the registers            77.1 ps    tree nets
+J    every clock net twice as wide and spaced       93.7 ps    wider wires, same drivers
+     on M4 to M7
+K    F and J                                        65.0 ps    a clock gate's output
+Q    F, clock nets on M5 to M7 only                 72.5 ps    a leaf net of 37 loads
+X2   edges of 80 um                                 87.0 ps    BUFx6f drivers, 75-80 um
+==== ============================================ ========== ==============================
+
+Also tried and left: a clock wire estimate scaled up for the tree builder
+(it prices clock nets by their routing layers and ignores ``set_wire_rc
+-clock``); copies of the clock gates (the tree builder made none); building
+the gated trees again behind the gates alone (225 ps of skew, since they
+were no longer balanced with the rest); and a buffer at the mean place of
+each far group of a long net's loads after the tree (the new buffers'
+inputs read 52 to 58 ps on the estimate, no better than before).
+
+Trial F taken on
+----------------
+
+Trial F was taken to its end (``make gds-top final-top``, four threads,
+its options in place of the flow's), with the routed repair's new last
+step (below). Its tree is deeper: latency
+at SS 625 ps mean against 522 ps in the final reports, and skew 75.2 ps at
+the tree stage against 49.9 ps. The routed repair began at
+setup -31.5 ps on OpenRCX and its usual steps ended at -40.2 ps, at
+``u_merge.slice_rsp_ready[7]`` behind slice 4's ``rsp_tag[10]``, and
+-9.2 ps at ``u_slice7/scan_in[0]`` from the port ``scan_in[7]`` (19 buffers
+down the channel at x 350 um and along the south edge). A first version
+of the last step (below, without the bus repeaters and in one round) took
+them to +10.1 and +2.1 ps on OpenRCX and left the enable of slot 7's shared
+clock gate at -0.2 ps; the step as committed (commit `6b61d0d`) ends at
++1.9 ps at SS and +12.5 ps of hold at FF on OpenRCX::
+
+  eco final1 sizing 1: u_slice7/scan_in[0] from -9.2 to 1.8 ps by its path's buffers
+  eco final1 sizing 1: u_merge.g_slot[7].u_shared_gate.u_cell/ENA from 2.1 to 19.1 ps by its path's buffers
+  eco final1 delays: u_merge.slice_rsp_ready[7]$_SDFF_PP1_/CLK later by 39.9 ps in 2 cells for u_merge.slice_rsp_ready[7]$_SDFF_PP1_/D
+  eco final1 slow: setup wns 1.9 tns 0.0, hold wns 33.5 tns 0.0
+  eco final2 delays: u_merge.slice_rsp_ready[7]$_SDFF_PP1_/CLK later by 18.8 ps in 1 cells for u_merge.slice_rsp_ready[7]$_SDFF_PP1_/D
+  eco final2 slow: setup wns 1.9 tns 0.0, hold wns 33.5 tns 0.0
+  eco final2 fast: setup wns 270.7 tns 0.0, hold wns 12.5 tns 0.0
+  eco cells: 783 added, 145 resized, 73 moved (0.07% of 99993), 0 removed; 1614 nets rewired, 0 of them clock nets
+
+The flow's final report (its own extraction)::
+
+  clock-path func slow: 15948 pins, worst 60.61 ps at u_merge.g_slot[1].g_port[0].reserved_data[167]$_DFF_P_/CLK
+  clock-path func typical: 15948 pins, worst 53.04 ps at clkbuf_leaf_0__16421_/A
+  clock-path func fast: 15948 pins, worst 51.68 ps at clkbuf_leaf_0__16421_/A
+  corner func slow: setup wns 13.4 tns 0.0, hold wns 33.5 tns 0.0
+  corner func fast: setup wns 275.7 tns 0.0, hold wns 12.8 tns 0.0
+  hold share: 9620 buffers, 811.9 of 17768.3 um2 (4.57%) against 4.00%
+  hold share: FAIL
+
+So trial F misses the clock-path limit by 0.6 ps at SS and the hold buffer
+budget of the specification, which run 165's tree met (3.08%). It is not
+taken into the flow; the flow's clock tree options stay run 165's.
+
+The routed repair's last step
+-----------------------------
+
+``flow/hibbing_amo/eco.tcl`` ends with two rounds, each followed by the
+usual legalization, rerouting and OpenRCX extraction, on the ends still
+under 10 ps of setup slack at SS:
+
+- Sizing: the buffers on such an end's worst path, bus chain repeaters
+  among them, are stepped up from the end back to the start, each to the
+  size, up to four steps larger, that gives the end the most slack without
+  lowering the design's worst setup slack or making hold negative. The
+  flow's setup repair keeps a size only where that cell alone gains, so a
+  chain of small buffers on a long wire stays as it is. On trial F it took
+  ``u_slice7/scan_in[0]`` from -9.2 to +1.8 ps (estimate) and the slot 7
+  gate's enable from -0.2 to +12.7 ps (a BUFx8 bus repeater to BUFx12f).
+- Clock delays (the base only; the second stepping keeps the clock tree):
+  a register end still under the margin gets its clock later by BUFx2
+  cells in front of its clock pin until it reaches the margin, where the
+  paths that it launches and the hold check at the missing pin keep the
+  margin after the delay; hold at its scan and enable pins is repaired
+  after. On trial F: ``u_merge.slice_rsp_ready[7]`` later by 58.5 ps in
+  three cells (its launched paths had 190 ps, its data hold 272 ps).
+
+It ran on trial F's layouts only (commit `6b61d0d` holds it), not on a
+layout of the flow's own clock tree, and not in the second stepping.
+
+Not done
+--------
+
+No top of this run is delivered, and neither stepping of the top was laid
+out or signed off again on run 166's slice: the base's tree misses the
+clock-path limit with run 165's options, and the one trial that comes near
+it misses the hold buffer budget. The second stepping's ECO, flat timing,
+scan shift, the hand-off views and both whole sign-offs of the top were
+not run in this run. The slice's hand-off views were not built on run
+166's layout either.

@@ -32,9 +32,11 @@ The delivered slice is run 166 (`runs/166_macro_clock_feeds.rst`): run
 repeater and a repeater a macro, and driven by BUFx24 buffers in SLVT, so
 that every pin on its clock network stays under the SDC's 60 ps clock-path
 limit. The top's layouts and sign-offs (runs 129 to 165) were made on the
-slice as built before run 166, and the top has not been laid out or signed
-off on run 166's slice. Figures of run 166 come from commit `337cb38`'s
-RTL, constraints, flow and sign-off configuration, those of run 165 from commit
+slice as built before run 166, and no top laid out on run 166's slice is
+delivered (run 167, below). Figures of run 167 come from commit `dde3c33`'s
+RTL, constraints and flow, with each trial's clock tree options and the
+routed repair's last step as its record states; those of run 166 from commit
+`337cb38`'s RTL, constraints, flow and sign-off configuration, those of run 165 from commit
 `ac10c3d`'s RTL, constraints, flow and sign-off configuration, those of run
 164 from commit `9c8d525`'s, those of run 162 from commit `79722eb`'s RTL,
 constraints and flow, those of run 160 from commit `7dcfb0f`'s, the
@@ -61,8 +63,21 @@ report that counts any slew, capacitance or fanout violation, the
 clock-path limit included, and it fails on run 156's layout. Run 166
 passes it in both modes of both steppings, and its worst clock-network pin
 is 52.4 ps at SS, 49.8 ps at TT and 48.5 ps at FF on the sign-off's
-parasitics (`make clock-slew-slice`), in both steppings. The check is not
-run at the top.
+parasitics (`make clock-slew-slice`), in both steppings.
+
+At the top the stage report tables every clock-network pin at SS, TT and
+FF, and `scripts/clock_path_limits.py`, run by `make final-top`, `make
+eco-top` and on its bad inputs in CI, holds the final tables of both modes
+to the SDC's limit. Built again on run 166's slice with run 165's flow
+(run 167), the top fails it: 51 pins over 60 ps at SS, worst 80.7 ps
+(73.1 ps at TT, 71.6 ps at FF), all on the trees behind 20 clock gates of
+the hub's response slots, whose registers span the 200 um of the west
+strip; the same layout reads setup -4.9 ps at SS on OpenRCX at the end of
+its routed repair (+13.9 ps on the flow's own extraction). Of fourteen
+clock tree trials, the ones that come near the limit build a deeper tree
+and miss the specification's 4% of hold buffers: trial F, taken to its
+end, reads 60.6 ps and 4.56% (`runs/167_top_clock_paths.rst`). The check
+was not run on run 165's layout, whose build is gone.
 
 On the delivered base (run 165) the whole sign-off with `--record` ran to
 its end (3 h 9 min at `-j 8`): 26 checks pass, among them equivalence,
@@ -108,6 +123,9 @@ RTL or flow; `runs/149_channel_plan.patch` applies to commit `6c49968`, where
 it ran, and `runs/164_wide_probe.patch`, now part of the ECO script, to
 commit `9c8d525`. Each figure names the run record in `runs/` that made it.
 
+The top's column gives run 165's figures, on the slice as built before run
+166, unless a row names run 167.
+
 | target | specification | slice | top |
 |---|---|---|---|
 | whole sign-off | SIGNOFF PASS | OPEN on the two goals, 27 checks pass (run 166) | ran to its end: 26 checks pass; OPEN on the listed transitions, IR drop on VSS and levels (the slice's goals); its record check failed only on the pending row that this run's record made stale, since removed (run 165); second stepping: whole sign-off not run on run 165 (run 164's was OPEN on listed items, 27 pass) |
@@ -117,7 +135,7 @@ commit `9c8d525`. Each figure names the run record in `runs/` that made it.
 | router DRC markers | none | 0 (run 166, both steppings) | 0 (run 165, both steppings) |
 | sign-off DRC and LVS | clean | clean (run 166, both steppings) | DRC and LVS pass (run 165); second stepping: LVS passes, DRC not ended on run 165 (passed in run 164) |
 | transition at SS | 120 ps | met, worst 109.1 ps (run 166) | **146 pins over**, worst 169 ps (run 165; 401 and 276 ps in run 162, 319 and 263 ps in run 161) |
-| clock-path transition at every corner | 60 ps (SDC) | 52.4 ps at SS, 49.8 ps at TT, 48.5 ps at FF, both steppings (run 166; 74.1 ps on run 156's layout) | not measured (run 165) |
+| clock-path transition at every corner | 60 ps (SDC) | 52.4 ps at SS, 49.8 ps at TT, 48.5 ps at FF, both steppings (run 166; 74.1 ps on run 156's layout) | not measured on run 165; **80.7 ps** at SS, 73.1 ps at TT, 71.6 ps at FF with run 165's flow on run 166's slice (run 167, the flow's extraction) |
 | static IR drop | 1.0% slice, 2.0% top | 0.78% (run 166) | **2.27% on VSS**, 1.67% on VDD (run 165) |
 | skew within core_clk across the hierarchy | 100 ps or less | inside the slice 25 ps, passes sign-off (run 166) | 88.2 ps at SS (run 165); second stepping 88.3 ps |
 | SLVT share of cells | 28% or less | 9.7% (run 166) | 0.7% (run 165) |
@@ -145,13 +163,9 @@ RTL to GDS with a whole sign-off in which every check but the two listed goals
 passes (run 166), the slice's second stepping likewise (run 166), the SDC's
 60 ps clock-path transition limit at every corner in both modes and
 steppings of the slice, held by the project's stage limits check (run 166),
-the top's
-cell count, setup and hold at sign-off in both steppings (run 165), its
-reset crossing, DRC, LVS, power, skew, scan shift, routing, clocks, SDC,
-constraints and exceptions (run 165), flat timing in both steppings (run
-165), the top's routing with no router violation (run 165), a second
-stepping that leaves the clock tree as built and whose frozen check judges
-all of it (run 165), the scan entry, the second stepping's limits, which
+the top's synthesized cell count (run 167 on run 166's slice: 34,484), the
+own check of the top's clock-path transitions (run 167), the scan entry,
+the second stepping's limits, which
 the sign-off command judges from `signoff/*_eco.limits.toml` (generated
 from the locked limits by `scripts/eco_limits.py`), and the fabric rate of
 2.0 per cycle from 1,000 cycles after a response stall on either port, with
@@ -169,8 +183,11 @@ views, not built again on run 165; the end of `make signoff`; and the
 listed mutant survivors.
 Open and not in `signoff/pending`, because no check of the sign-off fails
 on it (see Known issues): the top has not been laid out or signed off on
-run 166's slice, so its figures above are of the slice as built before
-run 166.
+run 166's slice, so its setup, hold, skew, flat timing, scan shift, DRC,
+LVS, power, routing and timing audit figures above, which run 165 passed,
+are of the slice as built before run 166 and are not closed for the
+delivered slice; and the top's clock-path transitions, which the top laid
+out on run 166's slice by run 165's flow breaks (80.7 ps at SS, run 167).
 
 ## Known issues
 
@@ -179,15 +196,21 @@ run 166.
   corner: on run 156's layout, built again, it passed all 13 items while
   four macro clock buffer inputs of the slice read 65.2 to 74.1 ps on its
   own parasitics. The project's stage limits check stands in at the slice
-  (both steppings, run 166: passes); the top's stage reports are not held
-  to it, and the top's clock-path transitions were not measured on run 165.
+  (both steppings, run 166: passes), and `scripts/clock_path_limits.py`
+  at the top (`make final-top`, `make eco-top`). Run 165's top was not
+  measured; the top built on run 166's slice by run 165's flow fails it
+  (run 167: 51 pins over 60 ps at SS, worst 80.7 ps), and no clock tree
+  trial of run 167 met it within the 4% hold buffer budget.
 - The top (run 165) was laid out and signed off on the slice as built
   before run 166. Run 166's slice has the same abstract, byte for byte, but
   its timing views differ: at SS its clock-to-output arcs by -43.3 to
   +49.5 ps and its input setup constraints by -99.4 to +66.7 ps (first
   entry of each table). The top's slack, skew, hold and flat timing figures
   of run 165 do not carry over until the top is laid out and signed off on
-  it again.
+  it again. Laid out on run 166's slice by run 165's flow (run 167), the
+  top reads setup -4.9 ps at SS on OpenRCX parasitics at the end of its
+  routed repair (+13.9 ps on the flow's own extraction) and hold +11.9 ps
+  at FF; no sign-off was run on it.
 
 The locked cell counts of the sign-off limits (52,000 for the slice, 28,000
 planned for the top, 42,000 at most) stand against the synthesized levels;
@@ -205,7 +228,7 @@ holds the hub to the specification's 100 um.
 | `constraints/` | SDC of each level by mode (func, shift) and the flow's own |
 | `flow/` | floorplan, power grid, scan, clock tree and routing scripts of each level |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools, with their versions (`tools/README.rst`) |
-| `scripts/` | own checks: floorplan, Vt share, hold-buffer share, stage limits, scan shift, four-state reset check, CI; `slew_whatif.tcl`, a what-if of transitions and driver sizes on the sign-off's parasitics for judging layout ideas (run 147) |
+| `scripts/` | own checks: floorplan, Vt share, hold-buffer share, stage limits, the top's clock-path limits, scan shift, four-state reset check, CI; `slew_whatif.tcl`, a what-if of transitions and driver sizes on the sign-off's parasitics for judging layout ideas (run 147) |
 | `signoff/` | sign-off configuration of each level, the locked limits and the pending list |
 | `runs/` | table of runs (`runs.csv`), a record of each run that decided something, and the sign-off record |
 | `tests/cases/` | inputs that the project writes: stimulus files and bad inputs of its own checks |
@@ -238,7 +261,8 @@ counted as failed. A clean run takes about 25 minutes on 4 threads.
 | `make xcheck` | four-state simulation: no control output unknown after reset |
 | `signoff run signoff/amo_slice.toml` | whole sign-off of the slice (19 minutes at -j 8 in run 166) |
 | `make clock-slew-slice` | the worst clock-network pins of both steppings of the slice at each corner, on the parasitics of their last sign-off runs |
-| `make gds-top`, `make final-top` | the top to GDS, and its shares and skew |
+| `make clock-slew-top` | the same for both steppings of the top, on the parasitics of their last sign-off runs (not run yet: no top on run 166's slice has been signed off) |
+| `make gds-top`, `make final-top` | the top to GDS, and its shares, skew and clock-path limits |
 | `make eco-slice`, `make eco-top` | the second stepping's ECO of each level, with `gds-eco-*` |
 | `make scan-shift-top` | the scan shift simulation through all 17 chains of the top |
 | `make signoff` | every level and ECO to GDS, the whole sign-off of each, and the own checks, with time and memory |
