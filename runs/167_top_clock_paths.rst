@@ -103,6 +103,10 @@ J    every clock net twice as wide and spaced       93.7 ps    wider wires, same
 K    F and J                                        65.0 ps    a clock gate's output
 Q    F, clock nets on M5 to M7 only                 72.5 ps    a leaf net of 37 loads
 X2   edges of 80 um                                 87.0 ps    BUFx6f drivers, 75-80 um
+X7   edges of 60 um, BUFx8 and larger only          61.6 ps    a BUFx8 driver, 54 um
+X8   edges of 50 um, BUFx8 and larger only          55.7 ps    setup +6.6 ps before repair;
+                                                               hold buffers 4.10% at global
+                                                               route
 ==== ============================================ ========== ==============================
 
 Also tried and left: a clock wire estimate scaled up for the tree builder
@@ -150,8 +154,35 @@ The flow's final report (its own extraction)::
   hold share: FAIL
 
 So trial F misses the clock-path limit by 0.6 ps at SS and the hold buffer
-budget of the specification, which run 165's tree met (3.08%). It is not
-taken into the flow; the flow's clock tree options stay run 165's.
+budget of the specification, which run 165's tree met (3.08%).
+
+Trial X8 taken on
+-----------------
+
+Trial X8 (tree edges of 50 um at most, on BUFx8 and larger) was taken to
+its end in the same way (``make final-top``, four threads, its options on
+make's command line). Its routed repair ended at setup +11.2 ps at SS and
+hold +11.7 ps at FF on OpenRCX (249 cells added, 293 resized, 130 moved,
+0 clock nets rewired). The flow's final report::
+
+  clock-path func slow: 16840 pins, worst 56.07 ps at clkbuf_0__16409_/A
+  clock-path func typical: 16840 pins, worst 49.31 ps at clkbuf_4_0__f__16417_/A
+  clock-path func fast: 16840 pins, worst 47.85 ps at clkbuf_4_0__f__16417_/A
+  corner func slow: setup wns 24.0 tns 0.0, hold wns 31.6 tns 0.0
+  corner func fast: setup wns 282.6 tns 0.0, hold wns 11.6 tns 0.0
+  hold share: 8754 buffers, 739.3 of 17771.6 um2 (4.16%) against 4.00%
+  hold share: FAIL
+
+It meets the clock-path limit at every corner with 3.9 ps in hand and
+setup and hold on the flow's parasitics, and misses the hold buffer budget
+by 0.16% of the cell area. Its hold buffers grew from 2.34% after the
+clock tree to 4.10% in the flow's repair after global routing, against
+2.09% to 3.04% with run 165's tree. That repair times the clock on the
+global route's estimate, which put each trial's worst clock pin 19 to
+60 ps above the routed wires' (X8: 74.6 against 55.7 ps), and the
+routed design ends with 11.6 ps of hold in hand at FF against the 5 ps
+margin. Neither trial is taken into the flow; its clock tree options stay
+run 165's.
 
 The routed repair's last step
 -----------------------------

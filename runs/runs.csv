@@ -86,4 +86,5 @@ run,date,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,no
 166,2026-12-28,amo_slice,337cb38,signoff,66.5,0.0,7.1,4,0,33233,7271.5,macro clock feeds behind a trunk repeater and a repeater a macro with BUFx24 SLVT macro clock buffers: worst clock-network pin 52.42 ps at SS on the sign-off's parasitics against the SDC's 60 ps clock-path limit (74.06 ps on run 156's layout); stage limits check passes; whole sign-off OPEN on the two goals only (27 pass); hold buffers 2.64%; SLVT 9.7%
 166,2026-12-28,amo_slice_eco,337cb38,signoff,67.2,0.0,7.2,,0,,7353.0,slice ECO on run 166: 1079 added 312 resized 2 moved (listed under frozen); worst clock-network pin 52.41 ps at SS; stage limits check passes; whole sign-off OPEN on the two goals only (28 pass including frozen); hold buffers 3.37%
 167,2026-12-28,hibbing_amo,dde3c33,final,13.9,0.0,13.0,1,,98200,17485.0,run 165's flow on run 166's slice (not delivered): own clock-path check FAILS with 51 pins over 60 ps at SS worst 80.74 ps (73.10 at TT and 71.62 at FF) all on the trees behind 20 clock gates of the hub's response slots; OpenRCX setup -4.9 ps at the routed repair's end; skew 71.4 ps; hold buffers 3.08%; no sign-off
-167,2026-12-28,hibbing_amo,6b61d0d,final,13.4,0.0,12.8,,,100768,17768.3,trial F (tree edges of 60 um on BUFx12f and larger; not delivered) with the routed repair's last step (path sizing and clock delays): clock-path worst 60.61 ps at SS; hold buffers 4.57% over the 4% budget; OpenRCX setup +1.9 ps; twelve other clock tree trials routed and read on OpenRCX (runs/167_top_clock_paths.rst)
+167,2026-12-28,hibbing_amo,6b61d0d,final,13.4,0.0,12.8,,,100768,17768.3,trial F (tree edges of 60 um on BUFx12f and larger; not delivered) with the routed repair's last step (path sizing and clock delays): clock-path worst 60.61 ps at SS; hold buffers 4.57% over the 4% budget; OpenRCX setup +1.9 ps; thirteen other clock tree trials routed and read on OpenRCX (runs/167_top_clock_paths.rst)
+167,2026-12-28,hibbing_amo,6b61d0d,final,24.0,0.0,11.6,,,100309,17771.6,trial X8 (tree edges of 50 um on BUFx8 and larger; not delivered) with the routed repair's last step: clock-path worst 56.07 ps at SS 49.31 at TT 47.85 at FF; OpenRCX setup +11.2 ps hold +11.7 ps; hold buffers 4.16% over the 4% budget (4.10% after the flow's repair at global route)

@@ -74,10 +74,12 @@ to the SDC's limit. Built again on run 166's slice with run 165's flow
 the hub's response slots, whose registers span the 200 um of the west
 strip; the same layout reads setup -4.9 ps at SS on OpenRCX at the end of
 its routed repair (+13.9 ps on the flow's own extraction). Of fourteen
-clock tree trials, the ones that come near the limit build a deeper tree
-and miss the specification's 4% of hold buffers: trial F, taken to its
-end, reads 60.6 ps and 4.56% (`runs/167_top_clock_paths.rst`). The check
-was not run on run 165's layout, whose build is gone.
+routed clock tree trials, the two taken to their end build a deeper tree
+and miss the specification's 4% of hold buffers: trial F reads 60.6 ps
+and 4.57%, and trial X8 (tree edges of 50 um at most, on BUFx8 and
+larger) meets the limit at 56.1 ps with setup and hold met on the flow's
+parasitics, at 4.16% (`runs/167_top_clock_paths.rst`). The check was not
+run on run 165's layout, whose build is gone.
 
 On the delivered base (run 165) the whole sign-off with `--record` ran to
 its end (3 h 9 min at `-j 8`): 26 checks pass, among them equivalence,
