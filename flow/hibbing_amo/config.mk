@@ -50,14 +50,28 @@ export LAYER_PARASITICS_FILE = $(HIBBING_FLOW)/rc.tcl
 export TOP_FLOW_SDC = $(SDC_FILE)
 export POST_CTS_TCL = $(HIBBING_FLOW)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+# The hub's clock gates clock registers along the whole west strip, about
+# 200 um tall. Built from every buffer size with no bound on a tree edge,
+# their trees ran nets of 100 to 225 um to five or six buffers, 60 to 91 um
+# from BUFx6f to BUFx12f drivers, whose inputs read up to 81 ps at SS on the
+# routed wires against the SDC's 60 ps clock-path limit (run 167). Tree
+# edges of at most 50 um, on BUFx8 and larger, keep each net short and its
+# driver strong.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 40 \
-	-buf_list {$(foreach size,4 6f 8 10 12f 16f 24,BUFx$(size)_ASAP7_75t_SL)}
+	-buf_list {$(foreach size,8 10 12f 16f 24,BUFx$(size)_ASAP7_75t_SL)} -distance_between_buffers 50
 export HOLD_SLACK_MARGIN = 5
 export TNS_END_PERCENT = 100
 export SKIP_REPORT_METRICS = 1
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(HIBBING_FLOW)/fastroute.tcl
+# No repair after global routing. Its estimate read the worst clock pin 19
+# to 60 ps above the routed wires in every tree of run 167, and its hold
+# repair then took the hold buffers of the tree above from 2.34% to 4.10% of
+# the cell area, against the specification's 4%. The routed database's
+# repair (top.mk, eco.tcl) mends transitions, hold and setup on OpenRCX
+# parasitics instead: 2.95% of hold buffers in the final database.
+export SKIP_INCREMENTAL_REPAIR = 1
 # The global route goes on with the few thousand tracks of overflow left in
 # the row channels, which the stage report records, so that detailed routing
 # can settle them.
