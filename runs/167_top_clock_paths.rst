@@ -8,8 +8,10 @@ each mode and stepping), which the sign-off's electrical check does not
 apply. This run adds the own check of that limit at the top, builds the top
 again on run 166's slice with the flow as it stood, and tries to bring the
 top's clock network under the limit. The RTL, the constraints and the
-slice are unchanged. No layout of this run is delivered: the delivered top
-is still run 165's, on the slice as built before run 166.
+slice are unchanged. The last trial, X9, is taken into the flow (commit
+`194c1b2`), and its base is the top's current layout; it has not been
+signed off, and its second stepping has not been built. The last top that
+was signed off is still run 165's, on the slice as built before run 166.
 
 Every layout of this run was built from commit `dde3c33`'s files, with the
 clock tree options and the routed repair's last step of each trial as
@@ -107,6 +109,8 @@ X7   edges of 60 um, BUFx8 and larger only          61.6 ps    a BUFx8 driver, 5
 X8   edges of 50 um, BUFx8 and larger only          55.7 ps    setup +6.6 ps before repair;
                                                                hold buffers 4.10% at global
                                                                route
+X9   X8 without the flow's repair after global      --         taken to its end, below
+     routing
 ==== ============================================ ========== ==============================
 
 Also tried and left: a clock wire estimate scaled up for the tree builder
@@ -181,8 +185,42 @@ clock tree to 4.10% in the flow's repair after global routing, against
 global route's estimate, which put each trial's worst clock pin 19 to
 60 ps above the routed wires' (X8: 74.6 against 55.7 ps), and the
 routed design ends with 11.6 ps of hold in hand at FF against the 5 ps
-margin. Neither trial is taken into the flow; its clock tree options stay
-run 165's.
+margin.
+
+Trial X9 taken into the flow
+----------------------------
+
+Trial X9 is X8's tree with the flow's repair after global routing left
+out (``SKIP_INCREMENTAL_REPAIR``), so that the routed repair mends
+transitions, hold and setup on OpenRCX parasitics alone. From the same
+placement, at four threads (``make final-top``, the options on make's
+command line; commit `194c1b2` puts them in the flow's configuration,
+which then gives the same clock tree command). The global route ends with
+1 track of overflow on 1 gcell edge, and detailed routing with no
+violation. The routed repair started at setup -60.3 ps at SS and hold
+-5.7 ps at FF on OpenRCX and ended::
+
+  eco final2 slow: setup wns 7.6 tns 0.0, hold wns 31.2 tns 0.0
+  eco final2 fast: setup wns 269.6 tns 0.0, hold wns 11.4 tns 0.0
+  eco cells: 1814 added, 1369 resized, 382 moved (0.41% of 92502), 0 removed; 5553 nets rewired, 0 of them clock nets
+
+The flow's final report (its own extraction), and the own checks of
+``make final-top``::
+
+  transition: 76 pins over the limit, 0 capacitance, 0 fanout violations
+  corner func slow: setup wns 22.2 tns 0.0, hold wns 31.2 tns 0.0
+  corner func fast: setup wns 282.2 tns 0.0, hold wns 11.4 tns 0.0
+  vt share: 94308 cells (L 42656, R 50374, SL 1278), SLVT 1.4% against 28.0%
+  hold share: 6240 buffers, 514.0 of 17417.3 um2 (2.95%) against 4.00%
+  skew slow: 62.8 ps; top registers 637.0 to 675.8, slice pins 413.4 to 430.4, slice registers 613.0 to 656.1
+  skew: PASS, at most 100.0 ps at slow,typical,fast
+  clock-path limits .../final_func_clock_path.tsv slow: 16838 pins, 0 over 60 ps, worst 56.05 ps at clkbuf_0__16409_/A: PASS
+  clock-path limits .../final_func_clock_path.tsv typical: 16838 pins, 0 over 60 ps, worst 50.25 ps at clkbuf_4_0__f__16417_/A: PASS
+  clock-path limits .../final_func_clock_path.tsv fast: 16838 pins, 0 over 60 ps, worst 48.79 ps at clkbuf_4_0__f__16417_/A: PASS
+
+and the shift mode's tables the same. The transition count holds the
+data pins over the first stepping's 120 ps as well (144 in run 165's final
+report); they were not listed against the sign-off's parasitics.
 
 The routed repair's last step
 -----------------------------
@@ -213,10 +251,14 @@ layout of the flow's own clock tree, and not in the second stepping.
 Not done
 --------
 
-No top of this run is delivered, and neither stepping of the top was laid
-out or signed off again on run 166's slice: the base's tree misses the
-clock-path limit with run 165's options, and the one trial that comes near
-it misses the hold buffer budget. The second stepping's ECO, flat timing,
-scan shift, the hand-off views and both whole sign-offs of the top were
-not run in this run. The slice's hand-off views were not built on run
-166's layout either.
+The base of trial X9 was not signed off: no whole sign-off of the top ran
+in this run, so its electrical, IR drop, slack and other figures on the
+sign-off's parasitics are not known, and its clock-path transitions were
+not listed on them (``make clock-slew-top``). Its second stepping's ECO,
+flat timing, scan shift, the hand-off views of both levels and steppings,
+and both whole sign-offs of the top were not run. The slice's hand-off
+views were not built on run 166's layout either.
+
+``make gds-top routed-image-top`` on that base wrote its GDS and
+``doc/images/hibbing_amo_routed.png``; the second stepping's picture
+(``hibbing_amo_eco_routed.png``) is still run 165's.

@@ -9,7 +9,7 @@ order, writes the sector back once under a byte mask and returns the old
 value. It is built in ASAP7 at 850 MHz as one L-shaped top, `hibbing_amo`,
 that places eight copies of one hardened slice, `amo_slice`.
 
-![The routed top: eight slices in three columns, the hub along the west edge](doc/images/hibbing_amo_routed.png)
+![The routed top, run 167's base on run 166's slice: eight slices in three columns, the hub along the west edge](doc/images/hibbing_amo_routed.png)
 
 ## Status
 
@@ -17,8 +17,9 @@ The design is not signed off. The RTL's sixth change since the freeze keeps
 the per-port response order of the fifth (no in-order stage shared by the two
 fabric ports' responses) in far less storage: each slice has three response
 slots in the hub, one for each port and one shared, and each port one arbiter
-over the slices. The top then synthesizes to 34,482 cells outside the slices,
-within the limit of 42,000. The delivered top is run 165: run 162's
+over the slices. The top then synthesizes to 34,482 cells outside the slices (34,484 on run 166's slice's views, run 167),
+within the limit of 42,000. The last top that was signed off is run 165,
+on the slice as built before run 166: run 162's
 placement and routing, whose response buses run on into the hub in repeater
 chains to the response slots of their bit, followed by a transition repair
 of the routed database at the first stepping's limits. Its second stepping
@@ -32,8 +33,8 @@ The delivered slice is run 166 (`runs/166_macro_clock_feeds.rst`): run
 repeater and a repeater a macro, and driven by BUFx24 buffers in SLVT, so
 that every pin on its clock network stays under the SDC's 60 ps clock-path
 limit. The top's layouts and sign-offs (runs 129 to 165) were made on the
-slice as built before run 166, and no top laid out on run 166's slice is
-delivered (run 167, below). Figures of run 167 come from commit `dde3c33`'s
+slice as built before run 166; the top laid out on run 166's slice (run
+167's base, below) has not been signed off. Figures of run 167 come from commit `dde3c33`'s
 RTL, constraints and flow, with each trial's clock tree options and the
 routed repair's last step as its record states; those of run 166 from commit
 `337cb38`'s RTL, constraints, flow and sign-off configuration, those of run 165 from commit
@@ -74,12 +75,19 @@ to the SDC's limit. Built again on run 166's slice with run 165's flow
 the hub's response slots, whose registers span the 200 um of the west
 strip; the same layout reads setup -4.9 ps at SS on OpenRCX at the end of
 its routed repair (+13.9 ps on the flow's own extraction). Of fourteen
-routed clock tree trials, the two taken to their end build a deeper tree
-and miss the specification's 4% of hold buffers: trial F reads 60.6 ps
-and 4.57%, and trial X8 (tree edges of 50 um at most, on BUFx8 and
-larger) meets the limit at 56.1 ps with setup and hold met on the flow's
-parasitics, at 4.16% (`runs/167_top_clock_paths.rst`). The check was not
-run on run 165's layout, whose build is gone.
+routed clock tree trials, trial F reads 60.6 ps with 4.57% of hold
+buffers against the specification's 4%, and trial X8 (tree edges of 50 um
+at most, on BUFx8 and larger) meets the limit at 56.1 ps but ends at
+4.16%, most of its hold buffers added by the flow's repair after global
+routing, which times the clock on an estimate 19 to 60 ps above the
+routed wires. Trial X9, X8's tree without that repair, is the flow's now
+(commit `194c1b2`): the base's final stage report reads 56.1 ps at SS,
+50.3 ps at TT and 48.8 ps at FF in both modes, setup +22.2 ps at SS and
+hold +11.4 ps at FF on the flow's extraction (+7.6 ps and +11.4 ps on
+OpenRCX), 2.95% of hold buffers and 62.8 ps of skew
+(`runs/167_top_clock_paths.rst`). That base is the top's current layout;
+it has not been signed off, and its second stepping has not been built.
+The check was not run on run 165's layout, whose build is gone.
 
 On the delivered base (run 165) the whole sign-off with `--record` ran to
 its end (3 h 9 min at `-j 8`): 26 checks pass, among them equivalence,
@@ -131,17 +139,17 @@ The top's column gives run 165's figures, on the slice as built before run
 | target | specification | slice | top |
 |---|---|---|---|
 | whole sign-off | SIGNOFF PASS | OPEN on the two goals, 27 checks pass (run 166) | ran to its end: 26 checks pass; OPEN on the listed transitions, IR drop on VSS and levels (the slice's goals); its record check failed only on the pending row that this run's record made stale, since removed (run 165); second stepping: whole sign-off not run on run 165 (run 164's was OPEN on listed items, 27 pass) |
-| core_clk setup at SS, 5% OCV, 35 ps uncertainty | WNS >= 0 | +66.5 ps (run 166) | +25.1 ps (run 165) |
-| hold at SS and FF, 5 ps uncertainty | WNS >= 0 | +7.1 ps (run 166) | +11.3 ps (run 165) |
-| global-route overflow | none | 4 tracks on 4 edges (run 166) | **1 track** on 1 edge, left by the stage's repair passes (run 162's global route, which run 165 keeps; 63 in run 161) |
+| core_clk setup at SS, 5% OCV, 35 ps uncertainty | WNS >= 0 | +66.5 ps (run 166) | +25.1 ps (run 165); run 167's base on run 166's slice: +22.2 ps on the flow's extraction, +7.6 ps on OpenRCX, not signed off |
+| hold at SS and FF, 5 ps uncertainty | WNS >= 0 | +7.1 ps (run 166) | +11.3 ps (run 165); run 167's base: +11.4 ps at FF on the flow's extraction, not signed off |
+| global-route overflow | none | 4 tracks on 4 edges (run 166) | **1 track** on 1 edge, left by the stage's repair passes (run 162's global route, which run 165 keeps; 63 in run 161); run 167's base: 1 track on 1 edge after the congestion passes, detailed routing with no violation |
 | router DRC markers | none | 0 (run 166, both steppings) | 0 (run 165, both steppings) |
 | sign-off DRC and LVS | clean | clean (run 166, both steppings) | DRC and LVS pass (run 165); second stepping: LVS passes, DRC not ended on run 165 (passed in run 164) |
 | transition at SS | 120 ps | met, worst 109.1 ps (run 166) | **146 pins over**, worst 169 ps (run 165; 401 and 276 ps in run 162, 319 and 263 ps in run 161) |
-| clock-path transition at every corner | 60 ps (SDC) | 52.4 ps at SS, 49.8 ps at TT, 48.5 ps at FF, both steppings (run 166; 74.1 ps on run 156's layout) | not measured on run 165; **80.7 ps** at SS, 73.1 ps at TT, 71.6 ps at FF with run 165's flow on run 166's slice (run 167, the flow's extraction) |
+| clock-path transition at every corner | 60 ps (SDC) | 52.4 ps at SS, 49.8 ps at TT, 48.5 ps at FF, both steppings (run 166; 74.1 ps on run 156's layout) | not measured on run 165; run 167's base: 56.1 ps at SS, 50.3 ps at TT, 48.8 ps at FF on the flow's extraction (80.7 ps at SS with run 165's tree options); second stepping not built |
 | static IR drop | 1.0% slice, 2.0% top | 0.78% (run 166) | **2.27% on VSS**, 1.67% on VDD (run 165) |
-| skew within core_clk across the hierarchy | 100 ps or less | inside the slice 25 ps, passes sign-off (run 166) | 88.2 ps at SS (run 165); second stepping 88.3 ps |
-| SLVT share of cells | 28% or less | 9.7% (run 166) | 0.7% (run 165) |
-| hold buffers, share of cell area | 4% budget of the specification | 2.64% (run 166) | 3.30% (run 165) |
+| skew within core_clk across the hierarchy | 100 ps or less | inside the slice 25 ps, passes sign-off (run 166) | 88.2 ps at SS (run 165); second stepping 88.3 ps; run 167's base 62.8 ps (flow's extraction) |
+| SLVT share of cells | 28% or less | 9.7% (run 166) | 0.7% (run 165); run 167's base 1.4% |
+| hold buffers, share of cell area | 4% budget of the specification | 2.64% (run 166) | 3.30% (run 165); run 167's base 2.95% (4.16% and 4.57% in trials X8 and F) |
 | die area (bounding box) | 15,900 um2 slice, 274,300 um2 top | 15,868 um2 (run 166) | 274,263 um2 (505.872 x 542.160 um) |
 | cells (synthesized) | locked limits 52,000 slice, 42,000 top | 33,233 (run 166) | 34,482 outside the slices (run 160) |
 | fabric_atomics_per_cycle | 2.0 in every 1,000-cycle window | | 2.000 in every rate run of the top testbench (commit `d3a59ba`) |
@@ -184,12 +192,14 @@ slice's global-route overflow; the slice's two goals; the top's hand-off
 views, not built again on run 165; the end of `make signoff`; and the
 listed mutant survivors.
 Open and not in `signoff/pending`, because no check of the sign-off fails
-on it (see Known issues): the top has not been laid out or signed off on
-run 166's slice, so its setup, hold, skew, flat timing, scan shift, DRC,
-LVS, power, routing and timing audit figures above, which run 165 passed,
-are of the slice as built before run 166 and are not closed for the
-delivered slice; and the top's clock-path transitions, which the top laid
-out on run 166's slice by run 165's flow breaks (80.7 ps at SS, run 167).
+on it (see Known issues): the top has not been signed off on run 166's
+slice, so its setup, hold, skew, flat timing, scan shift, DRC, LVS, power,
+routing and timing audit figures above, which run 165 passed, are of the
+slice as built before run 166 and are not closed for the delivered slice;
+run 167's base, laid out on it, has not had its sign-off, and its second
+stepping has not been built; and the top's clock-path transitions, which
+that base holds on the flow's extraction (56.1 ps at SS) but which were
+not measured on the sign-off's parasitics.
 
 ## Known issues
 
@@ -201,8 +211,10 @@ out on run 166's slice by run 165's flow breaks (80.7 ps at SS, run 167).
   (both steppings, run 166: passes), and `scripts/clock_path_limits.py`
   at the top (`make final-top`, `make eco-top`). Run 165's top was not
   measured; the top built on run 166's slice by run 165's flow fails it
-  (run 167: 51 pins over 60 ps at SS, worst 80.7 ps), and no clock tree
-  trial of run 167 met it within the 4% hold buffer budget.
+  (run 167: 51 pins over 60 ps at SS, worst 80.7 ps). The flow's tree of
+  commit `194c1b2` passes it on the base's final stage report (56.1 ps at
+  SS, run 167); it was not measured on the sign-off's parasitics, and the
+  second stepping was not built on it.
 - The top (run 165) was laid out and signed off on the slice as built
   before run 166. Run 166's slice has the same abstract, byte for byte, but
   its timing views differ: at SS its clock-to-output arcs by -43.3 to
