@@ -34,8 +34,10 @@ unparsed row, a missing table, or an SDC without exactly one such line.
 ``tests/cases/clock_path_limits``. On the slice's run 166 layout the same
 table reads 52.52 ps at SS, against the 52.42 ps of the sign-off's
 parasitics. ``make clock-slew-top`` (commit `6eb50aa`) lists the worst
-clock-network pins of both steppings on the sign-off's parasitics; it was
-not run, since no sign-off of a top of this run ran.
+clock-network pins of both steppings on the parasitics of their last
+whole sign-off runs; it was not run, since no whole sign-off of a top of
+this run ran, and ``scripts/clock_slew.tcl`` was run by hand on the
+parasitics of the electrical and slack checks below instead.
 
 The check was not run on run 165's own layout, whose build is gone from
 this machine. It fails on the top built again on run 166's slice with run
@@ -220,7 +222,25 @@ The flow's final report (its own extraction), and the own checks of
 
 and the shift mode's tables the same. The transition count holds the
 data pins over the first stepping's 120 ps as well (144 in run 165's final
-report); they were not listed against the sign-off's parasitics.
+report).
+
+The sign-off's electrical and slack checks, run alone on this base
+(``signoff run signoff/hibbing_amo.toml --only electrical,slack --out
+build/so167_es -j 3``, 2,327 s)::
+
+  OPEN  electrical   7 of 13 items passed, 2326 s
+          fail slew/func/SS: 144 pins over; worst bus_u_slice2_rd_addr_19__r2/A 0.1664 ns (at most 0.12), bus_u_slice4_rsp_data_210__r0/A 0.1634 ns (at most 0.12)
+          fail slew/func/TT: 54 pins over; worst bus_u_slice2_rd_addr_19__r2/A 0.1644 ns (at most 0.12), ...
+          fail slew/func/FF: 43 pins over; worst bus_u_slice2_rd_addr_19__r2/A 0.1641 ns (at most 0.12), ...
+  PASS  slack        36 of 36 items passed, 2327 s
+  figures: period_ns=1.176 setup_slack_ns=0.007411 hold_slack_ns=0.011358
+
+The shift mode's electrical items read the same. So at SS 144 pins are
+over 120 ps, worst 166.4 ps (146 and 169 ps in run 165), and setup is
++7.4 ps and hold +11.4 ps at sign-off. On that run's parasitics the worst
+clock-network pin (``scripts/clock_slew.tcl``, the functional SDC) is
+54.95 ps at SS (``clkbuf_4_0__f__16417_/A``), 50.01 ps at TT and 48.67 ps
+at FF; the shift mode was not listed.
 
 The routed repair's last step
 -----------------------------
@@ -252,11 +272,11 @@ Not done
 --------
 
 The base of trial X9 was not signed off: no whole sign-off of the top ran
-in this run, so its electrical, IR drop, slack and other figures on the
-sign-off's parasitics are not known, and its clock-path transitions were
-not listed on them (``make clock-slew-top``). Its second stepping's ECO,
-flat timing, scan shift, the hand-off views of both levels and steppings,
-and both whole sign-offs of the top were not run. The slice's hand-off
+in this run, only its electrical and slack checks above, so its IR drop,
+DRC, LVS, power, timing audits and the other checks are not known. Its
+second stepping's ECO was started as this record was written and had not
+ended. Flat timing, scan shift, the hand-off views of both levels and
+steppings, and both whole sign-offs of the top were not run. The slice's hand-off
 views were not built on run 166's layout either.
 
 ``make gds-top routed-image-top`` on that base wrote its GDS and

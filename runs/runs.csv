@@ -88,3 +88,4 @@ run,date,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,no
 167,2026-12-28,hibbing_amo,dde3c33,final,13.9,0.0,13.0,1,,98200,17485.0,run 165's flow on run 166's slice (not delivered): own clock-path check FAILS with 51 pins over 60 ps at SS worst 80.74 ps (73.10 at TT and 71.62 at FF) all on the trees behind 20 clock gates of the hub's response slots; OpenRCX setup -4.9 ps at the routed repair's end; skew 71.4 ps; hold buffers 3.08%; no sign-off
 167,2026-12-28,hibbing_amo,6b61d0d,final,13.4,0.0,12.8,,,100768,17768.3,trial F (tree edges of 60 um on BUFx12f and larger; not delivered) with the routed repair's last step (path sizing and clock delays): clock-path worst 60.61 ps at SS; hold buffers 4.57% over the 4% budget; OpenRCX setup +1.9 ps; thirteen other clock tree trials routed and read on OpenRCX (runs/167_top_clock_paths.rst)
 167,2026-12-28,hibbing_amo,6b61d0d,final,24.0,0.0,11.6,,,100309,17771.6,trial X8 (tree edges of 50 um on BUFx8 and larger; not delivered) with the routed repair's last step: clock-path worst 56.07 ps at SS 49.31 at TT 47.85 at FF; OpenRCX setup +11.2 ps hold +11.7 ps; hold buffers 4.16% over the 4% budget (4.10% after the flow's repair at global route)
+167,2026-12-28,hibbing_amo,194c1b2,final,22.2,0.0,11.4,1,0,94308,17417.3,trial X9 taken into the flow (tree edges of 50 um on BUFx8 and larger; no repair after global routing): own clock-path check passes at 56.05 ps at SS 50.25 at TT 48.79 at FF (54.95 ps at SS on the sign-off's parasitics); sign-off's slack check alone passes with setup +7.4 ps and hold +11.4 ps; electrical alone OPEN with 144 pins over 120 ps at SS worst 166.4 ps; hold buffers 2.95%; skew 62.8 ps; not signed off as a whole; second stepping not built

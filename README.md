@@ -87,6 +87,11 @@ hold +11.4 ps at FF on the flow's extraction (+7.6 ps and +11.4 ps on
 OpenRCX), 2.95% of hold buffers and 62.8 ps of skew
 (`runs/167_top_clock_paths.rst`). That base is the top's current layout;
 it has not been signed off, and its second stepping has not been built.
+Run alone on it, the sign-off's slack check passes (setup +7.4 ps at SS,
+hold +11.4 ps at FF) and its electrical check is open on 144 pins over
+120 ps at SS, worst 166.4 ps (146 and 169 ps in run 165); on that run's
+parasitics its worst clock-network pin is 54.95 ps at SS, 50.01 ps at TT
+and 48.67 ps at FF (functional SDC).
 The check was not run on run 165's layout, whose build is gone.
 
 On the delivered base (run 165) the whole sign-off with `--record` ran to
@@ -139,13 +144,13 @@ The top's column gives run 165's figures, on the slice as built before run
 | target | specification | slice | top |
 |---|---|---|---|
 | whole sign-off | SIGNOFF PASS | OPEN on the two goals, 27 checks pass (run 166) | ran to its end: 26 checks pass; OPEN on the listed transitions, IR drop on VSS and levels (the slice's goals); its record check failed only on the pending row that this run's record made stale, since removed (run 165); second stepping: whole sign-off not run on run 165 (run 164's was OPEN on listed items, 27 pass) |
-| core_clk setup at SS, 5% OCV, 35 ps uncertainty | WNS >= 0 | +66.5 ps (run 166) | +25.1 ps (run 165); run 167's base on run 166's slice: +22.2 ps on the flow's extraction, +7.6 ps on OpenRCX, not signed off |
-| hold at SS and FF, 5 ps uncertainty | WNS >= 0 | +7.1 ps (run 166) | +11.3 ps (run 165); run 167's base: +11.4 ps at FF on the flow's extraction, not signed off |
+| core_clk setup at SS, 5% OCV, 35 ps uncertainty | WNS >= 0 | +66.5 ps (run 166) | +25.1 ps (run 165); run 167's base on run 166's slice: +7.4 ps (sign-off's slack check alone; +22.2 ps on the flow's extraction), not signed off as a whole |
+| hold at SS and FF, 5 ps uncertainty | WNS >= 0 | +7.1 ps (run 166) | +11.3 ps (run 165); run 167's base: +11.4 ps at FF (sign-off's slack check alone), not signed off as a whole |
 | global-route overflow | none | 4 tracks on 4 edges (run 166) | **1 track** on 1 edge, left by the stage's repair passes (run 162's global route, which run 165 keeps; 63 in run 161); run 167's base: 1 track on 1 edge after the congestion passes, detailed routing with no violation |
 | router DRC markers | none | 0 (run 166, both steppings) | 0 (run 165, both steppings) |
 | sign-off DRC and LVS | clean | clean (run 166, both steppings) | DRC and LVS pass (run 165); second stepping: LVS passes, DRC not ended on run 165 (passed in run 164) |
-| transition at SS | 120 ps | met, worst 109.1 ps (run 166) | **146 pins over**, worst 169 ps (run 165; 401 and 276 ps in run 162, 319 and 263 ps in run 161) |
-| clock-path transition at every corner | 60 ps (SDC) | 52.4 ps at SS, 49.8 ps at TT, 48.5 ps at FF, both steppings (run 166; 74.1 ps on run 156's layout) | not measured on run 165; run 167's base: 56.1 ps at SS, 50.3 ps at TT, 48.8 ps at FF on the flow's extraction (80.7 ps at SS with run 165's tree options); second stepping not built |
+| transition at SS | 120 ps | met, worst 109.1 ps (run 166) | **146 pins over**, worst 169 ps (run 165; 401 and 276 ps in run 162, 319 and 263 ps in run 161); run 167's base: **144 pins over**, worst 166.4 ps (electrical check alone) |
+| clock-path transition at every corner | 60 ps (SDC) | 52.4 ps at SS, 49.8 ps at TT, 48.5 ps at FF, both steppings (run 166; 74.1 ps on run 156's layout) | not measured on run 165; run 167's base: 54.95 ps at SS, 50.0 ps at TT, 48.7 ps at FF on the sign-off's parasitics, 56.1 ps at SS on the flow's extraction (80.7 ps with run 165's tree options); second stepping not built |
 | static IR drop | 1.0% slice, 2.0% top | 0.78% (run 166) | **2.27% on VSS**, 1.67% on VDD (run 165) |
 | skew within core_clk across the hierarchy | 100 ps or less | inside the slice 25 ps, passes sign-off (run 166) | 88.2 ps at SS (run 165); second stepping 88.3 ps; run 167's base 62.8 ps (flow's extraction) |
 | SLVT share of cells | 28% or less | 9.7% (run 166) | 0.7% (run 165); run 167's base 1.4% |
@@ -198,8 +203,8 @@ routing and timing audit figures above, which run 165 passed, are of the
 slice as built before run 166 and are not closed for the delivered slice;
 run 167's base, laid out on it, has not had its sign-off, and its second
 stepping has not been built; and the top's clock-path transitions, which
-that base holds on the flow's extraction (56.1 ps at SS) but which were
-not measured on the sign-off's parasitics.
+that base holds (56.1 ps at SS on the flow's extraction, 54.95 ps on the
+sign-off's parasitics) but whose second stepping has not been built.
 
 ## Known issues
 
@@ -213,8 +218,8 @@ not measured on the sign-off's parasitics.
   measured; the top built on run 166's slice by run 165's flow fails it
   (run 167: 51 pins over 60 ps at SS, worst 80.7 ps). The flow's tree of
   commit `194c1b2` passes it on the base's final stage report (56.1 ps at
-  SS, run 167); it was not measured on the sign-off's parasitics, and the
-  second stepping was not built on it.
+  SS, run 167), and the base reads 54.95 ps at SS on the sign-off's
+  parasitics (functional SDC); the second stepping was not built on it.
 - The top (run 165) was laid out and signed off on the slice as built
   before run 166. Run 166's slice has the same abstract, byte for byte, but
   its timing views differ: at SS its clock-to-output arcs by -43.3 to
